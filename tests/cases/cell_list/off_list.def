@@ -1,0 +1,14 @@
+VERSION 5.8 ;
+DIVIDERCHAR "/" ;
+BUSBITCHARS "[]" ;
+DESIGN vertex_selector ;
+UNITS DISTANCE MICRONS 1000 ;
+DIEAREA ( 0 0 ) ( 40000 20000 ) ;
+COMPONENTS 5 ;
+    - TAP_0 TAPCELL_ASAP7_75t_R + PLACED ( 20000 1080 ) N ;
+    - u_lane_0/trk_q_reg\[0\] DFFHQNx1_ASAP7_75t_R + PLACED ( 20500 1080 ) N ;
+    - u_lane_0/_0101_ NAND2x1_ASAP7_75t_R + PLACED ( 21500 1080 ) N ;
+    - hold_buffer_17 INVxp33_ASAP7_75t_R + PLACED ( 22000 1080 ) N ;
+    - u_lane_0/_0102_ AO22x1_ASAP7_75t_L + PLACED ( 22500 1080 ) N ;
+END COMPONENTS
+END DESIGN

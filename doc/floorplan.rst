@@ -1,0 +1,225 @@
+Vertex selector floorplan
+=========================
+
+The block is a 4:1 strip between the track finder on the north edge and the global decision block on the south edge. Tracks enter along the north edge, decisions leave along the south edge, seeds enter on the west edge and the AXI4-Lite port sits on the east edge. The strip is cut into five regions, west to east, each as wide as its own contents need at the starting utilization of 63%. All sizes below are derived by the floorplan script from the synthesized netlist, so they follow the netlist when it changes.
+
+Outline
+-------
+
+The core area is the standard-cell area of the synthesized netlist, plus the growth of the scan swap, plus the macro area, all divided by 0.63. Taps, repair buffers and the clock tree come on top of that figure.
+
+Every plain flop becomes a scan flop after the floorplan, so the outline already counts the scan flop's area. SDFHx1 covers 0.3645 um2 and DFFHQNx1 0.2916 um2, so each flop of the synthesis report adds 0.0729 um2.
+
+The core height is the square root of a quarter of the core area, rounded to a multiple of 2.16 um. That step is eight rows of 0.27 um and 45 tracks of the M4 pitch of 0.048 um, so every macro origin on it lies on a row and puts the macro's M4 pins on track. The core width is the sum of the region widths, each rounded to the site width of 0.054 um. The core sits 2.16 um inside the die on every side, which keeps the rows and the M4 tracks in step with the die's origin.
+
+.. list-table:: Outline for the netlist of 98,636 cells at ``SEED_SLOTS`` = 8
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - standard cells
+     - 14,300 um2
+   * - scan growth, 16,502 flops x 0.0729 um2
+     - 1,203 um2
+   * - macros, 8 x 351 + 4 x 702 + 8 x 281 + 8 x 102
+     - 8,682 um2
+   * - core area at 63%
+     - 38,390 um2
+   * - core height, sqrt(38,390 / 4) = 97.96 um in steps of 2.16 um
+     - 97.20 um
+   * - core width, sum of the regions
+     - 394.956 um (4.06:1)
+   * - die
+     - 399.276 x 101.520 um
+
+Regions
+-------
+
+Each region is as wide as the area of its own units, including their scan growth and macros, needs at 63% over the full core height. A region is never narrower than the row of its macros with their channels and keep-outs. The region boxes are written to ``build/pnr/regions.tsv`` with the area that sized each of them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - Units
+     - Macros
+   * - seed end
+     - ``u_seed_link``
+     - none
+   * - lanes 0 and 1
+     - ``g_lane[0]``, ``g_lane[1]``
+     - lane 0's tables on the north edge, lane 1's on the south edge
+   * - centre
+     - track buffer, gatherer, bundle memories, crossbar, engines, selector, top-level logic
+     - eight track-buffer regfiles on the north edge, one bundle memory per seed-slot column
+   * - lanes 2 and 3
+     - ``g_lane[2]``, ``g_lane[3]``
+     - mirror of lanes 0 and 1
+   * - AXI end
+     - ``u_axi_lite_slave``, ``u_register_file``, ``u_table_loader``
+     - none
+
+.. list-table:: Region widths for the same netlist
+   :header-rows: 1
+
+   * - Region
+     - Cells (um2)
+     - Scan growth (um2)
+     - Macros (um2)
+     - Width (um)
+   * - seed end
+     - 646.7
+     - 110.8
+     - 0
+     - 12.366
+   * - lanes 0 and 1
+     - 1,087.9
+     - 103.7
+     - 2,809.0
+     - 65.340
+   * - centre
+     - 11,107.5
+     - 840.8
+     - 3,064.3
+     - 245.160
+   * - lanes 2 and 3
+     - 1,088.5
+     - 103.7
+     - 2,809.0
+     - 65.340
+   * - AXI end
+     - 369.6
+     - 44.0
+     - 0
+     - 6.750
+
+The regions size the outline and are measured after placement. They do not fence the placer, because the repair and clock-tree buffers that later steps add must be free to go anywhere.
+
+Macros
+------
+
+The script finds every macro by its master and reads its lane, bank or slot from the instance name. The pins of every macro are on its west edge on M4, and the macros block M1 to M4. Each macro is turned so that its pin edge faces a channel, and mirrored pairs share one channel.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macros
+     - Placement
+   * - lane tables
+     - In each lane region, curvature (pins east) and azimuth (pins west) share a channel, and the polar slope table faces a channel of its own on the side of the centre. The row is centred in its region, flush with the north edge for lanes 0 and 2 and with the south edge for lanes 1 and 3. Lanes 2 and 3 are the mirror image.
+   * - track buffer
+     - Bank i's low half (pins east) and high half (pins west) share a channel centred on the i-th quarter of the centre, flush with the north edge.
+   * - bundle memories
+     - One per seed-slot column of the centre. Slots 2k and 2k+1 face each other across the boundary of their columns. The row splits the free height of the centre by the area of the gatherer and track buffer above it and that of the crossbar, engines and selector below it.
+
+A channel is 8.64 um wide, 160 sites, and at least the 8 um that the input flops and hold buffers of a macro need. Every macro has a keep-out of 0.54 um on all sides. Rows are cut around the keep-outs, and rows left in a sliver of less than 2.16 um between a macro and the core edge are removed. During global placement each channel carries a partial blockage of 60% so that part of it stays free for hold buffers, and the blockages are removed before legalisation.
+
+Macro origins lie on the site grid in x and on the 2.16 um grid in y. A macro flush with the north edge therefore sits up to 2.16 um below it.
+
+Taps
+----
+
+Rows beside and between macros are too short for the usual tap pattern, so the script places the taps itself. Every row piece gets ``ceil(length / 40 um)`` taps, centred in equal parts of its length. No cell is then farther than 20 um from a tap in its own row, against the kit's 30 um, and every channel row has at least one tap.
+
+Pins
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - Edge
+     - Layer
+     - Placement
+   * - track words
+     - north
+     - M5
+     - lane i's 96 bits in order over its half of its lane region
+   * - track control (valid, ready, last, keep, event)
+     - north
+     - M5
+     - middle of the edge, 0.48 um apart
+   * - decision
+     - south
+     - M5
+     - over the middle 60% of the centre, split around the core clock
+   * - clk_core, rst_core_n, scan_en
+     - south
+     - M5
+     - middle of the edge
+   * - scan_in, scan_out
+     - south
+     - M7
+     - along the whole edge, each chain's input beside its output
+   * - seed link, clk_seed, rst_seed_n
+     - west
+     - M4
+     - middle 80% of the edge, clock and reset in the middle
+   * - AXI4-Lite, clk_axi, rst_axi_n
+     - east
+     - M4
+     - middle 80% of the edge, clock and reset in the middle
+
+Signals use M1 to M7 only, and global placement and repair route on M2 to M7.
+
+Power grid
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Shape
+   * - M1, M2
+     - rails of 0.018 um on every row
+   * - M8
+     - straps of 0.8 um, north to south, VDD and VSS every 5.4 um
+   * - M9
+     - straps of 0.8 um, west to east, VDD and VSS every 5.4 um, and the block's supply pins
+   * - M2 to M8
+     - via stacks at every crossing of a rail and a strap of its net, one cut a level, minimum-width metal between
+   * - M4 to M8
+     - via stacks from the straps to the macros' M4 supply pins
+
+The grid builder wants the first strap layer above the rails to cross them, and M8 and M9 carry no signals, so M8 is taken as vertical while the grid is built and set back afterwards. A strap pitch of 5.4 um puts a strap of each net over every channel, whose rows are 7.56 um long. Stacks of one cut a level block about two tracks of each signal layer at a strap. V6 and V8 cuts are spaced at 0.114 um, because the default pitch breaks the deck's via spacing. The platform gives M8 and M9 no resistance, so a drop analysis in the flow needs ``set_layer_rc`` on both (8.4e-3 and 8.9e-3).
+
+Scan
+----
+
+After the power grid, every constant input gets a tie cell of its own, and every DFFHQNxN becomes the SDFHxN of the same flavour. Both flops give QN as the inverse of the captured data, so the function does not change, and in shift each flop inverts the chain. A flop with a true output, if synthesis leaves one, gets the scan flop and an inverter. SE joins ``scan_en``, and SI is held by one tie cell until stitching. Every clock gate's SE joins ``scan_en``.
+
+After global placement the flops are stitched by location into as many chains as there are ``scan_in`` ports. Each clock domain gets at least one chain per 1,000 flops, and the remaining chains go to the domain with the longest chains. The flops of a domain are ordered in a serpentine over 10.8 um columns, north in even columns and south in odd ones, and cut into chains of equal length. A flop whose data comes, a few gates back, from an asynchronous reset pin or from a register of another clock group is taken for a synchroniser's first stage, and is moved off both ends of its chain. Chains take the scan ports in the order of their mean position along the south edge, and each starts at its end nearer to its port. ``build/pnr/scan_chains.tsv`` lists every chain in order with its domain.
+
+Placement
+---------
+
+Global placement is timing driven at a target density of 0.68. Detailed placement repairs slew, load and fanout, then setup, with the cell list's removed masters and all SLVT masters barred. The scan enable's case analysis is lifted while its nets are buffered, because repair leaves the loads of a constant port alone.
+
+A capped swap then moves the cells on failing paths to SLVT, those on the most and the worst paths first, in batches of 400, while the SLVT cells stay at or below 25% of the standard cells other than taps, fillers and decaps. A recovery pass returns every swapped cell whose output pins keep 25 ps of setup slack, batch by batch, and keeps a batch only if the worst slack does not fall.
+
+Checks
+------
+
+``scripts/utilization.py`` gives the utilization of a DEF overall and in each region. ``scripts/check_floorplan.py`` holds the placed DEF and the flow settings to these rules:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Rule
+   * - outline
+     - cells and macros at 63% +/- 1.5% of the core after the scan swap, core 4:1 within 5%
+   * - keep-outs
+     - every macro has a halo of at least the set keep-out
+   * - macros
+     - fixed, on the site and row grid, pins facing a channel of at least 8 um
+   * - pins
+     - every port on its interface's edge, track bits over their lanes, decision bits over the centre, on M7 or below
+   * - wiring
+     - signal wires on M7 or below, supply straps and rails only on M1, M2, M8 and M9
+   * - scan chains
+     - as many chains as scan inputs, at most 1,000 flops each, one clock domain each by tracing the clock in the layout, no first stage at either end, every scan flop in exactly one chain, each link present in the layout through buffers
+   * - settings
+     - utilization 0.63, aspect 4, channel at least 8 um, chains of at most 1,000 flops, SLVT at most 25%, no signal layer above M7
+
+``make test-floorplan-check`` runs the check on the inputs in ``tests/cases/floorplan``. The case ``good`` must pass, and every other case must fail with the message that its ``expect_fail`` names.

@@ -1,0 +1,388 @@
+source flow/settings/common.tcl
+source flow/settings/floorplan.tcl
+set_thread_count $threads
+
+read_views
+read_verilog $netlist
+link_design $design
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set site NULL
+foreach library [[ord::get_db] getLibs] {
+  if {$site eq "NULL"} { set site [$library findSite $site_name] }
+}
+if {$site eq "NULL"} { error "site $site_name not found" }
+set site_width [expr {double([$site getWidth]) / $dbu}]
+
+proc snap {value step} { expr {round($value / $step) * $step} }
+proc snap_down {value step} { expr {floor($value / $step + 1e-6) * $step} }
+proc plain_name {name} { string map {\\ ""} $name }
+proc dbu {microns} { expr {round($microns * $::dbu)} }
+proc master_area {master} { expr {double([$master getWidth]) * [$master getHeight] / $::dbu / $::dbu} }
+
+proc region_of_unit {unit} {
+  foreach {region patterns} $::regions {
+    foreach pattern $patterns {
+      if {[regexp -- $pattern $unit]} { return $region }
+    }
+  }
+  return $::default_region
+}
+
+# unit areas from synthesis
+set handle [open $unit_report]
+set report_lines [split [read $handle] \n]
+close $handle
+set units {}
+set in_table 0
+foreach line $report_lines {
+  if {[regexp {^unit\s+cells\s+flops\s+cell um2\s+macros\s+macro um2} $line]} {
+    set in_table 1
+    continue
+  }
+  if {!$in_table || [string trim $line] eq ""} continue
+  if {![regexp {^(\S+)\s+(\d+)\s+(\d+)\s+([0-9.]+)\s+(\d+)\s+([0-9.]+)\s*$} $line -> unit cells flops area macros macro_area]} {
+    error "unit report $unit_report: unreadable line: $line"
+  }
+  dict set units $unit [dict create cells $cells flops $flops area $area macros $macros macro_area $macro_area]
+}
+if {![dict size $units]} { error "unit report $unit_report: no unit table" }
+
+# The report must describe this netlist, or the regions are sized from stale figures.
+set netlist_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![$master isBlock]} { set netlist_area [expr {$netlist_area + [master_area $master]}] }
+}
+set report_area [tcl::mathop::+ {*}[lmap unit [dict keys $units] { dict get $units $unit area }]]
+if {abs($report_area - $netlist_area) > 0.005 * $netlist_area} {
+  error "unit report gives [format %.1f $report_area] um2 of cells, the netlist [format %.1f $netlist_area] um2"
+}
+
+# region contents
+set flop_growth [expr {[master_area [[ord::get_db] findMaster $scan_flop]] - [master_area [[ord::get_db] findMaster $plain_flop]]}]
+set region_names [dict keys $regions]
+foreach region $region_names {
+  dict set contents $region [dict create cell_area 0.0 flops 0 macro_area 0.0 members {}]
+}
+dict for {unit figures} $units {
+  set region [region_of_unit $unit]
+  dict with contents $region {
+    set cell_area [expr {$cell_area + [dict get $figures area]}]
+    incr flops [dict get $figures flops]
+    lappend members $unit
+  }
+}
+set macros {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![$master isBlock]} continue
+  set name [plain_name [$inst getName]]
+  if {![regexp {^((?:[\w$]+\[\d+\]\.)*u_[\w$]+)\.} $name -> unit]} { error "macro $name belongs to no unit" }
+  set region [region_of_unit $unit]
+  dict with contents $region {
+    set macro_area [expr {$macro_area + [master_area $master]}]
+  }
+  lappend macros $inst
+}
+
+# outline at the starting utilization
+set total 0.0
+foreach region $region_names {
+  dict with contents $region {
+    set need [expr {($cell_area + $flops * $flop_growth + $macro_area) / $utilization}]
+  }
+  set total [expr {$total + $need}]
+}
+set core_height [snap [expr {sqrt($total / $aspect_ratio)}] $macro_pin_grid]
+
+# Each region is as wide as its contents need at the same utilization, and never narrower than its macros.
+proc macro_size {master} {
+  set m [[ord::get_db] findMaster $master]
+  list [expr {double([$m getWidth]) / $::dbu}] [expr {double([$m getHeight]) / $::dbu}]
+}
+lassign [macro_size fakeram7_256x32] table_width table_height
+lassign [macro_size fakeram_256x64] polar_width polar_height
+lassign [macro_size fakeregfile_128x64] buffer_width buffer_height
+lassign [macro_size fakeregfile_32x46] bundle_width bundle_height
+set lane_row_width [expr {2 * $table_width + $polar_width + 2 * $channel_width + 2 * $macro_halo}]
+set minimum_width [dict create lanes_01 [expr {$lane_row_width + 2 * $macro_halo}] \
+                     lanes_23 [expr {$lane_row_width + 2 * $macro_halo}] \
+                     centre [expr {4 * (2 * $buffer_width + $channel_width + 2 * $macro_halo)}]]
+set x 0.0
+set region_boxes {}
+foreach region $region_names {
+  dict with contents $region {
+    set width [expr {($cell_area + $flops * $flop_growth + $macro_area) / $utilization / $core_height}]
+  }
+  if {[dict exists $minimum_width $region] && $width < [dict get $minimum_width $region]} {
+    puts "floorplan: region $region widened from [format %.2f $width] um to fit its macros"
+    set width [dict get $minimum_width $region]
+  }
+  set x_end [snap [expr {$x + $width}] $site_width]
+  dict set region_boxes $region [list $x 0.0 $x_end $core_height]
+  set x $x_end
+}
+set core_width $x
+if {$core_height < 2 * ($table_height + $macro_halo)} {
+  error "a core of [format %.2f $core_height] um is too low for the north and south lane tables"
+}
+
+initialize_floorplan -site $site_name \
+  -die_area [list 0 0 [expr {$core_width + 2 * $core_margin}] [expr {$core_height + 2 * $core_margin}]] \
+  -core_area [list $core_margin $core_margin [expr {$core_width + $core_margin}] [expr {$core_height + $core_margin}]]
+source $platform/openRoad/make_tracks.tcl
+
+# region boxes in die coordinates
+set region_file [open $pnr_dir/regions.tsv w]
+puts $region_file "region\tllx\tlly\turx\tury\tcell_um2\tscan_um2\tmacro_um2\tunits"
+foreach region $region_names {
+  lassign [dict get $region_boxes $region] x0 y0 x1 y1
+  set box [list [expr {$x0 + $core_margin}] [expr {$y0 + $core_margin}] [expr {$x1 + $core_margin}] [expr {$y1 + $core_margin}]]
+  dict set region_boxes $region $box
+  dict with contents $region {
+    puts $region_file [join [list $region {*}[lmap value $box { format %.3f $value }] \
+      [format %.2f $cell_area] [format %.2f [expr {$flops * $flop_growth}]] [format %.2f $macro_area] [join $members ,]] \t]
+  }
+}
+close $region_file
+puts "floorplan: core [format %.3f $core_width] x [format %.3f $core_height] um, scan growth [format %.4f $flop_growth] um2 a flop"
+
+# Macro origins sit on the row and site grid and on the grid that puts their M4 pins on track.
+proc place_block {inst x y orient} {
+  set x [expr {$::core_margin + [snap [expr {$x - $::core_margin}] $::site_width]}]
+  set y [expr {[snap $y $::macro_pin_grid]}]
+  place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient -exact
+}
+proc find_macros {pattern} {
+  set found {}
+  foreach inst $::macros {
+    if {[regexp -- $pattern [plain_name [$inst getName]] -> index]} { dict set found $index $inst }
+  }
+  return $found
+}
+proc north_y {height} {
+  expr {$::core_margin + [snap_down [expr {$::core_height - $height}] $::macro_pin_grid]}
+}
+
+# Lane tables: curvature and azimuth share a channel, and the polar slope table faces the centre.
+set curvature [find_macros {^g_lane\[(\d+)\]\.u_track_lane\.u_curvature\.u_macro$}]
+set azimuth [find_macros {^g_lane\[(\d+)\]\.u_track_lane\.u_azimuth\.u_macro$}]
+set polar [find_macros {^g_lane\[(\d+)\]\.u_track_lane\.u_polar_slope\.u_macro$}]
+foreach lane {0 1 2 3} {
+  if {![dict exists $curvature $lane] || ![dict exists $azimuth $lane] || ![dict exists $polar $lane]} {
+    error "lane $lane lacks a table macro"
+  }
+  set region [expr {$lane < 2 ? "lanes_01" : "lanes_23"}]
+  lassign [dict get $region_boxes $region] x0 - x1 -
+  set y [expr {$lane % 2 == 0 ? [north_y $table_height] : $core_margin}]
+  set lead [expr {($x1 - $x0 - $lane_row_width) / 2}]
+  if {$region eq "lanes_01"} {
+    set x [expr {$x0 + $lead}]
+    place_block [dict get $curvature $lane] $x $y MY
+    set x [expr {$x + $table_width + $channel_width}]
+    place_block [dict get $azimuth $lane] $x $y R0
+    set x [expr {$x + $table_width + 2 * $macro_halo}]
+    place_block [dict get $polar $lane] $x $y MY
+  } else {
+    set x [expr {$x1 - $lead - $table_width}]
+    place_block [dict get $curvature $lane] $x $y R0
+    set x [expr {$x - $channel_width - $table_width}]
+    place_block [dict get $azimuth $lane] $x $y MY
+    set x [expr {$x - 2 * $macro_halo - $polar_width}]
+    place_block [dict get $polar $lane] $x $y R0
+  }
+}
+
+# Track buffer along the north edge of the centre, each bank's halves sharing a channel.
+set low [find_macros {^u_track_buffer\.g_bank\[(\d+)\]\.u_low\.u_macro$}]
+set high [find_macros {^u_track_buffer\.g_bank\[(\d+)\]\.u_high\.u_macro$}]
+lassign [dict get $region_boxes centre] centre_x0 - centre_x1 -
+set centre_width [expr {$centre_x1 - $centre_x0}]
+set banks [lsort -integer [dict keys $low]]
+set y [north_y $buffer_height]
+foreach bank $banks {
+  if {![dict exists $high $bank]} { error "track buffer bank $bank lacks its high half" }
+  set middle [expr {$centre_x0 + ($bank + 0.5) * $centre_width / [llength $banks]}]
+  place_block [dict get $low $bank] [expr {$middle - $channel_width / 2 - $buffer_width}] $y MY
+  place_block [dict get $high $bank] [expr {$middle + $channel_width / 2}] $y R0
+}
+
+# The bundle row splits the centre by the area of the gatherer above it and the engines below.
+set above 0.0
+set below 0.0
+foreach unit [dict get $contents centre members] {
+  set area [expr {[dict get $units $unit area] + [dict get $units $unit flops] * $flop_growth}]
+  if {[regexp -- $centre_north_units $unit]} {
+    set above [expr {$above + $area}]
+  } else {
+    set below [expr {$below + $area}]
+  }
+}
+set free_height [expr {$core_height - $buffer_height - $bundle_height - 4 * $macro_halo}]
+set bundle_y [expr {$core_margin + 2 * $macro_halo + $free_height * $below / ($above + $below)}]
+
+# One bundle memory per seed-slot column, slots 2k and 2k+1 facing across their column boundary.
+set bundles [find_macros {^g_slot\[(\d+)\]\.u_bundle_memory\.u_regfile\.u_macro$}]
+set slots [llength [dict keys $bundles]]
+foreach slot [lsort -integer [dict keys $bundles]] {
+  set column [expr {$centre_width / $slots}]
+  if {$slot % 2 == 0 && $slot + 1 < $slots} {
+    set boundary [expr {$centre_x0 + ($slot + 1) * $column}]
+    place_block [dict get $bundles $slot] [expr {$boundary - $channel_width / 2 - $bundle_width}] $bundle_y MY
+  } elseif {$slot % 2 == 1} {
+    set boundary [expr {$centre_x0 + $slot * $column}]
+    place_block [dict get $bundles $slot] [expr {$boundary + $channel_width / 2}] $bundle_y R0
+  } else {
+    # an odd last slot faces west into its own column
+    place_block [dict get $bundles $slot] [expr {$centre_x0 + ($slot + 0.5) * $column}] $bundle_y R0
+  }
+}
+
+foreach inst $macros {
+  if {[$inst getPlacementStatus] ni {FIRM LOCKED}} { error "macro [$inst getName] was not placed" }
+}
+
+# keep-outs
+set halo [dbu $macro_halo]
+foreach inst $macros {
+  odb::dbBox_create $inst $halo $halo $halo $halo
+}
+cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo -row_min_width $row_min_width
+
+# Rows left in a sliver between a macro and the core edge hold no useful logic: drop them.
+set core [$block getCoreArea]
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  foreach inst $macros {
+    set macro [$inst getBBox]
+    if {[$box xMax] <= [$macro xMin] - $halo || [$box xMin] >= [$macro xMax] + $halo} continue
+    set gap_north [expr {[$core yMax] - [$macro yMax]}]
+    set gap_south [expr {[$macro yMin] - [$core yMin]}]
+    if {($gap_north < [dbu $macro_pin_grid] && [$box yMin] >= [$macro yMax]) ||
+        ($gap_south < [dbu $macro_pin_grid] && [$box yMax] <= [$macro yMin])} {
+      odb::dbRow_destroy $row
+      break
+    }
+  }
+}
+
+# The pin channels keep part of their rows for input flops and hold buffers.
+foreach inst $macros {
+  set box [$inst getBBox]
+  set orient [$inst getOrient]
+  set pins_west [expr {$orient in {R0 MX}}]
+  set x0 [expr {$pins_west ? [$box xMin] - [dbu $channel_width] : [$box xMax]}]
+  set x1 [expr {$pins_west ? [$box xMin] : [$box xMax] + [dbu $channel_width]}]
+  set x0 [expr {max($x0, [$core xMin])}]
+  set x1 [expr {min($x1, [$core xMax])}]
+  set blockage [odb::dbBlockage_create $block $x0 [$box yMin] $x1 [$box yMax]]
+  $blockage setMaxDensity $channel_density
+}
+
+# Taps in every row piece, channels included, so that no cell is farther than half a pitch from one.
+set tap [[ord::get_db] findMaster $tap_master]
+set tap_width [$tap getWidth]
+set site_dbu [$site getWidth]
+set taps 0
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  set length [expr {[$box xMax] - [$box xMin]}]
+  if {$length < 2 * $tap_width} continue
+  set count [expr {int(ceil(double($length) / [dbu $tap_pitch]))}]
+  for {set i 0} {$i < $count} {incr i} {
+    set x [expr {[$box xMin] + round((($i + 0.5) * $length / $count - $tap_width / 2.0) / $site_dbu) * $site_dbu}]
+    set x [expr {min(max($x, [$box xMin]), [$box xMax] - $tap_width)}]
+    set inst [odb::dbInst_create $block $tap TAP_[incr taps]]
+    $inst setOrient [$row getOrient]
+    $inst setLocation $x [$box yMin]
+    $inst setPlacementStatus LOCKED
+  }
+}
+puts "floorplan: $taps tap cells"
+
+# pins by interface
+set die [$block getDieArea]
+set die_width [expr {double([$die xMax]) / $dbu}]
+set die_height [expr {double([$die yMax]) / $dbu}]
+
+proc bus {name first last} {
+  set bits {}
+  for {set i $first} {$i <= $last} {incr i} { lappend bits "$name\[$i\]" }
+  return $bits
+}
+proc ports_like {pattern} {
+  lsort -dictionary [lmap term [$::block getBTerms] {
+    set name [$term getName]
+    if {![string match $pattern $name]} continue
+    set name
+  }]
+}
+proc spread_pins {names edge begin end layer} {
+  set step [expr {($end - $begin) / [llength $names]}]
+  set i 0
+  foreach name $names {
+    if {[$::block findBTerm $name] eq "NULL"} { error "port $name not found" }
+    set along [expr {$begin + ($i + 0.5) * $step}]
+    switch $edge {
+      north { set location [list $along $::die_height] }
+      south { set location [list $along 0] }
+      west { set location [list 0 $along] }
+      east { set location [list $::die_width $along] }
+    }
+    place_pin -pin_name $name -layer $layer -location $location -force_to_die_boundary
+    incr i
+  }
+}
+set vertical $vertical_pin_layer
+set horizontal $horizontal_pin_layer
+set middle [expr {$die_width / 2}]
+
+# track words over their lanes, control in the middle of the north edge
+foreach {region lanes} {lanes_01 {0 1} lanes_23 {2 3}} {
+  lassign [dict get $region_boxes $region] x0 - x1 -
+  set half [expr {($x1 - $x0) / 2}]
+  foreach lane $lanes offset {0 1} {
+    set begin [expr {$x0 + $offset * $half}]
+    spread_pins [bus trk_data [expr {96 * $lane}] [expr {96 * $lane + 95}]] north $begin [expr {$begin + $half}] $vertical
+  }
+}
+set control [concat trk_valid trk_ready trk_last [bus trk_keep 0 3] [bus trk_event 0 7]]
+set span [expr {[llength $control] * $control_pin_pitch}]
+spread_pins $control north [expr {$middle - $span / 2}] [expr {$middle + $span / 2}] $vertical
+
+# decision over the selector, with the core clock and reset at the middle of the south edge
+place_pin -pin_name clk_core -layer $vertical -location [list $middle 0] -force_to_die_boundary
+place_pin -pin_name rst_core_n -layer $vertical -location [list [expr {$middle - $control_pin_pitch}] 0] -force_to_die_boundary
+place_pin -pin_name scan_en -layer $vertical -location [list [expr {$middle + $control_pin_pitch}] 0] -force_to_die_boundary
+set decision [concat dec_valid [bus dec_data 0 127]]
+set half [expr {[llength $decision] / 2}]
+set span [expr {$decision_span * ([lindex [dict get $region_boxes centre] 2] - [lindex [dict get $region_boxes centre] 0]) / 2}]
+set gap [expr {2 * $control_pin_pitch}]
+spread_pins [lrange $decision 0 [expr {$half - 1}]] south [expr {$middle - $gap - $span}] [expr {$middle - $gap}] $vertical
+spread_pins [lrange $decision $half end] south [expr {$middle + $gap}] [expr {$middle + $gap + $span}] $vertical
+
+# scan ports along the whole south edge, each chain's input beside its output
+set scan_in [ports_like scan_in*]
+set scan_pins {}
+foreach port $scan_in {
+  lappend scan_pins $port [string map {scan_in scan_out} $port]
+}
+spread_pins $scan_pins south $core_margin [expr {$die_width - $core_margin}] $scan_pin_layer
+
+# seed link on the west edge, AXI on the east edge, each with its clock and reset in the middle
+set seed [concat [bus seed_data 0 31] seed_valid seed_keep seed_last seed_ready clk_seed rst_seed_n [bus seed_event 0 7] [bus seed_data 32 63]]
+spread_pins $seed west [expr {$die_height * (1 - $side_span) / 2}] [expr {$die_height * (1 + $side_span) / 2}] $horizontal
+set axi_in [ports_like axi_*]
+set axi_middle [expr {[llength $axi_in] / 2}]
+set axi [concat [lrange $axi_in 0 [expr {$axi_middle - 1}]] clk_axi rst_axi_n [lrange $axi_in $axi_middle end]]
+spread_pins $axi east [expr {$die_height * (1 - $side_span) / 2}] [expr {$die_height * (1 + $side_span) / 2}] $horizontal
+
+foreach term [$block getBTerms] {
+  if {[$term getSigType] in {POWER GROUND}} continue
+  set placed [lmap pin [$term getBPins] { expr {[$pin getPlacementStatus] ne "NONE"} }]
+  if {1 ni $placed} { error "port [$term getName] has no pin" }
+}
+
+save_stage 1_floorplan

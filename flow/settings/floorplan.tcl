@@ -1,0 +1,41 @@
+set unit_report $::env(PNR_UNIT_REPORT)
+set utilization 0.63
+set aspect_ratio 4.0
+set core_margin 2.16
+
+# Every plain flop becomes a scan flop after the floorplan, so the outline counts the scan twin's area.
+set plain_flop DFFHQNx1_ASAP7_75t_R
+set scan_flop SDFHx1_ASAP7_75t_R
+
+# regions west to east, with the units that each holds
+set regions {
+  seed_end {^u_seed_link$}
+  lanes_01 {{^g_lane\[[01]\]\.u_track_lane$}}
+  centre {}
+  lanes_23 {{^g_lane\[[23]\]\.u_track_lane$}}
+  axi_end {^u_axi_lite_slave$ ^u_register_file$ ^u_table_loader$}
+}
+set default_region centre
+
+# units above the bundle row in the centre, the rest lie below it
+set centre_north_units {^u_(track_buffer|cone_gather)$}
+
+# macros: pin channel, keep-out and origin grid
+set channel_width 8.64
+set macro_halo 0.54
+set macro_pin_grid 2.16
+
+# channels keep room for input flops and hold buffers
+set channel_density 60
+
+# rows and taps
+set row_min_width 1.08
+set tap_pitch 40.0
+
+# pins
+set vertical_pin_layer M5
+set horizontal_pin_layer M4
+set scan_pin_layer M7
+set control_pin_pitch 0.48
+set decision_span 0.6
+set side_span 0.8

@@ -1,0 +1,16 @@
+set place_density 0.68
+
+# SLVT is kept for the capped swap after repair.
+set extra_dont_use {*_ASAP7_75t_SL}
+
+set setup_margin 0.0
+set slvt_limit 0.25
+set slvt_batch 400
+set slvt_paths 2000
+
+# cells whose every pin keeps this much setup slack go back to their own flavour
+set recovery_slack 25.0
+
+# functional value of the scan enable
+set scan_enable scan_en
+set scan_enable_value 0

@@ -1,0 +1,1 @@
+set slvt_limit 0.25

@@ -1,0 +1,1 @@
+set max_chain_length 1000

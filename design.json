@@ -1,9 +1,9 @@
 {
   "top": "vertex_selector",
   "files": [
-    "rtl/clock_gate.sv",
     "rtl/synchronizer.sv",
     "rtl/reset_synchronizer.sv",
+    "rtl/clock_gate.sv",
     "rtl/sram_256x32.sv",
     "rtl/sram_256x64.sv",
     "rtl/regfile_128x64.sv",
@@ -11,40 +11,99 @@
     "rtl/track_lane.sv",
     "rtl/track_buffer.sv",
     "rtl/seed_link.sv",
-    "rtl/cone_gather.sv",
-    "rtl/bundle_memory.sv",
-    "rtl/fit_crossbar.sv",
-    "rtl/fit_engine.sv",
-    "rtl/pair_selector.sv",
     "rtl/axi_lite_slave.sv",
     "rtl/register_file.sv",
     "rtl/table_loader.sv",
+    "rtl/bundle_memory.sv",
+    "rtl/cone_gather.sv",
+    "rtl/fit_schedule.sv",
+    "rtl/fit_crossbar.sv",
+    "rtl/fit_engine.sv",
+    "rtl/pair_selector.sv",
     "rtl/vertex_selector.sv"
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk_core", "period_ns": 0.8695, "target_ns": 0.8695},
-    {"port": "clk_axi", "period_ns": 1.739, "target_ns": 1.739},
-    {"port": "clk_seed", "period_ns": 1.28, "target_ns": 1.28}
+    {
+      "port": "clk_core",
+      "period_ns": 0.8695,
+      "target_ns": 0.8695
+    },
+    {
+      "port": "clk_axi",
+      "period_ns": 1.739,
+      "target_ns": 1.739
+    },
+    {
+      "port": "clk_seed",
+      "period_ns": 1.28,
+      "target_ns": 1.28
+    }
   ],
-  "reset": {"port": "rst_core_n", "active": "low", "sync": false},
+  "reset": {
+    "port": "rst_core_n",
+    "active": "low",
+    "sync": false
+  },
   "more_resets": [
-    {"port": "rst_axi_n", "active": "low", "sync": false},
-    {"port": "rst_seed_n", "active": "low", "sync": false}
+    {
+      "port": "rst_axi_n",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "rst_seed_n",
+      "active": "low",
+      "sync": false
+    }
   ],
   "bench": {
     "top": "vertex_selector_tb",
-    "files": ["tb/vertex_selector_tb.sv"],
-    "inc": [],
-    "data": ["tests/cases"],
+    "files": [
+      "tb/vertex_selector_tb.sv"
+    ],
+    "inc": [
+      "tb"
+    ],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=random",
+      "+test=reset_core",
+      "+test=reset_seed",
+      "+test=reset_axi",
+      "+test=axi",
+      "+test=worst_latency",
+      "+test=far_vertex",
+      "+test=outside",
+      "+test=pairing",
+      "+test=keep_format"
+    ]
   },
   "spec": "doc/specification.rst",
   "model": "model/vertex_model.py",
-  "macros": ["fakeram7_256x32", "fakeram_256x64", "fakeregfile_128x64", "fakeregfile_32x46"],
+  "macros": [
+    "fakeram7_256x32",
+    "fakeram_256x64",
+    "fakeregfile_128x64",
+    "fakeregfile_32x46"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/pnr.mk", "sdc": ["constraints/vertex_selector_func.sdc"]},
-  "goal": {"figure": "bench_cycles_per_event", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/pnr.mk",
+    "sdc": [
+      "constraints/vertex_selector_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_cycles_per_event",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

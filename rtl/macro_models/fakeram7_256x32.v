@@ -1,0 +1,29 @@
+module fakeram7_256x32 (
+  rd_out,
+  addr_in,
+  we_in,
+  wd_in,
+  clk,
+  ce_in
+);
+
+  output reg [31:0]  rd_out;
+  input      [7:0]   addr_in;
+  input              we_in;
+  input      [31:0]  wd_in;
+  input              clk;
+  input              ce_in;
+
+  reg [31:0] memory [0:255];
+
+  // a write replaces the word and reads the old one
+  // the output is unknown after an edge without ce_in
+  always @(posedge clk)
+    if (ce_in) begin
+      if (we_in)
+        memory[addr_in] <= wd_in;
+      rd_out <= memory[addr_in];
+    end else
+      rd_out <= {32{1'bx}};
+
+endmodule

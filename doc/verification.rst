@@ -1,0 +1,267 @@
+Vertex selector verification
+============================
+
+The testbench drives the vertex selector through its pins alone and checks every decision word, every AXI4-Lite response and the handshakes against the reference model and the Vertex selector specification. It was written from the specification and the Vertex selector interface, without reference to the RTL. Each run reads its stimulus and expected results from case files that ``tests/cases/gen_cases.py`` generates with the reference model. Verilator builds the testbench with ``--binary --timing``, sign-off runs it as described in section Running, and the four-state simulator runs the same files.
+
+Testbench
+---------
+
+``tb/vertex_selector_tb.sv`` holds the top module ``vertex_selector_tb``. It instantiates the block as ``dut`` with its default parameters and includes the body of the testbench from ``tb/vertex_selector_bench.svh``. ``tb/vertex_selector_sizes_tb.sv`` includes the same body and passes its own ``SEED_SLOTS`` to the block. It serves only the runs at other sizes, so the sign-off testbench overrides no parameter.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Generated as
+   * - ``clk_core``
+     - period from ``+period_ns`` (0.8695 ns in every run, 0.870 ns at Verilator's 1 ps resolution)
+   * - ``clk_axi``
+     - toggled at every rising edge of ``clk_core``, in the same time step, so it is ``clk_core``/2 in phase
+   * - ``clk_seed``
+     - 1.28 ns, with its first edge 0.3137 ns after time 0 so that its edges sweep the core edges
+
+All three resets are asserted from time 0 and released at 11.1 (``rst_seed_n``), 12.3 (``rst_core_n``) and 13.7 (``rst_axi_n``) core periods. A reset within a run is asserted 0.37 core periods after the point the script has reached and released 0.29 core periods after its last counted edge, so neither change meets a clock edge.
+
+Outputs are sampled at the rising edge of their clock and inputs change 0.1 ns later, with blocking assignments. Verilator turns a nonblocking assignment in an initial block into a blocking one, so a testbench that drove its inputs with nonblocking assignments at the edge would race the design in Verilator and not in other simulators.
+
+Each stream driver offers its beats in order. A beat carries an earliest core cycle, counted from the last mark of the script, and a number of idle cycles before it. A hold stops a stream before a given beat. A release made between edges offers the held beat in the very next cycle, which gives the transfers in the first cycle after a reset ends. The track driver keeps its beat offered through ``rst_core_n``, as a sender that is not reset would.
+
+The AXI4-Lite master sends the address and data of a write together, or either one first with one idle cycle before the other. ``axi_bready`` and ``axi_rready`` stay high, and every response is queued with the cycle it came in. The protection inputs carry fixed values, which the block ignores.
+
+Case files
+----------
+
+``python3 tests/cases/gen_cases.py`` writes a folder per run under ``tests/cases``. Each file begins with a comment line that names the command that generated it. The testbench reads them with ``$readmemh`` from ``+cases`` (default ``tests/cases``) and ``+test``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Line
+     - Contents
+   * - ``run.hex``
+     - 32 bits
+     - numbers of track beats, seed beats, expected decisions and script operations, figure flags, watchdog limit in core cycles
+   * - ``trk.hex``
+     - 448 bits
+     - ``trk_data``, ``trk_keep`` (384), ``trk_last`` (388), ``trk_event`` (399:392), idle cycles (415:400), earliest cycle (447:416)
+   * - ``seed.hex``
+     - 128 bits
+     - ``seed_data``, ``seed_keep`` (64), ``seed_last`` (65), ``seed_event`` (79:72), idle seed cycles (95:80), earliest core cycle (127:96)
+   * - ``dec.hex``
+     - 256 bits
+     - expected decision word, index of the event's last track beat (159:128) and of the last seed beat it is timed from (191:160), latency rule flags (192 to 194 and 244), choice by resume beat (243:195)
+   * - ``ops.hex``
+     - 192 bits
+     - the script: AXI4-Lite accesses with expected response and read data under a mask, waits, holds, resets, marks and the end
+   * - ``tables.hex``
+     - 32 bits
+     - table contents in the layout of one lane (1,024 words, loaded by broadcast) or of four lanes (4,096 words, loaded lane by lane)
+
+The generator pairs track events and seed lists as the specification's pairing table does and checks the result against the model's ``pair_streams``. It calls the model's ``decide`` for each pair with the registers and table contents that the script has set by then, and with ``reset_error`` and ``seed_error`` where a reset calls for them. The power-on reset counts as an ``rst_core_n``, so the first track event and the first seed list of every run carry ``reset_error``. ``--seed-slots`` writes the cases for another ``SEED_SLOTS``, ``--out`` another folder, and ``--wrong`` inverts bit 19 of the first expected decision of each run it writes.
+
+After ``rst_core_n`` the track stream resumes at a beat that depends on when the block lowered ``trk_ready``. For the event cut by that reset the generator therefore writes one expected decision for each of 24 resume beats, and the testbench takes the one for the beat at which the stream actually resumed.
+
+Checks
+------
+
+Every decision word is compared in order and bit for bit with its expected word, apart from ``latency`` and ``late``. A mismatch is reported with the run, the decision's place, the event number and each field that differs, with both values. A decision that nothing expects fails, and so does an expected decision that never comes.
+
+The testbench measures latency at the pins. A track beat belongs to the core cycle whose rising edge accepts it, and a seed beat to the core cycle that ends at the first core edge after its acceptance. L is the later of the two for the event, and the latency at the pins is the cycle of ``dec_valid`` minus L. The ``latency`` field is then checked as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Event
+     - ``latency`` field
+   * - last seed beat accepted at least 7 cycles before the last track beat
+     - equal to the latency at the pins, saturated at 1023
+   * - last seed beat later
+     - from the latency at the pins minus 6 to the latency at the pins
+   * - decided with ``missing_seeds``
+     - from the latency at the pins, timed from the list that retired the event, minus 6, to the cycles since the last track beat
+   * - list that may wait for a seed store half (runs ``outside`` and the late lists of ``pairing``)
+     - from 0 to the latency at the pins
+
+In every case ``late`` must equal ``latency`` > 192. In the runs that keep the latency condition the latency at the pins must be at most 192.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Check
+   * - readies in reset
+     - ``trk_ready`` (``rst_core_n``), ``seed_ready`` (``rst_seed_n`` or ``rst_core_n``) and ``axi_awready``, ``axi_wready`` and ``axi_arready`` (``rst_axi_n`` or ``rst_core_n``) are low from the fourth edge of their clock after the reset asserts and at the first two edges after it ends
+   * - AXI4-Lite responses
+     - response code and read data under a mask as the script gives them. A response with no access open fails, so an access given up at ``rst_axi_n`` must get none, and no access may be open at the end
+   * - table access behind lookups
+     - at most 28 core cycles from the handshake to the response (20 in the core and four AXI cycles for the slave), and exactly one cycle of ``trk_ready`` low on a stream that offers a beat in every cycle
+   * - write and read together
+     - both accepted at the same edge, and the read returns the written value
+   * - counters
+     - ``EVENTS``, ``ACCEPTS``, ``ERRORS``, ``LATE`` and ``LATENCY_MAX`` equal the testbench's own counts since the last ``rst_core_n`` or clear
+   * - unknown values
+     - none on the handshake outputs after cycle 8, on ``dec_data`` with ``dec_valid`` or on a response
+   * - watchdog
+     - a run ends with a failure after three times its estimated length plus 20,000 core cycles, and every AXI4-Lite handshake and response has its own limit
+
+A failure prints ``BENCH FAIL`` with the reason and calls ``$error`` at the end of the run. After ten failures the run stops. A run prints ``BENCH PASS`` as its last line only when every check has passed.
+
+Runs
+----
+
+Every run loads the tables over AXI4-Lite and reads ``ID`` and ``CONFIG`` first. The geometric tables of the model are loaded by broadcast writes to 0x8000 to 0x8FFF, except in ``random``, which loads random contents that differ by lane.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 50 20 16
+
+   * - Run
+     - Contents
+     - Covers
+     - Figures
+   * - ``workload``
+     - 48 events of 256 tracks and 8 seeds, one every 112 cycles, with taus near a common vertex and pile-up in the cones, and cuts that accept about half. The seed lag runs through -40, -12, 4, 8, -3, 0, 6 and -20 cycles, so successive L lie at least 101 cycles apart. Counters at the end.
+     - DR-7 (inside), DR-8
+     - ``cycles_per_event``, ``latency_cycles``
+   * - ``random``
+     - 36 events in three register settings, 0 to 257 tracks with every track field random, 0 to 9 seeds, cones aimed at the seeds so that bundles overflow, partial and empty closing beats, empty events and idle cycles on both streams. Then 120 events whose 2 to 5 seeds each get six aimed tracks that pass quality, so that nearly every decision carries a best pair with large momenta. Random per-lane tables throughout.
+     - record arithmetic, flags, per-lane tables
+     - ``latency_cycles``
+   * - ``reset_core``
+     - ``rst_core_n`` with event 14 complete, event 15 cut after 24 or more beats, its list cut after 3 seeds, and a table write and read waiting behind lookups. Then the tail of event 15 with ``reset_error``, registers back at their defaults, SLVERR for both accesses with read data 0, and traffic. A second reset cuts tracks whose list is complete (review case 1).
+     - DR-4, DR-5, DR-6, R2-1
+     -
+   * - ``reset_seed``
+     - ``rst_seed_n`` cutting a list after 4 seeds while its tracks run and a table write waits, giving ``seed_error`` for that event, and a second reset with two complete lists in the store and the next complete in the FIFO, giving ``missing_seeds`` and ``seed_error`` (review case 1)
+     - DR-4, R2-1
+     -
+   * - ``reset_axi``
+     - ``rst_axi_n`` with a table write and read accepted together and waiting behind lookups, while a seed list goes out slowly: no response, the write cancelled, the register read in the first cycle after the reset correct, registers and traffic untouched. A second pulse while idle, with a write in the first cycle after it.
+     - DR-5
+     -
+   * - ``axi``
+     - ``ID``, ``CONFIG``, defaults, address bits 1:0, byte strobes, widths, either order of address and data, SLVERR for read-only and unmapped addresses with nothing written, table writes with a partial strobe refused, per-lane and broadcast writes with read-back of the reserved bits, polar-slope staging, a write and a read together, table accesses behind full track traffic, ``LATENCY_MAX`` clear, ``STATUS`` idle
+     - interface section AXI4-Lite port and Tables
+     - ``latency_cycles``
+   * - ``worst_latency``
+     - 8 events of 8 seeds whose bundles each take six matches from the last two beats, one of them in the last lane of the last beat, with the last seed 1 to 11 cycles after the last track
+     - DR-1
+     - ``latency_cycles``
+   * - ``far_vertex``
+     - 15 events with vertices from -4096 to 4095 (up to 205 mm from z = 0): first the design review's twelve unit-weight tracks at 99.0 and 101.0 mm (``chi2`` 4799, ``z_vertex`` 1999), then tracks in 0.1 mm steps at weights 1 to 15, ``chi2`` below and at its saturation, ``z_vertex`` clamped at both ends, cuts on ``chi2``, ``d0``, mass and seed E\ :sub:`T`, and a bundle whose leading track is a later entry with a large ``d0``. No bundle overflows, and the other tracks lie outside every cone.
+     - DR-2, DR-9
+     - ``latency_cycles``
+   * - ``outside``
+     - 23 events with successive L as close as 52 cycles, so that waits for the fit engines build up and decisions turn late, then spacing that lets them recover
+     - DR-7 (outside)
+     - ``latency_outside_cycles``
+   * - ``pairing``
+     - missing lists, lists without tracks, a list older than the waiting track event, event numbers wrapping through 255 to 6, two events decided without seeds in a row, review case 2 (events 7 and 8 fill the buffer, event 9 waits with ``trk_ready`` low, then three lists back to back) and both forms of review case 1
+     - R2-1, R2-2
+     -
+   * - ``keep_format``
+     - review case 4: 80 beats of three tracks (240 tracks, 192 stored) with ``track_format`` and ``track_overflow``, and 12 other keep patterns, among them a middle beat 0101, closing beats 0010, 1011 and 0000, a middle beat 0000, 65 full beats and a lone lane 3 in beat 64
+     - R2-4
+     - ``latency_cycles``
+
+``FIGURE latency_cycles`` is the largest latency at the pins in a run that keeps the latency condition, and ``FIGURE latency_outside_cycles`` the largest in ``outside``. ``FIGURE cycles_per_event`` is the mean interval between the decisions of events 4 to 44 of ``workload``, whose first and last have the same seed lag.
+
+Running
+-------
+
+``flow/bench.mk`` holds the targets. Build outputs and logs go to ``build/bench``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Action
+   * - ``make cases``
+     - regenerates ``tests/cases``
+   * - ``make bench``
+     - builds with Verilator (``--binary --timing``, 1 ns/1 ps, ``--x-initial unique``, two build jobs) and runs every run from the project's root as ``bench +test=RUN +period_ns=0.8695``, then prints each verdict, time and figure
+   * - ``make bench-wrong``
+     - runs ``far_vertex`` against a case with one wrong expected bit and passes only if the testbench reports that field
+   * - ``make bench-sizes``
+     - regenerates the cases for ``SEED_SLOTS`` of 4, 5, 7 and 8 under ``build/bench/sizes`` and runs every run on ``vertex_selector_sizes_tb`` built with ``-GSEED_SLOTS``
+   * - ``make bench-$(SIM_TOOL)``
+     - runs every run in the four-state simulator named in ``tools/tools.mk`` (tools/README.rst)
+
+The bench entry of ``design.json`` lists ``tb/vertex_selector_tb.sv``, the include folder ``tb``, the data folder ``tests/cases`` and one ``+test=RUN`` for each run above. The sign-off checks of the testbench's form (at most twelve runs, no parameter override, nothing reached inside the design, no DPI and no file written) pass on it. A pass-through parameter in the sign-off testbench is reported as an override, which is why the runs at other sizes have their own top module.
+
+Results
+-------
+
+Every run passes on the RTL in Verilator, at ``SEED_SLOTS`` of 4, 5, 7 and 8, and in the four-state simulator. The eleven runs take about 2.2 s together in Verilator, much of it in the table loads, against 40 s allowed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Core cycles
+     - Decisions
+     - Figures at SEED_SLOTS = 8
+   * - ``workload``
+     - 15,805
+     - 48
+     - ``cycles_per_event`` 112.00, ``latency_cycles`` 180
+   * - ``random``
+     - 58,569
+     - 156
+     - ``latency_cycles`` 180
+   * - ``reset_core``
+     - 12,345
+     - 11
+     -
+   * - ``reset_seed``
+     - 12,239
+     - 12
+     -
+   * - ``reset_axi``
+     - 11,529
+     - 8
+     -
+   * - ``axi``
+     - 12,917
+     - 9
+     - ``latency_cycles`` 180
+   * - ``worst_latency``
+     - 11,365
+     - 8
+     - ``latency_cycles`` 179
+   * - ``far_vertex``
+     - 13,273
+     - 15
+     - ``latency_cycles`` 180
+   * - ``outside``
+     - 12,693
+     - 23
+     - ``latency_outside_cycles`` 270
+   * - ``pairing``
+     - 15,231
+     - 27
+     -
+   * - ``keep_format``
+     - 12,413
+     - 13
+     - ``latency_cycles`` 180
+
+The worst latency inside the condition is 180 cycles at ``SEED_SLOTS`` of 7 and 8, 152 at 5 and 124 at 4. The table accesses behind full track traffic were answered 24 (write) and 26 (read) cycles after their handshake, each with one cycle of ``trk_ready`` low.
+
+At the pins an event whose last beat is a track beat is decided 180 cycles later, and one whose last beat is a seed beat 178 or 179 cycles later, the spread coming from the seed clock's phase. The unwaited latencies therefore differ by at most 2 cycles, a\ :sub:`max` is that of the tracks-last event, a\ :sub:`max` - a\ :sub:`min` is at most 2 cycles, and no event waits for the fit engines when successive L are at least 102 cycles apart. The smallest spacing in ``workload`` was 102 cycles, and no decision there came later than 180 cycles.
+
+The runs also pass from random and all-ones starting values (``+verilator+rand+reset``), with the design's assertions compiled out. With every run listed, sign-off's coverage check reached 99.2% of the RTL's lines and 99.1% of its branches, and its mutant check caught 29 of 30 mutants over all modules and 19 of 20 in control logic.
+
+The testbench fails on a wrong expected value. In a copy of the ``far_vertex`` case outside the repository, bit 0 of the ``chi2`` field of the third expected decision was inverted, and the run printed::
+
+   BENCH FAIL test=far_vertex cycle 10292: decision 2 event 0xa2: chi2 expected 0x7f got 0x7e
+   BENCH FAIL test=far_vertex: 1 failures
+   %Error: tb/vertex_selector_bench.svh:968: Verilog $stop
+
+with exit status 1. ``make bench-wrong`` repeats the demonstration on a case that the generator writes with one wrong bit.
+
+Not covered
+-----------
+
+The testbench reaches only the pins, so the assertions that no bundle entry is read before it is written and that a gather takes only a free bundle half belong in the RTL. A difference of exactly 128 between the numbers of a track event and a seed list is not driven, because both numbers then count as older and the interface asks for increasing numbers. ``STATUS`` is checked for 0 when idle and for non-zero slot and seed store bits when they are full, because the interface does not fix how two full slots are encoded. A decision in the cycle of a ``LATENCY_MAX`` clear cannot be placed from the pins and is not driven.

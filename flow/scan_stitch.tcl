@@ -125,17 +125,16 @@ foreach domain [dict keys $flops] {
   incr total [dict get $counts $domain]
 }
 if {$total > $chain_count} { error "$total chains are needed and only $chain_count scan inputs exist" }
-while {$total < $chain_count} {
-  set longest ""
-  set length 0
-  foreach domain [dict keys $counts] {
-    set each [expr {double([llength [dict get $flops $domain]]) / [dict get $counts $domain]}]
-    if {$each > $length} { set longest $domain; set length $each }
+
+# The constraints time chain 0 against clk_seed and the last chain against clk_axi, so those domains
+# keep one chain each and every spare scan input shortens the clk_core chains.
+foreach domain {clk_seed clk_axi} {
+  if {[dict exists $counts $domain] && [dict get $counts $domain] != 1} {
+    error "$domain needs [dict get $counts $domain] chains, and the constraints allow one"
   }
-  if {$length < 2} break
-  dict incr counts $longest
-  incr total
 }
+dict incr counts clk_core [expr {$chain_count - $total}]
+set total $chain_count
 
 # Flops are ordered in a serpentine over columns and cut into chains of equal length.
 proc centre {inst} {

@@ -1,7 +1,7 @@
 PYTHON ?= python3
 SYNTH_TOP ?= vertex_selector
 SYNTH_DIR ?= build/synth
-SYNTH_PARAMETERS ?= SEED_SLOTS=8
+SYNTH_PARAMETERS ?=
 SYNTH_SOURCES ?= $(if $(wildcard design.json),design.json,rtl/filelist.f)
 SYNTH_SDC ?= constraints/$(SYNTH_TOP)_func.sdc
 SYNTH_SDC_DIR ?= /opt/signoff

@@ -265,3 +265,141 @@ Not covered
 -----------
 
 The testbench reaches only the pins, so the assertions that no bundle entry is read before it is written and that a gather takes only a free bundle half belong in the RTL. A difference of exactly 128 between the numbers of a track event and a seed list is not driven, because both numbers then count as older and the interface asks for increasing numbers. ``STATUS`` is checked for 0 when idle and for non-zero slot and seed store bits when they are full, because the interface does not fix how two full slots are encoded. A decision in the cycle of a ``LATENCY_MAX`` clear cannot be placed from the pins and is not driven.
+
+Scan shift and reset simulation
+-------------------------------
+
+Two short simulations cover what sign-off does not trace: the scan chains of a netlist, and the state of the control outputs once the resets have acted. Both run in the four-state simulator named in ``tools/tools.mk`` with four threads. ``flow/verify.mk`` holds the targets, and their files go to ``build/scan_sim``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Action
+   * - ``make scan-sim``
+     - copies the netlist and chain list (``SCAN_NETLIST`` and ``SCAN_CHAINS``, by default ``6_place.v`` and ``scan_chains.tsv`` of the layout folder) to ``build/scan_sim/input`` and runs ``scripts/scan_shift.py`` on the copies
+   * - ``make four-state``
+     - runs ``scripts/four_state.py`` on the RTL of ``design.json`` with ``rtl/sim_models.f``, then on the copied netlist
+   * - ``make test-scan-sim``
+     - runs the scan check on the cases in ``tests/cases/scan`` and passes only if each fails with its expected findings
+   * - ``make test-four-state``
+     - runs the four-state check on the cases in ``tests/cases/four_state`` in the same way
+
+A routed netlist is checked with ``make scan-sim four-state-netlist SCAN_NETLIST=build/pnr/final.v``. The copies are taken because the layout flow can rewrite its folder while a check runs.
+
+Scan shift
+~~~~~~~~~~
+
+The script first traces every chain in the netlist, from ``scan_out[k]`` back through buffers, inverters and ``SI`` pins to ``scan_in[k]``. The traced chain must hold exactly the flops of the list in the listed order, and every scan flop must lie on a chain. Each link between two flops is searched for inverters, so the polarity of every flop against its chain's input bit comes from the netlist and is written to ``polarity.tsv``. SDFH flops have only an inverted output, so with no inverter in the links a chain of odd length delivers the complement of its input.
+
+The testbench ``tests/scan/scan_shift_tb.sv`` then holds ``scan_en`` at 1, the resets inactive and every functional input at 0, and gives all three clock pins one 10 ns tester clock. Every scan input receives 78 fixed bits (the toggle pattern 0011, a lone one and a lone zero) followed by random bits from ``SCAN_SEED``, for twice the longest chain plus 64 cycles. After edge m a chain of L flops must show input bit m - L at its output, inverted where its polarity says so. An unknown value is allowed only before edge L, while the chain still holds its power-up state.
+
+The check fails on a wrong or unknown bit after the flush, on a traced chain that differs from the list, on a missing scan port or unchained flop, and when the simulator exits with an error or the testbench gives no verdict. For a wrong stream it reports the delay and polarity at which the input does appear at the output, which gives the real chain length.
+
+The simulator runs the placed netlist (72,705 cells and 25 macros) for 1,718 shift cycles in about 2 s, so no faster two-state simulator is needed. The kit's cell models cover the RVT cells only. The run-time copy of the netlist therefore names every LVT and SLVT cell after its RVT twin, which has the same function. The macros use the models in ``rtl/macro_models``. The specify blocks of the cell models stay in, and their path delays and timing limits are all zero. A race in this zero-delay simulation, where a flop on a deeper clock branch captured its neighbour's new value, would show as a chain one flop short, so it could not pass unseen.
+
+Four-state reset
+~~~~~~~~~~~~~~~~
+
+``tests/scan/four_state_tb.sv`` starts the block from unknown with every input at a known value and ``scan_en`` at 0. The clocks run as in the top-level testbench. All three resets are held low for 16 core cycles and released. After 64 idle core cycles ``rst_axi_n`` is pulsed alone for 8 of its cycles, then ``rst_seed_n`` for 16 and ``rst_core_n`` for 16, each followed by 64 idle core cycles. A write of ``CONE_R2``, its read-back and a read of ``ID`` come last, each answered OKAY with the expected data within 64 AXI cycles. The run lasts 411 core cycles.
+
+From the fourth edge of each clock on, every output is sampled half a period after each rising edge of its clock.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Output
+     - Sampled
+     - Unknown value
+   * - ``trk_ready``, ``dec_valid``, ``seed_ready``, ``axi_awready``, ``axi_wready``, ``axi_arready``, ``axi_bvalid``, ``axi_rvalid``
+     - always
+     - fails
+   * - ``axi_bresp``, ``axi_rresp`` and ``axi_rdata``, ``dec_data``
+     - while their valid is high
+     - fails
+   * - ``axi_bresp``, ``axi_rresp``, ``axi_rdata``, ``dec_data``, ``scan_out``
+     - always
+     - listed
+
+Results
+~~~~~~~
+
+The placed netlist passes the scan shift check. Its chains are those of the list, and no bit was wrong or unknown after the flush.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Domain
+     - Flops each
+     - Bits checked at the output
+   * - 0
+     - ``clk_seed``
+     - 827
+     - 892
+   * - 1 to 18
+     - ``clk_core``
+     - 650 or 651
+     - 1,068 or 1,069
+   * - 19
+     - ``clk_axi``
+     - 115
+     - 1,604
+
+Placement buffered 260 of the 12,670 links (12,650 into ``SI`` pins and 20 to the outputs), 128 of them with 258 inverters in pairs, so every link keeps its polarity. The outputs of chains 0, 3, 5, 7, 9, 12, 14, 16, 18 and 19 are the complements of their inputs.
+
+No control output is unknown once its reset has acted, in the RTL or in the placed netlist. The outputs below were unknown and are only listed, because a master reads them only with their valid.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Output
+     - Unknown
+   * - ``axi_bresp``
+     - from power-up until the first write response, because the register has no reset
+   * - ``axi_rresp``, ``axi_rdata``
+     - from power-up until the first read response, for the same reason
+   * - ``dec_data``
+     - from power-up until the first decision (none in this run)
+   * - ``scan_out``
+     - in the netlist, throughout, since the chains end on datapath flops without reset
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Time
+   * - ``make scan-sim``
+     - 4.4 s
+   * - ``make test-scan-sim``
+     - 20 s
+   * - ``make four-state``
+     - 1.6 s
+   * - ``make test-four-state``
+     - 1.7 s
+
+Both checks were seen to fail. Each case of ``tests/cases/scan`` names one edit that ``make_case.py`` makes to copies of the real netlist and chain list under ``build/scan_sim/cases``, and each case of ``tests/cases/four_state`` one line that ``make_case.py`` removes from a copy of an RTL file.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Edit
+     - Findings
+   * - ``swapped_scan_inputs``
+     - the ``SI`` connections of positions 100 and 101 of chain 5 exchanged
+     - 650 flops traced against 651 listed, one flop on no chain, the stream arriving after 650 edges
+   * - ``short_list``
+     - position 300 of chain 12 taken out of the list
+     - 651 flops traced against 650 listed, the stream arriving after 651 edges
+   * - ``cut_output``
+     - ``scan_out[9]`` tied to 0
+     - the path of chain 9 ending at a constant, 651 flops on no chain, wrong bits at the output
+   * - ``no_bvalid_reset``
+     - the reset of ``axi_bvalid`` removed
+     - ``axi_bvalid`` unknown from 6.5 ns, the AXI readies unknown from 18.7 ns, and no response to the access
+   * - ``no_trk_ready_reset``
+     - the reset of ``trk_ready`` removed
+     - ``trk_ready`` unknown through the power-up reset
+
+The unedited copies (case ``good`` in each folder) pass. The scan shift check has run on the placed netlist only, and the routed netlist is still to be checked. The capture and the functional paths in scan mode are not simulated.

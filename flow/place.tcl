@@ -44,7 +44,7 @@ if {$step eq "global"} {
   puts $report "wns [sta::format_time [sta::worst_slack_cmd max] 1]"
   puts $report "tns [sta::format_time [sta::total_negative_slack_cmd max] 1]"
 
-  # The scan ports are timed against clk_core, so a chain of another domain shows a crossing there.
+  # functional paths alone, beside the full figure
   set inputs [lsearch -all -inline -not -glob [lmap port [all_inputs] { get_full_name $port }] scan_in*]
   set outputs [lsearch -all -inline -not -glob [lmap port [all_outputs] { get_full_name $port }] scan_out*]
   set starts [concat [all_registers -clock_pins] [get_ports $inputs]]

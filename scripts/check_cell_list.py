@@ -113,14 +113,14 @@ DECLARATIONS = {
 def verilog_tokens(text):
     tokens = []
     position = 0
+    line = 1
     while position < len(text):
         match = VERILOG_TOKEN.match(text, position)
         if match is None:
-            line = text.count("\n", 0, position) + 1
             raise CheckError(f"line {line}: cannot parse Verilog text")
         if match.lastgroup not in ("space", "comment", "attribute", "directive"):
-            line = text.count("\n", 0, position) + 1
             tokens.append((match.group(), line))
+        line += match.group().count("\n")
         position = match.end()
     return tokens
 

@@ -50,7 +50,7 @@ Case files
      - ``seed_data``, ``seed_keep`` (64), ``seed_last`` (65), ``seed_event`` (79:72), idle seed cycles (95:80), earliest core cycle (127:96)
    * - ``dec.hex``
      - 256 bits
-     - expected decision word, index of the event's last track beat (159:128) and of the last seed beat it is timed from (191:160), latency rule flags (192 to 194 and 244), choice by resume beat (243:195)
+     - expected decision word, index of the event's last track beat (159:128) and of the last seed beat it is timed from (191:160), latency rule flags (192 to 194 and 244), choice by resume beat (243:195), choice of words after a register write (245, with the count and place in 211:196)
    * - ``ops.hex``
      - 192 bits
      - the script: AXI4-Lite accesses with expected response and read data under a mask, waits, holds, resets, marks and the end
@@ -58,9 +58,11 @@ Case files
      - 32 bits
      - table contents in the layout of one lane (1,024 words, loaded by broadcast) or of four lanes (4,096 words, loaded lane by lane)
 
-The generator pairs track events and seed lists as the specification's pairing table does and checks the result against the model's ``pair_streams``. It calls the model's ``decide`` for each pair with the registers and table contents that the script has set by then, and with ``reset_error`` and ``seed_error`` where a reset calls for them. The power-on reset counts as an ``rst_core_n``, so the first track event and the first seed list of every run carry ``reset_error``. ``--seed-slots`` writes the cases for another ``SEED_SLOTS``, ``--out`` another folder, and ``--wrong`` inverts bit 19 of the first expected decision of each run it writes.
+The generator pairs track events and seed lists as the specification's pairing table does and checks the result against the model's ``pair_streams``. It calls the model's ``decide`` for each pair with the registers and table contents that the script has set by then, and with ``reset_error`` and ``seed_error`` where a reset calls for them. The power-on reset counts as an ``rst_core_n``, so the first track event and the first seed list of every run carry ``reset_error``. ``--seed-slots`` writes the cases for another ``SEED_SLOTS``, ``--out`` another folder, and ``--wrong`` inverts bit 19 of the first expected decision of each run it writes, and of every word of its first decision with a choice of words.
 
 After ``rst_core_n`` the track stream resumes at a beat that depends on when the block lowered ``trk_ready``. For the event cut by that reset the generator therefore writes one expected decision for each of 24 resume beats, and the testbench takes the one for the beat at which the stream actually resumed.
+
+A register write that meets an event in flight may take effect for it or not. The generator then writes the decision under the old registers and under the new ones, and the testbench accepts either word. An event decided partly under each setting matches neither and fails.
 
 Checks
 ------
@@ -141,19 +143,19 @@ Every run loads the tables over AXI4-Lite and reads ``ID`` and ``CONFIG`` first.
      - DR-5
      -
    * - ``axi``
-     - ``ID``, ``CONFIG``, defaults, address bits 1:0, byte strobes, widths, either order of address and data, SLVERR for read-only and unmapped addresses with nothing written, table writes with a partial strobe refused, per-lane and broadcast writes with read-back of the reserved bits, polar-slope staging, a write and a read together, table accesses behind full track traffic, ``LATENCY_MAX`` clear, ``STATUS`` idle
-     - interface section AXI4-Lite port and Tables
+     - ``ID``, ``CONFIG``, defaults, address bits 1:0, byte strobes, widths, either order of address and data, SLVERR for read-only and unmapped addresses with nothing written (address and data in each order), table writes with a partial strobe refused, per-lane and broadcast writes with read-back of the reserved bits, polar-slope staging, a write and a read together (also a refused write with a read), table accesses behind full track traffic, ``LATENCY_MAX`` clear, ``STATUS`` idle. Last, ``CHI2_MAX`` writes, alternately 0 and its default, 60 to 140 cycles after the last track beat of five single events and of the first of three pairs of events back to back. Every such event has five active seeds and all ten pairs valid, and must be decided wholly under the old cut or wholly under the new one.
+     - interface sections AXI4-Lite port, Tables, Collisions and orders
      - ``latency_cycles``
    * - ``worst_latency``
      - 8 events of 8 seeds whose bundles each take six matches from the last two beats, one of them in the last lane of the last beat, with the last seed 1 to 11 cycles after the last track
      - DR-1
      - ``latency_cycles``
    * - ``far_vertex``
-     - 15 events with vertices from -4096 to 4095 (up to 205 mm from z = 0): first the design review's twelve unit-weight tracks at 99.0 and 101.0 mm (``chi2`` 4799, ``z_vertex`` 1999), then tracks in 0.1 mm steps at weights 1 to 15, ``chi2`` below and at its saturation, ``z_vertex`` clamped at both ends, cuts on ``chi2``, ``d0``, mass and seed E\ :sub:`T`, and a bundle whose leading track is a later entry with a large ``d0``. No bundle overflows, and the other tracks lie outside every cone.
+     - 19 events with vertices from -4096 to 4095 (up to 205 mm from z = 0): first the design review's twelve unit-weight tracks at 99.0 and 101.0 mm (``chi2`` 4799, ``z_vertex`` 1999), then tracks in 0.1 mm steps at weights 1 to 15, ``chi2`` below and at its saturation, ``z_vertex`` clamped at both ends, cuts on ``chi2``, ``d0``, mass and seed E\ :sub:`T`, and a bundle whose leading track is a later entry with a large ``d0``. Four more events at ``D0_MAX`` = 150 give the leading tracks of their four bundles ``d0`` values from -256 to 150, negative values within 128 of the cut among them, so that some pairs pass and others are refused by one bundle's ``d0`` alone. No bundle overflows, and the other tracks lie outside every cone.
      - DR-2, DR-9
      - ``latency_cycles``
    * - ``outside``
-     - 23 events with successive L as close as 52 cycles, so that waits for the fit engines build up and decisions turn late, then spacing that lets them recover
+     - 23 events with successive L as close as 52 cycles, so that waits for the fit engines build up and decisions turn late, then spacing that lets them recover. Then three pairs of track events sent back to back with their lists ahead, a single event between the pairs, so that the second event of a pair finishes gathering while the fit engines still work on the first, once in each bundle half
      - DR-7 (outside)
      - ``latency_outside_cycles``
    * - ``pairing``
@@ -182,7 +184,7 @@ Running
    * - ``make bench``
      - builds with Verilator (``--binary --timing``, 1 ns/1 ps, ``--x-initial unique``, two build jobs) and runs every run from the project's root as ``bench +test=RUN +period_ns=0.8695``, then prints each verdict, time and figure
    * - ``make bench-wrong``
-     - runs ``far_vertex`` against a case with one wrong expected bit and passes only if the testbench reports that field
+     - runs ``far_vertex`` and ``axi`` against cases with one wrong expected bit and passes only if the testbench reports that field, and for ``axi`` also that no word of a decision with a choice matched
    * - ``make bench-sizes``
      - regenerates the cases for ``SEED_SLOTS`` of 4, 5, 7 and 8 under ``build/bench/sizes`` and runs every run on ``vertex_selector_sizes_tb`` built with ``-GSEED_SLOTS``
    * - ``make bench-$(SIM_TOOL)``
@@ -193,7 +195,7 @@ The bench entry of ``design.json`` lists ``tb/vertex_selector_tb.sv``, the inclu
 Results
 -------
 
-Every run passes on the RTL in Verilator, at ``SEED_SLOTS`` of 4, 5, 7 and 8, and in the four-state simulator. The eleven runs take about 2.2 s together in Verilator, much of it in the table loads, against 40 s allowed.
+Every run passes on the RTL in Verilator, at ``SEED_SLOTS`` of 4, 5, 7 and 8, and in the four-state simulator. The eleven runs take about 2 s together in Verilator, much of it in the table loads, against 40 s allowed.
 
 .. list-table::
    :header-rows: 1
@@ -223,20 +225,20 @@ Every run passes on the RTL in Verilator, at ``SEED_SLOTS`` of 4, 5, 7 and 8, an
      - 8
      -
    * - ``axi``
-     - 12,917
-     - 9
+     - 15,645
+     - 20
      - ``latency_cycles`` 180
    * - ``worst_latency``
      - 11,365
      - 8
      - ``latency_cycles`` 179
    * - ``far_vertex``
-     - 13,273
-     - 15
+     - 13,973
+     - 19
      - ``latency_cycles`` 180
    * - ``outside``
-     - 12,693
-     - 23
+     - 14,661
+     - 31
      - ``latency_outside_cycles`` 270
    * - ``pairing``
      - 15,231
@@ -251,7 +253,9 @@ The worst latency inside the condition is 180 cycles at ``SEED_SLOTS`` of 7 and 
 
 At the pins an event whose last beat is a track beat is decided 180 cycles later, and one whose last beat is a seed beat 178 or 179 cycles later, the spread coming from the seed clock's phase. The unwaited latencies therefore differ by at most 2 cycles, a\ :sub:`max` is that of the tracks-last event, a\ :sub:`max` - a\ :sub:`min` is at most 2 cycles, and no event waits for the fit engines when successive L are at least 102 cycles apart. The smallest spacing in ``workload`` was 102 cycles, and no decision there came later than 180 cycles.
 
-The runs also pass from random and all-ones starting values (``+verilator+rand+reset``), with the design's assertions compiled out. With every run listed, sign-off's coverage check reached 99.2% of the RTL's lines and 99.1% of its branches, and its mutant check caught 29 of 30 mutants over all modules and 19 of 20 in control logic.
+In ``axi`` the ``CHI2_MAX`` write 60 cycles after the last beat took effect for its event, and the later writes to single events did not. In each pair the first event kept the old cut and the second took the new one, so the last round of an event is still judged with its own cut when the next event's fit has begun.
+
+The runs also pass from random and all-ones starting values (``+verilator+rand+reset``), with the design's assertions compiled out. With every run listed at ``SEED_SLOTS`` = 5, sign-off's coverage check reached 99.2% of the RTL's lines and 99.1% of its branches, and its mutant check caught 28 of 30 mutants over all modules and 20 of 20 in control logic.
 
 The testbench fails on a wrong expected value. In a copy of the ``far_vertex`` case outside the repository, bit 0 of the ``chi2`` field of the third expected decision was inverted, and the run printed::
 
@@ -264,7 +268,9 @@ with exit status 1. ``make bench-wrong`` repeats the demonstration on a case tha
 Not covered
 -----------
 
-The testbench reaches only the pins, so the assertions that no bundle entry is read before it is written and that a gather takes only a free bundle half belong in the RTL. A difference of exactly 128 between the numbers of a track event and a seed list is not driven, because both numbers then count as older and the interface asks for increasing numbers. ``STATUS`` is checked for 0 when idle and for non-zero slot and seed store bits when they are full, because the interface does not fix how two full slots are encoded. A decision in the cycle of a ``LATENCY_MAX`` clear cannot be placed from the pins and is not driven.
+The testbench reaches only the pins, so the assertions that no bundle entry is read before it is written and that a gather takes only a free bundle half belong in the RTL. A difference of exactly 128 between the numbers of a track event and a seed list is not driven, because both numbers then count as older and the interface asks for increasing numbers. ``STATUS`` is checked for 0 when idle and for non-zero slot and seed store bits when they are full, because the interface does not fix how two full slots are encoded. A decision in the cycle of a ``LATENCY_MAX`` clear cannot be placed from the pins and is not driven. Two branches of the AXI4-Lite slave are also left unreached. Refused writes with address and data in each order, a refused write together with a read, a table write behind lookups together with a register read, and ``rst_core_n`` or ``rst_axi_n`` with a lone write or read waiting were tried, and none reached them.
+
+At ``SEED_SLOTS`` = 5 the gatherer finishes an event every 71 cycles at the fastest and a fit lasts 72, so an event that finishes gathering while the fit engines are busy waits exactly one cycle. A fault that keeps the bundle half of such an event for only that one cycle therefore changes no output at this size and survives the mutant check. ``outside`` catches it at ``SEED_SLOTS`` = 8, where the fit lasts 100 cycles and such an event waits longer.
 
 Scan shift and reset simulation
 -------------------------------

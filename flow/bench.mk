@@ -46,11 +46,16 @@ bench: $(BENCH_DIR)/verilator/bench
 # the bench must reject a deliberately wrong expected decision
 bench-wrong: $(BENCH_DIR)/verilator/bench
 	rm -rf $(BENCH_DIR)/wrong
-	$(BENCH_PYTHON) tests/cases/gen_cases.py --wrong --out $(BENCH_DIR)/wrong far_vertex > /dev/null
+	$(BENCH_PYTHON) tests/cases/gen_cases.py --wrong --out $(BENCH_DIR)/wrong far_vertex axi > /dev/null
 	-$(BENCH_DIR)/verilator/bench +verilator+seed+1 +test=far_vertex +cases=$(BENCH_DIR)/wrong $(BENCH_PERIOD) \
 	  > $(BENCH_DIR)/wrong/far_vertex.log 2>&1
 	grep 'BENCH FAIL.*decision 0 .*track_count expected' $(BENCH_DIR)/wrong/far_vertex.log
 	! grep -q '^BENCH PASS' $(BENCH_DIR)/wrong/far_vertex.log
+	-$(BENCH_DIR)/verilator/bench +verilator+seed+1 +test=axi +cases=$(BENCH_DIR)/wrong $(BENCH_PERIOD) \
+	  > $(BENCH_DIR)/wrong/axi.log 2>&1
+	grep 'decision 9: none of its 2 expected words matches' $(BENCH_DIR)/wrong/axi.log
+	grep 'BENCH FAIL.*decision 9 .*track_count expected' $(BENCH_DIR)/wrong/axi.log
+	! grep -q '^BENCH PASS' $(BENCH_DIR)/wrong/axi.log
 
 # DR-10: the design at each accepted SEED_SLOTS, cases regenerated for it under build/
 bench-sizes: $(BENCH_SOURCES)

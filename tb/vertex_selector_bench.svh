@@ -500,6 +500,22 @@ task automatic check_decision(input logic [127:0] got);
              count);
     entry = dec_mem[dec_next + pick];
     dec_next += count;
+  end else if (entry[245]) begin
+    // a register write met the event in flight, so the old and the new registers are both right
+    count = int'(entry[203:196]);
+    pick = -1;
+    for (int k = 0; k < count; k++)
+      if (pick < 0 && (dec_mem[dec_next + k][127:0] & ~timing_mask) === (got & ~timing_mask))
+        pick = k;
+    if (pick < 0) begin
+      $display("decision %0d: none of its %0d expected words matches, compared with the first", dec_seen - 1,
+               count);
+      pick = 0;
+    end else begin
+      $display("decision %0d: expected word %0d of %0d", dec_seen - 1, pick + 1, count);
+    end
+    entry = dec_mem[dec_next + pick];
+    dec_next += count;
   end else begin
     dec_next++;
   end

@@ -203,21 +203,29 @@ class Case:
         self.seeds_waiting = seeds
         return decided
 
-    def decide(self, reset_error=(), seed_error=(), bound=False, steady=(), queued=False):
+    def decide(self, reset_error=(), seed_error=(), bound=False, steady=(), queued=False, either=None):
         """Decisions of every track event that can be paired now; flags are given by event number.
 
         queued marks events whose list may wait in the seed FIFO for a store half, so that the
         latency field, which counts from the list's arrival in the store, is only bounded by the pins.
+        either maps event numbers to the registers before a write that met the event in flight,
+        which may then be decided with the old registers or the new ones.
         """
         count = 0
         for (track_beats, track_last), (seed_beats, seed_last), missing in self.pairs():
             number = vm.event_number(track_beats)
             first = ("trk", track_last) in self.first_after_reset or (
                 not missing and ("seed", seed_last) in self.first_after_reset)
-            word = vm.decide(track_beats, None if missing else seed_beats, self.regs, self.tables, self.slots,
-                             first or number in reset_error, number in seed_error)
-            self.dec.append({"word": word, "trk": track_last, "seed": seed_last, "any": missing,
-                             "bound": bound and not missing, "steady": number in steady, "queued": queued})
+            words = [vm.decide(track_beats, None if missing else seed_beats, regs, self.tables, self.slots,
+                               first or number in reset_error, number in seed_error)
+                     for regs in ([either[number]] if either and number in either else []) + [self.regs]]
+            words = list(dict.fromkeys(words))
+            for position, word in enumerate(words):
+                entry = {"word": word, "trk": track_last, "seed": seed_last, "any": missing,
+                         "bound": bound and not missing, "steady": number in steady, "queued": queued}
+                if len(words) > 1:
+                    entry["either"] = (len(words), position)
+                self.dec.append(entry)
             count += 1
         return count
 
@@ -238,6 +246,8 @@ class Case:
                 continue
             if "variant" in entry:
                 skip = entry["variant"][0] - 1
+            if "either" in entry:
+                skip = entry["either"][0] - 1
             count += 1
         return count
 
@@ -288,6 +298,12 @@ class Case:
             # one expected track_count off by one, for the testbench to reject
             header += "// deliberately wrong: the first expected decision has track_count bit 0 inverted\n"
             self.dec[0]["word"] ^= 1 << 19
+            choices = [position for position, entry in enumerate(self.dec) if "either" in entry]
+            if choices:
+                header += "// and so has every expected word of the first decision with a choice of words\n"
+                first = choices[0]
+                for entry in self.dec[first:first + self.dec[first]["either"][0]]:
+                    entry["word"] ^= 1 << 19
         table_words = []
         for lane in (self.initial_tables if self.per_lane else self.initial_tables[:1]):
             table_words += self.lane_words(lane)
@@ -330,6 +346,9 @@ class Case:
         if "variant" in entry:
             count, position, low = entry["variant"]
             word |= 1 << 195 | count << 196 | position << 204 | low << 212
+        if "either" in entry:
+            count, position = entry["either"]
+            word |= count << 196 | position << 204 | 1 << 245
         word |= int(entry.get("queued", False)) << 244
         return f"{word:064x}"
 
@@ -788,21 +807,24 @@ def axi(case):
         case.write_register(name, vm.DEFAULT_REGS[name], order=2)
     case.check_registers()
 
-    # read-only and unmapped addresses
-    for address in (ID, CONFIG, EVENTS, ACCEPTS, ERRORS, LATE, STATUS):
-        case.op("write", address, 0xFFFFFFFF, resp=SLVERR)
+    # read-only and unmapped addresses, with address and data in every order
+    for position, address in enumerate((ID, CONFIG, EVENTS, ACCEPTS, ERRORS, LATE, STATUS)):
+        case.op("write", address, 0xFFFFFFFF, resp=SLVERR, order=position % 3)
     case.op("read", ID, expected=ID_VALUE)
     case.op("read", CONFIG, expected=config_value(case.slots), mask=0x7F)
-    for address in (0x003C, 0x0040, 0x0100, 0x1008, 0x3FFC, 0x9000, 0x9008, 0xC000, 0xFFFC):
-        case.op("write", address, 0x12345678, resp=SLVERR)
+    for position, address in enumerate((0x003C, 0x0040, 0x0100, 0x1008, 0x3FFC, 0x9000, 0x9008, 0xC000, 0xFFFC)):
+        case.op("write", address, 0x12345678, resp=SLVERR, order=position % 3)
         case.op("read", address, resp=SLVERR, mask=0)
+    case.op("write_read_issue", ID, 0xFFFFFFFF, expected=ID)
+    case.op("wait_b", resp=SLVERR)
+    case.op("wait_r", expected=ID_VALUE)
     case.check_registers()
     case.op("read", table_address(None, "curvature", 0), expected=case.tables[0]["curvature"][0])
     case.op("read", table_address(None, "curvature", 2), expected=case.tables[0]["curvature"][2])
 
     # table writes with a partial strobe are refused
-    for strobe in (0b0111, 0b0001, 0b0000):
-        case.op("write", table_address(1, "azimuth", 3), 0xDEADBEEF, strobe=strobe, resp=SLVERR)
+    for position, strobe in enumerate((0b0111, 0b0001, 0b0000)):
+        case.op("write", table_address(1, "azimuth", 3), 0xDEADBEEF, strobe=strobe, resp=SLVERR, order=position)
     case.op("read", table_address(1, "azimuth", 3), expected=case.tables[1]["azimuth"][3])
 
     # per-lane writes and read-back, reserved bits kept
@@ -875,8 +897,39 @@ def axi(case):
     case.decide(bound=True)
     case.wait_decisions()
     case.check_counters()
+
+    # a CHI2_MAX write that meets an event in its fit: the whole event takes the old cut or the new one,
+    # also when the next event follows back to back and its fit starts right after
+    case.set_registers(dict(vm.DEFAULT_REGS))
+    number = 100
+    for position, (delay, count) in enumerate(FIT_WRITES):
+        case.phase()
+        numbers = []
+        for index in range(count):
+            words, seed_words = physics_event(rng, case.tables, 256, case.slots, taus=case.slots, matches=(2, 3, 4))
+            _, last = case.tracks(track_beats(words, number), 40 + 64 * index)
+            if index == 0:
+                first_last = last
+            case.seeds_ending(seed_beats(seed_words, number, rng), 40 + 63 - 20 + 20 * index)
+            numbers.append(number)
+            number += 1
+        case.op("wait_trk", data=first_last + 1)
+        case.op("wait_cycles", data=delay)
+        old = dict(case.regs)
+        case.write_register("chi2_max", 0 if position % 2 == 0 else vm.DEFAULT_REGS["chi2_max"])
+        before = len(case.dec)
+        case.decide(bound=count == 1, either={event: old for event in numbers})
+        if sum("either" in entry for entry in case.dec[before:]) != 2 * count:
+            raise AssertionError(f"events {numbers} decided alike under both cuts")
+        case.wait_decisions()
+    case.check_counters()
     case.op("read", STATUS, expected=0, mask=0x3F)
     case.finish()
+
+
+# core cycles from the last track beat of an event to a register write, spread over the rounds of its fit,
+# and the number of events back to back
+FIT_WRITES = ((60, 1), (85, 1), (100, 1), (115, 1), (130, 1), (100, 2), (125, 2), (140, 2))
 
 
 def avoid_curvature(beat, index):
@@ -935,18 +988,24 @@ FAR_SETTINGS = [
     ({"chi2_max": 20000}, -2500, 8), ({"d0_max": 100}, 2100, 2), ({}, -4096, 1), ({}, 4095, 300),
     ({"seed_et_min": 300}, 1500, 4), ({}, 0, 2), ({"mass2_min": 200, "mass2_max": 2000}, -1000, 5),
     ({}, 3000, 1200), ({}, "high", 0), ({}, "low", 0),
+    ({"d0_max": 150}, 600, 3, (-200, 30, -151, -150)), ({}, 900, 3, (12, -200, 150, -151)),
+    ({}, -700, 3, (-151, 20, -256, 140)), ({}, 1200, 3, (-129, -200, -150, -152)),
 ]
 
 
 def far_vertex(case):
-    """DR-2 and DR-9: vertices far from z = 0, exact chi-square, leading track not first in its bundle."""
+    """DR-2 and DR-9: vertices far from z = 0, exact chi-square, leading track not first in its bundle.
+
+    The last events put negative leading d0 values within 128 of D0_MAX on both sides of the cut.
+    """
     rng = case.rng
     case.flags = PRINT_LATENCY
     case.begin()
     case.start()
     cycle = 40
     leading_later = False
-    for position, (regs, vertex, spread) in enumerate(FAR_SETTINGS):
+    for position, (regs, vertex, spread, *leading) in enumerate(FAR_SETTINGS):
+        leading = leading[0] if leading else None
         number = 160 + position
         if regs:
             case.wait_decisions()
@@ -954,7 +1013,7 @@ def far_vertex(case):
             case.phase()
             cycle = 40
         for _ in range(400):
-            words, seeds = far_event(rng, case.tables, vertex, spread, position == 6)
+            words, seeds = far_event(rng, case.tables, vertex, spread, position == 6, leading)
             beats = track_beats(words, number)
             seed_list = seed_beats(seeds, number, rng)
             result = vm.evaluate(beats, seed_list, case.regs, case.tables, case.slots)
@@ -964,6 +1023,11 @@ def far_vertex(case):
             raise AssertionError(f"no far vertex event clamps z_vertex {vertex}")
         if result["decision"]["bundle_overflow"]:
             raise AssertionError("far vertex event with a bundle overflow")
+        if leading:
+            if [vm.leading_entry(bundle)["d0"] for bundle in result["bundles"][:len(leading)]] != list(leading):
+                raise AssertionError("d0 edge event with other leading tracks")
+            if not result["decision"]["accept"] or all(pair["passes"] for pair in result["pairs"] if pair["valid"]):
+                raise AssertionError(f"d0 edge event {number} where the d0 cut refuses no pair or every pair")
         if vertex == "review":
             pair = result["pairs"][0]
             exact_vertex, exact_chi2 = vm.exact_fit(result["bundles"][0] + result["bundles"][1])
@@ -996,14 +1060,18 @@ def clamped(result, side):
     return raw > vm.Z_HIGH if side == "high" else raw < vm.Z_LOW
 
 
-def far_event(rng, tables, vertex, spread, leading_d0):
+def far_event(rng, tables, vertex, spread, leading_d0, leading=None):
     """Seeds whose tracks sit about a far vertex in 0.1 mm steps, at eta giving weights 1 to 15.
 
-    The other tracks lie between the cones, so every bundle holds only its own tracks.
+    The other tracks lie between the cones, so every bundle holds only its own tracks. leading gives
+    the d0 of each bundle's leading track.
     """
     seeds = []
     content = []
-    count = 2 if vertex == "review" else rng.choice((2, 3, 4))
+    if leading:
+        count = len(leading)
+    else:
+        count = 2 if vertex == "review" else rng.choice((2, 3, 4))
     for index in range(count):
         phi = -1800 + index * 1100 + rng.randint(-50, 50)
         if vertex == "review":
@@ -1016,6 +1084,7 @@ def far_event(rng, tables, vertex, spread, leading_d0):
             continue
         eta = rng.choice((-1500, -900, -560, 0, 330, 950, 1600))
         seeds.append(vm.make_seed_word(wrap12(phi), eta, 200 + 100 * index))
+        own = []
         for k in range(6 if index < 2 else rng.randint(1, 6)):
             if vertex in ("high", "low"):
                 z0 = 4095 if vertex == "high" else -4096
@@ -1027,7 +1096,10 @@ def far_event(rng, tables, vertex, spread, leading_d0):
                 d0 = 900
             if leading_d0 and index == 1 and k == 3:
                 d0 = -900
-            content.append(Track(phi + rng.randint(-60, 60), eta + rng.randint(-40, 40), z0, d0, pt, 1, True, rng))
+            own.append(Track(phi + rng.randint(-60, 60), eta + rng.randint(-40, 40), z0, d0, pt, 1, True, rng))
+        if leading:
+            max(own, key=lambda track: track.pt).d0 = leading[index]
+        content += own
     filler = [Track(-1250 + 1100 * rng.randrange(3) + rng.randint(-200, 200), rng.randint(-1700, 1700), rng.randint(-4000, 4000),
                     rng.randint(-30, 30), 2.5, 1, True, rng) for _ in range(256 - len(content))]
     every = filler + content
@@ -1036,7 +1108,10 @@ def far_event(rng, tables, vertex, spread, leading_d0):
 
 
 def outside(case):
-    """DR-7: later last beats closer than the condition, so waits build up and decisions turn late."""
+    """DR-7: later last beats closer than the condition, so waits build up and decisions turn late.
+
+    Then pairs of track events back to back, whose second event waits for the fit engines.
+    """
     rng = case.rng
     case.flags = PRINT_OUTSIDE
     case.begin()
@@ -1051,6 +1126,31 @@ def outside(case):
         cycle += spacing
     case.span += 3000
     case.decide(queued=True)
+    case.wait_decisions()
+
+    # track events back to back with their lists ahead, so that the second of a pair finishes gathering
+    # while the fit engines still work on the first; the lone event between the pairs shifts the halves
+    case.phase()
+    cycle = 40
+    number = 10 + len(plan)
+    for group in (2, 1, 2, 1, 2):
+        for position in range(group):
+            for _ in range(100):
+                words, seed_words = physics_event(rng, case.tables, 256, 8)
+                beats = track_beats(words, number)
+                seed_list = seed_beats(seed_words, number, rng)
+                result = vm.evaluate(beats, seed_list, case.regs, case.tables, case.slots)
+                # no match in the last two beats, so the gatherer is free as soon as the reads end
+                if result["decision"]["accept"] and all(entry["track"] < 248 for bundle in result["bundles"]
+                                                        for entry in bundle):
+                    break
+            else:
+                raise AssertionError("no busy event without late matches")
+            case.tracks(beats, cycle + 64 * position)
+            case.seeds_ending(seed_list, cycle - 40 + 20 * position)
+            number += 1
+        cycle += 64 * group + 300
+    case.decide()
     case.wait_decisions()
     case.check_counters()
     case.finish()
@@ -1203,7 +1303,8 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--out", default=str(ROOT / "tests" / "cases"), help="folder that receives a folder per run")
     parser.add_argument("--seed-slots", type=int, default=5, help="SEED_SLOTS of the design under test")
-    parser.add_argument("--wrong", action="store_true", help="invert one bit of the first expected decision")
+    parser.add_argument("--wrong", action="store_true",
+                        help="invert one bit of the first expected decision and of the first with a choice of words")
     parser.add_argument("runs", nargs="*", default=list(RUNS), help="runs to generate")
     arguments = parser.parse_args()
     command = "python3 tests/cases/gen_cases.py"

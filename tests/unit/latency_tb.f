@@ -1,0 +1,3 @@
+-f rtl/filelist.f
+-f rtl/sim_models.f
+tests/unit/latency_tb.sv

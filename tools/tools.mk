@@ -10,6 +10,7 @@ SYNTH_UNMATCHED_MESSAGE := SDC-002
 PNR_TOOL := laypnr
 PNR_RUN = $(PNR_TOOL) -exit
 PNR_VERSION = $(PNR_TOOL) --version
+PNR_HOOKS := tools/pnr_hooks.tcl
 
 # simulation
 SIM_TOOL := poppy

@@ -24,6 +24,9 @@ if {$step eq "global"} {
 
   # Case analysis would hide the scan enable's loads from repair, so it is lifted while the nets are buffered.
   unset_case_analysis [get_ports $scan_enable]
+
+  # Every port that switches gets its own buffer, even where its register sits right at the pin.
+  buffer_ports -inputs -outputs
   repair_design
   set_case_analysis $scan_enable_value [get_ports $scan_enable]
   detailed_placement

@@ -7,11 +7,12 @@ PNR_PYTHON ?= python3
 PNR_PICTURE_TOOL ?= openroad
 
 PNR_ENV = PNR_DIR=$(PNR_DIR) PNR_NETLIST=$(PNR_NETLIST) PNR_UNIT_REPORT=$(PNR_UNIT_REPORT) \
-  PNR_SDC=$(PNR_SDC) PNR_APPROVED=$(PNR_CELL_LIST)/approved.txt PNR_DONT_USE=$(PNR_CELL_LIST)/dont_use.txt
+  PNR_SDC=$(PNR_SDC) PNR_APPROVED=$(PNR_CELL_LIST)/approved.txt PNR_DONT_USE=$(PNR_CELL_LIST)/dont_use.txt \
+  PNR_HOOKS=$(PNR_HOOKS)
 
 PNR_COMMON = flow/settings/common.tcl
 PNR_CONSTRAINTS = $(PNR_SDC) $(wildcard constraints/*.sdc)
-PNR_STAGES = 1_floorplan 2_pdn 3_scan_swap 4_place_global 5_scan_stitch 6_place
+PNR_STAGES = 1_floorplan 2_pdn 3_scan_swap 4_place_global 5_scan_stitch 6_place 7_cts 8_route 9_final
 
 pnr_inputs_1_floorplan = $(PNR_NETLIST) $(PNR_UNIT_REPORT) flow/floorplan.tcl $(PNR_COMMON) flow/settings/floorplan.tcl
 pnr_inputs_2_pdn = $(PNR_DIR)/1_floorplan.odb flow/pdn.tcl $(PNR_COMMON) flow/settings/pdn.tcl
@@ -24,25 +25,44 @@ pnr_inputs_6_place = $(PNR_DIR)/5_scan_stitch.odb flow/place.tcl flow/slvt_swap.
   flow/settings/place.tcl $(PNR_CONSTRAINTS) $(PNR_CELL_LIST)/dont_use.txt $(PNR_CELL_LIST)/approved.txt \
   $(PNR_CELL_LIST)/physical.txt
 
+pnr_inputs_7_cts = $(PNR_DIR)/6_place.odb flow/cts.tcl flow/clock_trunk.tcl flow/clock_balance.tcl flow/slvt_swap.tcl \
+  flow/report.tcl $(PNR_COMMON) flow/settings/corners.tcl flow/settings/place.tcl flow/settings/scan.tcl \
+  flow/settings/cts.tcl $(PNR_HOOKS) $(PNR_CONSTRAINTS) $(PNR_CELL_LIST)/dont_use.txt $(PNR_CELL_LIST)/approved.txt \
+  $(PNR_CELL_LIST)/physical.txt
+pnr_inputs_8_route = $(PNR_DIR)/7_cts.odb flow/route.tcl flow/report.tcl $(PNR_COMMON) flow/settings/corners.tcl \
+  flow/settings/place.tcl flow/settings/cts.tcl flow/settings/route.tcl $(PNR_CONSTRAINTS) \
+  $(PNR_CELL_LIST)/dont_use.txt $(PNR_CELL_LIST)/physical.txt
+pnr_inputs_9_final = $(PNR_DIR)/8_route.odb flow/final.tcl flow/report.tcl $(PNR_COMMON) flow/settings/corners.tcl \
+  $(PNR_CONSTRAINTS) $(PNR_CELL_LIST)/physical.txt
+
 pnr_script_1_floorplan = flow/floorplan.tcl
 pnr_script_2_pdn = flow/pdn.tcl
 pnr_script_3_scan_swap = flow/scan_swap.tcl
 pnr_script_4_place_global = flow/place.tcl
 pnr_script_5_scan_stitch = flow/scan_stitch.tcl
 pnr_script_6_place = flow/place.tcl
+pnr_script_7_cts = flow/cts.tcl
+pnr_script_8_route = flow/route.tcl
+pnr_script_9_final = flow/final.tcl
 pnr_step_4_place_global = global
 pnr_step_6_place = detail
 
-.PHONY: pnr-floorplan pnr-place pnr-picture pnr-utilization check-floorplan test-floorplan-check pnr-force
+.PHONY: pnr-floorplan pnr-place pnr-cts pnr-route pnr-final pnr-gds pnr-picture pnr-utilization check-floorplan \
+  test-floorplan-check test-clock-report pnr-force
 
 pnr-floorplan: $(PNR_DIR)/3_scan_swap.odb
 pnr-place: $(PNR_DIR)/6_place.odb $(PNR_DIR)/6_place.png $(PNR_DIR)/6_place.utilization
+pnr-cts: $(PNR_DIR)/7_cts.odb $(PNR_DIR)/7_cts_clock.rpt
+pnr-route: $(PNR_DIR)/8_route.odb
+pnr-final: $(PNR_DIR)/9_final.odb $(PNR_DIR)/final.gds $(PNR_DIR)/final.png $(PNR_DIR)/final_cells.png
+pnr-gds: $(PNR_DIR)/final.gds
 
 $(PNR_DIR):
 	mkdir -p $@
 
 # A stage runs again when the content of its inputs changes: the stamp beside its database holds
-# their checksums and is rewritten only when these differ.
+# their checksums and is rewritten only when these differ. A stage that fails after saving loses its
+# database, so the next call runs it again.
 define pnr_stage
 $(PNR_DIR)/$(1).inputs: $(pnr_inputs_$(1)) pnr-force | $(PNR_DIR)
 	@sha256sum $(pnr_inputs_$(1)) > $$@.new
@@ -53,6 +73,7 @@ $(PNR_DIR)/$(1).odb: $(PNR_DIR)/$(1).inputs
 	@echo "pnr: $(1)"
 	@start=$$$$(date +%s); \
 	if ! env $(PNR_ENV) PNR_PLACE_STEP=$(pnr_step_$(1)) $(PNR_RUN) $(pnr_script_$(1)) > $(PNR_DIR)/$(1).log 2>&1; then \
+	  rm -f $(PNR_DIR)/$(1).odb $(PNR_DIR)/$(1).def; \
 	  tail -20 $(PNR_DIR)/$(1).log; echo "pnr: $(1) failed, see $(PNR_DIR)/$(1).log"; exit 1; fi; \
 	printf '%s\t%s\n' $(1) $$$$(( $$$$(date +%s) - start )) > $(PNR_DIR)/$(1).runtime
 	@cat $(PNR_DIR)/$(1).runtime
@@ -93,3 +114,57 @@ test-floorplan-check: | $(PNR_DIR)
 	[ -n "$(FLOORPLAN_CASES)" ] || { echo "no floorplan cases"; exit 1; }; \
 	echo "$$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
+
+# clock trees, one corner a session
+CLOCK_REPORT_CORNERS = ss ff
+
+$(PNR_DIR)/7_cts_clock.rpt: $(PNR_DIR)/7_cts.odb scripts/clock_report.tcl flow/settings/corners.tcl flow/settings/cts.tcl $(PNR_CONSTRAINTS)
+	@for corner in $(CLOCK_REPORT_CORNERS); do \
+	  env $(PNR_ENV) CLOCK_REPORT_LAYOUT=$< CLOCK_REPORT_CORNER=$$corner CLOCK_REPORT_OUT=$(PNR_DIR)/7_cts_clock_$$corner.rpt \
+	    $(PNR_RUN) scripts/clock_report.tcl > $(PNR_DIR)/7_cts_clock_$$corner.log 2>&1 || \
+	    { tail -5 $(PNR_DIR)/7_cts_clock_$$corner.log; echo "clock report at $$corner failed"; exit 1; }; \
+	done
+	cat $(foreach corner,$(CLOCK_REPORT_CORNERS),$(PNR_DIR)/7_cts_clock_$(corner).rpt) > $@
+	@cat $@
+
+CLOCK_REPORT_CASES = $(sort $(wildcard tests/cases/clock_report/*/))
+
+test-clock-report: | $(PNR_DIR)
+	@passed=0; failed=0; \
+	for case in $(CLOCK_REPORT_CASES); do \
+	  expect=fail; [ -f $$case/expect_pass ] && expect=pass; \
+	  if env $(PNR_ENV) CLOCK_REPORT_LAYOUT=$$case/layout.def CLOCK_REPORT_SDC=$$case/constraints.sdc \
+	    CLOCK_REPORT_CORNER=ss CLOCK_REPORT_OUT=$(PNR_DIR)/case_clock.rpt \
+	    $(PNR_RUN) scripts/clock_report.tcl > $(PNR_DIR)/case_clock.out 2>&1; then got=pass; else got=fail; fi; \
+	  if [ $$got = fail ] && ! grep -qF -f $$case/expect_fail $(PNR_DIR)/case_clock.out; then got="fail for another reason"; fi; \
+	  if [ "$$got" = $$expect ]; then echo "ok    $$case ($$got)"; passed=$$((passed + 1)); \
+	  else echo "WRONG $$case: expected $$expect, got $$got"; tail -5 $(PNR_DIR)/case_clock.out; failed=$$((failed + 1)); fi; \
+	done; \
+	[ -n "$(CLOCK_REPORT_CASES)" ] || { echo "no clock report cases"; exit 1; }; \
+	echo "$$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ]
+
+# GDS: the routed DEF with the kit's cell layouts; the SRAMs have none and stay black boxes
+PNR_PLATFORM = $(FLOW_HOME)/platforms/asap7
+PNR_LEFS = $(PNR_PLATFORM)/lef/asap7_tech_1x_201209.lef $(foreach flavour,R L SL,$(PNR_PLATFORM)/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef) \
+  $(foreach macro,$(PNR_BLACK_BOXES),$(PNR_PLATFORM)/lef/$(macro).lef)
+PNR_CELL_GDS = $(foreach flavour,R L SL,$(PNR_PLATFORM)/gds/asap7sc7p5t_28_$(flavour)_220121a.gds)
+PNR_BLACK_BOXES = fakeram7_256x32 fakeram_256x64 fakeregfile_128x64 fakeregfile_32x46
+PNR_GDS_PYTHON ?= $(PYTHON_EXE)
+
+$(PNR_DIR)/final.def: $(PNR_DIR)/9_final.odb
+	@test -f $@
+
+$(PNR_DIR)/final.gds: $(PNR_DIR)/final.def scripts/merge_gds.py
+	$(PNR_GDS_PYTHON) scripts/merge_gds.py $< $@ --technology $(PNR_PLATFORM)/KLayout/asap7.lyt \
+	  --lef $(PNR_LEFS) --cells $(PNR_CELL_GDS) --black-box $(PNR_BLACK_BOXES) > $(PNR_DIR)/gds.log 2>&1 || \
+	  { cat $(PNR_DIR)/gds.log; exit 1; }
+	@tail -1 $(PNR_DIR)/gds.log
+
+$(PNR_DIR)/final.png: $(PNR_DIR)/final.def scripts/layout_picture.tcl
+	LAYOUT_DEF=$< LAYOUT_PNG=$@ LAYOUT_REGIONS=$(PNR_DIR)/regions.tsv LAYOUT_WIRES=1 QT_QPA_PLATFORM=offscreen \
+	  $(PNR_PICTURE_TOOL) -exit scripts/layout_picture.tcl > $(PNR_DIR)/final_picture.log 2>&1
+
+$(PNR_DIR)/final_cells.png: $(PNR_DIR)/final.def scripts/layout_picture.tcl
+	LAYOUT_DEF=$< LAYOUT_PNG=$@ LAYOUT_REGIONS=$(PNR_DIR)/regions.tsv QT_QPA_PLATFORM=offscreen \
+	  $(PNR_PICTURE_TOOL) -exit scripts/layout_picture.tcl > $(PNR_DIR)/final_cells_picture.log 2>&1

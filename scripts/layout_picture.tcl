@@ -20,8 +20,15 @@ while {[gets $handle line] >= 0} {
 }
 close $handle
 
+# A routed layout shows its signal layers, without the rails and straps that would cover them.
+set controls {"Instances/Physical/*" "Misc/Instances/Names" "Tracks/*"}
+if {[info exists ::env(LAYOUT_WIRES)]} {
+  lappend controls Layers/M1 Layers/V1 Layers/V7 Layers/M8 Layers/V8 Layers/M9 Layers/V9 Layers/Pad
+} else {
+  lappend controls "Layers/*"
+}
 set hidden {}
-foreach control {"Instances/Physical/*" "Misc/Instances/Names" "Tracks/*" "Layers/*"} {
+foreach control $controls {
   lappend hidden [list $control false]
 }
 save_image -resolution 0.25 {*}[concat {*}[lmap option $hidden { list -display_option $option }]] $::env(LAYOUT_PNG)

@@ -1,0 +1,103 @@
+source flow/settings/common.tcl
+source flow/settings/corners.tcl
+source flow/settings/place.tcl
+source flow/settings/scan.tcl
+source flow/settings/cts.tcl
+source flow/report.tcl
+source $::env(PNR_HOOKS)
+set_thread_count $threads
+
+read_corner_views
+read_db $pnr_dir/6_place.odb
+read_sdc $sdc_file
+source $platform/setRC.tcl
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_wire_rc -clock -layer $clock_wire_layer
+set_dont_use [concat [read_list $dont_use_file] $extra_dont_use]
+
+set db [ord::get_db]
+set block [ord::get_db_block]
+set placed_cells [llength [$block getInsts]]
+set approved [read_list $approved_file]
+
+proc approved_master {name} {
+  if {$name ni $::approved} { error "$name is not on the approved list" }
+  set master [$::db findMaster $name]
+  if {$master eq "NULL"} { error "$name has no LEF view" }
+  return $master
+}
+foreach name $clock_buffers { approved_master $name }
+
+# The tree builder would give the SRAMs a tree of their own, clocked well apart from their registers.
+# Their clock pins leave the net now and join the register tree once it stands.
+set core_net [[$block findBTerm $trunk_clock] getNet]
+set macro_clock_pins {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getNet] eq $core_net} {
+      $iterm disconnect
+      lappend macro_clock_pins $iterm
+    }
+  }
+}
+puts "cts: [llength $macro_clock_pins] SRAM clock pins taken off $trunk_clock"
+
+source flow/clock_trunk.tcl
+detailed_placement
+
+# trunk routing rule
+create_ndr -name $trunk_rule -spacing $trunk_spacing
+foreach inst $trunk_insts {
+  assign_ndr -ndr $trunk_rule -net [[[$inst findITerm Y] getNet] getName]
+}
+
+# Synthesis left x1 gates, too weak to start a tree: every gate takes the same larger size.
+set gated_nets {}
+set gate_master [approved_master $clock_gate]
+foreach inst [$block getInsts] {
+  if {![regexp $clock_gates [[$inst getMaster] getName]]} continue
+  $inst swapMaster $gate_master
+  lappend gated_nets [[[$inst findITerm GCLK] getNet] getName]
+}
+
+# Trees behind the clock gates come first, so that the taps' trees allow for their delay and reach
+# the gates early. A gated net gets a tree only when listed.
+set tree_options [list -buf_list $clock_buffers -sink_clustering_size $leaf_fanout \
+  -sink_clustering_max_diameter $leaf_diameter {*}[skew_bound_options $max_skew]]
+clock_tree_synthesis -clk_nets $gated_nets -apply_ndr none {*}$tree_options
+
+# trees below the taps, and those of the other clocks
+set tree_nets [lmap net $tap_nets { $net getName }]
+foreach clock {clk_axi clk_seed} { lappend tree_nets [[[$block findBTerm $clock] getNet] getName] }
+clock_tree_synthesis -clk_nets $tree_nets -root_buf $trunk_buffer -apply_ndr root_only {*}$tree_options
+
+source flow/clock_balance.tcl
+set clock_cells [expr {[llength [$block getInsts]] - $placed_cells}]
+
+# Repair keeps the trunk, the pads and the SRAM buffers as they are.
+foreach inst [$block getInsts] {
+  if {![regexp {_(trunk|pad)_|^clock_sram_} [$inst getName]]} continue
+  set_dont_touch [get_cells [$inst getName]]
+  set_dont_touch [get_nets [[[$inst findITerm Y] getNet] getName]]
+}
+
+# Port delays now count from the registers' mean arrival.
+set ::clock_tree_built 1
+read_sdc $sdc_file
+estimate_parasitics -placement
+
+repair_timing -setup -setup_margin $setup_margin
+source flow/slvt_swap.tcl
+
+set before_hold [llength [$block getInsts]]
+repair_timing -hold -hold_margin $hold_margin
+set hold_cells [expr {[llength [$block getInsts]] - $before_hold}]
+detailed_placement
+global_connect
+check_placement
+
+estimate_parasitics -placement
+stage_report 7_cts [dict create clock_cells $clock_cells hold_cells $hold_cells]
+report_design_area
+save_stage 7_cts

@@ -1,0 +1,26 @@
+source flow/settings/common.tcl
+source flow/settings/corners.tcl
+source flow/report.tcl
+set_thread_count $threads
+
+read_corner_views
+read_db $pnr_dir/8_route.odb
+source $platform/setRC.tcl
+
+# hand-off views, written before extraction
+set physical [read_list [file join [file dirname $approved_file] physical.txt]]
+save_stage 9_final
+write_def $pnr_dir/final.def
+write_verilog -remove_cells $physical $pnr_dir/final.v
+
+# timing on extracted wires, the same parasitics at both corners
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $pnr_dir/final.spef
+foreach corner [dict keys $corners] { read_spef -corner $corner $pnr_dir/final.spef }
+
+# The port delays count from the registers' mean arrival on these wires.
+set ::clock_tree_built 1
+read_sdc $sdc_file
+stage_report 9_final {}
+report_clock_min_period
+report_design_area

@@ -1,0 +1,100 @@
+source flow/settings/common.tcl
+source flow/settings/corners.tcl
+source flow/settings/place.tcl
+source flow/settings/cts.tcl
+source flow/settings/route.tcl
+source flow/report.tcl
+source $::env(PNR_HOOKS)
+set_thread_count $threads
+
+read_corner_views
+read_db $pnr_dir/7_cts.odb
+set ::clock_tree_built 1
+read_sdc $sdc_file
+source $platform/setRC.tcl
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_dont_use [concat [read_list $dont_use_file] $extra_dont_use]
+set block [ord::get_db_block]
+proc dbu {microns} { expr {round($microns * [[ord::get_db_block] getDbUnitsPerMicron])} }
+
+# The SRAMs' M4 pins end 24 nm short of their own supply stripes. A V4 dropped onto a pin lands its
+# M4 enclosure within spacing of a stripe end, so M5 is kept off a strip along every pin edge and
+# the pins are reached by short M4 stubs into the channel.
+set keepout_layer [[ord::get_db_tech] findLayer $pin_keepout_layer]
+set keepouts {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set box [$inst getBBox]
+  if {[$inst getOrient] in {R0 MX}} {
+    set x0 [expr {[$box xMin] - [dbu $pin_keepout_outside]}]
+    set x1 [expr {[$box xMin] + [dbu $pin_keepout_inside]}]
+  } else {
+    set x0 [expr {[$box xMax] - [dbu $pin_keepout_inside]}]
+    set x1 [expr {[$box xMax] + [dbu $pin_keepout_outside]}]
+  }
+  lappend keepouts [odb::dbObstruction_create $block $keepout_layer $x0 [$box yMin] $x1 [$box yMax]]
+}
+
+# Any overflow stops the stage, and the congestion report names the crowded places.
+proc route_globally {args} {
+  set report $::pnr_dir/8_route_congestion.rpt
+  file delete $report
+  set overflow [global_route_overflow {*}$args -congestion_report_file $report]
+  if {$overflow > 0 || [file exists $report]} {
+    error "global routing leaves $overflow tracks of overflow, see $report"
+  }
+}
+foreach {layer adjustment} $layer_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+route_globally -verbose
+report_wire_length -summary -global_route
+
+# repair on global-route wires
+estimate_parasitics -global_routing
+set before_repair [llength [$block getInsts]]
+repair_design
+global_route -start_incremental
+detailed_placement
+route_globally -end_incremental
+
+estimate_parasitics -global_routing
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+global_route -start_incremental
+detailed_placement
+route_globally -end_incremental
+set repair_cells [expr {[llength [$block getInsts]] - $before_repair}]
+
+# The kit's LEF has no antenna rules, so a violation here means a changed LEF.
+set antennas [check_antennas -report_file $pnr_dir/8_route_antenna.rpt]
+if {$antennas > 0} { error "$antennas antenna violations, see $pnr_dir/8_route_antenna.rpt" }
+
+detailed_route -output_drc $pnr_dir/8_route_drc.rpt -verbose 1
+set drc 0
+if {[file exists $pnr_dir/8_route_drc.rpt]} {
+  set handle [open $pnr_dir/8_route_drc.rpt]
+  set drc [regexp -all -line {^\s*violation type} [read $handle]]
+  close $handle
+}
+
+filler_placement $fill_cells
+global_connect
+check_placement
+
+# The keep-outs served the router alone. Extraction drops the router's patches, so the database is
+# written first, and checked as it stands.
+foreach keepout $keepouts { odb::dbObstruction_destroy $keepout }
+save_stage 8_route
+drt::check_drc -output_file $pnr_dir/8_route_check.rpt
+set handle [open $pnr_dir/8_route_check.rpt]
+set drc_check [regexp -all -line {^\s*violation type} [read $handle]]
+close $handle
+
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $pnr_dir/8_route.spef
+foreach corner [dict keys $corners] { read_spef -corner $corner $pnr_dir/8_route.spef }
+
+# The port delays count from the registers' mean arrival on these wires.
+read_sdc $sdc_file
+stage_report 8_route [dict create overflow 0 repair_cells $repair_cells antennas $antennas drc_router $drc drc_check $drc_check]

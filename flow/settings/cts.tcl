@@ -1,0 +1,29 @@
+# clock cells, LVT from the approved list
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+set trunk_buffer BUFx16f_ASAP7_75t_L
+set clock_gate ICGx4_ASAP7_75t_L
+
+# Clock wires are estimated on M5, which the tree mostly uses, in place of the platform's mean of all layers.
+set clock_wire_layer M5
+
+# clk_core trunk along the strip: a binary split at mid-height, 2^levels taps. Its rule doubles the
+# spacing only, because the router keeps no wider clock wire on these layers.
+set trunk_clock clk_core
+set trunk_levels 3
+set trunk_rule clock_trunk
+set trunk_spacing *2
+
+# subtrees below the taps
+set max_skew 30
+set leaf_fanout 28
+set leaf_diameter 30
+
+# Pads bring the early taps to the latest, and clk_axi's registers to clk_core's mean arrival. A pad
+# is worth about balance_step ps at SS, and the last cell before the registers is sized to trim.
+set balanced_clock clk_axi
+set balance_buffer BUFx4_ASAP7_75t_L
+set balance_step 20
+set balance_rounds 16
+
+# repair after the tree
+set hold_margin 5

@@ -1,0 +1,15 @@
+# Global routing is bound by horizontal demand: the strip's buses run east to west on M4 and M6,
+# over the macros, which block M1 to M4, on M6 alone, and through the 2 um gaps between the lane
+# tables. The horizontal layers keep their full capacity. The vertical ones, at a third of their
+# load, keep some room for pin access.
+set layer_adjustments {M2 0.0 M3 0.2 M4 0.0 M5 0.1 M6 0.0 M7 0.1}
+
+# M5 keep-out along the SRAM pin edges, inside and outside the macro
+set pin_keepout_layer M5
+set pin_keepout_inside 0.1
+set pin_keepout_outside 0.012
+
+# Fillers only, since decap after routing can break spacing to the wires. Each gap takes the flavour
+# of its neighbours' implant.
+set fill_cells {}
+foreach flavour {R L SL} { lappend fill_cells FILLER_ASAP7_75t_$flavour FILLERxp5_ASAP7_75t_$flavour }

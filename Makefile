@@ -11,10 +11,15 @@ include flow/bench.mk
 include flow/pnr.mk
 include flow/verify.mk
 
-.PHONY: all test model-test ci signoff signoff-early signoff-function lock check-place-timing \
-  check-cell-list-saved test-check-slack picture
+.PHONY: all test unit model-test ci signoff signoff-early signoff-function lock check-place-timing \
+  check-route equiv-final check-cell-list-saved test-check-figure picture
 
-all: synth pnr-place
+all: synth pnr-final
+
+# unit benches
+unit:
+	$(PYTHON) tests/unit/run_unit.py
+	$(PYTHON) tests/unit/run_back.py
 
 # model
 model-test:
@@ -33,24 +38,40 @@ signoff-early: $(PNR_DIR)/6_place.def
 signoff:
 	signoff run $(SIGNOFF_CONFIG) --out build/signoff/full
 
-# placement timing against the bound of 5% of the period
-check-place-timing: $(PNR_DIR)/6_place.def
-	$(PYTHON) scripts/check_slack.py $(PNR_DIR)/6_place_timing.rpt --min-ps -43 --key place_wns
+# stage figures against their bounds; a miss passes only when signoff/pending lists its key
+CHECK_FIGURE = $(PYTHON) scripts/check_figure.py
 
-test-check-slack:
+check-place-timing: $(PNR_DIR)/6_place.def
+	$(CHECK_FIGURE) $(PNR_DIR)/6_place_timing.rpt --field wns --min -43 --key place_wns
+
+check-route: $(PNR_DIR)/final.def
+	$(CHECK_FIGURE) $(PNR_DIR)/8_route_timing.rpt --field overflow --max 0 --key route_overflow
+	$(CHECK_FIGURE) $(PNR_DIR)/8_route_timing.rpt --field drc_router --max 0 --key route_drc
+	$(CHECK_FIGURE) $(PNR_DIR)/8_route_timing.rpt --field drc_check --max 0 --key route_drc
+	$(CHECK_FIGURE) $(PNR_DIR)/9_final_timing.rpt --field setup_wns_ss --min 0 --key route_setup
+	$(CHECK_FIGURE) $(PNR_DIR)/9_final_timing.rpt --field hold_wns_ff --min 0 --key route_hold
+
+test-check-figure:
 	@for case in missed no_wns; do \
-	  if $(PYTHON) scripts/check_slack.py tests/cases/slack/$$case.rpt --min-ps -43 --key none --pending /dev/null; then \
-	    echo "check_slack passed the bad input $$case"; exit 1; fi; done
-	$(PYTHON) scripts/check_slack.py tests/cases/slack/met.rpt --min-ps -43 --key none --pending /dev/null
+	  if $(CHECK_FIGURE) tests/cases/figure/$$case.rpt --min -43 --key none --pending /dev/null; then \
+	    echo "check_figure passed the bad input $$case"; exit 1; fi; done
+	@if $(CHECK_FIGURE) tests/cases/figure/drc.rpt --field drc_router --max 0 --key none --pending /dev/null; then \
+	  echo "check_figure passed the bad input drc"; exit 1; fi
+	$(CHECK_FIGURE) tests/cases/figure/met.rpt --min -43 --key none --pending /dev/null
+
+# the last netlist of the flow against the RTL
+equiv-final: $(PNR_DIR)/final.def
+	$(MAKE) equiv EQUIV_NETLIST=$(PNR_DIR)/final.v EQUIV_SCAN=1 EQUIV_DIR=build/equiv_final
 
 # the approved list holds in the netlist and in every saved layout
-check-cell-list-saved: $(PNR_DIR)/6_place.def
-	$(MAKE) check-cell-list CELL_LIST_DATABASES="$(SYNTH_NETLIST) $$(ls $(PNR_DIR)/*.def)"
+check-cell-list-saved: $(PNR_DIR)/final.def
+	$(MAKE) check-cell-list CELL_LIST_DATABASES="$(SYNTH_NETLIST) $(PNR_DIR)/final.v $$(ls $(PNR_DIR)/*.def)"
 
 # the committed picture, reduced for the README
 picture: $(PNR_DIR)/6_place.png
 	convert $< -resize 1000x -colors 32 runs/placed.png
 
-test: model-test test-cell-list test-check-slack test-floorplan-check signoff-function
+test: model-test unit test-cell-list test-check-figure test-floorplan-check signoff-function
 
-ci: test synth pnr-place check-place-timing check-floorplan check-cell-list-saved signoff-early scan-sim four-state
+ci: test synth pnr-final check-place-timing check-floorplan check-route equiv-final check-cell-list-saved \
+  signoff-early scan-sim four-state test-clock-report

@@ -8,7 +8,7 @@ VERIFY_PYTHON ?= python3
 VERIFY_THREADS ?= 4
 VERIFY_SIM = $(SIM_RUN) --threads $(VERIFY_THREADS) --timescale 1ns/1ps
 VERIFY_KIT_MODELS ?= $(FLOW_HOME)/platforms/asap7/verilog/stdcell
-SCAN_NETLIST ?= $(PNR_DIR)/6_place.v
+SCAN_NETLIST ?= $(PNR_DIR)/final.v
 SCAN_CHAINS ?= $(PNR_DIR)/scan_chains.tsv
 SCAN_SEED ?= 1
 

@@ -168,3 +168,19 @@ $(PNR_DIR)/final.png: $(PNR_DIR)/final.def scripts/layout_picture.tcl
 $(PNR_DIR)/final_cells.png: $(PNR_DIR)/final.def scripts/layout_picture.tcl
 	LAYOUT_DEF=$< LAYOUT_PNG=$@ LAYOUT_REGIONS=$(PNR_DIR)/regions.tsv QT_QPA_PLATFORM=offscreen \
 	  $(PNR_PICTURE_TOOL) -exit scripts/layout_picture.tcl > $(PNR_DIR)/final_cells_picture.log 2>&1
+
+# hand-off views: timing views one corner a session, abstract, layout, netlist, parasitics, constraints
+HANDOFF_DIR ?= build/handoff
+.PHONY: handoff
+handoff: $(PNR_DIR)/final.def $(PNR_DIR)/final.gds flow/handoff.tcl
+	mkdir -p $(HANDOFF_DIR)
+	for corner in SS FF; do \
+	  env $(PNR_ENV) HANDOFF_CORNER=$$corner HANDOFF_DIR=$(HANDOFF_DIR) $(PNR_RUN) flow/handoff.tcl \
+	    > $(HANDOFF_DIR)/views_$$corner.log 2>&1 || { tail -20 $(HANDOFF_DIR)/views_$$corner.log; exit 1; }; \
+	done
+	cp $(PNR_DIR)/final.gds $(HANDOFF_DIR)/vertex_selector.gds
+	cp $(PNR_DIR)/final.v $(HANDOFF_DIR)/vertex_selector.v
+	cp $(PNR_DIR)/final.spef $(HANDOFF_DIR)/vertex_selector.spef
+	mkdir -p $(HANDOFF_DIR)/constraints
+	cp constraints/*.sdc $(HANDOFF_DIR)/constraints/
+	ls -l $(HANDOFF_DIR)

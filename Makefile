@@ -14,7 +14,7 @@ include flow/verify.mk
 .PHONY: all test unit model-test ci signoff signoff-early signoff-function lock check-place-timing \
   check-route equiv-final check-cell-list-saved test-check-figure picture
 
-all: synth pnr-final
+all: synth pnr-final handoff
 
 # unit benches
 unit:
@@ -65,11 +65,12 @@ equiv-final: $(PNR_DIR)/final.def
 
 # the approved list holds in the netlist and in every saved layout
 check-cell-list-saved: $(PNR_DIR)/final.def
-	$(MAKE) check-cell-list CELL_LIST_DATABASES="$(SYNTH_NETLIST) $(PNR_DIR)/final.v $$(ls $(PNR_DIR)/*.def)"
+	$(MAKE) check-cell-list CELL_LIST_DATABASES="$(SYNTH_NETLIST) $(PNR_DIR)/final.v $$(echo $(PNR_DIR)/*.def)"
 
-# the committed picture, reduced for the README
-picture: $(PNR_DIR)/6_place.png
-	convert $< -resize 1000x -colors 32 runs/placed.png
+# the committed pictures, reduced for the README
+picture: $(PNR_DIR)/6_place.png $(PNR_DIR)/final.def
+	convert $(PNR_DIR)/6_place.png -resize 1000x -colors 32 runs/placed.png
+	convert $(PNR_DIR)/final_cells.png -resize 1000x -colors 32 runs/routed.png
 
 test: model-test unit test-cell-list test-check-figure test-floorplan-check signoff-function
 

@@ -61,3 +61,14 @@ One row for each run that decided something. Setup slack is at SS in ``func`` wi
      - not run
      - not run
      - first_placement
+   * - R1
+     - 07b601d
+     - routed, GDS, SEED_SLOTS = 5
+     - 79,393
+     - see record
+     - +22.7
+     - 0
+     - +4.7
+     - 0
+     - 0
+     - first_route

@@ -72,3 +72,58 @@ One row for each run that decided something. Setup slack is at SS in ``func`` wi
      - 0
      - 0
      - first_route
+   * - R2
+     - 10eac79
+     - routed, GDS; every port buffered
+     - 79,393
+     - 12,086
+     - +27.4 (sign-off S1)
+     - 0
+     - +4.9 (sign-off S1)
+     - 0
+     - 168 (M7.W.2)
+     - signoff_s1
+   * - R4
+     - uncommitted grid setting, before fe444b9
+     - routed; 1.6 um M9 straps, bump pads
+     - not read
+     - not read
+     - +12.0
+     - 0
+     - +6.1
+     - 0
+     - 0
+     - ir_drop
+   * - R5
+     - uncommitted grid setting, before fe444b9
+     - routed; M8 at half pitch
+     - not read
+     - not read
+     - +10.9
+     - 0
+     - +6.3
+     - 0
+     - 0
+     - ir_drop
+   * - R6
+     - uncommitted grid setting, before fe444b9
+     - routed; full via arrays to macros
+     - not read
+     - not read
+     - +23.3
+     - 0
+     - +4.9
+     - 0
+     - 810 (M5.W.3)
+     - ir_drop
+   * - R7
+     - fe444b9
+     - routed, GDS; 456 nm M8 straps
+     - 79,718
+     - 12,106
+     - +15.0 (+23.2 in sign-off S2)
+     - 0
+     - +7.9 (+6.6 in sign-off S2)
+     - 0
+     - 0
+     - ir_drop, signoff_s2

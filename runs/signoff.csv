@@ -1,0 +1,17 @@
+name,figure,value
+vertex_selector,bench_cycles_per_event,112
+vertex_selector,bench_latency_cycles,152
+vertex_selector,bench_latency_outside_cycles,172
+vertex_selector,cell_area_um2,12106.5
+vertex_selector,core_area_um2,30687.6
+vertex_selector,die_area_um2,32585.8
+vertex_selector,excepted_endpoints,1860
+vertex_selector,exceptions,12
+vertex_selector,hold_slack_ns,0.006605
+vertex_selector,max_delays_ns,13.8885
+vertex_selector,period_ns,0.8695
+vertex_selector,power_mw,163.192
+vertex_selector,setup_slack_ns,0.02318
+vertex_selector,synth_cells,68344
+vertex_selector,timed_endpoints,54192
+vertex_selector,wire_length_um,593452

@@ -4,29 +4,30 @@ The vertex selector is the di-tau stage of a Level-1 track trigger. For each eve
 
 ![Routed block, SEED_SLOTS = 5](runs/routed.png)
 
-The picture shows the routed block of run R2 with its wires hidden: lane tables on the north and south edges at both ends, the track buffer along the north edge of the centre, and the row of five bundle memories below it.
+The picture shows the routed block of run R7 (commit fe444b9) with its wires hidden: lane tables on the north and south edges at both ends, the track buffer along the north edge of the centre, and the row of five bundle memories below it.
 
 ## Status
 
-The block is **not signed off**. It is routed to GDS with no router violation, and a whole sign-off run passes every check but static IR drop and the record of figures, which stand in `signoff/pending` with their figures. The RTL is frozen at commit 1abc048 (`runs/rtl_freeze.rst`).
+The block is **not signed off**. It is routed to GDS at full size, and the last whole sign-off run (S2, on layout R7 of commit fe444b9) passes 27 checks and fails one: static IR drop, at 3.63% on VDD and 3.28% on VSS against 2.5%. That item stands in `signoff/pending` with its cause. The residue sits at the five 32x46 bundle memories, whose kit view draws twenty times the specification's full-access power, after three changes to the grid took the drop down from 14.5%. The RTL is frozen at commit 1abc048.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| sustained throughput | 112 cycles per event | 112.00 | bench `workload` |
-| latency from the later of last seed and last track | 192 cycles | 152 | bench, worst of all runs |
-| setup slack at SS, both modes, 5% OCV, 26 ps | 0 ps or more | +27.4 ps | sign-off S1 (layout R1) |
-| hold slack at FF, 8 ps | 0 ps or more | +4.9 ps | sign-off S1 (layout R1) |
+| sustained throughput | 112 cycles per event | 112.00 | bench `workload`, S2 |
+| latency from the later of last seed and last track | 192 cycles | 152 | bench, worst of all runs, S2 |
+| setup slack at SS, both modes, 5% OCV, 26 ps | 0 ps or more | +23.2 ps | S2 |
+| hold slack at FF, 8 ps | 0 ps or more | +6.6 ps | S2 |
 | setup WNS at placement | -43 ps or better | +26.6 ps | P2 |
-| SLVT share | 25% | 0.0% | R2, cell-list check |
-| off-list instances | 0 | 0 in every saved database | R2, cell-list check |
+| SLVT share | 25% or less | 0.0% | R7, cell-list check |
+| off-list instances | 0 | 0 in every saved database | R7, cell-list check |
 | starting utilization | 63% | 63.1% | P2 |
-| static IR drop per rail, at SS | 2.5% | see `signoff/pending` | sign-off S2 (layout R2) |
-| DRC, LVS, routing | clean | clean | sign-off S1 and S2 |
-| placed cells (plan about 82,000) | | 79,393 | R1 |
+| static IR drop per rail, at SS | 2.5% | 3.63% VDD, 3.28% VSS (open) | S2 |
+| DRC, LVS, routing, antennas | clean | clean | S2 |
+| port budgets, clocks, slew, capacitance, fanout | as specified | met | S2 |
+| placed cells (plan about 82,000) | | 79,718 | R7 |
 
-Figures come from the runs named in `runs/runs.rst`, where each run gives its commit. The sign-off command's own figures are in `runs/signoff.csv` once recorded.
+Each run is in the table of runs, `runs/runs.rst`, with its commit and record. The sign-off command's figures of S2 are in `runs/signoff.csv`.
 
-The sizing parameter `SEED_SLOTS` is 5. Synthesis gave 98,636 cells at 8 slots and 68,344 at 5, and 5 comes nearest the planned 82,000 placed cells once clock trees and hold buffers are counted (`runs/first_synthesis.rst`). The block therefore has 25 macros, not the 28 of the 8-slot plan.
+The sizing parameter `SEED_SLOTS` is 5. Synthesis gave 98,636 cells at 8 slots and 68,344 at 5, and 5 comes nearest the planned 82,000 placed cells (record First synthesis and the SEED_SLOTS setting). The block therefore has 25 macros, not the 28 of the 8-slot plan.
 
 ## Use
 

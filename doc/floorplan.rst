@@ -12,25 +12,25 @@ Every plain flop becomes a scan flop after the floorplan, so the outline already
 
 The core height is the square root of a quarter of the core area, rounded to a multiple of 2.16 um. That step is eight rows of 0.27 um and 45 tracks of the M4 pitch of 0.048 um, so every macro origin on it lies on a row and puts the macro's M4 pins on track. The core width is the sum of the region widths, each rounded to the site width of 0.054 um. The core sits 2.16 um inside the die on every side, which keeps the rows and the M4 tracks in step with the die's origin.
 
-.. list-table:: Outline for the netlist of 98,636 cells at ``SEED_SLOTS`` = 8
+.. list-table:: Outline for the netlist of 68,344 cells at ``SEED_SLOTS`` = 5
    :header-rows: 1
 
    * - Figure
      - Value
    * - standard cells
-     - 14,300 um2
-   * - scan growth, 16,502 flops x 0.0729 um2
-     - 1,203 um2
-   * - macros, 8 x 351 + 4 x 702 + 8 x 281 + 8 x 102
-     - 8,682 um2
+     - 10,035 um2
+   * - scan growth, 12,650 flops x 0.0729 um2
+     - 922 um2
+   * - macros, 8 x 351 + 4 x 702 + 8 x 281 + 5 x 102
+     - 8,376 um2
    * - core area at 63%
-     - 38,390 um2
-   * - core height, sqrt(38,390 / 4) = 97.96 um in steps of 2.16 um
-     - 97.20 um
+     - 30,688 um2
+   * - core height, sqrt(30,688 / 4) = 87.59 um in steps of 2.16 um
+     - 88.56 um
    * - core width, sum of the regions
-     - 394.956 um (4.06:1)
+     - 346.518 um (3.91:1)
    * - die
-     - 399.276 x 101.520 um
+     - 350.838 x 92.880 um
 
 Regions
 -------
@@ -51,7 +51,7 @@ Each region is as wide as the area of its own units, including their scan growth
      - lane 0's tables on the north edge, lane 1's on the south edge
    * - centre
      - track buffer, gatherer, bundle memories, crossbar, engines, selector, top-level logic
-     - eight track-buffer regfiles on the north edge, one bundle memory per seed-slot column
+     - eight track-buffer regfiles on the north edge, one bundle memory per seed-slot column (five at ``SEED_SLOTS`` = 5)
    * - lanes 2 and 3
      - ``g_lane[2]``, ``g_lane[3]``
      - mirror of lanes 0 and 1
@@ -68,30 +68,30 @@ Each region is as wide as the area of its own units, including their scan growth
      - Macros (um2)
      - Width (um)
    * - seed end
-     - 646.7
-     - 110.8
+     - 579.8
+     - 94.6
      - 0
-     - 12.366
+     - 12.096
    * - lanes 0 and 1
-     - 1,087.9
+     - 1,095.0
      - 103.7
      - 2,809.0
-     - 65.340
+     - 71.820
    * - centre
-     - 11,107.5
-     - 840.8
-     - 3,064.3
-     - 245.160
+     - 6,899.6
+     - 576.2
+     - 2,757.9
+     - 183.438
    * - lanes 2 and 3
-     - 1,088.5
+     - 1,092.1
      - 103.7
      - 2,809.0
-     - 65.340
+     - 71.766
    * - AXI end
-     - 369.6
+     - 368.2
      - 44.0
      - 0
-     - 6.750
+     - 7.398
 
 The regions size the outline and are measured after placement. They do not fence the placer, because the repair and clock-tree buffers that later steps add must be free to go anywhere.
 
@@ -173,22 +173,22 @@ Power grid
    * - M1, M2
      - rails of 0.018 um on every row
    * - M8
-     - straps of 0.8 um, north to south, VDD and VSS every 5.4 um
+     - straps of 0.456 um, north to south, VDD and VSS every 2.7 um
    * - M9
-     - straps of 0.8 um, west to east, VDD and VSS every 5.4 um, and the block's supply pins
+     - straps of 1.6 um, west to east, VDD and VSS every 5.4 um, and the block's supply pins
    * - M2 to M8
      - via stacks at every crossing of a rail and a strap of its net, one cut a level, minimum-width metal between
    * - M4 to M8
-     - via stacks from the straps to the macros' M4 supply pins
+     - via stacks with full cut arrays from the straps to the macros' M4 supply pins
 
-The grid builder wants the first strap layer above the rails to cross them, and M8 and M9 carry no signals, so M8 is taken as vertical while the grid is built and set back afterwards. A strap pitch of 5.4 um puts a strap of each net over every channel, whose rows are 7.56 um long. Stacks of one cut a level block about two tracks of each signal layer at a strap. V6 and V8 cuts are spaced at 0.114 um, because the default pitch breaks the deck's via spacing. The platform gives M8 and M9 no resistance, so a drop analysis in the flow needs ``set_layer_rc`` on both (8.4e-3 and 8.9e-3).
+The grid builder wants the first strap layer above the rails to cross them, and M8 and M9 carry no signals, so M8 is taken as vertical while the grid is built and set back afterwards. An M8 pitch of 2.7 um puts several straps of each net over every macro and every channel, whose rows are 7.56 um long. The M8 width of 456 nm keeps the pads of a macro's stack within M7's largest width of 640 nm and M5's of 480 nm, and is an odd multiple of M5's 24 nm, as the deck requires. The widths follow from the static drop runs in the run record Static IR drop. Stacks of one cut a level block about two tracks of each signal layer at a strap. V6 and V8 cuts are spaced at 0.114 um, because the default pitch breaks the deck's via spacing. The platform gives M8 and M9 no resistance, so a drop analysis in the flow needs ``set_layer_rc`` on both (8.4e-3 and 8.9e-3).
 
 Scan
 ----
 
 After the power grid, every constant input gets a tie cell of its own, and every DFFHQNxN becomes the SDFHxN of the same flavour. Both flops give QN as the inverse of the captured data, so the function does not change, and in shift each flop inverts the chain. A flop with a true output, if synthesis leaves one, gets the scan flop and an inverter. SE joins ``scan_en``, and SI is held by one tie cell until stitching. Every clock gate's SE joins ``scan_en``.
 
-After global placement the flops are stitched by location into as many chains as there are ``scan_in`` ports. Each clock domain gets at least one chain per 1,000 flops, and the remaining chains go to the domain with the longest chains. The flops of a domain are ordered in a serpentine over 10.8 um columns, north in even columns and south in odd ones, and cut into chains of equal length. A flop whose data comes, a few gates back, from an asynchronous reset pin or from a register of another clock group is taken for a synchroniser's first stage, and is moved off both ends of its chain. Chains take the scan ports in the order of their mean position along the south edge, and each starts at its end nearer to its port. ``build/pnr/scan_chains.tsv`` lists every chain in order with its domain.
+After global placement the flops are stitched by location into as many chains as there are ``scan_in`` ports. Each clock domain gets one chain per 1,000 flops. The seed link and the AXI slave must fit in one chain each, and every remaining chain goes to ``clk_core``. The flops of a domain are ordered in a serpentine over 10.8 um columns, north in even columns and south in odd ones, and cut into chains of equal length. A flop whose data comes, a few gates back, from an asynchronous reset pin or from a register of another clock group is taken for a synchroniser's first stage, and is moved off both ends of its chain. The seed link's chain takes ``scan_in[0]``, the AXI chain the last port, and the ``clk_core`` chains the ports between in the order of their mean position along the south edge, so that the constraints can time each scan port against its own clock. Each chain starts at its end nearer to its port. ``build/pnr/scan_chains.tsv`` lists every chain in order with its domain.
 
 Placement
 ---------

@@ -12,6 +12,7 @@ include flow/pnr.mk
 include flow/verify.mk
 include flow/handoff.mk
 include flow/pins.mk
+include flow/eco_source.mk
 
 .PHONY: all test unit model-test ci signoff signoff-early signoff-function lock check-place-timing \
   utilization-final clock-report-final handoff-check \

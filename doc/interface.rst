@@ -257,7 +257,7 @@ A read returns the register value of the core cycle in which the loader performs
      - ``ACCEPTS``
      - RO
      - 0
-     - decisions with ``accept``
+     - decisions sent with ``accept``, after the veto by ``ACCEPT_VETO``
    * - 0x002C
      - ``ERRORS``
      - RO
@@ -278,8 +278,24 @@ A read returns the register value of the core cycle in which the loader performs
      - RO
      - 0
      - bits 1:0 track slots full, bits 3:2 seed store halves complete, bit 4 gatherer busy, bit 5 fit busy
+   * - 0x003C
+     - ``ACCEPT_VETO``
+     - RW
+     - 0
+     - bits 6:0, one mask bit for each of decision bits 113 to 119 in order (``track_overflow``, ``seed_overflow``, ``bundle_overflow``, ``track_format``, ``reset_error``, ``seed_error``, ``missing_seeds``). From release 1.1.
+   * - 0x0040
+     - ``VETOES``
+     - RO
+     - 0
+     - decisions whose ``accept`` was cleared by ``ACCEPT_VETO``, wrapping at 2^32. From release 1.1.
 
 Unused register bits read 0 and ignore writes. A register write takes effect for the events whose gathering starts after the write has been answered. The order between a register write and an event already being gathered is free.
+
+Registers are reset by ``rst_core_n`` alone. ``rst_axi_n`` and ``rst_seed_n`` leave every register, ``ACCEPT_VETO`` and ``VETOES`` included.
+
+A decision in which at least one pair passes is sent with ``accept`` unless one of its error flags is set together with its mask bit in ``ACCEPT_VETO``. It then counts in ``VETOES`` and not in ``ACCEPTS``, so the two together count the decisions in which a pair passes. ``ERRORS`` counts every decision with an error flag, vetoed or not. The mask is read as the decision word is loaded into the output register, so it also reaches an event already in gathering or in the fit, as the free order above allows. With ``ACCEPT_VETO`` at 0 every decision word and every register read equals that of release 1.0, apart from accesses to the two new addresses.
+
+In release 1.0, 0x003C was unmapped and 0x0040 lay outside the register region, and both returned SLVERR. From release 1.1 both are mapped, and a write to ``VETOES`` gets SLVERR as a write to any read-only register does. Addresses from 0x0044 to 0x3FFF remain unmapped.
 
 Tables
 ------
@@ -322,6 +338,8 @@ Collisions and orders
      - the event uses the old or new value, which one is free
    * - a ``LATENCY_MAX`` clear and a decision in one cycle
      - the decision's latency is the register's new value
+   * - a write to ``ACCEPT_VETO`` and a decision in one cycle
+     - the decision word loaded at the edge that performs the write, which is on the pins in the next cycle, uses the old mask, because the mask register and the decision word's last stage load at the same edge. The decision after it uses the new mask. From release 1.1.
    * - seed list and track event with different numbers
      - as in the Vertex selector specification, section Pairing by event number
    * - an access and ``rst_core_n``

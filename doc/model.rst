@@ -35,8 +35,10 @@ An event is given as its list of track beats ``(keep, last, event, data)`` and i
      - field values that select a wanted table entry
    * - ``table_writes(tables, broadcast)``
      - AXI4-Lite writes that load the tables
+   * - ``RegisterFile(seed_slots)``
+     - register reads and writes by address with their responses, and the counters of the decision words given to ``send``
 
-Registers are passed as a dict with the keys of ``DEFAULT_REGS`` (``cone_r2``, ``chi2_max``, ``d0_max``, ``mass2_min``, ``mass2_max``, ``quality``, ``seed_et_min``). Missing keys take their reset values, and every value is cut to its register width. Field values are given in their own LSB, for example ``pt`` in 1/64 GeV and ``eta`` in pi/2048.
+Registers are passed as a dict with the keys of ``DEFAULT_REGS`` (``cone_r2``, ``chi2_max``, ``d0_max``, ``mass2_min``, ``mass2_max``, ``quality``, ``seed_et_min``). Missing keys take their reset values, and every value is cut to its register width. The key ``accept_veto`` of release 1.1 is accepted as well, with its reset value 0 in ``VETO_DEFAULT_REGS``. It is kept out of ``DEFAULT_REGS`` so that scripts of release 1.0, which write every key of ``DEFAULT_REGS``, generate the same cases as before. With the mask at 0 every decision equals that of release 1.0. ``evaluate`` also returns ``vetoed``, set when the mask cleared ``accept``. Field values are given in their own LSB, for example ``pt`` in 1/64 GeV and ``eta`` in pi/2048.
 
 ``pair_streams`` returns nothing for a track event that no later seed list follows, because such an event waits and is not yet decided.
 
@@ -104,4 +106,4 @@ The engine arithmetic is exact up to the one scaling by r = R(S0). Because R(n) 
 Tests
 -----
 
-``python3 -m pytest model/`` runs the model's own tests in under a second. They cover the record arithmetic on hand-worked entries, the generated table entries, R(n) against round(65536/n), the far-vertex case and 400 random bundles against exact arithmetic, the pairing rules (equal numbers, older list, older event, the wrap at 256 and a difference of 128), cone limits, the six-match limit, the leading track, every overflow and format flag, the empty event, 4, 5, 7 and 8 seed slots, the cuts, the tie-break and the decision word layout.
+``python3 -m pytest model/`` runs the model's own tests in under a second. They cover the record arithmetic on hand-worked entries, the generated table entries, R(n) against round(65536/n), the far-vertex case and 400 random bundles against exact arithmetic, the pairing rules (equal numbers, older list, older event, the wrap at 256 and a difference of 128), cone limits, the six-match limit, the leading track, every overflow and format flag, the empty event, 4, 5, 7 and 8 seed slots, the cuts, the tie-break and the decision word layout. For release 1.1 they cover the veto of each error flag by its own mask bit alone, a mask that vetoes nothing, the register map with ``ACCEPT_VETO`` and ``VETOES``, a refused write to ``VETOES``, and ``ACCEPTS`` and ``VETOES`` over a series of decisions.

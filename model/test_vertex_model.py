@@ -486,3 +486,151 @@ def test_random_events_fit_the_decision_fields():
         decided = vm.decode_decision(word)
         assert decided["event"] == trial
         assert decided["entries"] <= 6 * decided["seed_count"]
+
+
+# accept veto, release 1.1
+
+def veto_event(flag):
+    """A decision of one passing pair whose only error flag is the one named."""
+    near = plain_track(0, phi=8)
+    partner = plain_track(0, phi=1032)
+    far = plain_track(0, phi=-1016)
+    seeds = seed_beats([(8, 0, 10), (1032, 0, 10)])
+    flags = {}
+    tracks = track_beats([near, partner])
+    seed_slots = 8
+    if flag == "track_overflow":
+        full = (0b1111, False, 1, vm.make_track_data([near, partner, far, far]))
+        filler = (0b1111, False, 1, vm.make_track_data([far] * 4))
+        tracks = [full] + [filler] * 63 + [(0b0001, True, 1, vm.make_track_data([far]))]
+    elif flag == "seed_overflow":
+        seeds = seed_beats([(8, 0, 10), (1032, 0, 10), (2040, 0, 10), (2040, 0, 10), (2040, 0, 10)])
+        seed_slots = 4
+    elif flag == "bundle_overflow":
+        tracks = track_beats([near] * 7 + [partner])
+    elif flag == "track_format":
+        tracks = [(0b0011, False, 1, vm.make_track_data([near, partner])), (0b0001, True, 1, vm.make_track_data([far]))]
+    elif flag == "missing_seeds":
+        seeds = None
+    elif flag is not None:
+        flags[flag] = True
+    return tracks, seeds, seed_slots, flags
+
+
+def veto_result(flag, accept_veto):
+    tracks, seeds, seed_slots, flags = veto_event(flag)
+    return vm.evaluate(tracks, seeds, {"accept_veto": accept_veto}, flat_tables(), seed_slots, **flags)
+
+
+def test_veto_events_carry_one_flag_each():
+    for position, flag in enumerate(vm.ERROR_FLAGS):
+        decided = veto_result(flag, 0)["decision"]
+        assert vm.error_flags(decided) == 1 << position, flag
+        assert vm.encode_decision(decided) >> 113 & 0x7F == 1 << position, flag
+    assert vm.error_flags(veto_result(None, 0)["decision"]) == 0
+
+
+@pytest.mark.parametrize("position", range(7))
+def test_each_flag_vetoed_by_its_mask_bit_alone(position):
+    flag = vm.ERROR_FLAGS[position]
+    free = veto_result(flag, 0)
+    others = veto_result(flag, 0x7F ^ 1 << position)
+    vetoed = veto_result(flag, 1 << position)
+    assert vm.encode_decision(others["decision"]) == vm.encode_decision(free["decision"])
+    assert others["vetoed"] == free["vetoed"] == 0
+    if flag == "missing_seeds":
+        # without a seed list no pair can pass, so there is nothing to veto
+        assert free["decision"]["accept"] == 0
+        assert vm.encode_decision(vetoed["decision"]) == vm.encode_decision(free["decision"])
+        assert vetoed["vetoed"] == 0
+        return
+    assert free["decision"]["accept"] == 1 and free["decision"]["pass_pairs"] == 1
+    assert vetoed["decision"]["accept"] == 0 and vetoed["vetoed"] == 1
+    assert vm.encode_decision(vetoed["decision"]) == vm.encode_decision(free["decision"]) ^ 1 << 8
+
+
+def test_mask_that_vetoes_nothing():
+    clean = veto_result(None, 0)
+    word = vm.encode_decision(clean["decision"])
+    assert clean["decision"]["accept"] == 1
+    for mask in (0x7F, 0xFFFFFF80):
+        result = veto_result(None, mask)
+        assert (vm.encode_decision(result["decision"]), result["vetoed"]) == (word, 0)
+    tracks, seeds, seed_slots, flags = veto_event(None)
+    assert vm.decide(tracks, seeds, {}, flat_tables()) == vm.decide(tracks, seeds, {"accept_veto": 0}, flat_tables())
+
+
+def test_veto_needs_a_passing_pair():
+    words = [plain_track(0, phi=8, d0=5), plain_track(0, phi=1032)]
+    seeds = seed_beats([(8, 0, 10), (1032, 0, 10)])
+    result = vm.evaluate(track_beats(words), seeds, {"d0_max": 4, "accept_veto": 0x7F}, flat_tables(), reset_error=True)
+    assert (result["decision"]["accept"], result["decision"]["pass_pairs"], result["vetoed"]) == (0, 0, 0)
+
+
+def test_release_one_registers_unchanged():
+    assert set(vm.DEFAULT_REGS) == {"cone_r2", "chi2_max", "d0_max", "mass2_min", "mass2_max", "quality", "seed_et_min"}
+    assert vm.VETO_DEFAULT_REGS == {"accept_veto": 0}
+    with pytest.raises(KeyError):
+        vm.decide(*veto_event(None)[:2], {"vetoes": 1}, flat_tables())
+
+
+def test_register_map_reads_and_writes():
+    registers = vm.RegisterFile(seed_slots=5)
+    assert registers.read(0x0000) == (vm.OKAY, vm.IDENTIFIER)
+    assert registers.read(0x0004) == (vm.OKAY, 0x25)
+    assert registers.read(0x003C) == (vm.OKAY, 0)
+    assert registers.read(0x0040) == (vm.OKAY, 0)
+    assert registers.read(0x0008) == (vm.OKAY, vm.DEFAULT_REGS["cone_r2"])
+    assert registers.write(0x003C, 0xFFFFFFFF) == vm.OKAY
+    assert registers.read(0x003C) == (vm.OKAY, 0x7F)
+    assert registers.write(0x003E, 0x00000015, strobe=0b0001) == vm.OKAY
+    assert registers.read(0x003D) == (vm.OKAY, 0x15)
+    assert registers.write(0x003C, 0x0000FF00, strobe=0b0010) == vm.OKAY
+    assert registers.read(0x003C) == (vm.OKAY, 0x15)
+    assert registers.write(0x0008, 1234) == vm.OKAY
+    assert registers.regs == dict(vm.DEFAULT_REGS, cone_r2=1234, accept_veto=0x15)
+    for address in (0x0000, 0x0004, 0x0024, 0x0028, 0x002C, 0x0030, 0x0038, 0x0040):
+        assert registers.write(address, 0xFFFFFFFF) == vm.SLVERR, hex(address)
+    for address in (0x0044, 0x0048, 0x0100, 0x3FFC, 0x9000, 0xFFFC):
+        assert registers.write(address, 0x12345678) == vm.SLVERR, hex(address)
+        assert registers.read(address) == (vm.SLVERR, 0), hex(address)
+    assert registers.read(0x003C) == (vm.OKAY, 0x15)
+    with pytest.raises(ValueError):
+        registers.read(0x4000)
+
+
+def test_counters_count_the_accept_sent_and_the_vetoes():
+    registers = vm.RegisterFile(seed_slots=8)
+    registers.write(0x003C, 1 << vm.ERROR_FLAGS.index("bundle_overflow"))
+    sent = []
+    for flag in (None, "bundle_overflow", "reset_error", "bundle_overflow", "missing_seeds"):
+        tracks, seeds, seed_slots, flags = veto_event(flag)
+        word = vm.decide(tracks, seeds, registers.regs, flat_tables(), seed_slots, **flags)
+        registers.send(word)
+        sent.append(vm.decode_decision(word)["accept"])
+    assert sent == [1, 0, 1, 0, 0]
+    counts = {name: registers.read(vm.REGISTER_ADDRESSES[name])[1] for name in vm.COUNTERS}
+    assert counts == {"events": 5, "accepts": 2, "errors": 4, "late": 0, "latency_max": 0, "vetoes": 2}
+
+    # a write to the read-only counter leaves it
+    assert registers.write(0x0040, 0) == vm.SLVERR
+    assert registers.read(0x0040) == (vm.OKAY, 2)
+
+    # with the mask cleared the same decision is accepted and not vetoed
+    registers.write(0x003C, 0)
+    tracks, seeds, seed_slots, flags = veto_event("bundle_overflow")
+    registers.send(vm.decide(tracks, seeds, registers.regs, flat_tables(), seed_slots))
+    assert (registers.read(0x0028)[1], registers.read(0x0040)[1]) == (3, 2)
+
+    # a word decided under another mask is refused
+    registers.write(0x003C, 0x7F)
+    with pytest.raises(ValueError):
+        registers.send(vm.decide(tracks, seeds, {}, flat_tables(), seed_slots))
+
+    registers.counts["vetoes"] = 0xFFFFFFFF
+    registers.send(vm.decide(tracks, seeds, registers.regs, flat_tables(), seed_slots))
+    assert registers.read(0x0040) == (vm.OKAY, 0)
+
+    registers.reset()
+    assert registers.read(0x003C) == (vm.OKAY, 0)
+    assert all(registers.read(vm.REGISTER_ADDRESSES[name]) == (vm.OKAY, 0) for name in vm.COUNTERS)

@@ -24,6 +24,12 @@ REGISTER_WIDTHS = {
     "mass2_max": 32,
     "quality": 23,
     "seed_et_min": 13,
+    "accept_veto": 7,
+}
+
+# release 1.1, kept out of DEFAULT_REGS, whose every key a release 1.0 script writes
+VETO_DEFAULT_REGS = {
+    "accept_veto": 0,
 }
 
 TRACK_BEATS = 64
@@ -97,6 +103,10 @@ DECISION_LAYOUT = (
     ("late", 120, 1, False),
     ("entries", 121, 7, False),
 )
+
+# decision bits 113 to 119, in the order of the ACCEPT_VETO mask bits
+ERROR_FLAGS = ("track_overflow", "seed_overflow", "bundle_overflow", "track_format", "reset_error", "seed_error",
+               "missing_seeds")
 
 QUALITY_LAYOUT = (
     ("chi2rphi_max", 0, 4, False),
@@ -369,12 +379,16 @@ def event_number(beats):
 
 
 def _registers(regs):
-    merged = dict(DEFAULT_REGS)
+    merged = dict(DEFAULT_REGS, **VETO_DEFAULT_REGS)
     for name, value in regs.items():
-        if name not in DEFAULT_REGS:
+        if name not in merged:
             raise KeyError(f"unknown register {name}")
         merged[name] = value & ((1 << REGISTER_WIDTHS[name]) - 1)
     return merged
+
+
+def error_flags(decision):
+    return sum(decision[name] << position for position, name in enumerate(ERROR_FLAGS))
 
 
 def in_cone(record, seed, cone_r2):
@@ -496,6 +510,12 @@ def evaluate(track_beats, seed_beats, regs, tables, seed_slots=8, reset_error=Fa
         "late": 0,
         "entries": sum(len(bundle) for bundle in bundles),
     }
+
+    # accept veto, every other field as computed
+    vetoed = best is not None and error_flags(decision) & regs["accept_veto"] != 0
+    if vetoed:
+        decision["accept"] = 0
+
     return {
         "records": records,
         "seeds": seeds,
@@ -504,12 +524,107 @@ def evaluate(track_beats, seed_beats, regs, tables, seed_slots=8, reset_error=Fa
         "momentum": momentum,
         "pairs": pairs,
         "decision": decision,
+        "vetoed": int(vetoed),
     }
 
 
 def decide(track_beats, seed_beats, regs, tables, seed_slots=8, reset_error=False, seed_error=False):
     result = evaluate(track_beats, seed_beats, regs, tables, seed_slots, reset_error, seed_error)
     return encode_decision(result["decision"])
+
+
+# registers as the AXI4-Lite port sees them
+
+IDENTIFIER = 0x47464456
+OKAY = 0
+SLVERR = 2
+
+REGISTER_ADDRESSES = {
+    "id": 0x00,
+    "config": 0x04,
+    "cone_r2": 0x08,
+    "chi2_max": 0x0C,
+    "d0_max": 0x10,
+    "mass2_min": 0x14,
+    "mass2_max": 0x18,
+    "quality": 0x1C,
+    "seed_et_min": 0x20,
+    "events": 0x24,
+    "accepts": 0x28,
+    "errors": 0x2C,
+    "late": 0x30,
+    "latency_max": 0x34,
+    "status": 0x38,
+    "accept_veto": 0x3C,
+    "vetoes": 0x40,
+}
+
+COUNTERS = ("events", "accepts", "errors", "late", "latency_max", "vetoes")
+
+
+class RegisterFile:
+    """Register reads and writes, and the counters of the decisions sent.
+
+    The model has no notion of time, so STATUS reads as idle.
+    """
+
+    def __init__(self, seed_slots=5):
+        self.seed_slots = seed_slots
+        self.reset()
+
+    def reset(self):
+        self.regs = _registers({})
+        self.counts = dict.fromkeys(COUNTERS, 0)
+
+    @staticmethod
+    def name_at(address):
+        address &= 0xFFFC
+        if 0x4000 <= address <= 0x8FFF:
+            raise ValueError(f"0x{address:04X} is a table address")
+        return next((name for name, mapped in REGISTER_ADDRESSES.items() if mapped == address), None)
+
+    def read(self, address):
+        name = self.name_at(address)
+        if name is None:
+            return SLVERR, 0
+        if name == "id":
+            return OKAY, IDENTIFIER
+        if name == "config":
+            return OKAY, self.seed_slots | (self.seed_slots // 2) << 4
+        if name == "status":
+            return OKAY, 0
+        if name in self.counts:
+            return OKAY, self.counts[name]
+        return OKAY, self.regs[name]
+
+    def write(self, address, data, strobe=0b1111):
+        name = self.name_at(address)
+        if name == "latency_max":
+            self.counts[name] = 0
+            return OKAY
+        if name not in self.regs:
+            return SLVERR
+        mask = sum(0xFF << (8 * byte) for byte in range(4) if strobe >> byte & 1)
+        self.regs[name] = ((self.regs[name] & ~mask) | (data & mask)) & ((1 << REGISTER_WIDTHS[name]) - 1)
+        return OKAY
+
+    def send(self, word):
+        """Counts a decision word as sent, decided under the present registers."""
+        decision = decode_decision(word)
+        flags = error_flags(decision)
+        vetoed = decision["pass_pairs"] != 0 and flags & self.regs["accept_veto"] != 0
+        if vetoed and decision["accept"]:
+            raise ValueError("decision sent with accept although its flags are vetoed")
+        counted = {
+            "events": 1,
+            "accepts": decision["accept"],
+            "errors": int(flags != 0),
+            "late": decision["late"],
+            "vetoes": int(vetoed),
+        }
+        for name, step in counted.items():
+            self.counts[name] = (self.counts[name] + step) & 0xFFFFFFFF
+        self.counts["latency_max"] = max(self.counts["latency_max"], decision["latency"])
 
 
 # pairing by event number

@@ -5,21 +5,9 @@
 set -euo pipefail
 golden_list=$(realpath "$1")
 candidate_list=$(realpath "$2")
-folder=$3
+source "$(dirname "$(realpath "$0")")/equiv_setup.sh"
+equiv_folder "$3"
 
-# eqcheck refuses links in its path and inputs in its working folder
-rm -rf "$folder"
-mkdir -p "$folder/in/lib"
-folder=$(realpath "$folder")
-cd "$folder"
-
-# libraries
-for library in $EQUIV_LIBS; do
-  case $library in
-    *.gz) gunzip -c "$library" > "in/lib/$(basename "$library" .gz)" ;;
-    *) cp "$library" in/lib/ ;;
-  esac
-done
 libraries=(); for library in in/lib/*; do libraries+=(--lib "$library"); done
 parameters=(); for setting in $EQUIV_PARAMETERS; do parameters+=(-G "$setting"); done
 
@@ -35,11 +23,6 @@ gatesyn ref --top "$EQUIV_TOP" "${libraries[@]}" "${parameters[@]}" -f "$candida
 gatesyn --top "$EQUIV_TOP" "${libraries[@]}" "${parameters[@]}" --registers keep --same-polarity --provable \
   --goal area --effort 1 --threads "$EQUIV_THREADS" --stages in/stages -o in/candidate.v -f "$candidate_list" \
   > candidate_synth.log 2>&1 || { tail -5 candidate_synth.log; exit 4; }
-
-liberty=$(ls in/lib | sed "s|.*|'in/lib/&'|" | paste -sd, -)
-clocks=$(printf '%s\n' $EQUIV_CLOCKS | paste -sd, -)
-resets=$(printf '%s\n' $EQUIV_RESETS | sed 's/=/: /' | paste -sd, -)
-constants=$(printf '%s\n' $EQUIV_CONSTANTS | sed 's/=/: /' | paste -sd, -)
 
 write_job() {
   local reference=$1 findings=$2

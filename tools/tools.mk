@@ -30,6 +30,9 @@ EQUIV_VERSION = $(EQUIV_TOOL) --version
 # two versions of the RTL from a common reset, the candidate synthesised and proved against its own RTL first
 EQUIV_RTL := tools/equiv_rtl.sh
 
+# two synthesized netlists from a common reset
+EQUIV_NETLISTS := tools/equiv_netlists.sh
+
 # reference without the scan outputs, for netlists with stitched chains
 EQUIV_REFERENCE_WITHOUT_SCAN = $(SYNTH_TOOL) ref --top $(SYNTH_TOP) $(addprefix --lib ,$(SYNTH_LIBS)) \
   $(addprefix -G ,$(SYNTH_PARAMETERS)) --remove-port scan_out -f $(SYNTH_DIR)/sources.f \

@@ -82,3 +82,33 @@ test-four-state:
 	done; \
 	echo "$$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
+
+# Survivor 23 at the default SEED_SLOTS: the release netlist against that of the mutated RTL, both from
+# the synthesis script, compared at the pins after all three resets. Only equal passes.
+EQUIV_MUTANT_CASE ?= tests/cases/equiv/pending_half
+EQUIV_MUTANT_DIR ?= build/equiv_mutant
+EQUIV_MUTANT_GOLDEN ?= $(SYNTH_NETLIST)
+EQUIV_MUTANT_THREADS ?= 4
+EQUIV_MUTANT_WALL_S ?= 3600
+
+.PHONY: equiv-mutant
+equiv-mutant:
+	@test -f $(EQUIV_MUTANT_GOLDEN) || { echo "equiv-mutant: no netlist $(EQUIV_MUTANT_GOLDEN)"; exit 1; }
+	rm -rf $(EQUIV_MUTANT_DIR)
+	mkdir -p $(EQUIV_MUTANT_DIR)
+	cp $(EQUIV_MUTANT_GOLDEN) $(EQUIV_MUTANT_DIR)/golden.v
+	$(PYTHON) scripts/rtl_sources.py $(SYNTH_SOURCES) --out $(EQUIV_MUTANT_DIR)/golden_sources > /dev/null
+	$(PYTHON) scripts/mutate_rtl.py $(EQUIV_MUTANT_CASE)/mutation 0 $(EQUIV_MUTANT_DIR)/changed > /dev/null
+	sed "s|^|$$(realpath $(EQUIV_MUTANT_DIR)/changed)/|" $(EQUIV_MUTANT_DIR)/golden_sources/files.f \
+	  > $(EQUIV_MUTANT_DIR)/changed.f
+	$(MAKE) --no-print-directory $(EQUIV_MUTANT_DIR)/synth/$(SYNTH_TOP).v SYNTH_DIR=$(EQUIV_MUTANT_DIR)/synth \
+	  SYNTH_SOURCES=$(EQUIV_MUTANT_DIR)/changed.f SYNTH_THREADS=$(EQUIV_MUTANT_THREADS)
+	EQUIV_TOP=$(SYNTH_TOP) EQUIV_LIBS="$(SYNTH_LIBS)" EQUIV_CLOCKS="clk_core clk_axi clk_seed" \
+	  EQUIV_RESETS="rst_core_n=0 rst_axi_n=0 rst_seed_n=0" EQUIV_CONSTANTS="scan_en=0" \
+	  EQUIV_THREADS=$(EQUIV_MUTANT_THREADS) EQUIV_WALL_S=$(EQUIV_MUTANT_WALL_S) \
+	  $(EQUIV_NETLISTS) $(EQUIV_MUTANT_DIR)/golden.v $(EQUIV_MUTANT_DIR)/synth/$(SYNTH_TOP).v \
+	  $(EQUIV_MUTANT_DIR)/proof > $(EQUIV_MUTANT_DIR)/out.txt 2>&1; \
+	status=$$?; cat $(EQUIV_MUTANT_DIR)/out.txt; \
+	case $$status in 0) got=equal;; 1) got=different;; *) got="undecided, exit $$status";; esac; \
+	echo "$(notdir $(EQUIV_MUTANT_CASE)): $$got"; \
+	[ $$status -eq 0 ]

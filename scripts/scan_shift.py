@@ -80,6 +80,55 @@ def read_outputs(paths):
     return outputs
 
 
+def read_clock_pins(paths):
+    """Inputs that each macro model samples on a rising edge."""
+    clocks = {}
+    for path in paths:
+        body = re.sub(r"//[^\n]*|/\*.*?\*/", " ", Path(path).read_text(errors="replace"), flags=re.S)
+        for module in re.finditer(r"^\s*module\s+(\w+)\b(.*?)^\s*endmodule", body, re.S | re.M):
+            pins = sorted(set(re.findall(r"@\s*\(\s*posedge\s+(\w+)\s*\)", module.group(2))))
+            if pins:
+                clocks[module.group(1)] = pins
+    return clocks
+
+
+def macro_clock_pins(netlist, clocks):
+    """Every clock pin of every macro instance in the netlist, with the problems found on the way."""
+    pins = []
+    problems = []
+    for name, (cell, connected) in sorted(netlist.instances.items()):
+        for pin in clocks.get(cell, []):
+            if pin in connected and connected[pin]:
+                pins.append((name, cell, pin))
+            else:
+                problems.append(f"SRAM {name} ({cell}) has nothing on its clock pin {pin}")
+    if not pins:
+        problems.append(f"no SRAM macro of {', '.join(sorted(clocks)) or 'any kind'} found in the netlist")
+    return pins, problems
+
+
+def write_clock_monitor(path, pins):
+    """A top around the testbench that counts clean rising edges at every SRAM clock pin."""
+    width = max(len(pins), 1)
+    lines = ["`timescale 1ns/1ps", "", "module scan_shift_top;", "", "  scan_shift_tb tb ();", "",
+             f"  wire [{width - 1}:0] pin;"]
+    if not pins:
+        lines.append("  assign pin = 1'b0;")
+    for index, (name, _, pin) in enumerate(pins):
+        lines.append(f"  assign pin[{index}] = tb.dut.\\{name} .{pin};")
+    lines += ["", f"  int rises [{width}];", f"  logic [{width - 1}:0] last;", "",
+              "  // an edge from an unknown level is not counted",
+              "  initial #0.001 last = pin;", "",
+              "  always @(pin) begin",
+              f"    for (int index = 0; index < {len(pins)}; index++)",
+              "      if (last[index] === 1'b0 && pin[index] === 1'b1) rises[index]++;",
+              "    last = pin;", "  end", "",
+              "  final",
+              f"    for (int index = 0; index < {len(pins)}; index++)",
+              "      $display(\"MACRO_CLOCK %0d %0d\", index, rises[index]);", "", "endmodule", ""]
+    path.write_text("\n".join(lines))
+
+
 def connections(text):
     return {match.group(1): split_bus(match.group(2)) for match in CONNECTION.finditer(text)}
 
@@ -317,7 +366,8 @@ def main():
     started = time.monotonic()
     out = arguments.out
     out.mkdir(parents=True, exist_ok=True)
-    for stale in ("sim.log", "stimulus.txt", "expected.txt", "netlist.v"):
+    stale_files = ("sim.log", "stimulus.txt", "expected.txt", "netlist.v", "macro_clocks.sv", "macro_clocks.tsv")
+    for stale in stale_files:
         (out / stale).unlink(missing_ok=True)
 
     # structure
@@ -328,6 +378,8 @@ def main():
     netlist = read_netlist(arguments.netlist, read_outputs(models))
     listed, domains = read_chains(arguments.chains)
     traced, problems = compare_structure(netlist, listed, arguments.chain_count)
+    macro_pins, macro_problems = macro_clock_pins(netlist, read_clock_pins(sorted(MACRO_MODELS.glob("*.v"))))
+    problems += macro_problems
     parsed = time.monotonic()
 
     with open(out / "polarity.tsv", "w") as listing:
@@ -350,11 +402,13 @@ def main():
     # Only RVT models ship with the kit, so the run-time copy names every cell by its RVT twin.
     text = FLAVOUR.sub(r"\1R", arguments.netlist.read_text())
     (out / "netlist.v").write_text(text)
-    sources = [str(model) for model in models] + [str(out / "netlist.v"), str(TESTBENCH)]
+    write_clock_monitor(out / "macro_clocks.sv", macro_pins)
+    sources = [str(model) for model in models]
+    sources += [str(out / "netlist.v"), str(TESTBENCH), str(out / "macro_clocks.sv")]
     (out / "sources.f").write_text("\n".join(sources) + "\n")
 
     # simulation; the macro models would fail every edge that scan_en lets through with the enables low
-    command = shlex.split(arguments.simulator) + ["-f", str(out / "sources.f"), "--top", "scan_shift_tb",
+    command = shlex.split(arguments.simulator) + ["-f", str(out / "sources.f"), "--top", "scan_shift_top",
                                                   f"+stimulus={out / 'stimulus.txt'}",
                                                   f"+expected={out / 'expected.txt'}", f"+cycles={cycles}",
                                                   "+macro_idle_clocks"]
@@ -368,11 +422,14 @@ def main():
     simulated = time.monotonic()
 
     observed = {}
+    rises = {}
     verdict = None
     for line in (out / "sim.log").read_text(errors="replace").splitlines():
         fields = line.split()
         if len(fields) == 3 and fields[0] == "SCAN_OUT":
             observed[int(fields[1])] = fields[2]
+        elif len(fields) == 3 and fields[0] == "MACRO_CLOCK":
+            rises[int(fields[1])] = int(fields[2])
         elif line.startswith("SCAN PASS") or line.startswith("SCAN FAIL"):
             verdict = line
     if status != 0:
@@ -406,6 +463,28 @@ def main():
         print(f"{chain:>5}  {domains.get(chain, '-'):<9} {lengths[chain]:>6} "
               f"{len(members) if complete else '-':>6} {sum(links):>9} {polarities[chain]:>8} {checked:>7}  {result}")
 
+    # Every SRAM clock pin sits behind an access gate whose test enable is scan_en, so each shift
+    # cycle must reach it. A gate with its test enable stuck at 0 shows here and nowhere else.
+    silent = []
+    with open(out / "macro_clocks.tsv", "w") as listing:
+        listing.write("instance\tcell\tpin\trising_edges\n")
+        for index, (name, cell, pin) in enumerate(macro_pins):
+            count = rises.get(index)
+            listing.write(f"{name}\t{cell}\t{pin}\t{'-' if count is None else count}\n")
+            if count is None:
+                problems.append(f"no edge count for SRAM clock pin {name} {pin} in {out / 'sim.log'}")
+            elif count != cycles:
+                silent.append(f"{name} {pin} saw {count} of {cycles} edges")
+    for finding in silent[:10]:
+        problems.append(f"SRAM clock pin {finding}")
+    if silent:
+        problems.append(f"{len(silent)} of {len(macro_pins)} SRAM clock pins missed shift edges")
+    kinds = defaultdict(set)
+    for name, cell, _ in macro_pins:
+        kinds[cell].add(name)
+    print(f"SRAM clock pins: {len(macro_pins)} on {sum(len(names) for names in kinds.values())} macros ("
+          + ", ".join(f"{len(names)} {cell}" for cell, names in sorted(kinds.items())) + "), "
+          f"{len(macro_pins) - len(silent)} with an edge at every shift cycle")
     print(f"netlist {arguments.netlist}, chains {arguments.chains}")
     print(f"{cycles} shift cycles of {sum(lengths.values())} listed flops; read {parsed - started:.0f} s, "
           f"simulated {simulated - parsed:.0f} s")
@@ -413,7 +492,7 @@ def main():
         for problem in problems:
             print(f"FAIL  {problem}")
         return 1
-    print("PASS  scan shift through every chain")
+    print("PASS  scan shift through every chain, shift clock at every SRAM clock pin")
     return 0
 
 

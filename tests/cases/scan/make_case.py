@@ -31,9 +31,50 @@ def cut_output(text, chain):
     text, count = re.subn(r"^\s*assign\s+" + port + r"\s*=[^;]*;", f" assign scan_out[{chain}] = 1'b0;", text,
                           flags=re.M)
     if count == 0:
+        # a routed netlist drives the port from a cell, which is cut off and replaced by a constant
         text, count = re.subn(r"\(\s*" + port + r"\s*\)", f"(scan_cut_{chain})", text)
+        text = re.sub(r"^\s*endmodule", f" assign scan_out[{chain}] = 1'b0;\nendmodule", text, count=1, flags=re.M)
     if count != 1:
         sys.exit(f"make_case: scan_out[{chain}] is driven {count} times")
+    return text
+
+
+def statement_at(text, position):
+    start = text.rindex(";", 0, position) + 1
+    return start, text.index(";", position)
+
+
+def tie_test_enable(text, macro, pin):
+    start, end = instance_span(text, macro)
+    connection = re.search(r"\." + pin + r"\(\s*((?:\\\S+|[^()\s\\])+)\s*\)", text[start:end])
+    if not connection:
+        sys.exit(f"make_case: {macro} has no pin {pin}")
+    net = connection.group(1)
+
+    # back from the clock pin through buffers to its gate
+    for _ in range(64):
+        driver = re.search(r"\.(GCLK|Y)\(\s*" + re.escape(net) + r"\s*\)", text)
+        if not driver:
+            sys.exit(f"make_case: nothing drives {net}")
+        start, end = statement_at(text, driver.start())
+        cell = text[start:end].split()[0]
+        if cell.startswith("ICG"):
+            enable = re.search(r"\.SE\(((?:\\\S+\s+|[^()\\])*)\)", text[start:end])
+            if not enable:
+                sys.exit(f"make_case: the gate of {macro} {pin} has no test enable")
+            return text[:start + enable.start(1)] + "1'b0" + text[start + enable.end(1):]
+        if not re.match(r"(BUF|HB)", cell):
+            sys.exit(f"make_case: {macro} {pin} is driven by {cell}, not by a gate")
+        net = re.search(r"\.A\(\s*((?:\\\S+|[^()\s\\])+)\s*\)", text[start:end]).group(1)
+    sys.exit(f"make_case: no gate found in front of {macro} {pin}")
+
+
+def drop_macros(text):
+    models = Path(__file__).resolve().parents[3] / "rtl" / "macro_models"
+    cells = [re.search(r"^\s*module\s+(\w+)", path.read_text(), re.M).group(1) for path in models.glob("*.v")]
+    text, count = re.subn(r"^\s*(" + "|".join(cells) + r")\s[^;]*;", "", text, flags=re.M)
+    if count == 0:
+        sys.exit("make_case: no macro to drop")
     return text
 
 
@@ -71,6 +112,10 @@ def main():
         rows = kept
     elif edit[0] == "cut_output":
         text = cut_output(text, int(edit[1]))
+    elif edit[0] == "tie_test_enable":
+        text = tie_test_enable(text, edit[1], edit[2])
+    elif edit[0] == "drop_macros":
+        text = drop_macros(text)
     else:
         sys.exit(f"make_case: unknown edit {edit[0]}")
 

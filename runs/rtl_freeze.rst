@@ -3,7 +3,7 @@ RTL freeze
 
 The RTL is frozen at commit 1abc048, the commit that added it with SEED_SLOTS = 5. No RTL file has changed since. Later RTL changes need a reason from a report, a review or a failing test, and come with a new record here.
 
-The first whole sign-off run on the routed block (run R1, record ``signoff_r1``) called for no RTL change. Every check that reads the RTL or a netlist of it passed:
+The first whole sign-off run on the routed block (sign-off run S1 on layout R2, record ``signoff_s1``) called for no RTL change. Every check that reads the RTL or a netlist of it passed:
 
 .. list-table::
    :header-rows: 1

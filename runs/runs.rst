@@ -1,7 +1,7 @@
 Runs
 ====
 
-One row for each run that decided something. Setup slack is at SS in ``func`` with 5% OCV and 26 ps uncertainty, hold at FF with 8 ps. Before the clock tree the clocks are ideal. Area is the standard-cell area without taps.
+One row for each run that decided something. Synthesis runs are named Y, placement runs P, routed layouts R and whole sign-off runs S. Setup slack is at SS in ``func`` with 5% OCV and 26 ps uncertainty, hold at FF with 8 ps. Before the clock tree the clocks are ideal. Area is the standard-cell area without taps.
 
 .. list-table::
    :header-rows: 1
@@ -17,7 +17,7 @@ One row for each run that decided something. Setup slack is at SS in ``func`` wi
      - Overflow
      - DRC
      - Record
-   * - S1
+   * - Y1
      - 487380d
      - synthesis, SEED_SLOTS = 8
      - 98,636
@@ -28,7 +28,7 @@ One row for each run that decided something. Setup slack is at SS in ``func`` wi
      - not run
      - not run
      - first_synthesis
-   * - S2
+   * - Y2
      - 1abc048
      - synthesis, SEED_SLOTS = 7, 6 and 5
      - 86,170 / 81,217 / 68,344

@@ -1,7 +1,7 @@
 First whole sign-off run
 ========================
 
-Sign-off run S1 ran every check of ``signoff run signoff/vertex_selector.toml`` on the routed layout of run R1 (commit 07b601d with the port buffers of 10eac79), in both modes, with 8 cores. It took 19 minutes and ended in SIGNOFF FAIL, with 26 checks passed and ``ir``, ``drc`` and ``record`` failed. A run before it, on the first route, stopped in the netlist reader and named the two layout faults that the routed-run record describes.
+Sign-off run S1 ran every check of ``signoff run signoff/vertex_selector.toml`` on the routed layout R2 (run R1's flow of commit 07b601d with the port buffers of 10eac79), in both modes, with 8 cores. It took 19 minutes and ended in SIGNOFF FAIL, with 26 checks passed and ``ir``, ``drc`` and ``record`` failed. A run before it, on the first route, stopped in the netlist reader and named the two layout faults that the routed-run record describes.
 
 ::
 

@@ -284,6 +284,165 @@ At ``SEED_SLOTS`` = 5 the gatherer finishes an event every 71 cycles at the fast
 
 ``make bench-mutants`` runs ``outside`` at ``SEED_SLOTS`` = 8 on this mutant and sees it fail. The claim that it reaches no pin at 5 is not proved. ``make equiv-rtl`` (tests/cases/equiv) puts it to an equivalence run of the changed RTL against the RTL after a common reset, at ``SEED_SLOTS`` = 5, beside a case that changes nothing and one that must differ. Run at commit 152d978 with a budget of 3,000 s for each proof, the unchanged copy was proved equal, but both other proofs ended undecided: ``pending_half`` found no relation between the registers within its share of the budget, and ``identifier``, which changes an output, was neither shown to differ nor proved equal. An undecided proof counts as a failure, so ``make equiv-rtl`` fails and survivor 23 stays an open weakness of the bench at ``SEED_SLOTS`` = 5.
 
+Release 1.1 cases
+-----------------
+
+Release 1.1 adds ``ACCEPT_VETO`` and ``VETOES`` (Vertex selector interface, section Registers). Its testbench and generator are those of release 1.0 with ``eco/bench.patch`` applied in the source copy under ``ECO_DIR`` (default ``build/eco1``), and the cases are generated there, so ``tb/`` and ``tests/cases`` keep release 1.0. No run is added. Each run keeps its release 1.0 stimulus and expected decisions, with ``ACCEPT_VETO`` at 0, and its register and counter checks also read the new registers. ``axi`` checks the register access among its other register checks and no longer expects SLVERR at 0x003C and 0x0040. The other new cases follow at the end of six runs. The generator decides every event with the model's veto, which also tells it which decisions are vetoed.
+
+The testbench counts a decision with ``accept`` at 0 and ``pass_pairs`` above 0 as vetoed, because the specification sends every other field as computed. Every counter check of every run compares ``VETOES`` with that count, which ``rst_core_n`` clears as it clears the others. The default of ``+cases`` is ``build/eco1/src/tests/cases``, where ``eco/design.json``, the description of release 1.1, takes its bench data. Its other entries are those of ``design.json``, with the RTL and testbench taken from ``build/eco1/src``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 14 68
+
+   * - Case
+     - Run
+     - Check
+   * - ``track_overflow``, ``seed_overflow``, ``bundle_overflow``, ``track_format``
+     - ``keep_format``
+     - for each flag, an event whose only flag it is and that passes without a mask (65 beats, 9 seeds, 7 or 8 matches, a middle beat 0101). Under a mask of its own bit it must be sent with ``accept`` at 0 and every other field as computed, and under the other six bits it must be accepted. An event without flags follows in each setting and is accepted.
+   * - a mask that vetoes nothing
+     - ``keep_format``
+     - ``ACCEPT_VETO`` = 0x7F with two events without flags, both accepted
+   * - ``reset_error``
+     - ``reset_core``
+     - the first event after an idle ``rst_core_n``, under 0x10 (vetoed) and under 0x6F (accepted)
+   * - ``seed_error``
+     - ``reset_seed``
+     - a list cut after four seeds by ``rst_seed_n``, its taus among the last four, under 0x20 (vetoed) and 0x5F (accepted)
+   * - ``missing_seeds``
+     - ``pairing``
+     - an event without its list under 0x40 and 0x3F. It has no pair to pass, so it is sent with ``accept`` at 0 either way and ``VETOES`` does not count it.
+   * - counters
+     - ``keep_format``, ``reset_core``, ``reset_seed``, ``pairing``
+     - ``ACCEPTS`` and ``VETOES`` equal the model's counts since the last ``rst_core_n`` (4 vetoes in ``keep_format``, 1 and 0 in ``reset_core``, 1 in ``reset_seed``, 0 in ``pairing``)
+   * - ``rst_core_n``
+     - ``reset_core``
+     - ``ACCEPT_VETO`` and ``VETOES`` read 0 after each of two resets, the first taken with ``VETOES`` at 1
+   * - ``rst_axi_n``
+     - ``reset_axi``
+     - ``ACCEPT_VETO`` keeps 0x2A through the reset
+   * - register access
+     - ``axi``
+     - both registers 0 after reset, 0xFFFFFFFF read back as 0x7F, a write with strobe 1110 ignored, 0xFFFFFF80 with strobe 0001 clearing the mask, address bits 1:0 ignored, a write to ``VETOES`` answered SLVERR with the counter kept, and 0x0044, 0x0048 and 0x007C unmapped
+   * - mask write in traffic
+     - ``axi``
+     - two rounds of three events with ``seed_overflow`` that pass without a mask, the mask going from 0 to 0x02 and back. The first event is decided before the write and must keep the old mask. The write is issued 10 cycles after the second event's last track beat, so that event is in gathering and may take either mask. The third event's tracks are held until the write has been answered, so it must take the new mask.
+
+``flow/eco_bench.mk`` holds the targets. Each builds from the source copy that ``make eco-source`` writes, and runs from the project's root.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Action
+   * - ``make eco-cases``
+     - generates the release 1.1 cases in ``ECO_DIR/src/tests/cases``
+   * - ``make bench-eco``
+     - builds the patched testbench on the patched RTL in ``ECO_DIR/bench`` and runs every run through the loop of ``make bench``
+   * - ``make bench-eco-on-1.0``
+     - builds release 1.0's testbench on the patched RTL in ``ECO_DIR/bench_1.0`` and runs every run on release 1.0's cases
+   * - ``make bench-eco-wrong``
+     - runs ``keep_format`` on a case with one wrong veto and one wrong ``VETOES`` value (``gen_cases.py --wrong-veto``), and on release 1.0's RTL, and passes only if both fail with the expected reports
+
+All four were run at commit 66dbf67, with the RTL patch of ab90c1c and ``ECO_DIR`` set to a folder outside ``build/``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Core cycles
+     - Decisions
+     - Vetoed
+     - ``bench-eco``
+     - ``bench-eco-on-1.0``
+   * - ``workload``
+     - 15,785
+     - 48
+     - 0
+     - pass
+     - pass
+   * - ``random``
+     - 58,465
+     - 156
+     - 0
+     - pass
+     - pass
+   * - ``reset_core``
+     - 13,473
+     - 15
+     - 1
+     - pass
+     - pass
+   * - ``reset_seed``
+     - 12,979
+     - 16
+     - 1
+     - pass
+     - pass
+   * - ``reset_axi``
+     - 11,529
+     - 8
+     - 0
+     - pass
+     - pass
+   * - ``axi``
+     - 20,201
+     - 42
+     - 3
+     - pass
+     - fail
+   * - ``worst_latency``
+     - 11,345
+     - 8
+     - 0
+     - pass
+     - pass
+   * - ``far_vertex``
+     - 13,785
+     - 19
+     - 0
+     - pass
+     - pass
+   * - ``outside``
+     - 14,449
+     - 31
+     - 0
+     - pass
+     - pass
+   * - ``pairing``
+     - 15,885
+     - 31
+     - 0
+     - pass
+     - pass
+   * - ``keep_format``
+     - 16,489
+     - 31
+     - 4
+     - pass
+     - pass
+
+The eleven runs of ``bench-eco`` took about 4 s together in Verilator. The figures equal those of release 1.0 (``cycles_per_event`` 112.00, ``latency_cycles`` 152). Both events in gathering at a mask write in ``axi`` took the new mask.
+
+In ``bench-eco-on-1.0``, ``axi`` fails. Its release 1.0 script writes 0x12345678 to 0x003C and expects SLVERR, but that write now sets ``ACCEPT_VETO`` to 0x78, so the register is no longer at 0 for the rest of the run::
+
+   BENCH FAIL test=axi cycle 10481: op 82 (0x01 at 0x003c) answered 0x0, expected 0x2
+   BENCH FAIL test=axi cycle 10489: op 83 (0x02 at 0x003c) answered 0x0, expected 0x2
+   BENCH FAIL test=axi cycle 10509: op 85 (0x02 at 0x0040) answered 0x0, expected 0x2
+   BENCH FAIL test=axi cycle 11361: decision 0 event 0x5a: accept expected 0x1 got 0x0
+
+Event 90 carries ``reset_error``, one of the flags under 0x78. The Vertex selector interface, section Registers, makes both addresses OKAY from release 1.1, so this run stays a listed failure of the target. The release 1.0 part of the release 1.1 ``axi`` run, which leaves the new addresses alone, passes.
+
+``make bench-eco-wrong`` passed. On the wrong case the testbench printed::
+
+   BENCH FAIL test=keep_format cycle 12257: decision 13 event 0x96: accept expected 0x1 got 0x0
+   BENCH FAIL test=keep_format cycle 16089: op 64 (0x02 at 0x0040) read 0x00000004, expected 0x00000005 under mask 0xffffffff
+
+and on release 1.0's RTL every write to ``ACCEPT_VETO`` was answered SLVERR and decisions 13, 17 and 21, which must be vetoed, came with ``accept`` at 1. Run by hand, the patched testbench also passed all eleven runs of release 1.0's cases on release 1.0's RTL.
+
+The cycle in which the core performs a mask write is not visible at the pins, so the rule that a decision loaded at that edge uses the old mask is not driven cycle by cycle. The testbench accepts either mask only for the event in gathering. The release 1.1 runs were not run in the four-state simulator or at other ``SEED_SLOTS``, and sign-off's coverage and mutant checks were not run on them.
+
 Unit benches
 ------------
 

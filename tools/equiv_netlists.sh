@@ -32,6 +32,10 @@ report_json: report.json
 log_file: full.log
 EOF
 
+# The search for a relation between the registers otherwise stops at a share of the budget of its own,
+# which ended the first proof of survivor 23 at 714 s of 5400. It may take all but the last 300 s.
+export EQCHECK_SEARCH_S=$((EQUIV_WALL_S > 600 ? EQUIV_WALL_S - 300 : EQUIV_WALL_S / 2))
+
 status=0
 timeout --signal=TERM $((EQUIV_WALL_S + 600)) eqcheck --config job.yaml > equiv.log 2>&1 || status=$?
 grep -h 'Verdict' equiv.log | tail -1 || true

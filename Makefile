@@ -13,8 +13,10 @@ include flow/verify.mk
 include flow/handoff.mk
 include flow/pins.mk
 include flow/eco_source.mk
+include flow/eco.mk
+include flow/eco_bench.mk
 
-.PHONY: all test unit model-test ci signoff signoff-early signoff-function lock check-place-timing \
+.PHONY: all test unit model-test ci ci-eco signoff-eco-function signoff signoff-early signoff-function lock check-place-timing \
   utilization-final clock-report-final handoff-check \
   check-route equiv-final check-cell-list-saved test-check-figure picture
 
@@ -44,25 +46,32 @@ signoff-function:
 signoff-early: $(PNR_DIR)/6_place.def
 	signoff run $(SIGNOFF_CONFIG) --early $(PNR_DIR)/6_place.def --out build/signoff/early
 
-# The whole sign-off: every result rebuilt from the committed files, the command's full run, then the
-# project's own checks. Only SIGNOFF PASS from the command counts as passed.
+# The whole sign-off of both releases: every result rebuilt from the committed files, then for each
+# configuration the command's full run and the project's own checks, in one summary. Only SIGNOFF
+# PASS from the command counts as passed.
 SIGNOFF_OUT := build/signoff
+SIGNOFF_ECO_CONFIG := signoff/vertex_selector_eco1.toml
 SIGNOFF_CHECKS := scan-sim four-state check-cell-list-saved utilization-final check-floorplan clock-report-final \
   equiv-final handoff-check
 
-signoff: all
+define signoff_release
+signoff run $(1) --out $(SIGNOFF_OUT)/$(2) > $(SIGNOFF_OUT)/$(2).log 2>&1; \
+verdict=$$(grep -oE '^SIGNOFF (PASS|OPEN|PARTIAL|FAIL|ERROR)' $(SIGNOFF_OUT)/$(2).log | tail -1); \
+[ "$$verdict" = "SIGNOFF PASS" ] || status=1; \
+printf '%-32s %s\n' "$(2): signoff run" "$${verdict:-no verdict}" >> $$summary; \
+for check in $(3); do \
+  if $(MAKE) --no-print-directory $$check > $(SIGNOFF_OUT)/checks/$$check.log 2>&1; then result=pass; \
+  else result=FAIL; status=1; fi; \
+  printf '%-32s %s\n' "$(2): $$check" $$result >> $$summary; \
+done
+endef
+
+signoff: all eco eco-handoff eco-cases
 	@mkdir -p $(SIGNOFF_OUT)/checks
 	@status=0; summary=$(SIGNOFF_OUT)/summary.txt; start=$$(date +%s); \
 	printf 'sign-off of commit %s, %s\n' "$$(git rev-parse --short HEAD 2>/dev/null || echo unknown)" "$$(date -u '+%Y-%m-%d %H:%M UTC')" > $$summary; \
-	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT)/full > $(SIGNOFF_OUT)/full.log 2>&1; \
-	verdict=$$(grep -oE '^SIGNOFF (PASS|OPEN|PARTIAL|FAIL|ERROR)' $(SIGNOFF_OUT)/full.log | tail -1); \
-	[ "$$verdict" = "SIGNOFF PASS" ] || status=1; \
-	printf '%-24s %s\n' "signoff run" "$${verdict:-no verdict}" >> $$summary; \
-	for check in $(SIGNOFF_CHECKS); do \
-	  if $(MAKE) --no-print-directory $$check > $(SIGNOFF_OUT)/checks/$$check.log 2>&1; then result=pass; \
-	  else result=FAIL; status=1; fi; \
-	  printf '%-24s %s\n' $$check $$result >> $$summary; \
-	done; \
+	$(call signoff_release,$(SIGNOFF_CONFIG),full,$(SIGNOFF_CHECKS)); \
+	$(call signoff_release,$(SIGNOFF_ECO_CONFIG),eco1,$(ECO_CHECKS)); \
 	printf 'checks took %d s\n' $$(( $$(date +%s) - start )) >> $$summary; \
 	echo; cat $$summary; exit $$status
 
@@ -109,4 +118,13 @@ picture: $(PNR_DIR)/6_place.png $(PNR_DIR)/final.def
 test: model-test unit test-cell-list test-check-figure test-floorplan-check signoff-function
 
 ci: test synth pnr-final check-place-timing check-floorplan check-route equiv-final check-cell-list-saved \
-  signoff-early scan-sim four-state test-clock-report handoff handoff-check test-pin-checks test-handoff-checks
+  signoff-early scan-sim four-state test-clock-report handoff handoff-check test-pin-checks test-handoff-checks \
+  ci-eco
+
+# Release 1.1: its bench, release 1.0's bench on its RTL (the axi run is a listed miss, see the release
+# notes), the sign-off command's function groups, and the ECO stage with its equivalence and scan checks.
+ci-eco: bench-eco bench-eco-wrong signoff-eco-function eco eco-equiv-final eco-scan-sim eco-check-cell-list-saved
+	$(MAKE) --no-print-directory bench-eco-on-1.0 BENCH_RUNS="$(filter-out axi,$(BENCH_RUNS))"
+
+signoff-eco-function: eco-cases
+	signoff run $(SIGNOFF_ECO_CONFIG) --only lock,design,bench --out build/signoff/eco1_function

@@ -1,0 +1,1 @@
+eco/eco1_logic.sv

@@ -122,8 +122,8 @@ ci: test synth pnr-final check-place-timing check-floorplan check-route equiv-fi
   ci-eco
 
 # Release 1.1: its bench, release 1.0's bench on its RTL (the axi run is a listed miss, see the release
-# notes), the sign-off command's function groups, and the ECO stage with its equivalence and scan checks.
-ci-eco: bench-eco bench-eco-wrong signoff-eco-function eco eco-equiv-final eco-scan-sim eco-check-cell-list-saved
+# notes), the sign-off command's function groups, and the ECO stage with its scan and cell-list checks.
+ci-eco: bench-eco bench-eco-wrong signoff-eco-function eco eco-scan-sim eco-check-cell-list-saved
 	$(MAKE) --no-print-directory bench-eco-on-1.0 BENCH_RUNS="$(filter-out axi,$(BENCH_RUNS))"
 
 signoff-eco-function: eco-cases

@@ -75,6 +75,19 @@ ECO_MAKE = $(MAKE) --no-print-directory PNR_STAGES= PNR_DIR=$(ECO_PNR) HANDOFF_D
 $(ECO_PNR)/final.gds: $(ECO_PNR)/10_eco.odb
 	$(ECO_MAKE) $(ECO_PNR)/final.gds $(ECO_PNR)/final.png $(ECO_PNR)/final_cells.png
 
+# the changed area, new cells marked, for the run record
+ECO_PICTURE_LEFS = $(foreach flavour,R L SL,$(PNR_PLATFORM)/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef) \
+  $(foreach macro,$(PNR_BLACK_BOXES),$(PNR_PLATFORM)/lef/$(macro).lef)
+
+$(ECO_PNR)/eco_area.png: $(ECO_PNR)/10_eco.odb scripts/eco_picture.py
+	$(PNR_PYTHON) scripts/eco_picture.py $(ECO_PNR)/10_eco.def --crop --changes $(ECO_PNR)/10_eco_changes.rpt \
+	  --lef $(ECO_PICTURE_LEFS) --out $(ECO_PNR)/eco_area.svg
+	convert $(ECO_PNR)/eco_area.svg $@
+
+.PHONY: eco-picture
+eco-picture: $(ECO_PNR)/eco_area.png
+	convert $< -colors 32 runs/eco_e1.png
+
 eco-handoff: $(ECO_PNR)/final.gds
 	$(ECO_MAKE) handoff
 
@@ -99,7 +112,10 @@ eco-check-floorplan:
 	$(PNR_PYTHON) scripts/check_floorplan.py --placed $(ECO_PNR)/10_eco.def --floorplan $(PNR_DIR)/3_scan_swap.def \
 	  --regions $(ECO_PNR)/regions.tsv --chains $(ECO_PNR)/scan_chains.tsv --settings flow/settings
 
+# The ECO's netlist keeps release 1.0's synthesis names, so the register pairing takes its hints from
+# that synthesis.
 eco-equiv-final:
-	$(ECO_MAKE) equiv EQUIV_NETLIST=$(ECO_PNR)/final.v EQUIV_SCAN=1 EQUIV_DIR=$(ECO_DIR)/equiv_final
+	$(ECO_MAKE) equiv EQUIV_NETLIST=$(ECO_PNR)/final.v EQUIV_SCAN=1 EQUIV_DIR=$(ECO_DIR)/equiv_final \
+	  EQUIV_HINTS=$(SYNTH_DIR)/stages
 
 endif

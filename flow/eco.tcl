@@ -295,9 +295,12 @@ foreach inst $new_flops {
   if {$next eq {} || [lindex $next 0] ne [lindex $chains $at 0]} { fail "[$reference getName] ends its chain" }
   set next_si [iterm [instance [lindex $next 3]] SI]
   join_net [iterm $inst SI] [$next_si getNet]
-  set link [odb::dbNet_create $block "eco1_scan_[string map {[ _ ] _ . _ \$ _ \\ ""} [$inst getName]]"]
-  join_net [iterm $inst QN] $link
-  join_net $next_si $link
+  set output [[iterm $inst QN] getNet]
+  if {$output eq "NULL"} {
+    set output [odb::dbNet_create $block "eco1_scan_[string map {[ _ ] _ . _ \$ _ \\ ""} [$inst getName]]"]
+    join_net [iterm $inst QN] $output
+  }
+  join_net $next_si $output
   lassign [dict get $place [$inst getName]] x y
   set row [lreplace [lindex $chains $at] 3 3 [plain [$inst getName]]]
   set chains [linsert $chains [expr {$at + 1}] $row]

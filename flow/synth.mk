@@ -58,6 +58,7 @@ synth-report: $(SYNTH_DIR)/summary.txt
 # taken off both sides and scan_en is held at 0.
 EQUIV_NETLIST ?= $(SYNTH_NETLIST)
 EQUIV_DIR ?= build/equiv
+EQUIV_HINTS ?= $(SYNTH_DIR)/stages
 EQUIV_SCAN ?= 0
 EQUIV_VTS ?= RVT LVT SLVT
 EQUIV_LIBS = $(foreach vt,$(EQUIV_VTS),\
@@ -67,7 +68,7 @@ EQUIV_LIBS = $(foreach vt,$(EQUIV_VTS),\
 equiv: $(EQUIV_NETLIST) $(SYNTH_NETLIST) $(EQUIV_JOB)
 	rm -rf $(EQUIV_DIR)
 	mkdir -p $(EQUIV_DIR)/in/lib
-	cp -r $(SYNTH_DIR)/stages $(EQUIV_DIR)/in/stages
+	cp -r $(EQUIV_HINTS) $(EQUIV_DIR)/in/stages
 	if [ "$(EQUIV_SCAN)" = 1 ]; then \
 	  $(EQUIV_REFERENCE_WITHOUT_SCAN) > $(EQUIV_DIR)/reference.log 2>&1 || { cat $(EQUIV_DIR)/reference.log; exit 1; }; \
 	  $(PYTHON) scripts/drop_output_port.py $(EQUIV_NETLIST) $(EQUIV_DIR)/in/netlist.v --port scan_out || exit 1; \

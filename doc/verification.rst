@@ -111,7 +111,7 @@ In every case ``late`` must equal ``latency`` > 192. In the runs that keep the l
 
 A failure prints ``BENCH FAIL`` with the reason and calls ``$error`` at the end of the run. After ten failures the run stops. A run prints ``BENCH PASS`` as its last line only when every check has passed.
 
-The SRAM models in ``rtl/macro_models`` call ``$error``, which fails the run, at the first clean rising edge of a clock pin whose enable (``ce_in``, ``ren_in`` or ``wen_in``) is 0. The kit's views charge clock energy on every edge, so a macro clock gate must pass only edges with an access. An enable stuck at 1 changes no pin of the block, and sign-off's mutant benches compile the wrappers' assertions out, so only this check sees it there. It runs wherever the models do, on the RTL and on netlists alike. An unknown enable, as before reset, does not trip it. The scan shift simulation clocks every SRAM with its enables idle and turns the check off with ``+macro_idle_clocks``. ``make bench-mutants`` holds every write gate of ``regfile_32x46`` open and requires ``workload`` to fail.
+The SRAM models in ``rtl/macro_models`` call ``$error``, which fails the run, at the first clean rising edge of a clock pin whose enable (``ce_in``, ``ren_in`` or ``wen_in``) is 0. The kit's views charge clock energy on every edge, so a macro clock gate must pass only edges with an access. An enable stuck at 1 changes no pin of the block, and sign-off's mutant benches compile the wrappers' assertions out, so only this check sees it there. It runs wherever the models do, on the RTL and on netlists alike. An unknown enable, as before reset, does not trip it. The scan shift simulation clocks every SRAM with its enables idle and turns the check off with ``+macro_idle_clocks``. There it requires instead that every shift edge reaches every SRAM clock pin, which is where a gate's test enable stuck at 0 shows (section Scan shift). ``make bench-mutants`` holds every write gate of ``regfile_32x46`` open and requires ``workload`` to fail.
 
 Runs
 ----
@@ -283,6 +283,36 @@ The cycle in which the core performs a ``LATENCY_MAX`` clear is not visible at t
 At ``SEED_SLOTS`` = 5 the gatherer finishes an event every 71 cycles at the fastest and a fit lasts 72, so an event that finishes gathering while the fit engines are busy waits exactly one cycle. A fault that keeps the bundle half of such an event for only that one cycle therefore changes no output at this size and survives the mutant check. ``outside`` catches it at ``SEED_SLOTS`` = 8, where the fit lasts 100 cycles and such an event waits longer.
 
 ``make bench-mutants`` runs ``outside`` at ``SEED_SLOTS`` = 8 on this mutant and sees it fail. The claim that it reaches no pin at 5 is not proved. ``make equiv-rtl`` (tests/cases/equiv) puts it to an equivalence run of the changed RTL against the RTL after a common reset, at ``SEED_SLOTS`` = 5, beside a case that changes nothing and one that must differ. Run at commit 152d978 with a budget of 3,000 s for each proof, the unchanged copy was proved equal, but both other proofs ended undecided: ``pending_half`` found no relation between the registers within its share of the budget, and ``identifier``, which changes an output, was neither shown to differ nor proved equal. An undecided proof counts as a failure, so ``make equiv-rtl`` fails and survivor 23 stays an open weakness of the bench at ``SEED_SLOTS`` = 5.
+
+A second attempt compared netlists instead of RTL. ``make equiv-mutant`` (``flow/verify.mk``) synthesizes the mutated RTL of ``tests/cases/equiv/pending_half`` with the release synthesis script at the default ``SEED_SLOTS`` = 5, and puts the release netlist of ``build/synth`` and the mutant's netlist to the equivalence checker. They are compared at the top's pins after all three resets, with ``scan_en`` at 0 and the registers of both sides free to power up anywhere. Both netlists keep the RTL's 12,650 registers under their own names, in 69,006 and 68,091 cells. The two proofs of survivor 23 each had a budget of 5,400 s of wall time on three threads, and took 76 minutes together with their synthesis, within the two hours set for the attempt. The control case V5 had 1,800 s on one thread. ``EQUIV_MUTANT_CASE`` names another case.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Case
+     - Search for a register relation
+     - Proof time
+     - Result
+   * - V3
+     - ``pending_half`` (survivor 23)
+     - the checker's own share of the budget
+     - 714 s
+     - undecided
+   * - V4
+     - ``pending_half`` (survivor 23)
+     - allowed the budget less 300 s, ended at 3,738 s
+     - 3,739 s
+     - undecided
+   * - V5
+     - ``identifier``, which must differ
+     - not needed
+     - 21 s
+     - different, at ``axi_rdata[0]`` 27 frames after the start
+
+In V3 and V4 the checker paired the registers by name and found exactly one whose next value differs, the gatherer's ``pending_half``. Its own simulation runs made that register differ, but no pin showed it, and no trace that reaches a pin was produced. Nor did it find, before its search ended, a relation between the registers that shows the difference never matters. By the argument above such a relation has to say that a pending event always launches in the next cycle, which ties the gather counters to the fit sequence's round and step. V5 shows that the method does find a difference that reaches a pin, which ``make equiv-rtl`` had not for the same change. Synthesis warns that two reads in the fit crossbar can pass the end of their arrays, where two syntheses may give different values, so a difference found there would not be the mutant's. None was reported.
+
+Both proofs of survivor 23 ended undecided, so ``make equiv-mutant`` fails. The survivor is neither shown equivalent nor shown to differ, and stays an open weakness of the bench at ``SEED_SLOTS`` = 5.
 
 Release 1.1 cases
 -----------------
@@ -458,7 +488,7 @@ Besides its decisions, ``back_tb`` checks every clock gate of the gatherer, the 
 Scan shift and reset simulation
 -------------------------------
 
-Two short simulations cover what sign-off does not trace: the scan chains of a netlist, and the state of the control outputs once the resets have acted. Both run in the four-state simulator named in ``tools/tools.mk`` with four threads. ``flow/verify.mk`` holds the targets, and their files go to ``build/scan_sim``.
+Two short simulations cover what sign-off does not trace: the scan chains of a netlist, and the state of the control outputs once the resets have acted. Both run in the four-state simulator named in ``tools/tools.mk`` with four threads. ``flow/verify.mk`` holds the targets, and their files go to ``build/scan_sim``, or to ``VERIFY_DIR`` where it is given.
 
 .. list-table::
    :header-rows: 1
@@ -466,7 +496,7 @@ Two short simulations cover what sign-off does not trace: the scan chains of a n
    * - Target
      - Action
    * - ``make scan-sim``
-     - copies the netlist and chain list (``SCAN_NETLIST`` and ``SCAN_CHAINS``, by default ``6_place.v`` and ``scan_chains.tsv`` of the layout folder) to ``build/scan_sim/input`` and runs ``scripts/scan_shift.py`` on the copies
+     - copies the netlist and chain list (``SCAN_NETLIST`` and ``SCAN_CHAINS``, by default ``final.v`` and ``scan_chains.tsv`` of the layout folder) to ``build/scan_sim/input`` and runs ``scripts/scan_shift.py`` on the copies
    * - ``make four-state``
      - runs ``scripts/four_state.py`` on the RTL of ``design.json`` with ``rtl/sim_models.f``, then on the copied netlist
    * - ``make test-scan-sim``
@@ -474,7 +504,7 @@ Two short simulations cover what sign-off does not trace: the scan chains of a n
    * - ``make test-four-state``
      - runs the four-state check on the cases in ``tests/cases/four_state`` in the same way
 
-A routed netlist is checked with ``make scan-sim four-state-netlist SCAN_NETLIST=build/pnr/final.v``. The copies are taken because the layout flow can rewrite its folder while a check runs.
+The routed netlist is checked by default. Another one, such as the placed netlist or that of a later release, is checked with ``make scan-sim four-state-netlist SCAN_NETLIST=... SCAN_CHAINS=...``. The copies are taken because the layout flow can rewrite its folder while a check runs.
 
 Scan shift
 ~~~~~~~~~~
@@ -483,9 +513,11 @@ The script first traces every chain in the netlist, from ``scan_out[k]`` back th
 
 The testbench ``tests/scan/scan_shift_tb.sv`` then holds ``scan_en`` at 1, the resets inactive and every functional input at 0, and gives all three clock pins one 10 ns tester clock. Every scan input receives 78 fixed bits (the toggle pattern 0011, a lone one and a lone zero) followed by random bits from ``SCAN_SEED``, for twice the longest chain plus 64 cycles. After edge m a chain of L flops must show input bit m - L at its output, inverted where its polarity says so. An unknown value is allowed only before edge L, while the chain still holds its power-up state.
 
-The check fails on a wrong or unknown bit after the flush, on a traced chain that differs from the list, on a missing scan port or unchained flop, and when the simulator exits with an error or the testbench gives no verdict. For a wrong stream it reports the delay and polarity at which the input does appear at the output, which gives the real chain length.
+Every SRAM clock pin sits behind a clock gate of its own access, whose test enable is ``scan_en``. While the chains shift, each gate must pass every tester edge, whatever access enable the shifted flops happen to give it. The script finds the SRAMs in the netlist as the instances of the cells modelled in ``rtl/macro_models``, and takes as their clock pins the inputs that each model samples at a rising edge, so no list of instances is kept. It writes a top module around the testbench that counts the clean rising edges at each of these pins, and every pin must see exactly one edge per shift cycle. The counts go to ``macro_clocks.tsv``. A netlist in which no SRAM is found fails, so that a later netlist whose macros are not recognized cannot pass with nothing to count.
 
-The simulator runs the placed netlist (72,705 cells and 25 macros) for 1,718 shift cycles in about 2 s, so no faster two-state simulator is needed. The kit's cell models cover the RVT cells only. The run-time copy of the netlist therefore names every LVT and SLVT cell after its RVT twin, which has the same function. The macros use the models in ``rtl/macro_models``. The specify blocks of the cell models stay in, and their path delays and timing limits are all zero. A race in this zero-delay simulation, where a flop on a deeper clock branch captured its neighbour's new value, would show as a chain one flop short, so it could not pass unseen.
+The check fails on a wrong or unknown bit after the flush, on a traced chain that differs from the list, on a missing scan port or unchained flop, on an SRAM clock pin that misses a shift edge or has no count, on a netlist without SRAMs, and when the simulator exits with an error or the testbench gives no verdict. For a wrong stream it reports the delay and polarity at which the input does appear at the output, which gives the real chain length.
+
+The simulator runs the routed netlist (80,168 cells and 25 macros) for 1,718 shift cycles in about 2 s on one thread, so no faster two-state simulator is needed. The kit's cell models cover the RVT cells only. The run-time copy of the netlist therefore names every LVT and SLVT cell after its RVT twin, which has the same function. The macros use the models in ``rtl/macro_models``. The specify blocks of the cell models stay in, and their path delays and timing limits are all zero. A race in this zero-delay simulation, where a flop on a deeper clock branch captured its neighbour's new value, would show as a chain one flop short, so it could not pass unseen.
 
 Four-state reset
 ~~~~~~~~~~~~~~~~
@@ -513,7 +545,7 @@ From the fourth edge of each clock on, every output is sampled half a period aft
 Results
 ~~~~~~~
 
-The placed netlist passes the scan shift check. Its chains are those of the list, and no bit was wrong or unknown after the flush.
+The routed netlist of release 1.0 passes the scan shift check (run V1, ``make scan-sim`` at commit 1b207a8 with one simulator thread). It was ``build/pnr/final.v`` with its ``scan_chains.tsv`` as the layout flow rebuilt them from the release sources, with 80,168 cells as in layout R10. Its chains are those of the list, no bit was wrong or unknown after the flush, and every SRAM clock pin saw all 1,718 shift edges.
 
 .. list-table::
    :header-rows: 1
@@ -535,7 +567,37 @@ The placed netlist passes the scan shift check. Its chains are those of the list
      - 115
      - 1,604
 
-Placement buffered 260 of the 12,670 links (12,650 into ``SI`` pins and 20 to the outputs), 128 of them with 258 inverters in pairs, so every link keeps its polarity. The outputs of chains 0, 3, 5, 7, 9, 12, 14, 16, 18 and 19 are the complements of their inputs.
+Placement buffered 260 of the 12,670 links (12,650 into ``SI`` pins and 20 to the outputs), 128 of them with 258 inverters in pairs, so every link keeps its polarity. In the routed netlist the links hold 308 inverters, again all in pairs. The outputs of chains 0, 3, 5, 7, 9, 12, 14, 16, 18 and 19 are the complements of their inputs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - SRAM
+     - Instances
+     - Clock pins
+     - Rising edges at each pin
+   * - ``fakeram7_256x32``
+     - 8
+     - ``clk``
+     - 1,718
+   * - ``fakeram_256x64``
+     - 4
+     - ``clk``
+     - 1,718
+   * - ``fakeregfile_128x64``
+     - 8
+     - ``rclk``, ``wclk``
+     - 1,718
+   * - ``fakeregfile_32x46``
+     - 5
+     - ``rclk``, ``wclk``
+     - 1,718
+
+The check found these 38 pins on 25 macros and printed::
+
+   SRAM clock pins: 38 on 25 macros (8 fakeram7_256x32, 4 fakeram_256x64, 8 fakeregfile_128x64, 5 fakeregfile_32x46), 38 with an edge at every shift cycle
+   1718 shift cycles of 12650 listed flops; read 3 s, simulated 2 s
+   PASS  scan shift through every chain, shift clock at every SRAM clock pin
 
 No control output is unknown once its reset has acted, in the RTL or in the placed netlist. The outputs below were unknown and are only listed, because a master reads them only with their valid.
 
@@ -559,9 +621,9 @@ No control output is unknown once its reset has acted, in the RTL or in the plac
    * - Target
      - Time
    * - ``make scan-sim``
-     - 4.4 s
+     - 5.3 s (run V1, one simulator thread)
    * - ``make test-scan-sim``
-     - 20 s
+     - 30 s (run V2, six cases, one simulator thread)
    * - ``make four-state``
      - 1.6 s
    * - ``make test-four-state``
@@ -582,8 +644,14 @@ Both checks were seen to fail. Each case of ``tests/cases/scan`` names one edit 
      - position 300 of chain 12 taken out of the list
      - 651 flops traced against 650 listed, the stream arriving after 651 edges
    * - ``cut_output``
-     - ``scan_out[9]`` tied to 0
+     - ``scan_out[9]`` tied to 0, with the buffer that drove it in the routed netlist cut off
      - the path of chain 9 ending at a constant, 651 flops on no chain, wrong bits at the output
+   * - ``test_enable_low``
+     - the test enable of the read clock gate of ``g_slot[2]``'s bundle memory tied to 0
+     - every chain shifts and the testbench passes, but ``rclk`` of that macro saw 101 of 1,718 edges, those at which the shifted flops happened to give the gate an access enable
+   * - ``no_macros``
+     - every SRAM instance removed
+     - no SRAM found in the netlist, although every chain shifts
    * - ``no_bvalid_reset``
      - the reset of ``axi_bvalid`` removed
      - ``axi_bvalid`` unknown from 6.5 ns, the AXI readies unknown from 18.7 ns, and no response to the access
@@ -591,4 +659,6 @@ Both checks were seen to fail. Each case of ``tests/cases/scan`` names one edit 
      - the reset of ``trk_ready`` removed
      - ``trk_ready`` unknown through the power-up reset
 
-The unedited copies (case ``good`` in each folder) pass. The scan shift check has run on the placed netlist only, and the routed netlist is still to be checked. The capture and the functional paths in scan mode are not simulated.
+The unedited copies (case ``good`` in each folder) pass. Run V2, ``make test-scan-sim`` at commit 1b207a8 on copies of the routed netlist of run V1, ended in 6 passed, 0 failed. Before the routed form was added to ``make_case.py``, ``cut_output`` left ``scan_out[9]`` undriven in the routed netlist instead of tied to 0, and failed for that reason rather than the expected one.
+
+The capture and the functional paths in scan mode are not simulated. The simulation has no delays, so an SRAM clock pin is seen to receive each shift edge, but not the edge's width or its timing against the gate.

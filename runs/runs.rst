@@ -1,7 +1,7 @@
 Runs
 ====
 
-One row for each run that decided something. Synthesis runs are named Y, placement runs P, routed layouts R and whole sign-off runs S. Setup slack is at SS in ``func`` with 5% OCV and 26 ps uncertainty, hold at FF with 8 ps. Before the clock tree the clocks are ideal. Area is the standard-cell area without taps.
+One row for each run that decided something. Synthesis runs are named Y, placement runs P, routed layouts R, whole sign-off runs S and the verification runs of the second table V. Setup slack is at SS in ``func`` with 5% OCV and 26 ps uncertainty, hold at FF with 8 ps. Before the clock tree the clocks are ideal. Area is the standard-cell area without taps.
 
 .. list-table::
    :header-rows: 1
@@ -171,3 +171,39 @@ One row for each run that decided something. Synthesis runs are named Y, placeme
      - 0
      - 0
      - signoff_s4
+
+The verification runs below were made on the release 1.0 sources. The Verification plan records them in its sections Scan shift and reset simulation and Not covered.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Target and input
+     - Result
+     - Record
+   * - V1
+     - 1b207a8
+     - ``make scan-sim`` on the routed netlist, 80,168 cells as in R10
+     - pass, 20 chains and 38 SRAM clock pins at every one of 1,718 shift edges
+     - verification
+   * - V2
+     - 1b207a8
+     - ``make test-scan-sim`` on copies of the V1 netlist
+     - 6 passed, 0 failed
+     - verification
+   * - V3
+     - b403508
+     - ``make equiv-mutant``, survivor 23 at SEED_SLOTS = 5
+     - undecided after 714 s
+     - verification
+   * - V4
+     - 86467b2
+     - ``make equiv-mutant``, survivor 23, longer search
+     - undecided after 3,739 s
+     - verification
+   * - V5
+     - 1b207a8
+     - ``make equiv-mutant`` on the ``identifier`` case
+     - different after 21 s, as it must be
+     - verification

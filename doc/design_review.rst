@@ -185,3 +185,115 @@ Gating each SRAM clock pin by its own access (``regfile_32x46``, ``regfile_128x6
      - The wrappers assert that every gated edge carries an access.
      - ``signoff run --only mutants``, ``make bench-mutants``
      - Sign-off run S3's mutant check left survivor 8, the write gate of ``g_slot[4]``'s bundle memory with its enable at 1, because it compiles the wrappers' assertions out. The SRAM models now fail a run at a clock edge without an enable, and the next ``signoff run --only lock,design,bench,coverage,mutants`` (commit after 6bc387d) caught 29 of 30 mutants, survivor 23 alone left, and 20 of 20 in control logic. ``make bench-mutants`` shows ``workload`` failing with every write gate of ``regfile_32x46`` open. Open: a test enable stuck at 0 is seen by no bench, since the scan shift simulation clocks the SRAMs with their outputs off every chain; only the clock-tree stage's check on the gates' test enable stands against it in the netlist.
+
+Accept veto
+-----------
+
+Release 1.1 adds ``ACCEPT_VETO`` and ``VETOES`` to the signed-off release 1.0 as an ECO on its routed database, so the change was reviewed in the same way. The review was given the release 1.1 specification and interface, the model, the RTL patch, the release 1.0 RTL and bench, and the ECO's hand-written logic with its tap and register tables as committed in 65ff5cf. It worked the cases below through the patched RTL and the ECO logic and ran the following to settle them. The release 1.1 bench ran on the patched RTL (``make bench-eco``, ``make bench-eco-wrong``) and on a copy of the release 1.0 RTL with the ECO logic joined at its taps, and release 1.0's bench ran on the patched RTL (``make bench-eco-on-1.0``). Yosys compared the joined copy with the patched RTL register by register. Synthesis mapped the ECO logic alone, and OpenSTA timed the mapped logic. Static timing in the router read the release 1.0 layout R10, rebuilt in the working build with R10's +19.0 ps setup at SS and +6.0 ps hold at FF, and the ECO layout E1 of the working build (80,560 cells, +15.1 ps and +6.0 ps). The scan shift simulation, the four-state reset check and a trace of the chains ran on E1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 22 14 16
+
+   * - ID
+     - Case
+     - Severity
+     - Fix or answer
+     - Covered by
+     - Status
+   * - VR-1
+     - Equivalence of the ECO logic with the patched RTL. Each function was worked through: the start of an access, the decode of 0x003C and 0x0040 from the held write or read address, byte strobe 0, the reset by ``rst_core_n`` alone ahead of a write, the flags of the half that ``result_half`` selects, the veto only at ``decide``, SLVERR only for a write to ``VETOES``, and read data OR-ed onto release 1.0's data, which is 0 at both addresses. No difference was found.
+     - none
+     - none needed
+     - Yosys proof of the joined copy against the patched RTL; the release 1.1 bench on the joined copy; ``eco-equiv-final``
+     - With every register cut, the next state of each register and every output, clock-gate pin and SRAM pin are equal in both (no counterexample). The joined copy brings out the old data inputs of ``dec_data[8]``, ``response_error`` and ``response_data`` in the mux-held form that R10 has, and the patched RTL's clock gate of ``ACCEPT_VETO`` was written as the enable it applies. Four one-line mutants of the ECO logic (halves swapped, strobe dropped, veto without ``decide``, no SLVERR at ``VETOES``) each gave a counterexample. The eleven release 1.1 runs pass on the joined copy. The equivalence checker's RTL-to-RTL run on the same pair ended without a verdict after 2,348 s (exit 2), and so did the ``eco-equiv-final`` run found in the working build.
+   * - VR-2
+     - The two new addresses. In release 1.0, 0x003C lay in the register region with index 15 unmapped and 0x0040 outside every region, so both answered SLVERR with data 0 and a write changed nothing. In release 1.1 a read of either answers OKAY with the register's value, a write to 0x003C answers OKAY, and only a write to 0x0040 answers SLVERR. The request that every register read equal release 1.0's cannot hold at these two addresses, as the interface states.
+     - none
+     - none needed
+     - bench run ``axi`` (release 1.1); VR-1
+     - ``axi`` passes on the patched RTL and on the joined copy.
+   * - VR-3
+     - A write to ``ACCEPT_VETO`` performed at the edge that loads a decision into the output register. Both registers load at that edge, so the word is assembled with the old mask and the next decision takes the new one, as the interface's collision table states. The ECO logic does the same.
+     - none
+     - none needed
+     - VR-1; a directed bench case with the write performed at a decision's edge
+     - The ``axi`` run's write while an event is gathered passes, but it lets that event take either mask. The edge case is open: not yet run.
+   * - VR-4
+     - A write to a release 1.0 register never reaches an event whose rounds have started, since the pair selector takes its cuts in the first cycle of the rounds and the other registers act earlier. ``ACCEPT_VETO`` is read at the decision, so it also reaches an event in the fit. The interface calls this allowed by the free order between a write and an event being gathered, which does not cover an event past its gathering.
+     - low
+     - The interface states that the order between an ``ACCEPT_VETO`` write and any event not yet decided is free.
+     - bench run ``axi`` with a write during an event's rounds
+     - open: not yet run
+   * - VR-5
+     - Mask bit 6 never clears ``accept``. An event decided with ``missing_seeds`` has no seeds and therefore no passing pair.
+     - low
+     - The interface says that bit 6 only keeps the mask in the order of the flags and never clears ``accept``.
+     - bench run ``pairing`` (release 1.1)
+     - ``pairing`` passes, with no accept and no veto for the event without its list under either mask.
+   * - VR-6
+     - ``rst_core_n`` alone clears ``ACCEPT_VETO`` and ``VETOES``, and in the ECO logic the reset takes priority over a write. A write to ``ACCEPT_VETO`` in flight is answered with SLVERR. If the loader performed it in the last cycle before the reset took hold, the reset clears it again, so nothing written remains. ``dec_vetoed`` has no reset, as ``dec_data`` has none, and is counted only with ``dec_valid``.
+     - none
+     - none needed
+     - bench run ``reset_core`` (release 1.1); four-state reset check on the patched RTL and on E1's netlist
+     - ``reset_core`` passes and reads both registers as 0 after the reset. Both four-state checks pass.
+   * - VR-7
+     - ``reset_error`` is set only on the first track event and the first seed list after ``rst_core_n``, power-on included, and the same reset clears ``ACCEPT_VETO``. Bit 4 therefore vetoes the first event after a core reset only if the control system writes ``ACCEPT_VETO`` again before that event is decided, about 152 cycles after the later of its last track and last seed.
+     - medium
+     - The interface states this order. Keeping the mask through ``rst_core_n`` would change the request, which resets it with the other registers.
+     - bench run ``reset_core`` (release 1.1), which writes the mask before the first event
+     - ``reset_core`` passes. A first event after a reset without the rewrite is in no run.
+   * - VR-8
+     - ``rst_axi_n`` alone leaves both registers. A write to ``ACCEPT_VETO`` whose response waits for ``axi_bready`` when the slave's reset takes hold has been performed, and its response is lost. A write sent in the AXI cycle in which the reset takes hold is cancelled by the loader. The interface's row for an access and ``rst_axi_n`` speaks of table accesses only, and release 1.0's registers behave in the same way.
+     - low
+     - The interface states that a register write left unanswered by ``rst_axi_n`` may or may not have been performed, so the control system reads ``ACCEPT_VETO`` back.
+     - bench run ``reset_axi`` (release 1.1); a case with a write to ``ACCEPT_VETO`` across ``rst_axi_n``
+     - ``reset_axi`` passes with nothing in flight. The case with a write in flight is open: not yet run.
+   * - VR-9
+     - ``rst_seed_n`` alone leaves both registers. The event that it marks with ``seed_error`` is vetoed under bit 5 and counted in ``VETOES``.
+     - none
+     - none needed
+     - bench run ``reset_seed`` (release 1.1)
+     - ``reset_seed`` passes.
+   * - VR-10
+     - Release 1.0's bench on the patched RTL fails its ``axi`` run four times. The write and the read at 0x003C and the read at 0x0040 are answered OKAY where the run expects SLVERR. Its probe write of 0x12345678 to 0x003C leaves ``ACCEPT_VETO`` at 0x78, which then vetoes decision 0 (event 90), the first after reset and so marked with ``reset_error``. The target's note that release 1.0's cases leave ``ACCEPT_VETO`` at 0 does not hold for this run, and a control program written for release 1.0 that writes to 0x003C would meet the same veto.
+     - medium
+     - ``make bench-eco-on-1.0`` runs release 1.0's ``axi`` case without the probes of the two new addresses, or expects exactly these four failures, and its note is corrected. The release notes warn of writes to 0x003C.
+     - ``make bench-eco-on-1.0``
+     - Fails ``axi`` with the four failures above. The other ten runs pass.
+   * - VR-11
+     - Scan. The 40 new registers are ``clk_core`` flops, each behind its reference register in that register's chain. Chains 12, 13 and 14 grow from 651, 650 and 651 flops to 659, 658 and 675, chain 0 (827 flops, ``clk_seed``) stays the longest, and no chain mixes domains. The RTL gives ``ACCEPT_VETO`` a clock gate with ``scan_en`` as test enable, while the ECO holds it with a mux on the ungated leaf of ``LATENCY_MAX``. Both forms shift with ``scan_en`` at 1 and hold in capture unless written.
+     - none
+     - none needed
+     - ``eco-scan-sim``; a trace of E1's chains
+     - The scan shift simulation of E1's netlist passes through all 20 chains in 1,718 shift cycles. In E1 every scan input of chains 12 to 14 is driven by the previous flop's QN through buffers or inverter pairs, 80 of these links at new registers.
+   * - VR-12
+     - ``eco-check-floorplan`` runs the floorplan script on the ECO's routed database, where release 1.0 ran it on the placed one. On R10's final database it already fails on chain 2, which the ECO does not touch, because repair drove a scan input there through a CKINVDCx20 that the script does not follow.
+     - low
+     - The script follows the clock inverters and buffers as it follows INV and BUF, or the target is held to R10's result.
+     - ``eco-check-floorplan``
+     - This review's run fails on chain 2 alone, on R10's final database and on the ECO database in the working build. The scan shift simulation passes through chain 2.
+   * - VR-13
+     - Veto timing into the decision word's last stage. The path starts at ``result_half``, the 14 flag registers of the two halves, ``decide`` and the new ``ACCEPT_VETO`` flops, and ends at ``dec_data[8]``. The mapped ECO logic takes five cells from ``result_half`` (INV, AO221, two OA222, OA21), 195 ps at SS without wires, and four from ``ACCEPT_VETO``. In R10 ``dec_data[8]`` has +362.6 ps against the 869.5 ps period.
+     - risk
+     - none needed if the layout confirms it
+     - ECO run record, setup at SS on ``dec_data[8]``
+     - E1: the tap takes ``result_half`` behind three buffer stages at 625.4 ps, and the five ECO cells reach the D pin at 927.1 ps, +173.7 ps. From ``ACCEPT_VETO`` +405.6 ps.
+   * - VR-14
+     - The ECO puts an AO221 in front of each ``response_data`` D pin, 37.7 ps at SS without wires in the mapped logic, and an AO21 in front of ``response_error``. The worst release 1.0 path into ``response_data`` starts at the slave's ``request_write`` in ``clk_axi`` and carries 46 ps of inter-clock setup uncertainty. In R10 ``response_data[0]`` has +85.7 ps and the worst bit, ``response_data[20]``, +74.5 ps.
+     - risk
+     - none needed if the layout confirms it
+     - ECO run record, setup at SS on ``response_data`` and ``response_error``
+     - E1: ``response_data[0]`` at +15.1 ps, 70.6 ps less than in R10 and now the block's worst path. ``response_error`` at +67.8 ps.
+   * - VR-15
+     - The ECO logic's constraints give its clock no uncertainty and no derate, and time its flops as DFFHQNx1 where the layout has scan flops. Synthesis mapped the ``VETOES`` increment as a chain of 23 cells from ``dec_vetoed`` to ``vetoes[31]`` at -4.5 ps with ideal clocks. OpenSTA gives +0.6 ps for that netlist with the 26 ps uncertainty and the 5% derate and still no wires. ``ACCEPTS``, written alike, closes at +49.2 ps in R10.
+     - low
+     - The ECO logic's constraints carry the block's uncertainty and derates, so that its mapping closes without relying on repair in the layout.
+     - ECO run record, setup at SS on ``vetoes``
+     - E1's repair rebuilt the chain, and ``vetoes`` closes at +110.7 ps.
+   * - VR-16
+     - Hold at the new registers. ``ACCEPT_VETO`` takes its data from AXI-domain registers (``write_data``, ``write_strobe``, both held addresses, ``request_write``, ``request_toggle``). ``clk_axi`` launches at every second core edge, and hold is checked at the same edge with 8 ps of uncertainty and the 20 ps skew budget. In R10 the same kind of path, ``write_data[18]`` into ``CHI2_MAX``, holds by +32.1 ps at FF. ``VETOES`` counts ``dec_vetoed`` from an ungated leaf into the counters' gated leaf, as ``ACCEPTS`` counts ``dec_data[8]`` with +51.6 ps in R10.
+     - risk
+     - hold repair on the new nets in the ECO stage
+     - ECO run record, hold at FF; sign-off with the ECO's configuration
+     - E1: ``ACCEPT_VETO`` +36.2 ps from ``write_data[2]``, ``VETOES`` +58.0 ps, ``dec_vetoed`` +75.0 ps, and the block +6.0 ps as in R10. Sign-off is open: not yet run.

@@ -118,12 +118,12 @@ picture: $(PNR_DIR)/6_place.png $(PNR_DIR)/final.def
 test: model-test unit test-cell-list test-check-figure test-floorplan-check signoff-function
 
 ci: test synth pnr-final check-place-timing check-floorplan check-route equiv-final check-cell-list-saved \
-  signoff-early scan-sim four-state test-clock-report handoff handoff-check test-pin-checks test-handoff-checks \
+  signoff-early scan-sim test-scan-sim four-state test-clock-report handoff handoff-check test-pin-checks test-handoff-checks \
   ci-eco
 
 # Release 1.1: its bench, release 1.0's bench on its RTL (the axi run is a listed miss, see the release
 # notes), the sign-off command's function groups, and the ECO stage with its scan and cell-list checks.
-ci-eco: bench-eco bench-eco-wrong signoff-eco-function eco eco-scan-sim eco-check-cell-list-saved
+ci-eco: bench-eco bench-eco-wrong signoff-eco-function eco eco-scan-sim eco-check-cell-list-saved eco-equiv-bad
 	$(MAKE) --no-print-directory bench-eco-on-1.0 BENCH_RUNS="$(filter-out axi,$(BENCH_RUNS))"
 
 signoff-eco-function: eco-cases

@@ -4,6 +4,7 @@
 module eco1_logic (
   input  logic        clk,
   input  logic        counter_clk,
+  input  logic        test_enable,
 
   input  logic        core_in_reset,
   input  logic        axi_in_reset,
@@ -44,13 +45,21 @@ module eco1_logic (
   assign select_veto = address == 14'h000F;
   assign select_vetoes = address == 14'h0010;
 
-  // ACCEPT_VETO
+  // ACCEPT_VETO, behind a clock gate of its own as in the register file
   logic [6:0] accept_veto;
+  logic       accept_veto_clk;
 
-  always_ff @(posedge clk)
+  ICGx1_ASAP7_75t_R u_accept_veto_gate (
+    .GCLK(accept_veto_clk),
+    .ENA((start && request_write && select_veto) || core_in_reset),
+    .SE(test_enable),
+    .CLK(clk)
+  );
+
+  always_ff @(posedge accept_veto_clk)
     if (core_in_reset)
       accept_veto <= 7'd0;
-    else if (start && request_write && select_veto && !write_strobe_n)
+    else if (!write_strobe_n)
       accept_veto <= ~write_data_n;
 
   // veto of the decision word's accept

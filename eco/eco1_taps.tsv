@@ -38,3 +38,4 @@ response_error_old	net	u_table_loader.response_error$_DFFE_PP_	D
 response_error_next	drive	u_table_loader.response_error$_DFFE_PP_	D
 response_data_old[*]	net	u_table_loader.response_data[*]$_DFFE_PP_	D
 response_data_next[*]	drive	u_table_loader.response_data[*]$_DFFE_PP_	D
+test_enable	tree	u_register_file.latency_max[0]$_DFFE_PP_	SE

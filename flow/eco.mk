@@ -33,6 +33,18 @@ $(ECO_LOGIC)/eco1_logic.v: eco/eco1_logic.sv eco/eco1_logic.f eco/eco1_logic.sdc
 	$(MAKE) --no-print-directory synth SYNTH_TOP=eco1_logic SYNTH_DIR=$(ECO_LOGIC) SYNTH_SOURCES=eco/eco1_logic.f \
 	  SYNTH_SDC=eco/eco1_logic.sdc SYNTH_RTL="eco/eco1_logic.sv eco/eco1_logic.f"
 
+# The proof must find a difference in an ECO netlist whose response_data[5] is left on release 1.0's
+# data input, so that reads of ACCEPT_VETO lose bit 5.
+eco-equiv-bad:
+	@mkdir -p $(ECO_DIR)/equiv_bad $(ECO_DIR)/no_hints
+	grep -q '\.D(eco1_response_data_next\[5\])' $(ECO_PNR)/final.v
+	sed 's/\.D(eco1_response_data_next\[5\])/.D(\\u_table_loader._0729_ )/' $(ECO_PNR)/final.v > $(ECO_DIR)/equiv_bad/final.v
+	-$(ECO_MAKE) equiv EQUIV_NETLIST=$(ECO_DIR)/equiv_bad/final.v EQUIV_SCAN=1 EQUIV_DIR=$(ECO_DIR)/equiv_bad/proof \
+	  EQUIV_GOLDEN_NETLIST=$(ECO_SYNTH)/vertex_selector.v EQUIV_HINTS=$(ECO_DIR)/no_hints > $(ECO_DIR)/equiv_bad/out.txt 2>&1
+	@grep -q '^equivalence exit 1$$' $(ECO_DIR)/equiv_bad/out.txt || \
+	  { tail -5 $(ECO_DIR)/equiv_bad/out.txt; echo "eco-equiv-bad: the proof did not find the difference"; exit 1; }
+	@echo "eco-equiv-bad: the difference was found, as it must be"
+
 endif
 
 $(ECO_LOGIC)/eco1_cells.tcl: $(ECO_LOGIC)/eco1_logic.v eco/eco1_registers.tsv scripts/eco_cells.py $(ECO_NAMES)
@@ -94,7 +106,7 @@ eco-handoff: $(ECO_PNR)/final.gds
 # the project's checks on the ECO's databases, as on release 1.0's
 ECO_CHECKS = eco-scan-sim eco-four-state eco-check-cell-list-saved eco-utilization-final eco-check-floorplan \
   eco-clock-report-final eco-equiv-final eco-handoff-check
-.PHONY: eco-handoff $(ECO_CHECKS)
+.PHONY: eco-handoff eco-equiv-bad $(ECO_CHECKS)
 
 eco-scan-sim eco-utilization-final eco-clock-report-final eco-handoff-check: eco-%:
 	$(ECO_MAKE) $*
@@ -112,10 +124,14 @@ eco-check-floorplan:
 	$(PNR_PYTHON) scripts/check_floorplan.py --placed $(ECO_PNR)/10_eco.def --floorplan $(PNR_DIR)/3_scan_swap.def \
 	  --regions $(ECO_PNR)/regions.tsv --chains $(ECO_PNR)/scan_chains.tsv --settings flow/settings
 
-# The ECO's netlist keeps release 1.0's synthesis names, so the register pairing takes its hints from
-# that synthesis.
+# The routed ECO netlist is proved against the patched RTL in two steps: the patched RTL's own
+# netlist against that RTL, and the ECO netlist against that netlist, register for register. The
+# ECO netlist's logic comes from release 1.0's synthesis and its registers take their names from the
+# patched one, so neither synthesis's hints fit a direct proof.
 eco-equiv-final:
+	$(ECO_MAKE) equiv EQUIV_DIR=$(ECO_DIR)/equiv_synth
+	@mkdir -p $(ECO_DIR)/no_hints
 	$(ECO_MAKE) equiv EQUIV_NETLIST=$(ECO_PNR)/final.v EQUIV_SCAN=1 EQUIV_DIR=$(ECO_DIR)/equiv_final \
-	  EQUIV_HINTS=$(SYNTH_DIR)/stages
+	  EQUIV_GOLDEN_NETLIST=$(ECO_SYNTH)/vertex_selector.v EQUIV_HINTS=$(ECO_DIR)/no_hints
 
 endif

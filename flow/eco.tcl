@@ -124,6 +124,7 @@ set port_names [lmap port $eco_ports { lindex $port 1 }]
 set port_net [dict create]
 set new_insts {}
 set new_flops {}
+set new_gates {}
 foreach cell $eco_cells {
   lassign $cell name master_name pins
   set flop [regexp $plain_flops $master_name -> drive flavour]
@@ -134,6 +135,7 @@ foreach cell $eco_cells {
   if {$inst eq "NULL"} { fail "could not create $name" }
   lappend new_insts $inst
   if {$flop} { lappend new_flops $inst }
+  if {[regexp $clock_gates $master_name]} { lappend new_gates $inst }
   foreach {pin net_name} $pins {
     if {$net_name in $port_names} {
       dict lappend port_net $net_name [list $inst $pin]
@@ -157,7 +159,7 @@ foreach row [table_rows $::env(ECO_TAPS)] {
 }
 set flop_reference [dict create]
 set registers [dict create]
-foreach inst $new_flops { dict set registers [lindex [split [plain [$inst getName]] \$] 0] $inst }
+foreach inst [concat $new_flops $new_gates] { dict set registers [lindex [split [plain [$inst getName]] \$] 0] $inst }
 foreach row [table_rows $::env(ECO_REGISTERS)] {
   lassign $row - pattern reference_pattern
   foreach {register index} [expand $pattern [dict keys $registers]] {
@@ -166,7 +168,7 @@ foreach row [table_rows $::env(ECO_REGISTERS)] {
     dict set flop_reference [[dict get $registers $register] getName] $reference
   }
 }
-foreach inst $new_flops {
+foreach inst [concat $new_flops $new_gates] {
   if {![dict exists $flop_reference [$inst getName]]} { fail "[$inst getName] has no reference register" }
 }
 
@@ -255,7 +257,13 @@ foreach port $port_order {
   switch $how {
     clock {
       foreach use $uses {
-        if {[lindex $use 1] ne $pin || [lindex $use 0] ni $new_flops} { fail "clock port $port reaches [[lindex $use 0] getName]/[lindex $use 1]" }
+        lassign $use user user_pin
+        if {$user_pin ne $pin || ![dict exists $flop_reference [$user getName]]} {
+          fail "clock port $port reaches [$user getName]/$user_pin"
+        }
+        set leaf [[iterm [dict get $flop_reference [$user getName]] $pin] getNet]
+        join_net [iterm $user $pin] $leaf
+        puts $::eco_report "port $port: [$user getName] on [$leaf getName]"
       }
     }
     tree - net {
@@ -285,7 +293,6 @@ set header [lindex $chains 0]
 set chains [lrange $chains 1 end]
 foreach inst $new_flops {
   set reference [dict get $flop_reference [$inst getName]]
-  join_net [iterm $inst CLK] [[iterm $reference CLK] getNet]
   join_net [iterm $inst SE] [[iterm $reference SE] getNet]
 
   # the new register follows its reference in the reference's chain
@@ -304,7 +311,7 @@ foreach inst $new_flops {
   lassign [dict get $place [$inst getName]] x y
   set row [lreplace [lindex $chains $at] 3 3 [plain [$inst getName]]]
   set chains [linsert $chains [expr {$at + 1}] $row]
-  puts $::eco_report "register [$inst getName]: clock [[iterm $inst CLK] getNet] after [$reference getName] in chain [lindex $row 0]"
+  puts $::eco_report "register [$inst getName]: clock [[[iterm $inst CLK] getNet] getName] after [$reference getName] in chain [lindex $row 0]"
 }
 
 # Release 1.0 cells are locked through every legalisation, so only new cells move.

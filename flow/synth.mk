@@ -55,11 +55,13 @@ synth-report: $(SYNTH_DIR)/summary.txt
 
 # Equivalence runs in the real folder behind the build link, with its inputs one folder below.
 # With EQUIV_SCAN=1 the stitched chains drive scan_out, which the RTL ties low, so the port is
-# taken off both sides and scan_en is held at 0.
+# taken off both sides and scan_en is held at 0. EQUIV_GOLDEN_NETLIST compares with a netlist in
+# place of the RTL.
 EQUIV_NETLIST ?= $(SYNTH_NETLIST)
 EQUIV_DIR ?= build/equiv
 EQUIV_HINTS ?= $(SYNTH_DIR)/stages
 EQUIV_SCAN ?= 0
+EQUIV_GOLDEN_NETLIST ?=
 EQUIV_VTS ?= RVT LVT SLVT
 EQUIV_LIBS = $(foreach vt,$(EQUIV_VTS),\
   $(foreach group,AO INVBUF OA SIMPLE,$(wildcard $(ASAP7_LIB_DIR)/asap7sc7p5t_$(group)_$(vt)_SS_nldm_*.lib.gz))\
@@ -69,7 +71,11 @@ equiv: $(EQUIV_NETLIST) $(SYNTH_NETLIST) $(EQUIV_JOB)
 	rm -rf $(EQUIV_DIR)
 	mkdir -p $(EQUIV_DIR)/in/lib
 	cp -r $(EQUIV_HINTS) $(EQUIV_DIR)/in/stages
-	if [ "$(EQUIV_SCAN)" = 1 ]; then \
+	if [ -n "$(EQUIV_GOLDEN_NETLIST)" ]; then \
+	  $(PYTHON) scripts/drop_output_port.py $(EQUIV_GOLDEN_NETLIST) $(EQUIV_DIR)/in/reference.v --port scan_out || exit 1; \
+	  $(PYTHON) scripts/drop_output_port.py $(EQUIV_NETLIST) $(EQUIV_DIR)/in/netlist.v --port scan_out || exit 1; \
+	  cp $(SYNTH_DIR)/reference.v.boxes $(EQUIV_DIR)/in/; : > $(EQUIV_DIR)/in/reference_findings.txt; \
+	elif [ "$(EQUIV_SCAN)" = 1 ]; then \
 	  $(EQUIV_REFERENCE_WITHOUT_SCAN) > $(EQUIV_DIR)/reference.log 2>&1 || { cat $(EQUIV_DIR)/reference.log; exit 1; }; \
 	  $(PYTHON) scripts/drop_output_port.py $(EQUIV_NETLIST) $(EQUIV_DIR)/in/netlist.v --port scan_out || exit 1; \
 	else \

@@ -65,7 +65,7 @@ def main():
         local, target, _ = fields
         for local_bit, index in bits(local, text).items():
             wanted = target.replace("[*]", f"[{index}]")
-            found = re.findall(r"\\(" + re.escape(wanted) + r"\$\S*)", reference)
+            found = re.findall(r"\\(" + re.escape(wanted) + r"(?:\$\S*)?)\s", reference)
             if len(found) != 1:
                 errors.append(f"{wanted}: {len(found)} registers of that name in {arguments.names_from}")
                 continue
@@ -83,7 +83,7 @@ def main():
             if net not in port_names:
                 net = arguments.prefix + net.strip("_")
             pins += [pin, net]
-        if master.startswith("DFF"):
+        if master.startswith(("DFF", "ICG")):
             flops += 1
             register = name.split("$")[0]
             if register not in renames:
@@ -96,7 +96,7 @@ def main():
     if re.search(r"^\s*assign\b", text, re.M):
         errors.append("the netlist has assign statements, which the ECO stage does not take")
     if flops != len(renames):
-        errors.append(f"{flops} flops in the netlist, {len(renames)} in the register table")
+        errors.append(f"{flops} flops and clock gates in the netlist, {len(renames)} in the register table")
     if not cells:
         errors.append("no cells found")
 
@@ -115,7 +115,7 @@ def main():
             words = " ".join(tcl_word(word) for word in pins)
             out.write(f"  {{{tcl_word(name)} {master} {{{words}}}}}\n")
         out.write("}\n")
-    print(f"{len(cells)} cells, {flops} of them flops, {len(ports)} port bits")
+    print(f"{len(cells)} cells, {flops} of them flops and clock gates, {len(ports)} port bits")
     return 0
 
 

@@ -336,7 +336,7 @@ def reach(layout, nets_of, net, depth=8):
             found.add((owner, pin))
             component = layout["components"].get(owner)
             if (component and pin == "A" and level < depth
-                    and re.match(r"^(BUF|INV|HB)", component["master"])):
+                    and re.match(r"^(BUF|INV|HB|CKINV)", component["master"])):
                 pending.append((nets_of.get((owner, "Y")), level + 1))
     return found
 

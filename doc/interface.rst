@@ -293,7 +293,9 @@ Unused register bits read 0 and ignore writes. A register write takes effect for
 
 Registers are reset by ``rst_core_n`` alone. ``rst_axi_n`` and ``rst_seed_n`` leave every register, ``ACCEPT_VETO`` and ``VETOES`` included.
 
-A decision in which at least one pair passes is sent with ``accept`` unless one of its error flags is set together with its mask bit in ``ACCEPT_VETO``. It then counts in ``VETOES`` and not in ``ACCEPTS``, so the two together count the decisions in which a pair passes. ``ERRORS`` counts every decision with an error flag, vetoed or not. The mask is read as the decision word is loaded into the output register, so it also reaches an event already in gathering or in the fit, as the free order above allows. With ``ACCEPT_VETO`` at 0 every decision word and every register read equals that of release 1.0, apart from accesses to the two new addresses.
+A decision in which at least one pair passes is sent with ``accept`` unless one of its error flags is set together with its mask bit in ``ACCEPT_VETO``. It then counts in ``VETOES`` and not in ``ACCEPTS``, so the two together count the decisions in which a pair passes. ``ERRORS`` counts every decision with an error flag, vetoed or not. The mask is read as the decision word is loaded into the output register, so it also reaches an event already in gathering or in the fit. The order between a write to ``ACCEPT_VETO`` and any event not yet decided is therefore free, where that of the other registers is free only for an event in gathering. Mask bit 6 never clears ``accept``, because an event with ``missing_seeds`` has no seeds and so no passing pair. It keeps the mask in the order of the flags. With ``ACCEPT_VETO`` at 0 every decision word and every register read equals that of release 1.0, apart from accesses to the two new addresses.
+
+``rst_core_n`` clears ``ACCEPT_VETO``, and the first track event and seed list after the same reset are the ones marked with ``reset_error``. Bit 4 vetoes that first event only if the control system writes ``ACCEPT_VETO`` again before the event is decided, about 150 cycles after the later of its last track and its last seed. A register write whose response is lost to ``rst_axi_n`` may or may not have been performed, so the control system reads ``ACCEPT_VETO`` back after that reset.
 
 In release 1.0, 0x003C was unmapped and 0x0040 lay outside the register region, and both returned SLVERR. From release 1.1 both are mapped, and a write to ``VETOES`` gets SLVERR as a write to any read-only register does. Addresses from 0x0044 to 0x3FFF remain unmapped.
 

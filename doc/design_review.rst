@@ -184,7 +184,7 @@ Gating each SRAM clock pin by its own access (``regfile_32x46``, ``regfile_128x6
      - medium
      - The wrappers assert that every gated edge carries an access.
      - ``signoff run --only mutants``, ``make bench-mutants``
-     - Sign-off run S3's mutant check left survivor 8, the write gate of ``g_slot[4]``'s bundle memory with its enable at 1, because it compiles the wrappers' assertions out. The SRAM models now fail a run at a clock edge without an enable, and the next ``signoff run --only lock,design,bench,coverage,mutants`` (commit after 6bc387d) caught 29 of 30 mutants, survivor 23 alone left, and 20 of 20 in control logic. ``make bench-mutants`` shows ``workload`` failing with every write gate of ``regfile_32x46`` open. Open: a test enable stuck at 0 is seen by no bench, since the scan shift simulation clocks the SRAMs with their outputs off every chain; only the clock-tree stage's check on the gates' test enable stands against it in the netlist.
+     - Sign-off run S3's mutant check left survivor 8, the write gate of ``g_slot[4]``'s bundle memory with its enable at 1, because it compiles the wrappers' assertions out. The SRAM models now fail a run at a clock edge without an enable, and the next ``signoff run --only lock,design,bench,coverage,mutants`` (commit after 6bc387d) caught 29 of 30 mutants, survivor 23 alone left, and 20 of 20 in control logic. ``make bench-mutants`` shows ``workload`` failing with every write gate of ``regfile_32x46`` open. A test enable stuck at 0 was then seen by no bench. The scan shift simulation of the routed netlist now requires a shift edge at every SRAM clock pin, and fails on a netlist with one gate's test enable tied low (``make test-scan-sim``, verification run V2).
 
 Accept veto
 -----------
@@ -206,7 +206,7 @@ Release 1.1 adds ``ACCEPT_VETO`` and ``VETOES`` to the signed-off release 1.0 as
      - none
      - none needed
      - Yosys proof of the joined copy against the patched RTL; the release 1.1 bench on the joined copy; ``eco-equiv-final``
-     - With every register cut, the next state of each register and every output, clock-gate pin and SRAM pin are equal in both (no counterexample). The joined copy brings out the old data inputs of ``dec_data[8]``, ``response_error`` and ``response_data`` in the mux-held form that R10 has, and the patched RTL's clock gate of ``ACCEPT_VETO`` was written as the enable it applies. Four one-line mutants of the ECO logic (halves swapped, strobe dropped, veto without ``decide``, no SLVERR at ``VETOES``) each gave a counterexample. The eleven release 1.1 runs pass on the joined copy. The equivalence checker's RTL-to-RTL run on the same pair ended without a verdict after 2,348 s (exit 2), and so did the ``eco-equiv-final`` run found in the working build.
+     - With every register cut, the next state of each register and every output, clock-gate pin and SRAM pin are equal in both (no counterexample). The joined copy brings out the old data inputs of ``dec_data[8]``, ``response_error`` and ``response_data`` in the mux-held form that R10 has, and the patched RTL's clock gate of ``ACCEPT_VETO`` was written as the enable it applies. Four one-line mutants of the ECO logic (halves swapped, strobe dropped, veto without ``decide``, no SLVERR at ``VETOES``) each gave a counterexample. The eleven release 1.1 runs pass on the joined copy. The equivalence checker's RTL-to-RTL run on the same pair ended without a verdict after 2,348 s (exit 2), and so did a direct proof of the routed ECO netlist against the patched RTL. ``make eco-equiv-final`` then proved it in two steps, the patched RTL's netlist against that RTL and the routed ECO netlist against that netlist, both equal, and the sign-off command's ``equiv`` and ``rtl`` checks of the ECO configuration passed (layout E1, run S5).
    * - VR-2
      - The two new addresses. In release 1.0, 0x003C lay in the register region with index 15 unmapped and 0x0040 outside every region, so both answered SLVERR with data 0 and a write changed nothing. In release 1.1 a read of either answers OKAY with the register's value, a write to 0x003C answers OKAY, and only a write to 0x0040 answers SLVERR. The request that every register read equal release 1.0's cannot hold at these two addresses, as the interface states.
      - none
@@ -260,40 +260,40 @@ Release 1.1 adds ``ACCEPT_VETO`` and ``VETOES`` to the signed-off release 1.0 as
      - medium
      - ``make bench-eco-on-1.0`` runs release 1.0's ``axi`` case without the probes of the two new addresses, or expects exactly these four failures, and its note is corrected. The release notes warn of writes to 0x003C.
      - ``make bench-eco-on-1.0``
-     - Fails ``axi`` with the four failures above. The other ten runs pass.
+     - Fails ``axi`` with the four failures above, a listed miss of release 1.1. The other ten runs pass, and CI runs them.
    * - VR-11
-     - Scan. The 40 new registers are ``clk_core`` flops, each behind its reference register in that register's chain. Chains 12, 13 and 14 grow from 651, 650 and 651 flops to 659, 658 and 675, chain 0 (827 flops, ``clk_seed``) stays the longest, and no chain mixes domains. The RTL gives ``ACCEPT_VETO`` a clock gate with ``scan_en`` as test enable, while the ECO holds it with a mux on the ungated leaf of ``LATENCY_MAX``. Both forms shift with ``scan_en`` at 1 and hold in capture unless written.
+     - Scan. The 40 new registers are ``clk_core`` flops, each behind its reference register in that register's chain. Chains 12, 13 and 14 grow from 651, 650 and 651 flops to 659, 658 and 675, chain 0 (827 flops, ``clk_seed``) stays the longest, and no chain mixes domains. The RTL gives ``ACCEPT_VETO`` a clock gate with ``scan_en`` as test enable. The ECO first held it with a mux on the ungated leaf of ``LATENCY_MAX``, and in layout E1 it has the same clock gate as the RTL, on that leaf, with the scan enable of its neighbour. Both forms shift with ``scan_en`` at 1 and hold in capture unless written.
      - none
      - none needed
      - ``eco-scan-sim``; a trace of E1's chains
-     - The scan shift simulation of E1's netlist passes through all 20 chains in 1,718 shift cycles. In E1 every scan input of chains 12 to 14 is driven by the previous flop's QN through buffers or inverter pairs, 80 of these links at new registers.
+     - The scan shift simulation of E1's netlist passes through all 20 chains in 1,718 shift cycles, with a shift edge at every SRAM clock pin (``make eco-scan-sim``, run S5). In E1 every scan input of chains 12 to 14 is driven by the previous flop's QN through buffers or inverter pairs, 80 of these links at new registers.
    * - VR-12
      - ``eco-check-floorplan`` runs the floorplan script on the ECO's routed database, where release 1.0 ran it on the placed one. On R10's final database it already fails on chain 2, which the ECO does not touch, because repair drove a scan input there through a CKINVDCx20 that the script does not follow.
      - low
      - The script follows the clock inverters and buffers as it follows INV and BUF, or the target is held to R10's result.
      - ``eco-check-floorplan``
-     - This review's run fails on chain 2 alone, on R10's final database and on the ECO database in the working build. The scan shift simulation passes through chain 2.
+     - This review's run failed on chain 2 alone, on R10's final database and on the ECO database. The script now follows clock inverters, and ``make eco-check-floorplan`` passes on E1 (run S5); its 27 test cases still give their expected results.
    * - VR-13
      - Veto timing into the decision word's last stage. The path starts at ``result_half``, the 14 flag registers of the two halves, ``decide`` and the new ``ACCEPT_VETO`` flops, and ends at ``dec_data[8]``. The mapped ECO logic takes five cells from ``result_half`` (INV, AO221, two OA222, OA21), 195 ps at SS without wires, and four from ``ACCEPT_VETO``. In R10 ``dec_data[8]`` has +362.6 ps against the 869.5 ps period.
      - risk
      - none needed if the layout confirms it
      - ECO run record, setup at SS on ``dec_data[8]``
-     - E1: the tap takes ``result_half`` behind three buffer stages at 625.4 ps, and the five ECO cells reach the D pin at 927.1 ps, +173.7 ps. From ``ACCEPT_VETO`` +405.6 ps.
+     - Layout E1 with its clock-gated ``ACCEPT_VETO``: ``dec_data[8]`` at +236.9 ps and ``dec_vetoed`` at +127.6 ps at SS, both from ``result_half``.
    * - VR-14
      - The ECO puts an AO221 in front of each ``response_data`` D pin, 37.7 ps at SS without wires in the mapped logic, and an AO21 in front of ``response_error``. The worst release 1.0 path into ``response_data`` starts at the slave's ``request_write`` in ``clk_axi`` and carries 46 ps of inter-clock setup uncertainty. In R10 ``response_data[0]`` has +85.7 ps and the worst bit, ``response_data[20]``, +74.5 ps.
      - risk
      - none needed if the layout confirms it
      - ECO run record, setup at SS on ``response_data`` and ``response_error``
-     - E1: ``response_data[0]`` at +15.1 ps, 70.6 ps less than in R10 and now the block's worst path. ``response_error`` at +67.8 ps.
+     - Layout E1: ``response_data[1]`` at +17.3 ps from ``request_write``, below R10's worst path (+19.0 ps), and ``response_error`` at +71.6 ps. Sign-off run S5 gave the ECO +24.7 ps of setup at SS, as release 1.0.
    * - VR-15
      - The ECO logic's constraints give its clock no uncertainty and no derate, and time its flops as DFFHQNx1 where the layout has scan flops. Synthesis mapped the ``VETOES`` increment as a chain of 23 cells from ``dec_vetoed`` to ``vetoes[31]`` at -4.5 ps with ideal clocks. OpenSTA gives +0.6 ps for that netlist with the 26 ps uncertainty and the 5% derate and still no wires. ``ACCEPTS``, written alike, closes at +49.2 ps in R10.
      - low
      - The ECO logic's constraints carry the block's uncertainty and derates, so that its mapping closes without relying on repair in the layout.
      - ECO run record, setup at SS on ``vetoes``
-     - E1's repair rebuilt the chain, and ``vetoes`` closes at +110.7 ps.
+     - In layout E1 the chain is the ECO's worst path, ``dec_vetoed`` to ``vetoes[31]`` at +11.6 ps in the flow's extracted timing, and it holds in sign-off run S5. The constraints were left as they are.
    * - VR-16
      - Hold at the new registers. ``ACCEPT_VETO`` takes its data from AXI-domain registers (``write_data``, ``write_strobe``, both held addresses, ``request_write``, ``request_toggle``). ``clk_axi`` launches at every second core edge, and hold is checked at the same edge with 8 ps of uncertainty and the 20 ps skew budget. In R10 the same kind of path, ``write_data[18]`` into ``CHI2_MAX``, holds by +32.1 ps at FF. ``VETOES`` counts ``dec_vetoed`` from an ungated leaf into the counters' gated leaf, as ``ACCEPTS`` counts ``dec_data[8]`` with +51.6 ps in R10.
      - risk
      - hold repair on the new nets in the ECO stage
      - ECO run record, hold at FF; sign-off with the ECO's configuration
-     - E1: ``ACCEPT_VETO`` +36.2 ps from ``write_data[2]``, ``VETOES`` +58.0 ps, ``dec_vetoed`` +75.0 ps, and the block +6.0 ps as in R10. Sign-off is open: not yet run.
+     - Layout E1: ``ACCEPT_VETO`` +35.8 ps from ``write_data[0]``, ``VETOES`` +57.7 ps, ``dec_vetoed`` +78.7 ps, and the block +6.0 ps as in R10. Sign-off run S5 gave the ECO +6.2 ps of hold at FF.

@@ -90,6 +90,34 @@ The database from commit 94769fd gave these figures.
 
 The views' hold slack was at most 4.9 ps above flat timing (``axi_wdata[24]`` at SS), and no output differed by more than 2.0 ps. The delivered netlist had the content hash of the routed netlist and matched the routed DEF in all 79,672 instances and 86,910 nets. OpenSTA 3.1 on its own read the func SDC with one warning, 1062, on the source path of ``clk_axi``, and gave a worst setup slack of 13.235 ps at SS.
 
+Release 1.1
+-----------
+
+Release 1.1 adds two registers for the accept veto (Vertex selector specification, section Decision word) and is re-delivered as a whole hand-off set. It is made as an ECO on the routed block of release 1.0, so ports, pins, pin order, outline and the place of every release 1.0 cell are unchanged, and the frozen check of its sign-off holds them to release 1.0's. ``make eco-handoff`` writes the set into ``build/eco1/handoff/`` with the same files as in the table above, and ``make eco-handoff-check`` loads it as the chip top would.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Register
+     - Access
+     - Reset
+     - Function
+   * - 0x003C
+     - ``ACCEPT_VETO``
+     - RW
+     - 0
+     - bits 6:0 mask the error flags in decision bits 113 to 119. A decision with a flag set under its mask bit is sent with ``accept`` at 0.
+   * - 0x0040
+     - ``VETOES``
+     - RO
+     - 0
+     - decisions whose ``accept`` the mask cleared, wrapping at 2^32
+
+Both registers are reset by ``rst_core_n`` alone. Release 1.0 answered both addresses with SLVERR. A control program written for release 1.0 that writes 0x003C now sets the mask and vetoes accepts, so such writes must be removed. After ``rst_core_n`` the mask is 0 and must be written again before the first event is decided if that event, marked with ``reset_error``, is to be vetoed.
+
+Every file of the set changes, since the layout changes. The abstract keeps its pins and obstructions. Scan chains 12, 13 and 14 grow from 651, 650 and 651 flops to 659, 658 and 675, each with the output polarity of release 1.0, and the other chains are as in the table of section Scan. The timing views of release 1.1 were held to flat timing by ``make eco-handoff-check``, with the same tolerance of 8 ps. The largest difference was 7.05 ps (setup at SS into ``axi_wdata[18]``), as in release 1.0, since the ECO touches no port path.
+
 Clocks
 ------
 

@@ -24,12 +24,12 @@ start = "build/pnr/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement"]
 reason = "release 1.0 is handed off: its ports, pins and outline stay, and no cell it placed moves"
 
-# Bounds from the veto logic's netlist, before the ECO stage: 247 cells, 213 nets inside it, 129 port
-# bits and 40 registers. The ECO run record derives them.
+# Bounds from the veto logic's netlist, before the ECO stage: 237 cells, 203 nets inside it, 130 port
+# bits, 40 registers and a clock gate. The ECO run record derives them.
 [[goal]]
 figure = "cells_added"
-min = 247
-max = 494
+min = 237
+max = 474
 
 [[goal]]
 figure = "cells_removed"
@@ -45,7 +45,7 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 750
+max = 732
 [[macro]]
 name = "fakeram7_256x32"
 model = ["rtl/macro_models/fakeram7_256x32.v"]

@@ -15,3 +15,19 @@ vertex_selector,setup_slack_ns,0.02318
 vertex_selector,synth_cells,68344
 vertex_selector,timed_endpoints,54192
 vertex_selector,wire_length_um,611924
+vertex_selector-eco1,bench_cycles_per_event,112
+vertex_selector-eco1,bench_latency_cycles,152
+vertex_selector-eco1,bench_latency_outside_cycles,172
+vertex_selector-eco1,cell_area_um2,12205.2
+vertex_selector-eco1,core_area_um2,30687.6
+vertex_selector-eco1,die_area_um2,32585.8
+vertex_selector-eco1,excepted_endpoints,1860
+vertex_selector-eco1,exceptions,12
+vertex_selector-eco1,hold_slack_ns,0.0062
+vertex_selector-eco1,max_delays_ns,13.8885
+vertex_selector-eco1,period_ns,0.8695
+vertex_selector-eco1,power_mw,104.993
+vertex_selector-eco1,setup_slack_ns,0.022697
+vertex_selector-eco1,synth_cells,68724
+vertex_selector-eco1,timed_endpoints,54430
+vertex_selector-eco1,wire_length_um,618418

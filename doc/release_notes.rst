@@ -1,6 +1,72 @@
 Release notes
 =============
 
+Release 1.1
+-----------
+
+Release 1.1 adds the accept veto: the register ``ACCEPT_VETO`` masks the error flags of the decision word, a decision with a masked flag is sent with ``accept`` at 0, and ``VETOES`` counts those decisions (Vertex selector specification, section Decision word, and Interface, section Registers). It is made as an ECO on the routed database of release 1.0, which stays signed off and is rebuilt exactly by ``make``. The RTL and bench changes are patches in ``eco/``, applied to a copy under ``build/eco1/src``. The ECO stage, its sign-off configuration ``signoff/vertex_selector_eco1.toml`` and the figures of layout E1 are in the record ECO run E1. Release 1.1 is commit 80efe60, and its sign-off run is S5, ``make signoff`` from a fresh clone, which signed off both releases in one summary (record Sign-off run S5).
+
+What changes for the chip is in the Integration notes, section Release 1.1: two registers, the two addresses that no longer answer SLVERR, the re-delivered hand-off set from ``make eco-handoff``, and three longer scan chains.
+
+Figures
+~~~~~~~
+
+From sign-off run S5 at commit 80efe60, for both configurations.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Limit
+     - Release 1.0
+     - Release 1.1
+   * - setup slack, SS, both modes (5% OCV, 26 ps)
+     - 0 ps or more
+     - +24.7 ps
+     - +22.7 ps
+   * - hold slack, FF (8 ps)
+     - 0 ps or more
+     - +6.2 ps
+     - +6.2 ps
+   * - sustained throughput, latency
+     - 112 cycles per event, 192 cycles
+     - 112.00, 152
+     - 112.00, 152
+   * - static IR drop, worst rail, SS, sustained traffic
+     - 2.5%
+     - 1.50% (estimate)
+     - 1.50% (estimate)
+   * - power, SS, sustained traffic
+     - 
+     - 105.0 mW (estimate)
+     - 105.0 mW (estimate)
+   * - placed cells, utilization, die
+     - about 82,000; 32,586 um2 at most
+     - 80,168; 67.3%; 32,585.8 um2
+     - 80,526; 67.4%; 32,585.8 um2
+   * - coverage, mutants (all, control)
+     - 90%; 85%, 70%
+     - 100% lines and branches; 96.7%, 100%
+     - 100% lines and branches; 96.7%, 100%
+   * - DRC, LVS, router violations
+     - clean
+     - 0, clean, 0
+     - 0, clean, 0
+   * - frozen check: start cells moved, removed, resized; cells added; nets rerouted
+     - 0, 0, 0; 237 to 474; 732 at most
+     - 
+     - 0, 0, 0; 358; 644
+
+Open items
+~~~~~~~~~~
+
+- Release 1.0's bench on the release 1.1 RTL (``make bench-eco-on-1.0``) fails its ``axi`` run at exactly the two addresses that release 1.1 maps: the write and the read at 0x003C and the read at 0x0040 answer OKAY where release 1.0 answered SLVERR, and the run's probe write of 0x12345678 to 0x003C sets the mask, which then vetoes the first decision (design review VR-10). The request that every register read equal release 1.0's cannot hold at these two addresses. The other ten runs pass, and CI runs those ten. The release 1.1 ``axi`` run covers the same accesses with their new answers.
+- The mask resets with ``rst_core_n``, the reset that marks the first event with ``reset_error``, so mask bit 4 vetoes that event only if the control system writes the mask again in time (VR-7).
+- A mask write at the very edge of a decision, a mask write during an event's rounds, and a write in flight across ``rst_axi_n`` are in no bench run (VR-3, VR-4, VR-8).
+- The veto logic was written by hand against the release 1.0 netlist and mapped by synthesis on its own. It is proved equal to the patched RTL by the sign-off command's ``equiv`` and ``rtl`` checks, and by ``make eco-equiv-final`` in two steps (the patched RTL's netlist against that RTL, and the routed ECO netlist against that netlist). A direct proof of the routed ECO netlist against the patched RTL by the equivalence checker found no relation between the registers within an hour and is not part of the checks.
+- Release 1.0 has no spare cells, so the ECO changes the base layers (record ECO run E1, section Base layers).
+- The open items of release 1.0 below stand for release 1.1 too, except that a clock gate's test enable stuck at 0 is now seen by the scan shift simulation, and survivor 23 has had a second undecided proof (Verification plan).
+
 Release 1.0
 -----------
 
@@ -74,7 +140,7 @@ Open items
 ~~~~~~~~~~
 
 - Mutant survivor 23 (the gatherer's pending half held at 0) changes no pin at ``SEED_SLOTS`` = 5 by the argument of the Verification plan, section Not covered, and ``outside`` catches it at 8. Its proof at 5, ``make equiv-rtl``, ended undecided within 3,000 s, so the argument stays unproved and the target fails.
-- A macro clock gate's test enable stuck at 0 is seen by no bench; only the clock-tree stage's check on the gates' test enable guards the netlist (design review MCG-11).
+- A macro clock gate's test enable stuck at 0 was seen by no bench at release 1.0; only the clock-tree stage's check on the gates' test enable guarded the netlist (design review MCG-11). The scan shift simulation has since been made to require a shift edge at every SRAM clock pin, which catches it.
 - The SRAMs' timing views are typical only and their power is the kit's placeholder: every timing, power and drop figure that touches them is an estimate.
 - The block holds 25 macros, not the 28 of the 8-slot plan, because ``SEED_SLOTS`` = 5 comes nearest the planned cell count.
 - Equivalence of the routed netlist is proved with ``scan_en`` at 0 and the scan outputs not compared; scan is checked by the shift simulation through all 20 chains.

@@ -1,7 +1,7 @@
 Runs
 ====
 
-One row for each run that decided something. Synthesis runs are named Y, placement runs P, routed layouts R, whole sign-off runs S and the verification runs of the second table V. Setup slack is at SS in ``func`` with 5% OCV and 26 ps uncertainty, hold at FF with 8 ps. Before the clock tree the clocks are ideal. Area is the standard-cell area without taps.
+One row for each run that decided something. Synthesis runs are named Y, placement runs P, routed layouts R, ECO layouts E, whole sign-off runs S and the verification runs of the second table V. Setup slack is at SS in ``func`` with 5% OCV and 26 ps uncertainty, hold at FF with 8 ps. Before the clock tree the clocks are ideal. Area is the standard-cell area without taps.
 
 .. list-table::
    :header-rows: 1
@@ -171,6 +171,28 @@ One row for each run that decided something. Synthesis runs are named Y, placeme
      - 0
      - 0
      - signoff_s4
+   * - E1
+     - 80efe60
+     - release 1.1: the ECO stage on R10's routed database, 358 cells added, none moved
+     - 80,526
+     - 12,205
+     - +11.6 (+22.7 in sign-off S5)
+     - 0
+     - +6.0 (+6.2 in sign-off S5)
+     - 0
+     - 0
+     - eco_e1
+   * - S5
+     - 80efe60
+     - ``make signoff`` from a fresh clone: R10 and E1 rebuilt with their figures, SIGNOFF PASS for both configurations and every project check on each
+     - 80,168 and 80,526
+     - 12,161 and 12,205
+     - +24.7 and +22.7
+     - 0
+     - +6.2 and +6.2
+     - 0
+     - 0
+     - signoff_s5
 
 The verification runs below were made on the release 1.0 sources. The Verification plan records them in its sections Scan shift and reset simulation and Not covered.
 

@@ -4,37 +4,42 @@ The vertex selector is the di-tau stage of a Level-1 track trigger. For each eve
 
 ![Routed block, SEED_SLOTS = 5](runs/routed.png)
 
-The picture shows the routed block of layout R10 (commit 152d978, built by sign-off run S4) with its wires hidden: lane tables on the north and south edges at both ends, the track buffer along the north edge of the centre, and the row of five bundle memories below it.
+The picture shows the routed block of release 1.0, layout R10 (commit 152d978, built by sign-off run S4), with its wires hidden: lane tables on the north and south edges at both ends, the track buffer along the north edge of the centre, and the row of five bundle memories below it.
 
 ## Status
 
-The block is **signed off** at commit 152d978. `make signoff`, run from a fresh clone with an empty `build/` (sign-off run S4, record `runs/signoff_s4.rst`), rebuilt synthesis, the layout to GDS and the hand-off set, and ended in SIGNOFF PASS from the `signoff` command (29 checks passed, 5 not applicable) with every project check passing: scan shift through all 20 chains, the four-state reset check, the cell-list check on every saved database, utilization, the floorplan check, the clock report, equivalence of the routed netlist and the hand-off acceptance check. `signoff/pending` is empty. The static IR drop that failed run S2 was closed by gating each SRAM clock pin by its own access (record Closure). Release 1.0 is described in `doc/release_notes.rst`.
+Release 1.1 is **signed off** at commit 80efe60, and release 1.0 stays signed off. `make signoff`, run from a fresh clone with an empty `build/` (sign-off run S5, record `runs/signoff_s5.rst`), rebuilt release 1.0 (synthesis, the layout to GDS, the hand-off set), then release 1.1 as an ECO on release 1.0's routed database, and signed off both in one summary. Each configuration ended in SIGNOFF PASS from the `signoff` command, `signoff/vertex_selector.toml` with 29 checks passed and 5 not applicable, `signoff/vertex_selector_eco1.toml` with 30 passed and 4 not applicable, and every project check passed on each: scan shift through all 20 chains with a shift edge at every SRAM clock pin, the four-state reset check, the cell-list check on every saved database, utilization, the floorplan check, the clock report, equivalence of the routed netlist and the hand-off acceptance check. `signoff/pending` is empty.
 
-Open, none of them a failed check: mutant survivor 23 is caught only at `SEED_SLOTS` = 8, and its proof at 5 (`make equiv-rtl`) ended undecided; a clock gate's test enable stuck at 0 is seen by no bench; every figure that touches the SRAMs (their timing, power and drop) is an estimate, because their views are typical only and their power is the kit's placeholder. These and the rest are listed in the release notes.
+Release 1.1 adds the accept veto (`ACCEPT_VETO` at 0x003C, `VETOES` at 0x0040). The RTL and bench changes are patches in `eco/`, applied to a copy under `build/eco1/src`, so the release 1.0 sources and scripts are unchanged. The ECO stage (`make eco-stage`, record `runs/eco_e1.rst`) inserts 358 cells beside the logic they join, moves no release 1.0 cell, and routes incrementally. The sign-off's frozen check holds ports, pins, pin order, outline and the placement of every release 1.0 cell. Both releases are described in `doc/release_notes.rst`.
 
-All figures below are from run S4 (commit 152d978) unless the row names another run.
+![Changed area of the ECO, new cells in red](runs/eco_e1.png)
 
-| Target | Limit | Measured | Run |
-|---|---|---|---|
-| sustained throughput | 112 cycles per event | 112.00 | bench `workload`, S4 |
-| latency from the later of last seed and last track | 192 cycles | 152 | bench, worst of all runs, S4 |
-| setup slack at SS, both modes, 5% OCV, 26 ps | 0 ps or more | +24.7 ps | S4 |
-| hold slack at FF, 8 ps | 0 ps or more | +6.2 ps | S4 |
-| setup WNS at placement | -43 ps or better | +26.6 ps | P2 |
-| SLVT share | 25% or less | 0.0% | S4, cell-list check |
-| off-list instances | 0 | 0 in every saved database | S4, cell-list check |
-| die area | 32,586 um2 at most | 32,585.8 um2 (350.838 x 92.880 um) | S4 |
-| starting utilization | 63% | 63.1% | P2 |
-| placed utilization in the fixed outline | | 67.3% (sign-off's figure), 66.9% (`make utilization-final`) | S4 |
-| static IR drop per rail, at SS, sustained traffic | 2.5% | 1.33% VDD, 1.50% VSS (estimate) | S4 |
-| power at SS, sustained traffic | | 105.0 mW (estimate) | S4 |
-| line and branch coverage | 90% | 100% and 100% | S4 |
-| mutants caught, all and control | 85% and 70% | 96.7% and 100% | S4 |
-| DRC, LVS, routing | clean | clean | S4 |
-| port budgets, clocks, slew, capacitance, fanout | as specified | met | S4 |
-| placed cells (plan about 82,000) | | 80,168 | S4 |
+Open, none of them a failed sign-off check: release 1.0's bench on the release 1.1 RTL fails its `axi` run at the two addresses that release 1.1 maps, since release 1.0 answered them with SLVERR (the other ten runs pass); the mask resets with the reset that marks the first event with `reset_error`; mutant survivor 23 is caught only at `SEED_SLOTS` = 8, and its proofs at 5 (RTL against RTL, and netlist against netlist) ended undecided; every figure that touches the SRAMs (their timing, power and drop) is an estimate, because their views are typical only and their power is the kit's placeholder. These and the rest are listed in the release notes.
 
-Each run is in the table of runs, `runs/runs.rst`, with its commit and record. The sign-off command's recorded figures are in `runs/signoff.csv`, which run S4's `record` check matched.
+All figures below are from run S5 (commit 80efe60) unless the row names another run.
+
+| Target | Limit | Release 1.0 | Release 1.1 | Run |
+|---|---|---|---|---|
+| sustained throughput | 112 cycles per event | 112.00 | 112.00 | bench `workload` |
+| latency from the later of last seed and last track | 192 cycles | 152 | 152 | bench, worst of all runs |
+| setup slack at SS, both modes, 5% OCV, 26 ps | 0 ps or more | +24.7 ps | +22.7 ps | |
+| hold slack at FF, 8 ps | 0 ps or more | +6.2 ps | +6.2 ps | |
+| setup WNS at placement | -43 ps or better | +26.6 ps | (no new placement) | P2 |
+| SLVT share | 25% or less | 0.0% | 0.0% | cell-list check |
+| off-list instances | 0 | 0 in every saved database | 0 in every saved database | cell-list check |
+| die area | 32,586 um2 at most | 32,585.8 um2 (350.838 x 92.880 um) | the same | |
+| starting utilization | 63% | 63.1% | | P2 |
+| placed utilization in the fixed outline | | 67.3% (sign-off's figure) | 67.4% | |
+| static IR drop per rail, at SS, sustained traffic | 2.5% | 1.50% worst rail (estimate) | 1.50% (estimate) | |
+| power at SS, sustained traffic | | 105.0 mW (estimate) | 105.0 mW (estimate) | |
+| line and branch coverage | 90% | 100% and 100% | 100% and 100% | |
+| mutants caught, all and control | 85% and 70% | 96.7% and 100% | 96.7% and 100% | |
+| DRC, LVS, routing | clean | clean | clean | |
+| port budgets, clocks, slew, capacitance, fanout | as specified | met | met | |
+| placed cells (plan about 82,000) | | 80,168 | 80,526 | |
+| ECO: start cells moved, removed, resized; cells added; nets rerouted | 0, 0, 0; 237 to 474; 732 at most | | 0, 0, 0; 358; 644 | frozen check |
+
+Each run is in the table of runs, `runs/runs.rst`, with its commit and record. The sign-off command's recorded figures are in `runs/signoff.csv`, which run S5's `record` checks matched for both configurations.
 
 The sizing parameter `SEED_SLOTS` is 5. Synthesis gave 98,636 cells at 8 slots and 68,344 at 5, and 5 comes nearest the planned 82,000 placed cells (record First synthesis and the SEED_SLOTS setting). The block therefore has 25 macros, not the 28 of the 8-slot plan.
 
@@ -54,15 +59,20 @@ The sizing parameter `SEED_SLOTS` is 5. Synthesis gave 98,636 cells at 8 slots a
 | `make equiv-final` | equivalence of the routed netlist with the RTL |
 | `make equiv-rtl` | equivalence of changed copies of the RTL with the RTL, after a common reset |
 | `make scan-sim four-state` | scan shift through every chain, and the four-state reset check |
-| `make signoff` | rebuilds every result, runs the whole `signoff run` and the project's checks, writes `build/signoff/summary.txt` |
+| `make signoff` | rebuilds both releases, runs the whole `signoff run` of each configuration and the project's checks on each, writes `build/signoff/summary.txt` |
 | `make handoff-check` | loads the hand-off set in fresh sessions as the chip top would |
+| `make eco-source` | release 1.1 sources: a copy of the RTL, bench and model with the patches in `eco/` |
+| `make bench-eco` | the eleven bench runs of release 1.1 on its RTL |
+| `make eco` | the ECO stage on release 1.0's routed database, with its GDS and pictures, in `build/eco1/pnr/` |
+| `make eco-handoff` | release 1.1's hand-off set in `build/eco1/handoff/` |
+| `make eco-equiv-final` | equivalence of the routed ECO netlist with the patched RTL, in two proofs |
 
-The test command is `make ci`, which `.ci/run` calls after installing what it needs. It runs the model and unit tests, the cell-list, figure and floorplan check tests, `signoff run --only lock,design,bench,coverage,mutants`, the flow at full size through detailed routing with its figures held to their bounds, equivalence of the routed netlist, the cell-list check on every saved database, `signoff run --early` on the placed DEF, the floorplan check, the scan and reset simulations, and the hand-off set with its acceptance check and the tests of its checks. `build/` is the output folder and may be a link to a cache.
+The test command is `make ci`, which `.ci/run` calls after installing what it needs. It runs the model and unit tests, the cell-list, figure and floorplan check tests, `signoff run --only lock,design,bench,coverage,mutants`, the flow at full size through detailed routing with its figures held to their bounds, equivalence of the routed netlist, the cell-list check on every saved database, `signoff run --early` on the placed DEF, the floorplan check, the scan and reset simulations with the tests of the scan check, and the hand-off set with its acceptance check and the tests of its checks. For release 1.1 it runs the bench on the patched RTL and its wrong-input checks, release 1.0's bench on the patched RTL without the `axi` run (a listed miss), `signoff run --only lock,design,bench` on the release 1.1 configuration, the ECO stage with its scan shift and cell-list checks, and the equivalence proof on a deliberately wrong ECO netlist, which must find the difference. `build/` is the output folder and may be a link to a cache.
 
 ## Tools
 
-The project needs the sign-off command `signoff` (1.6d), which judges what the project builds. Synthesis, placement and routing, simulation and equivalence are run by the tools that `tools/README.rst` names, with their versions. OpenROAD draws the pictures and writes nothing else, KLayout merges the GDS, Verilator runs the bench, and Python 3 with pytest runs the model's tests. The ASAP7 kit is read from the installed flow's platform folder and never copied.
+The project needs the sign-off command `signoff` (1.6d), which judges what the project builds. Synthesis, placement and routing, simulation and equivalence are run by the tools that `tools/README.rst` names, with their versions. OpenROAD draws the layout pictures and writes nothing else, a script of the project draws the ECO's changed area, ImageMagick converts and reduces the pictures, KLayout merges the GDS, Verilator runs the bench, and Python 3 with pytest runs the model's tests. The ASAP7 kit is read from the installed flow's platform folder and never copied.
 
 ## Documents
 
-`doc/specification.rst` is the plan and `doc/interface.rst` the ports and registers. `doc/design_review.rst` is the review table, `doc/integration.rst` the chip's requirements, and `doc/floorplan.rst`, `doc/constraints.rst`, `doc/cell_list.rst`, `doc/model.rst` and `doc/verification.rst` cover the floorplan, constraints, approved cell list, reference model and bench.
+`doc/specification.rst` is the plan and `doc/interface.rst` the ports and registers, both with the release 1.1 changes marked. `doc/design_review.rst` is the review table, `doc/integration.rst` the chip's requirements, and `doc/floorplan.rst`, `doc/constraints.rst`, `doc/cell_list.rst`, `doc/model.rst` and `doc/verification.rst` cover the floorplan, constraints, approved cell list, reference model and bench.

@@ -1,8 +1,8 @@
 source flow/settings/common.tcl
-source flow/settings/corners.tcl
-source flow/settings/place.tcl
-source flow/settings/scan.tcl
-source flow/settings/cts.tcl
+source [settings_file corners.tcl]
+source [settings_file place.tcl]
+source [settings_file scan.tcl]
+source [settings_file cts.tcl]
 source flow/report.tcl
 source $::env(PNR_HOOKS)
 set_thread_count $threads
@@ -31,13 +31,13 @@ foreach name $clock_buffers { approved_master $name }
 # The tree builder would give the SRAMs a tree of their own, clocked well apart from their registers.
 # Each SRAM clock pin is driven by its own clock gate, which leaves the net now and joins the register
 # tree once it stands.
-# the port that drives a net through buffers and inverter pairs
+# the port that drives a net through buffers and inverter pairs, clock inverters among them
 proc source_port {net} {
   set inversions 0
   while {[llength [$net getBTerms]] == 0} {
     set driver [$net getFirstOutput]
-    if {$driver eq "NULL" || ![regexp {^(BUF|INV)} [[[$driver getInst] getMaster] getName] -> kind]} { return "" }
-    if {$kind eq "INV"} { incr inversions }
+    if {$driver eq "NULL" || ![regexp {^(BUF|INV|CKINV)} [[[$driver getInst] getMaster] getName] -> kind]} { return "" }
+    if {$kind ne "BUF"} { incr inversions }
     set net [[[$driver getInst] findITerm A] getNet]
   }
   if {$inversions % 2} { return "" }

@@ -1,10 +1,10 @@
 source flow/settings/common.tcl
-source flow/settings/corners.tcl
-source flow/settings/place.tcl
-source flow/settings/cts.tcl
-source flow/settings/route.tcl
-source flow/settings/scan.tcl
-source flow/settings/eco.tcl
+source [settings_file corners.tcl]
+source [settings_file place.tcl]
+source [settings_file cts.tcl]
+source [settings_file route.tcl]
+source [settings_file scan.tcl]
+source [settings_file eco.tcl]
 source flow/report.tcl
 set_thread_count $threads
 

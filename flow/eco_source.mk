@@ -14,10 +14,15 @@ $(ECO_DIR)/source.inputs: $(ECO_SOURCE_INPUTS) eco-force
 	@sha256sum $(ECO_SOURCE_INPUTS) > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
+# $(call patched_source,FOLDER,PATCHES): a copy of the RTL, bench, model and case generator with the patches applied
+define patched_source
+rm -rf $(1)
+mkdir -p $(1)/tests/cases
+cp -r rtl tb model design.json $(1)/
+cp tests/cases/*.py $(1)/tests/cases/
+for patch in $(2); do patch -p1 --no-backup-if-mismatch -d $(1) < $$patch || exit 1; done
+touch $(1)/.applied
+endef
+
 $(ECO_SOURCE)/.applied: $(ECO_DIR)/source.inputs
-	rm -rf $(ECO_SOURCE)
-	mkdir -p $(ECO_SOURCE)/tests/cases
-	cp -r rtl tb model design.json $(ECO_SOURCE)/
-	cp tests/cases/*.py $(ECO_SOURCE)/tests/cases/
-	for patch in $(ECO_PATCHES); do patch -p1 --no-backup-if-mismatch -d $(ECO_SOURCE) < $$patch || exit 1; done
-	touch $@
+	$(call patched_source,$(ECO_SOURCE),$(ECO_PATCHES))

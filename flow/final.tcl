@@ -1,5 +1,5 @@
 source flow/settings/common.tcl
-source flow/settings/corners.tcl
+source [settings_file corners.tcl]
 source flow/report.tcl
 set_thread_count $threads
 

@@ -1,5 +1,5 @@
 source flow/settings/common.tcl
-source flow/settings/floorplan.tcl
+source [settings_file floorplan.tcl]
 set_thread_count $threads
 
 read_views

@@ -1,5 +1,5 @@
 source flow/settings/common.tcl
-source flow/settings/corners.tcl
+source [settings_file corners.tcl]
 set_thread_count $threads
 
 # One corner a session: with both loaded, the fast view would take the slow clock-to-output.

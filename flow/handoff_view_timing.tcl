@@ -1,5 +1,5 @@
 source flow/settings/common.tcl
-source flow/settings/corners.tcl
+source [settings_file corners.tcl]
 source flow/handoff_ports.tcl
 if {[info exists ::env(PNR_THREADS)]} { set threads $::env(PNR_THREADS) }
 set_thread_count $threads

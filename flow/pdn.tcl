@@ -1,5 +1,5 @@
 source flow/settings/common.tcl
-source flow/settings/pdn.tcl
+source [settings_file pdn.tcl]
 set_thread_count $threads
 
 read_views

@@ -1,5 +1,5 @@
 source flow/settings/common.tcl
-source flow/settings/place.tcl
+source [settings_file place.tcl]
 set_thread_count $threads
 set step $::env(PNR_PLACE_STEP)
 

@@ -6,34 +6,39 @@ PNR_CELL_LIST ?= build/celllist
 PNR_PYTHON ?= python3
 PNR_PICTURE_TOOL ?= openroad
 
+# A derivative's settings folder holds only the files that differ from flow/settings, and a stage
+# depends on both copies of each.
+PNR_SETTINGS ?= flow/settings
+pnr_setting = $(sort flow/settings/$(1) $(wildcard $(PNR_SETTINGS)/$(1)))
+
 PNR_ENV = PNR_DIR=$(PNR_DIR) PNR_NETLIST=$(PNR_NETLIST) PNR_UNIT_REPORT=$(PNR_UNIT_REPORT) \
-  PNR_SDC=$(PNR_SDC) PNR_APPROVED=$(PNR_CELL_LIST)/approved.txt PNR_DONT_USE=$(PNR_CELL_LIST)/dont_use.txt \
+  PNR_SDC=$(PNR_SDC) PNR_SETTINGS=$(PNR_SETTINGS) PNR_APPROVED=$(PNR_CELL_LIST)/approved.txt PNR_DONT_USE=$(PNR_CELL_LIST)/dont_use.txt \
   PNR_HOOKS=$(PNR_HOOKS)
 
 PNR_COMMON = flow/settings/common.tcl
 PNR_CONSTRAINTS = $(PNR_SDC) $(wildcard constraints/*.sdc)
 PNR_STAGES = 1_floorplan 2_pdn 3_scan_swap 4_place_global 5_scan_stitch 6_place 7_cts 8_route 9_final
 
-pnr_inputs_1_floorplan = $(PNR_NETLIST) $(PNR_UNIT_REPORT) flow/floorplan.tcl $(PNR_COMMON) flow/settings/floorplan.tcl \
-  flow/settings/pin_order.tsv
-pnr_inputs_2_pdn = $(PNR_DIR)/1_floorplan.odb flow/pdn.tcl $(PNR_COMMON) flow/settings/pdn.tcl
-pnr_inputs_3_scan_swap = $(PNR_DIR)/2_pdn.odb flow/scan_swap.tcl $(PNR_COMMON) flow/settings/scan.tcl \
+pnr_inputs_1_floorplan = $(PNR_NETLIST) $(PNR_UNIT_REPORT) flow/floorplan.tcl $(PNR_COMMON) $(call pnr_setting,floorplan.tcl) \
+  $(call pnr_setting,pin_order.tsv)
+pnr_inputs_2_pdn = $(PNR_DIR)/1_floorplan.odb flow/pdn.tcl $(PNR_COMMON) $(call pnr_setting,pdn.tcl)
+pnr_inputs_3_scan_swap = $(PNR_DIR)/2_pdn.odb flow/scan_swap.tcl $(PNR_COMMON) $(call pnr_setting,scan.tcl) \
   $(PNR_CELL_LIST)/approved.txt
-pnr_inputs_4_place_global = $(PNR_DIR)/3_scan_swap.odb flow/place.tcl $(PNR_COMMON) flow/settings/place.tcl \
+pnr_inputs_4_place_global = $(PNR_DIR)/3_scan_swap.odb flow/place.tcl $(PNR_COMMON) $(call pnr_setting,place.tcl) \
   $(PNR_CONSTRAINTS) $(PNR_CELL_LIST)/dont_use.txt
-pnr_inputs_5_scan_stitch = $(PNR_DIR)/4_place_global.odb flow/scan_stitch.tcl $(PNR_COMMON) flow/settings/scan.tcl
+pnr_inputs_5_scan_stitch = $(PNR_DIR)/4_place_global.odb flow/scan_stitch.tcl $(PNR_COMMON) $(call pnr_setting,scan.tcl)
 pnr_inputs_6_place = $(PNR_DIR)/5_scan_stitch.odb flow/place.tcl flow/slvt_swap.tcl $(PNR_COMMON) \
-  flow/settings/place.tcl $(PNR_CONSTRAINTS) $(PNR_CELL_LIST)/dont_use.txt $(PNR_CELL_LIST)/approved.txt \
+  $(call pnr_setting,place.tcl) $(PNR_CONSTRAINTS) $(PNR_CELL_LIST)/dont_use.txt $(PNR_CELL_LIST)/approved.txt \
   $(PNR_CELL_LIST)/physical.txt
 
 pnr_inputs_7_cts = $(PNR_DIR)/6_place.odb flow/cts.tcl flow/clock_trunk.tcl flow/clock_balance.tcl flow/slvt_swap.tcl \
-  flow/report.tcl $(PNR_COMMON) flow/settings/corners.tcl flow/settings/place.tcl flow/settings/scan.tcl \
-  flow/settings/cts.tcl $(PNR_HOOKS) $(PNR_CONSTRAINTS) $(PNR_CELL_LIST)/dont_use.txt $(PNR_CELL_LIST)/approved.txt \
+  flow/report.tcl $(PNR_COMMON) $(call pnr_setting,corners.tcl) $(call pnr_setting,place.tcl) $(call pnr_setting,scan.tcl) \
+  $(call pnr_setting,cts.tcl) $(PNR_HOOKS) $(PNR_CONSTRAINTS) $(PNR_CELL_LIST)/dont_use.txt $(PNR_CELL_LIST)/approved.txt \
   $(PNR_CELL_LIST)/physical.txt
-pnr_inputs_8_route = $(PNR_DIR)/7_cts.odb flow/route.tcl flow/report.tcl $(PNR_COMMON) flow/settings/corners.tcl \
-  flow/settings/place.tcl flow/settings/cts.tcl flow/settings/route.tcl $(PNR_CONSTRAINTS) \
+pnr_inputs_8_route = $(PNR_DIR)/7_cts.odb flow/route.tcl flow/report.tcl $(PNR_COMMON) $(call pnr_setting,corners.tcl) \
+  $(call pnr_setting,place.tcl) $(call pnr_setting,cts.tcl) $(call pnr_setting,route.tcl) $(PNR_CONSTRAINTS) \
   $(PNR_CELL_LIST)/dont_use.txt $(PNR_CELL_LIST)/physical.txt
-pnr_inputs_9_final = $(PNR_DIR)/8_route.odb flow/final.tcl flow/report.tcl $(PNR_COMMON) flow/settings/corners.tcl \
+pnr_inputs_9_final = $(PNR_DIR)/8_route.odb flow/final.tcl flow/report.tcl $(PNR_COMMON) $(call pnr_setting,corners.tcl) \
   $(PNR_CONSTRAINTS) $(PNR_CELL_LIST)/physical.txt
 
 pnr_script_1_floorplan = flow/floorplan.tcl
@@ -103,7 +108,8 @@ pnr-utilization: $(PNR_DIR)/6_place.utilization $(PNR_DIR)/final.utilization
 check-floorplan: $(PNR_DIR)/6_place.def
 	$(PNR_PYTHON) scripts/check_floorplan.py --placed $(PNR_DIR)/6_place.def \
 	  --floorplan $(PNR_DIR)/3_scan_swap.def --regions $(PNR_DIR)/regions.tsv \
-	  --chains $(PNR_DIR)/scan_chains.tsv --settings flow/settings
+	  --chains $(PNR_DIR)/scan_chains.tsv --settings $(sort flow/settings $(PNR_SETTINGS)) \
+	  $(if $(PNR_MAX_DIE_AREA),--max-die-area $(PNR_MAX_DIE_AREA))
 
 FLOORPLAN_CASES = $(sort $(wildcard tests/cases/floorplan/*/))
 
@@ -123,7 +129,7 @@ test-floorplan-check: | $(PNR_DIR)
 # clock trees, one corner a session
 CLOCK_REPORT_CORNERS = ss ff
 
-$(PNR_DIR)/7_cts_clock.rpt: $(PNR_DIR)/7_cts.odb scripts/clock_report.tcl flow/settings/corners.tcl flow/settings/cts.tcl $(PNR_CONSTRAINTS)
+$(PNR_DIR)/7_cts_clock.rpt: $(PNR_DIR)/7_cts.odb scripts/clock_report.tcl $(call pnr_setting,corners.tcl) $(call pnr_setting,cts.tcl) $(PNR_CONSTRAINTS)
 	@for corner in $(CLOCK_REPORT_CORNERS); do \
 	  env $(PNR_ENV) CLOCK_REPORT_LAYOUT=$< CLOCK_REPORT_CORNER=$$corner CLOCK_REPORT_OUT=$(PNR_DIR)/7_cts_clock_$$corner.rpt \
 	    $(PNR_RUN) scripts/clock_report.tcl > $(PNR_DIR)/7_cts_clock_$$corner.log 2>&1 || \
@@ -133,7 +139,7 @@ $(PNR_DIR)/7_cts_clock.rpt: $(PNR_DIR)/7_cts.odb scripts/clock_report.tcl flow/s
 	@cat $@
 
 # the routed trees with their extracted wires
-$(PNR_DIR)/9_final_clock.rpt: $(PNR_DIR)/final.def scripts/clock_report.tcl flow/settings/corners.tcl flow/settings/cts.tcl $(PNR_CONSTRAINTS)
+$(PNR_DIR)/9_final_clock.rpt: $(PNR_DIR)/final.def scripts/clock_report.tcl $(call pnr_setting,corners.tcl) $(call pnr_setting,cts.tcl) $(PNR_CONSTRAINTS)
 	@for corner in $(CLOCK_REPORT_CORNERS); do \
 	  env $(PNR_ENV) CLOCK_REPORT_LAYOUT=$< CLOCK_REPORT_SPEF=$(PNR_DIR)/final.spef CLOCK_REPORT_CORNER=$$corner \
 	    CLOCK_REPORT_OUT=$(PNR_DIR)/9_final_clock_$$corner.rpt \

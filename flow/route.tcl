@@ -1,8 +1,8 @@
 source flow/settings/common.tcl
-source flow/settings/corners.tcl
-source flow/settings/place.tcl
-source flow/settings/cts.tcl
-source flow/settings/route.tcl
+source [settings_file corners.tcl]
+source [settings_file place.tcl]
+source [settings_file cts.tcl]
+source [settings_file route.tcl]
 source flow/report.tcl
 source $::env(PNR_HOOKS)
 set_thread_count $threads

@@ -1,5 +1,5 @@
 source flow/settings/common.tcl
-source flow/settings/scan.tcl
+source [settings_file scan.tcl]
 set_thread_count $threads
 
 read_views

@@ -52,16 +52,18 @@ class Report:
             print(f"PASS  {name}")
 
 
-def read_settings(folder):
+def read_settings(folders):
+    """Settings of each folder in turn; a later folder's value of the same name in the same file wins."""
     values = {}
-    files = sorted(Path(folder).glob("*.tcl"))
-    if not files:
-        raise LayoutError(f"{folder}: no settings file")
-    for path in files:
-        for line in path.read_text().splitlines():
-            match = re.match(r"^set\s+(\w+)\s+(\S.*?)\s*$", line)
-            if match:
-                values[(path.stem, match.group(1))] = match.group(2).strip("{}")
+    for folder in folders:
+        files = sorted(Path(folder).glob("*.tcl"))
+        if not files:
+            raise LayoutError(f"{folder}: no settings file")
+        for path in files:
+            for line in path.read_text().splitlines():
+                match = re.match(r"^set\s+(\w+)\s+(\S.*?)\s*$", line)
+                if match:
+                    values[(path.stem, match.group(1))] = match.group(2).strip("{}")
     return values
 
 
@@ -70,7 +72,7 @@ def layer_number(layer):
     return int(match.group(1)) if match else None
 
 
-def check_settings(report, settings):
+def check_settings(report, settings, max_die_area=MAX_DIE_AREA):
     problems = []
 
     def number(stage, name):
@@ -94,8 +96,8 @@ def check_settings(report, settings):
         if len(die) != 2:
             problems.append(f"floorplan.tcl: die_size is not a width and a height: {settings[('floorplan', 'die_size')]}")
             die = None
-        elif die[0] * die[1] > MAX_DIE_AREA:
-            problems.append(f"die of {die[0] * die[1]:.0f} um2, over {MAX_DIE_AREA:.0f} um2")
+        elif die[0] * die[1] > max_die_area:
+            problems.append(f"die of {die[0] * die[1]:.0f} um2, over {max_die_area:.0f} um2")
     channel = number("floorplan", "channel_width")
     if channel is not None and channel < MIN_CHANNEL_UM:
         problems.append(f"macro channel {channel:g} um, under {MIN_CHANNEL_UM:g} um")
@@ -125,7 +127,7 @@ def core_of(regions):
             max(box[2] for box in boxes), max(box[3] for box in boxes))
 
 
-def check_outline(report, floorplan, masters, regions, fixed_die):
+def check_outline(report, floorplan, masters, regions, fixed_die, max_die_area=MAX_DIE_AREA):
     problems = []
     core, totals, _ = measure(floorplan, masters, regions)
     area = (core[2] - core[0]) * (core[3] - core[1])
@@ -136,8 +138,8 @@ def check_outline(report, floorplan, masters, regions, fixed_die):
         problems.append("no fixed outline to compare with")
     elif abs(width - fixed_die[0]) > DIE_TOLERANCE or abs(height - fixed_die[1]) > DIE_TOLERANCE:
         problems.append(f"die {width:.3f} x {height:.3f} um, not the fixed {fixed_die[0]:.3f} x {fixed_die[1]:.3f} um")
-    if width * height > MAX_DIE_AREA:
-        problems.append(f"die of {width * height:.0f} um2, over {MAX_DIE_AREA:.0f} um2")
+    if width * height > max_die_area:
+        problems.append(f"die of {width * height:.0f} um2, over {max_die_area:.0f} um2")
     # cells added after the outline was fixed can only raise the figure
     if utilization < START_UTILIZATION - UTILIZATION_TOLERANCE:
         problems.append(f"utilization at the floorplan {utilization:.1f} %, under {START_UTILIZATION:g} "
@@ -396,7 +398,10 @@ def main():
     parser.add_argument("--floorplan", type=Path, help="DEF after the scan swap, before placement")
     parser.add_argument("--regions", type=Path, help="region table of the floorplan")
     parser.add_argument("--chains", type=Path, help="scan chain table")
-    parser.add_argument("--settings", type=Path, help="folder of the flow's settings")
+    parser.add_argument("--settings", type=Path, nargs="+",
+                        help="folders of the flow's settings, a derivative's own after the common one")
+    parser.add_argument("--max-die-area", type=float, default=MAX_DIE_AREA,
+                        help="die-area goal in um2 (default: release 1.0's)")
     parser.add_argument("--case", type=Path, help="folder with the five inputs; missing ones come from ../good")
     parser.add_argument("--lef", type=Path, action="append", default=[], help="LEF of masters (default: the kit's)")
     arguments = parser.parse_args()
@@ -405,6 +410,7 @@ def main():
         for key, name in CASE_FILES.items():
             own = arguments.case / name
             setattr(arguments, key, own if own.exists() else arguments.case.parent / "good" / name)
+        arguments.settings = [arguments.settings]
     missing = [key for key in CASE_FILES if getattr(arguments, key) is None]
     if missing:
         print(f"check_floorplan: error: give --{' --'.join(missing)} or --case", file=sys.stderr)
@@ -418,8 +424,8 @@ def main():
         floorplan = read_def(arguments.floorplan)
         placed = read_def(arguments.placed)
         chains = read_chains(arguments.chains)
-        halo, die = check_settings(report, settings)
-        check_outline(report, floorplan, masters, regions, die)
+        halo, die = check_settings(report, settings, arguments.max_die_area)
+        check_outline(report, floorplan, masters, regions, die, arguments.max_die_area)
         unplaced = [name for name, component in placed["components"].items() if component["x"] is None]
         report.result("every cell placed", [f"{len(unplaced)} unplaced, such as {unplaced[0]}"] if unplaced else [])
         check_macros(report, placed, masters, regions, halo)

@@ -1,6 +1,6 @@
 source flow/settings/common.tcl
-source flow/settings/corners.tcl
-source flow/settings/cts.tcl
+source [settings_file corners.tcl]
+source [settings_file cts.tcl]
 
 set layout $::env(CLOCK_REPORT_LAYOUT)
 set corner $::env(CLOCK_REPORT_CORNER)

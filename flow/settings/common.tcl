@@ -52,3 +52,12 @@ proc save_stage {name} {
   write_db $::pnr_dir/$name.odb
   write_def $::pnr_dir/$name.def
 }
+
+# A derivative keeps in its own folder (PNR_SETTINGS) only the settings files that differ from these;
+# each of its files may source the file here and change what differs.
+proc settings_file {name} {
+  if {[info exists ::env(PNR_SETTINGS)] && [file exists [file join $::env(PNR_SETTINGS) $name]]} {
+    return [file join $::env(PNR_SETTINGS) $name]
+  }
+  return [file join flow settings $name]
+}

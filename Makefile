@@ -15,6 +15,7 @@ include flow/pins.mk
 include flow/eco_source.mk
 include flow/eco.mk
 include flow/eco_bench.mk
+include flow/s8.mk
 
 .PHONY: all test unit model-test ci ci-eco signoff-eco-function signoff signoff-early signoff-function lock check-place-timing \
   utilization-final clock-report-final handoff-check \
@@ -115,7 +116,16 @@ picture: $(PNR_DIR)/6_place.png $(PNR_DIR)/final.def
 	convert $(PNR_DIR)/6_place.png -resize 1000x -colors 32 runs/placed.png
 	convert $(PNR_DIR)/final_cells.png -resize 1000x -colors 32 runs/routed.png
 
-test: model-test unit test-cell-list test-check-figure test-floorplan-check signoff-function
+# two layouts equal but for their dates, and the record that differs must be found
+.PHONY: test-gds-same
+test-gds-same:
+	@rm -rf build/gds_same && $(PYTHON) tests/cases/gds_same/make_cases.py build/gds_same
+	$(PYTHON) scripts/gds_same.py build/gds_same/reference.gds build/gds_same/redated.gds
+	@for case in moved cut; do \
+	  if $(PYTHON) scripts/gds_same.py build/gds_same/reference.gds build/gds_same/$$case.gds; then \
+	    echo "gds_same passed the bad input $$case"; exit 1; fi; done
+
+test: model-test unit test-cell-list test-check-figure test-floorplan-check test-gds-same signoff-function
 
 ci: test synth pnr-final check-place-timing check-floorplan check-route equiv-final check-cell-list-saved \
   signoff-early scan-sim test-scan-sim four-state test-clock-report handoff handoff-check test-pin-checks test-handoff-checks \

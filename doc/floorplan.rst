@@ -191,3 +191,234 @@ Checks
      - die at most 32,586 um2, channel at least 8 um, chains of at most 1,000 flops, SLVT at most 25%, no signal layer above M7
 
 ``make test-floorplan-check`` runs the check on the inputs in ``tests/cases/floorplan``. The case ``good`` must pass, and every other case must fail with the message that its ``expect_fail`` names.
+
+Eight-slot derivative
+---------------------
+
+The eight-slot derivative (``vertex_selector_s8``) is the block at ``SEED_SLOTS`` = 8 with 28 macros, described in the Vertex selector specification, section Eight-slot derivative. Its floorplan is that of release 1.0 with a wider centre, which holds eight seed-slot columns. The figures below are the plan before layout, derived from the netlist of synthesis run Y3. The placed and routed figures will come from the derivative's first layout runs.
+
+Outline
+~~~~~~~
+
+The outline is derived by the method of section Outline from the Y3 netlist. The derivation is made again on the frozen netlist at the derivative's RTL freeze, and the figures below are the plan's.
+
+.. list-table:: Outline derived for the Y3 netlist of 98,604 cells at ``SEED_SLOTS`` = 8
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - standard cells
+     - 14,330 um2
+   * - scan growth, 16,542 flops x 0.0729 um2
+     - 1,206 um2
+   * - macros, 8 x 351 + 4 x 702 + 8 x 281 + 8 x 102
+     - 8,682 um2
+   * - core area at 63%
+     - 38,442 um2
+   * - core height, sqrt(38,442 / 4) = 98.03 um in steps of 2.16 um
+     - 97.20 um
+   * - core width, sum of the regions
+     - 395.496 um (4.07:1)
+   * - die
+     - 399.816 x 101.520 um (40,589 um2)
+
+The core height rounds down to the nearest step here, where release 1.0 rounded up, so the strip is slightly longer than 4:1.
+
+.. list-table:: Region widths for the same netlist
+   :header-rows: 1
+
+   * - Region
+     - Cells (um2)
+     - Scan growth (um2)
+     - Macros (um2)
+     - Width (um)
+   * - seed end
+     - 646.0
+     - 110.8
+     - 0
+     - 12.366
+   * - lanes 0 and 1
+     - 1,088.3
+     - 103.7
+     - 2,809.0
+     - 65.340
+   * - centre
+     - 11,114.3
+     - 840.9
+     - 3,064.3
+     - 245.268
+   * - lanes 2 and 3
+     - 1,091.4
+     - 103.7
+     - 2,809.0
+     - 65.394
+   * - AXI end
+     - 390.2
+     - 46.9
+     - 0
+     - 7.128
+
+The regions hold the same units as in release 1.0. The centre grows by about 62 um, and the seed end a little with the seed store of eight slots. Each lane region is about 6.4 um narrower than in release 1.0, because the core is 8.64 um taller.
+
+Centre
+~~~~~~
+
+The centre follows the data flow from north to south. Tracks enter on the north edge over their lanes, and the track buffer lies along the north edge of the centre, eight 128x64 register files in four banks. Each bank's pair is centred on a quarter of the centre, so the banks lie about 61 um apart. Below the track buffer the gatherer is laid out in eight seed-slot columns of about 30.7 um, each with its comparators, queue and sums.
+
+The bundle row holds the eight 32x46 register files, one in each column. Slots 2k and 2k+1 face each other across the boundary of their columns and share one 8.64 um pin channel. The row splits the free height of the centre by the area above it (gatherer and track buffer, 6,165 um2 with scan growth) and the area below it (crossbar, engines, selector and top-level logic, 5,790 um2). Its lower edge then lies 25.92 um above the die's south edge, which leaves about 21 um for the gatherer between the row and the track buffer and about 23 um below the row. The four fit engines lie south of the bundle row, and the pair selector along the south edge over the decision pins.
+
+The crossbar registers each engine's two 46-bit inputs at the engine, with an 8:1 select in front of each register. One cycle of the fit therefore holds the bundle memory's read from its clock, the wire across the centre, the select and the engine's input register. The read takes about 240 ps, 264 ps with the SRAM derate of 10%, so with the setup uncertainty of 26 ps about 580 ps remain for the wire, the select and the register's setup, before clock skew. Engine 0 reads all eight slots and the other engines slots 0 to 6, so every engine reads from both end channels, that of slots 0 and 1 and that of slots 6 and 7, which lie 184 um apart. An engine under an end pair of columns therefore has a wire of about 185 um across the centre and about 20 um down from the bundle row, some 205 um in all. The placer is free to pull the engines toward the middle, which halves the run across and leaves about 110 um in all. This wire is the derivative's main timing risk. It is judged by the worst slack at placement, which must be no worse than -43 ps (5% of the period), and by the design review.
+
+The select from the gatherer's ``fit_step`` into the pair selector's momentum sums is a path to watch as well. It runs through a net of 70 loads, which missed the clock by 138 ps at eight slots in run Y1 (record First synthesis and the SEED_SLOTS setting) until placement buffered it in run P1. In the Y3 netlist it is again the worst path before repair, 143.9 ps short with ideal clocks and no buffering, while the synthesis estimate of the buffered layout meets the clock.
+
+Channels and hold buffers
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Channels are 8.64 um wide (160 sites), every macro has a keep-out of 0.54 um, and each channel carries a partial blockage of 60% during global placement, all as in release 1.0. The bundle row has four shared channels, where release 1.0 had two and a fifth bundle memory facing into its own column.
+
+A 32x46 register file has 106 input pins. Its 46 write-mask pins are tied high and its two clock pins are driven by their clock gates, so 58 take hold buffers, namely 46 write data, five write and five read address bits, and the two enables. A pair of bundle memories that shares a channel has 116 such inputs. At the plan's allowance of five BUFx2 for each macro input (0.0729 um2 each), they need 42.3 um2, a third of the channel's 127 um2 of rows (7.56 um between the keep-outs by the 16.8 um height of the macros). That is less than the 40% of the channel that the blockage keeps free. Release 1.0's first routed layout (run R1) had 3,322 hold cells for the 1,562 macro inputs that take hold repair in its 25 macros, at most about two for each input, so the allowance is ample. The 28 macros of the derivative have 1,736 such inputs, 174 more than release 1.0.
+
+Power grid
+~~~~~~~~~~
+
+The grid is that of section Power grid (M1 and M2 rails, M8 and M9 straps, and via stacks to the rails and to the macros' M4 supply pins), laid over the wider die. Static drop is judged at SS against the limit of 2.5% per rail, with each SRAM at its full-access power from the locked limits.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macro
+     - Count
+     - Full access, each (mW)
+     - Together (mW)
+   * - fakeram7_256x32
+     - 8
+     - 0.9
+     - 7.2
+   * - fakeram_256x64
+     - 4
+     - 1.4
+     - 5.6
+   * - fakeregfile_128x64
+     - 8
+     - 0.9
+     - 7.2
+   * - fakeregfile_32x46
+     - 8
+     - 0.3
+     - 2.4
+   * - all macros
+     - 28
+     -
+     - 22.4
+
+Release 1.0's 25 macros come to 21.5 mW at full access. At eight slots each bundle memory is read in all seven rounds, up to 42 cycles in 112 against 24 at five slots, so the bundle memories' clock current in the kit's view rises with that duty. The bumps stay on a 50 um pitch for each rail. Their sites are written again for the new die by ``scripts/power_sources.py`` from the derivative's grid into ``signoff/power_sources_s8.toml`` (``make s8-power-sources``), which gives eight VDD and seven VSS sites along each of the two bump rows, one of each more than release 1.0. The drop will be measured on the derivative's first routed layout.
+
+Clock
+~~~~~
+
+The clock plan is that of release 1.0. ``clk_core`` enters at the middle of the south edge and feeds a trunk at mid-height along the strip, whose eight taps sit at the centres of eight equal columns of the core. The taps are 49.4 um apart (395.496 / 8), against 43.3 um in release 1.0, and each drives the subtree of its column. Every SRAM clock pin has its own access clock gate, placed beside it and balanced against its register leaf as in release 1.0 (record Closure). The derivative has 44 such gates, one for each of the 12 lane tables and one for each read and write clock of the 16 register files, against 38 in release 1.0. ``clk_axi`` is balanced to the mean arrival of ``clk_core``.
+
+Scan
+~~~~
+
+The derivative keeps the 20 scan ports and the stitch of release 1.0. The flops of the Y3 netlist divide by clock as below, counted by tracing each flop's clock pin back to its port. The seed store lies on the ``clk_core`` side of the seed link, so the ``clk_seed`` chain keeps its 827 flops (pin registers, FIFO, pointers, synchronisers and reset synchronisers), and the ``clk_axi`` chain keeps its 115.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Flops
+     - Chains
+     - Flops in a chain
+     - Release 1.0
+   * - ``clk_seed``
+     - 827
+     - 1
+     - 827
+     - 827
+   * - ``clk_core``
+     - 15,600
+     - 18
+     - 866 or 867
+     - 650 or 651
+   * - ``clk_axi``
+     - 115
+     - 1
+     - 115
+     - 115
+
+The longest chain holds 867 flops, under the limit of 1,000, and a load at the 100 MHz shift clock takes 8.67 us, against 8.27 us in release 1.0.
+
+Pins
+~~~~
+
+The pins keep their edges, layers, pitches and order, and only their positions move for the wider die (``flow/settings_s8/pin_order.tsv``). Each group of track words lies over its lane region, the track control is centred on the north edge, the decision bits and the core clock group on the south edge, and the seed and AXI4-Lite groups on the west and east edges. The scan pins keep their positions on M7, so they end 56 um short of the east corner.
+
+.. list-table:: Pin groups, first and last pin centre along the edge
+   :header-rows: 1
+
+   * - Group
+     - Edge
+     - Release 1.0, first (um)
+     - First (um)
+     - Last (um)
+   * - track words, lane 0
+     - north
+     - 16.140
+     - 14.748
+     - 46.668
+   * - track words, lane 1
+     - north
+     - 51.948
+     - 47.388
+     - 79.308
+   * - track control
+     - north
+     - 172.044
+     - 196.524
+     - 203.244
+   * - track words, lane 2
+     - north
+     - 271.596
+     - 325.356
+     - 357.276
+   * - track words, lane 3
+     - north
+     - 307.404
+     - 358.044
+     - 389.964
+   * - scan
+     - south
+     - 6.928
+     - 6.928
+     - 343.888
+   * - decision, bits 0 to 62 and ``dec_valid``
+     - south
+     - 119.628
+     - 144.108
+     - 198.540
+   * - core clock, reset and scan enable
+     - south
+     - 174.924
+     - 199.404
+     - 200.364
+   * - decision, bits 63 to 127
+     - south
+     - 176.268
+     - 200.748
+     - 256.044
+   * - seed link
+     - west
+     - 9.468
+     - 13.788
+     - 87.708
+   * - AXI4-Lite
+     - east
+     - 8.700
+     - 13.020
+     - 88.524
+
+Settings
+~~~~~~~~
+
+The settings that differ from release 1.0 lie in ``flow/settings_s8``. So far these are ``floorplan.tcl``, which reads release 1.0's floorplan settings and sets the outline and the pin table, and ``pin_order.tsv``. Every other setting, script and constraint is that of release 1.0, and ``flow/s8.mk`` runs release 1.0's flow with them in ``build/s8``. The floorplan check holds the derivative to a die of at most 40,590 um2, and that die-area goal joins the derivative's locked limits at its RTL freeze.

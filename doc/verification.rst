@@ -662,3 +662,208 @@ Both checks were seen to fail. Each case of ``tests/cases/scan`` names one edit 
 The unedited copies (case ``good`` in each folder) pass. Run V2, ``make test-scan-sim`` at commit 1b207a8 on copies of the routed netlist of run V1, ended in 6 passed, 0 failed. Before the routed form was added to ``make_case.py``, ``cut_output`` left ``scan_out[9]`` undriven in the routed netlist instead of tied to 0, and failed for that reason rather than the expected one.
 
 The capture and the functional paths in scan mode are not simulated. The simulation has no delays, so an SRAM clock pin is seen to receive each shift edge, but not the edge's width or its timing against the gate.
+
+Eight-slot derivative
+---------------------
+
+The eight-slot derivative (Vertex selector specification, section Eight-slot derivative) is verified with release 1.1's testbench and generator and ``s8/slots.patch`` on top, in the source copy that ``make s8-source`` writes under ``build/s8/src``. The patch sets the default of ``SEED_SLOTS`` to 8 in the RTL and of ``--seed-slots`` in the generator, and points the default of ``+cases`` at ``build/s8/src/tests/cases``. The runs keep their names, stimulus and checks, and their expected decisions come from the model at eight slots. ``s8/design.json`` gives sign-off the same eleven runs, and ``signoff/vertex_selector_s8.toml`` is the derivative's configuration.
+
+All of the following belong to run F8, made from the derivative's files of commit 8793bd2.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Command
+     - Checks
+     - Time
+   * - ``make bench-s8``
+     - the eleven runs in Verilator, with the cases generated for eight slots
+     - 56 s with the build, 3.3 s for the runs
+   * - ``signoff run signoff/vertex_selector_s8.toml --only lock,design,bench,coverage,mutants -j 4``
+     - sign-off's function groups, except gate-level simulation
+     - 464 s
+   * - ``scripts/four_state.py --design s8/design.json``, with the simulator command of ``FOUR_STATE`` in ``flow/verify.mk``
+     - the four-state reset simulation of the derivative's RTL
+     - 0.4 s
+   * - ``scripts/bench_mutants.py tests/cases/bench_mutants/mutations.txt``, from ``build/s8/src``
+     - the list of ``make bench-mutants`` on the derivative's RTL and cases
+     - 264 s
+
+Bench
+~~~~~
+
+Every run passes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Core cycles
+     - Decisions
+     - Vetoed
+     - Figures
+   * - ``workload``
+     - 15,813
+     - 48
+     - 0
+     - ``cycles_per_event`` 112.00, ``latency_cycles`` 180
+   * - ``random``
+     - 58,577
+     - 156
+     - 0
+     - ``latency_cycles`` 180
+   * - ``reset_core``
+     - 13,667
+     - 15
+     - 1
+     -
+   * - ``reset_seed``
+     - 13,119
+     - 16
+     - 1
+     -
+   * - ``reset_axi``
+     - 11,585
+     - 8
+     - 0
+     -
+   * - ``axi``
+     - 20,845
+     - 42
+     - 4
+     - ``latency_cycles`` 180
+   * - ``worst_latency``
+     - 11,373
+     - 8
+     - 0
+     - ``latency_cycles`` 179
+   * - ``far_vertex``
+     - 13,981
+     - 19
+     - 0
+     - ``latency_cycles`` 180
+   * - ``outside``
+     - 14,669
+     - 31
+     - 0
+     - ``latency_outside_cycles`` 270
+   * - ``pairing``
+     - 16,291
+     - 31
+     - 0
+     -
+   * - ``keep_format``
+     - 16,769
+     - 31
+     - 4
+     - ``latency_cycles`` 180
+
+The worst latency inside the condition is 180 cycles against the bound of 192, and ``worst_latency`` gives 179. The 180 cycles are 28 above the 152 of release 1.1 at five slots, which is the difference between Tf = 100 and Tf = 72 in the Vertex selector specification, section Latency and throughput. The smallest spacing of successive L in ``workload`` was 102 cycles, or Tf + 2, and no decision there waited for the fit engines. The table write and read behind full track traffic in ``axi`` were answered 24 and 26 cycles after their handshakes, each with one cycle of ``trk_ready`` low.
+
+Coverage and mutants
+~~~~~~~~~~~~~~~~~~~~
+
+The sign-off run ended in ``SIGNOFF PARTIAL`` with all five groups passed. Its bench group gave the figures of the table above.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - lines
+     - 100% (881 of 881)
+   * - branches
+     - 99.7% (338 of 339)
+   * - mutants over all modules
+     - 30 of 30 caught, one set aside as an address bit of a curvature table
+   * - mutants in control logic
+     - 20 of 20 caught, one more proved equivalent
+
+The branch not reached is the clear of ``LATENCY_MAX`` in the very cycle of a decision (``register_file.sv``, line 259). A clear reaches the core only in every other core cycle, since the AXI4-Lite slave runs on ``clk_axi``, and in these runs always in an odd one. The eight clears of ``axi`` step one cycle at a time, and the second event's start alternates by one cycle to move its decision between the two parities, but the seed clock's phase moves that decision by a cycle too. A probe outside the repository printed the core cycle of each clear. At eight slots the clears came 3, 2, 2 and 1 cycles before the decision and 1, 1, 2 and 4 cycles after it, so none met it. On release 1.0 at five slots two of them did.
+
+For the same reason, ``axi`` no longer catches the first line of the ``make bench-mutants`` list, which keeps the larger of the old maximum and the decision's field in the clear's cycle. It is a listed miss of the derivative's bench.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Line of the list
+     - Run
+     - Result at eight slots
+   * - ``LATENCY_MAX`` clear keeps the larger value
+     - ``axi``
+     - not caught
+   * - a split write cut by ``rst_core_n`` left unanswered
+     - ``reset_core``
+     - caught, ``op 70 (0x06 at 0x0000) answered 0x0, expected 0x2``
+   * - every answered write marking the next one as failed
+     - ``reset_core``
+     - caught, ``op 72 (0x01 at 0x0010) answered 0x2, expected 0x0``
+   * - pending half held for one cycle
+     - ``outside``
+     - caught, decision 1 with the fields of the next event
+   * - bundle write gates open
+     - ``workload``
+     - caught by the SRAM model at the first clock edge without a write
+
+In a copy of the generator outside the repository, each of the eight delays was run with both starts of the second event (16 clears, 24,197 core cycles in ``axi``). Two clears then met the decision in its cycle, ``axi`` passed on the derivative, and it failed on that mutant::
+
+   BENCH FAIL test=axi cycle 18761: op 321 (0x0b at 0x0034) read 0x000000b4, expected 0x00000000 or one of '{'haf}
+
+Survivor 23 at eight slots
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The draw at eight slots holds the same mutant under the same number, and it is caught::
+
+   23,all,caught,test=reset_core,"../../var/cache/glassfish/build/s8/src/rtl/cone_gather.sv:514: u_cone_gather.pending_half stuck at 0 in 'if (last_queued && !fit_free) begin', in the logic of u_cone_gather.pending_half"
+
+Sign-off names one run that failed. Every run was then repeated on sign-off's mutant build with this mutant switched on (``+signoff_mutant=23``), and without it, where all eleven passed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - With mutant 23
+     - First report
+   * - ``reset_core``
+     - fails
+     - decision 9 came with event 0x20 in place of 0x1f, then a latency of 260 cycles at the pins
+   * - ``axi``
+     - fails
+     - decision 15 came with event 0x69 in place of 0x6a, then the watchdog
+   * - ``outside``
+     - fails
+     - decision 1 came with event 0x0c in place of 0x0b, then the watchdog
+   * - ``pairing``
+     - fails
+     - decision 1 came with event 0x16 in place of 0x15, then the watchdog
+   * - the other seven
+     - pass
+     -
+
+At eight slots an event that finishes gathering while the fit engines are busy waits more than one cycle, and a fit that should read bundle half 1 then reads half 0. This confirms the claim of section Not covered that the mutant is caught at eight slots. It says nothing new about five slots.
+
+Four-state reset
+~~~~~~~~~~~~~~~~
+
+The derivative's RTL passes. No control output is unknown once its reset has acted, in the 411 core cycles of the run. The listed outputs are those of release 1.0, unknown until their first response or decision.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Output
+     - Unknown samples
+     - First at
+   * - ``axi_bresp``
+     - 161
+     - 6.525 ns
+   * - ``axi_rdata``, ``axi_rresp``
+     - 165
+     - 6.525 ns
+   * - ``dec_data``
+     - 408
+     - 3.480 ns
+
+Not run
+~~~~~~~
+
+Run F8 left out gate-level simulation, equivalence and every check of a layout, and with them the scan shift simulation and the four-state run of a netlist. The bench was not run in the four-state simulator at eight slots, and ``make bench-wrong`` was not repeated on the derivative's cases. The four-state cases of ``tests/cases/four_state`` were not run on the derivative. ``four_state.py --replace`` compares a source's resolved path with the unresolved paths of the design description, so it cannot replace a file under ``build/``, which is a link.

@@ -10,7 +10,7 @@ S8_CONFIG = signoff/vertex_selector_s8.toml
 
 # the outline of flow/settings_s8/floorplan.tcl, derived from the trial netlist at 63% (Floorplan, Eight-slot derivative)
 S8_MAX_DIE_AREA = 40590
-S8_PATCHES = $(sort $(wildcard eco/*.patch)) $(sort $(wildcard s8/*.patch))
+S8_PATCHES = $(sort $(wildcard eco/*.patch)) s8/slots.patch $(filter-out s8/slots.patch,$(sort $(wildcard s8/*.patch)))
 S8_SOURCE_INPUTS = $(S8_PATCHES) $(wildcard rtl/*.sv rtl/*.v rtl/*.f rtl/macro_models/*.v tb/*.sv tb/*.svh \
   tests/cases/*.py model/*.py) design.json
 S8_CASES = $(S8_SOURCE)/tests/cases
@@ -117,3 +117,9 @@ endif
 .PHONY: s8-power-sources
 s8-power-sources: s8-place
 	$(PYTHON) scripts/power_sources.py $(S8_PNR)/2_pdn.def --out signoff/power_sources_s8.toml
+
+# CI: the derivative's bench and function groups, its flow at full size through detailed routing with
+# the stage figures held to their bounds, and the sign-off command's early run on its placed DEF
+.PHONY: ci-s8
+ci-s8: bench-s8 signoff-s8-function s8-check-place-timing s8-check-route signoff-s8-early s8-check-floorplan \
+  s8-check-cell-list-saved s8-scan-sim

@@ -195,12 +195,12 @@ Checks
 Eight-slot derivative
 ---------------------
 
-The eight-slot derivative (``vertex_selector_s8``) is the block at ``SEED_SLOTS`` = 8 with 28 macros, described in the Vertex selector specification, section Eight-slot derivative. Its floorplan is that of release 1.0 with a wider centre, which holds eight seed-slot columns. The figures below are the plan before layout, derived from the netlist of synthesis run Y3. The placed and routed figures will come from the derivative's first layout runs.
+The eight-slot derivative (``vertex_selector_s8``) is the block at ``SEED_SLOTS`` = 8 with 28 macros, described in the Vertex selector specification, section Eight-slot derivative. Its floorplan is that of release 1.0 with a wider centre, which holds eight seed-slot columns. The figures below were the plan before layout, derived from the netlist of synthesis run Y3, and Y3's netlist is the one frozen at the derivative's RTL freeze (record Eight-slot derivative: RTL freeze). The placed and routed figures are in the record Eight-slot derivative: trial netlist and first full pass.
 
 Outline
 ~~~~~~~
 
-The outline is derived by the method of section Outline from the Y3 netlist. The derivation is made again on the frozen netlist at the derivative's RTL freeze, and the figures below are the plan's.
+The outline is derived by the method of section Outline from the Y3 netlist, which is the frozen netlist, so it is the derivative's fixed outline and the ``die_size`` of ``flow/settings_s8/floorplan.tcl``. Its die-area goal is 40,589 um2.
 
 .. list-table:: Outline derived for the Y3 netlist of 98,604 cells at ``SEED_SLOTS`` = 8
    :header-rows: 1

@@ -1,7 +1,7 @@
 Runs
 ====
 
-One row for each run that decided something. Synthesis runs are named Y, placement runs P, routed layouts R, ECO layouts E, whole sign-off runs S and the verification runs of the second table V. Setup slack is at SS in ``func`` with 5% OCV and 26 ps uncertainty, hold at FF with 8 ps. Before the clock tree the clocks are ideal. Area is the standard-cell area without taps.
+One row for each run that decided something. Synthesis runs are named Y, placement runs P, routed layouts R, ECO layouts E, whole sign-off runs S, the verification runs of the second table V, and the eight-slot derivative's function runs F. Y3's slack is synthesis's own report, with ideal clocks and wires by fan-out before any repair. Setup slack is at SS in ``func`` with 5% OCV and 26 ps uncertainty, hold at FF with 8 ps. Before the clock tree the clocks are ideal. Area is the standard-cell area without taps.
 
 .. list-table::
    :header-rows: 1
@@ -193,8 +193,52 @@ One row for each run that decided something. Synthesis runs are named Y, placeme
      - 0
      - 0
      - signoff_s5
+   * - Y3
+     - 8793bd2
+     - synthesis of the eight-slot derivative (release 1.1 RTL, SEED_SLOTS = 8)
+     - 98,604
+     - 14,330
+     - -143.9
+     - -51,325
+     - not run
+     - not run
+     - not run
+     - s8_first_pass
+   * - P3
+     - 8793bd2
+     - placement of the derivative on its own outline
+     - 105,718
+     - 16,175
+     - +26.2
+     - 0
+     - not run
+     - not run
+     - not run
+     - s8_first_pass
+   * - R11
+     - 8793bd2
+     - the derivative routed to GDS, first full pass
+     - 113,443
+     - 17,072
+     - +13.7 (+20.7 in sign-off S6)
+     - 0
+     - +6.3 (+5.7 in sign-off S6)
+     - 0
+     - 0
+     - s8_first_pass
+   * - S6
+     - 8793bd2
+     - whole sign-off of the derivative on R11, every mode: 28 checks pass, ``record`` fails for want of a recorded row
+     - 113,443
+     - 17,072
+     - +20.7
+     - 0
+     - +5.7
+     - 0
+     - 0
+     - s8_signoff_s6
 
-The verification runs below were made on the release 1.0 sources. The Verification plan records them in its sections Scan shift and reset simulation and Not covered.
+The verification runs V below were made on the release 1.0 sources, the F runs on the eight-slot derivative's. The Verification plan records them in its sections Scan shift and reset simulation and Not covered.
 
 .. list-table::
    :header-rows: 1
@@ -229,3 +273,8 @@ The verification runs below were made on the release 1.0 sources. The Verificati
      - ``make equiv-mutant`` on the ``identifier`` case
      - different after 21 s, as it must be
      - verification
+   * - F8
+     - 8793bd2
+     - ``make bench-s8`` and ``signoff run --only lock,design,bench,coverage,mutants`` on the eight-slot derivative
+     - 11 of 11 runs pass, 112 cycles per event, latency 180; 100% of lines, 99.7% of branches; mutants 30 of 30 and 20 of 20, survivor 23 caught
+     - s8_function

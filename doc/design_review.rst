@@ -297,3 +297,73 @@ Release 1.1 adds ``ACCEPT_VETO`` and ``VETOES`` to the signed-off release 1.0 as
      - hold repair on the new nets in the ECO stage
      - ECO run record, hold at FF; sign-off with the ECO's configuration
      - Layout E1: ``ACCEPT_VETO`` +35.8 ps from ``write_data[0]``, ``VETOES`` +57.7 ps, ``dec_vetoed`` +78.7 ps, and the block +6.0 ps as in R10. Sign-off run S5 gave the ECO +6.2 ps of hold at FF.
+
+Eight-slot derivative
+---------------------
+
+The eight-slot derivative (``vertex_selector_s8``, 28 macros) was reviewed in the same way before its layout is recorded. The review was given the Vertex selector specification and the Vertex selector floorplan with their sections Eight-slot derivative, the Vertex selector interface, the derivative's build (``flow/s8.mk``, ``s8/slots.patch`` and ``flow/settings_s8``) and its sign-off configuration with the locked limits. In the derivative's build folder it read the netlist of synthesis run Y3 and a trial layout that the derivative's flow had placed and routed from the layout files of commit 1870573 (113,443 cells, setup +13.7 ps at SS and hold +6.3 ps at FF in the flow), with its chain table and its utilization report. It also read a whole sign-off run on that trial layout, which failed only its record check, and run F8 of the derivative's bench. It ran OpenSTA on the Y3 netlist with the kit's SS Liberty and the functional constraints, with ideal clocks and pin loads only, and OpenROAD's timer on the trial layout, on its placed DEF with estimated wires and on its routed DEF with the extracted wires at SS and FF. Small scripts read the Liberty and LEF views, the platform's wire resistance and capacitance, the trial's DEF files and release 1.0's placement in the working build. The plan, the RTL and the settings were not changed, and a fix below that changes the plan is a proposal.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 22 14 16
+
+   * - ID
+     - Case
+     - Severity
+     - Fix or answer
+     - Covered by
+     - Status
+   * - S8-1
+     - The crossbar read across the centre. The 32x46 view gives a read of 218 ps at every load and corner, 239.8 ps with the SRAM derate of 10%, where the floorplan derates 240 ps a second time to 264 ps. After the 26 ps uncertainty 603.7 ps remain of the 869.5 ps cycle, not 580 ps. The select (AO222 and OR3, 165.6 ps at SS in the trial) and the scan flop's setup (23.7 ps) leave 414.4 ps for the wire and the clock skew. A repeated wire on M4 to M6 at SS costs about 0.70 to 0.75 ps/um with BUFx8 or BUFx12 every 135 to 160 um, and 0.96 ps/um with BUFx4 every 170 um, with the 5% derate. The estimate takes each stage's delay from the kit's SS buffer tables and a distributed RC wire with the platform's mean M4 to M6 figures of 17.2 ohm and 0.179 fF per um, so 205 um would cost 143 to 196 ps. In the trial the crossbar registers gather at x 236 to 255 um (the median of each engine's port), 125 to 145 um east of the channel of slots 0 and 1, and each bit of those slots feeds a register of all four engines. Repair leaves all 368 read nets unbuffered, since the view's delay does not grow with its load. The longest is 238.9 um (slot 0, bit 13). The worst path, slot 0 bit 4 to ``engine_entry_a[4]``, runs 204.8 um with 101.5 um of it on M2 and M3, takes 252.1 ps on its wire and meets by +67.1 ps after 87.9 ps of clock skew (S8-8). The crossbar's worst path showed +295.1 ps at placement with ideal clocks and estimated wires, so the bound of -43 ps at placement cannot judge it.
+     - risk
+     - The floorplan takes 240 ps for the read and 603.7 ps for the rest, and judges the crossbar on routed timing at SS instead of at placement. Where margin is needed, the derivative's settings buffer the read nets of slots 0 to 3 (worth about 55 to 110 ps on the worst) or balance slots 0 and 1 as in S8-8.
+     - OpenSTA on the routed layout at SS and FF; ``make s8-check-route``
+     - This review's run on the routed trial layout gives +67.1 ps of setup at SS and +167.1 ps of hold at FF. The sign-off run on it finds the same path worst at TT (+179.8 ps) and FF (+225.7 ps), where the read keeps its typical delay, and passes. The plan's text is open.
+   * - S8-2
+     - The select from ``fit_step`` into the pair selector's sums. The Y3 netlist still has it. Synthesis's estimate, with wires by fan-out, gives -143.9 ps from ``u_cone_gather.fit_step[1]`` through an inverter, a BUFx2 with 12 loads, an AOI22 and an OR2 to an OR2x4 whose net drives 70 OA222 cells, one for each bit of the 70-bit operand of the sum-bank select, into ``momentum_y[11]``. OpenSTA on the same netlist with ideal clocks and pin loads gives +6.9 ps (``energy[17]``), so the whole miss is the estimate of the wires. In the trial placement the 70 loads lie at x 95 to 155 um and y 25 to 91 um, a box of 126 um half-perimeter around the sum banks of all eight slots, which the placer gathered at x 129 um (median). The driver sits at (155.1, 50.0) um beside ``fit_step``.
+     - low
+     - Buffering by placement suffices, as in run P1. Repair drives the 70 loads through a BUFx6f with 20 loads and two BUFx3 below it, and a BUFx4 with 26. A registered copy of the bank select, decoded a cycle ahead from the counters' next values, stays in reserve as a change of the RTL.
+     - routed timing at SS of the paths from ``fit_step``
+     - This review's run on the routed trial layout gives +42.8 ps at SS for the worst path from ``fit_step`` (into ``momentum_z[13]``).
+   * - S8-3
+     - Hold at the bundle memories and room in their channels. Every input of the 32x46 view needs 50 ps of hold at every corner, since the view is typical only, and 8 ps of uncertainty come on top at FF. On the worst hold paths of the trial the macro's clock lands 33.7 ps (slot 7) to 53.4 ps (slot 0) after the gatherer registers that launch its write data at FF, and a BUFx2 adds 13 to 17 ps there. A channel has 7.56 um of rows between the keep-outs over the macro's 16.8 um, 127 um2, of which the blockage of 60% keeps 50.8 um2 free, and the plan's five BUFx2 for each of a pair's 116 inputs take 42.3 um2. The trial has 561 hold cells in front of the 456 timed inputs (the eight ``waddr_in[3]`` are constant), 222 for slots 0 and 1, 204 for slots 2 and 3, 133 for slots 4 and 5 and 2 for slots 6 and 7. Seventeen inputs, all at slots 0 and 1, reach five and none goes beyond. The four channels end 64%, 63%, 44% and 39% full after routing, with at most 19.3 um2 of hold cells. The floorplan's figure of at most about two for each input, taken from run R1, does not hold at these macros. Of the trial's 6,949 hold cells only 1,073 stand in front of macro inputs.
+     - low
+     - The floorplan gives five buffers on an input as the measured maximum at slots 0 and 1, within the allowance. S8-8 would lower it.
+     - hold at FF and SS on the bundle inputs, hold cells by channel
+     - This review's run on the routed trial layout gives +15.1 ps of hold at FF and +81.3 ps at SS on the bundle inputs, +82.1 ps of setup at SS into them and +105.4 ps into their read and write gates' enables. The channel counts come from the routed DEF.
+   * - S8-4
+     - Static drop with 28 macros at full access on release 1.0's grid over the wider die. The sign-off run on the trial layout takes power over the workload's sustained traffic from 8.7 to 13.3 us, with the locked full-access figures added to the 28 SRAMs (22.4 mW), and gives 119.2 mW. The drop is 1.39% (8.78 mV) on VDD and 1.69% (10.6 mV) on VSS, both at ``clk_core`` clock buffers, the VSS one at (384.9, 96.1) um in the north-east, 35 um east of the last VSS bump. Release 1.0 read 1.50% on its worst rail at 105.0 mW in run S5, and its worst VSS point in layout R8 also lay at the east end. The power per area falls from 3.22 to 2.94 mW per 1,000 um2, so the rise comes from the east end, where engines 0 and 2 sit and the bump rows stop at x 350 um (VSS) and 375 um (VDD). The worst bundle memory reads 7.4 mV on VDD and 6.5 mV on VSS.
+     - none
+     - none needed. The drop keeps 0.81 points of margin against 2.5%. The figures rest on the kit's placeholder SRAM views and are estimates.
+     - ``signoff run --only power,ir`` on the derivative's routed layout
+     - The sign-off run on the trial layout passes ``power`` and ``ir`` with the figures above.
+   * - S8-5
+     - Latency at eight slots with events at the engines' spacing. The specification's table gives 77 cycles from L to round 1 (5, 1, 64, 6 and 1), 105 for the seven rounds and the last vertex and chi-square, and 3 for the selection, 185 in all. Round 1 of event n starts at max(L(n) + a(n), S(n-1) + Tf), so with every spacing of at least Tf = 100 cycles it never starts later than L(n) + a_max = L(n) + 77, because a wait only brings an event with its seeds last up to that point. The bound of 185 cycles therefore holds at any spacing of 100 cycles or more, 7 cycles inside 192, and the specification's 102 cycles is only the spacing at which waits vanish. Below Tf each event adds 100 less the spacing, so events 95 cycles apart with their tracks last are decided after 185, 190 and 195 cycles. The workload's successive L lie at least 101 cycles apart, inside the bound but below the 102 cycles that the specification gives for no wait at eight slots. The table's 77 cycles for a list that comes last also differ from the text's a_min of 75 (4 or 5 cycles and 71).
+     - low
+     - The specification states that the bound holds for every spacing of at least Tf, with a wait of at most a_max - a_min, and makes the table's step for a late list agree with a_min.
+     - bench runs ``workload``, ``worst_latency`` and ``outside`` at eight slots
+     - Run F8 gives 180 cycles in ``workload`` at 112.00 cycles per event, 179 in ``worst_latency`` and 270 in ``outside``, all passing. The text is open.
+   * - S8-6
+     - Scan chains. The trial's chain table has chain 0 on ``clk_seed`` with 827 flops, chains 1 to 18 on ``clk_core`` with 866 or 867, and chain 19 on ``clk_axi`` with 115, 16,542 flops in all. The longest chain takes 867 shift cycles, 8.67 us a load at the 100 MHz shift against 8.27 us in release 1.0, and 4.8% above an even share over the 20 ports, because domains never mix. The seed link and the AXI slave fit one chain each with 173 and 885 flops to spare, as the shift constraints require when they time ``scan_in[0]`` against ``clk_seed`` and the last port against ``clk_axi``. ``clk_core`` can grow by 2,400 flops (15%) before its 18 chains pass 1,000.
+     - none
+     - none needed
+     - chain table; sign-off timing in ``shift``; ``make s8-scan-sim``
+     - The sign-off run on the trial layout passes shift timing (setup +4.50 ns at SS, hold +5.7 ps at FF). The scan shift simulation of the derivative is open: not yet run.
+   * - S8-7
+     - Area by region. From west to east the regions are 12.366, 65.340, 245.268, 65.394 and 7.128 um wide, each planned at 63%. The trial's placed utilization is 55.0%, 68.7%, 63.0%, 70.0% and 52.4%, and 64.7% overall (65.0% with taps). The macro rows fit. A lane row spans 52.4 um of its region's 65.3 um, a track-buffer pair 26.4 um of each 61.3 um quarter of the centre and a bundle pair 21.9 um, and 21.0 um remain between the bundle row and the track buffer, 23.2 um below the row and 10.9 um between the two lane rows. The lanes' excess belongs to other units. By cell position lanes 0 and 1 hold 1,140.6 um2 of the gatherer, lanes 2 and 3 hold 1,323.7 um2 of engines 0 and 2 and the AXI end 327.8 um2 of engine 2, while 2,096 um2 of the lanes' own logic lies in the centre. Release 1.0's placement in the working build spreads its units in the same way.
+     - none
+     - none needed. The regions size the outline and do not fence the placer, so a region's figure measures what lies there, not its own units.
+     - utilization by region after placement
+     - Read from the trial's placed utilization report and its placed DEF.
+   * - S8-8
+     - The clock of the bundle memories of slots 0 and 1. The clock stage puts their four gates within 6.8 to 10.1 ps of their own leaf, which hangs on a late branch of the trunk's third tap. At SS their clock pins arrive at 410.5 and 411.3 ps (late), where slots 2 to 7 arrive at 359.1 to 373.5 ps and the crossbar registers at 304.6 to 319.9 ps early and 353.5 to 371.3 ps late. Midway between early and late, slot 0 lies 34.7 ps after the mean arrival of the ``clk_core`` port registers in the sign-off run (342.5 ps) and slots 2 to 7 within 7 ps of it, where release 1.0 kept every SRAM pin within 21.2 ps of the mean (MCG-3). These 40 to 50 ps cost setup on the crossbar (S8-1) and hold at the same macros' inputs, whose channel holds 222 hold cells where that of slots 6 and 7 holds 2 (S8-3).
+     - low
+     - The derivative's clock settings balance the bundle memories' gates against the mean of the crossbar registers that read them, or keep every SRAM pin within about 20 ps of the tree's mean as release 1.0 did. About 45 ps of crossbar setup and of bundle hold would return, paid from the write setup at those inputs (+82.1 ps).
+     - routed clock report; crossbar setup and bundle hold at the next layout
+     - Measured on the routed trial layout by this review. The change is open.
+   * - S8-9
+     - The centre as placed. The floorplan lays the gatherer out in eight seed-slot columns with their sums, the engines south of the bundle row and the pair selector along the south edge. In the trial the sum banks of all eight slots lie at x 128.5 to 130.8 um (medians), in the second column. The engines' medians lie at x 283 to 387 um, engine 2 almost wholly in lanes 2 and 3 and the AXI end, and only engine 3 runs along the south edge. The pair selector's median lies at (175.8, 46.4) um. The crossbar and the mass select therefore take their lengths from the placer, and the run of about 110 um that the floorplan expects with the engines pulled toward the middle does not occur, since each read bit of slots 0 and 1 goes to all four engines.
+     - low
+     - The floorplan describes the centre as the trial placed it and gives the crossbar by its routed figures (S8-1). If the columns are wanted, the derivative's settings add placement guides, and the crossbar is timed again.
+     - cell positions by unit after placement
+     - Read from the trial's placed DEF. The text is open.

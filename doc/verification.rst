@@ -666,33 +666,54 @@ The capture and the functional paths in scan mode are not simulated. The simulat
 Eight-slot derivative
 ---------------------
 
-The eight-slot derivative (Vertex selector specification, section Eight-slot derivative) is verified with release 1.1's testbench and generator and ``s8/slots.patch`` on top, in the source copy that ``make s8-source`` writes under ``build/s8/src``. The patch sets the default of ``SEED_SLOTS`` to 8 in the RTL and of ``--seed-slots`` in the generator, and points the default of ``+cases`` at ``build/s8/src/tests/cases``. The runs keep their names, stimulus and checks, and their expected decisions come from the model at eight slots. ``s8/design.json`` gives sign-off the same eleven runs, and ``signoff/vertex_selector_s8.toml`` is the derivative's configuration.
+The eight-slot derivative (Vertex selector specification, section Eight-slot derivative) is verified with release 1.1's testbench and generator and ``s8/slots.patch`` on top, in the source copy that ``make s8-source`` writes under ``build/s8/src``. The patch sets the default of ``SEED_SLOTS`` to 8 in the RTL and of ``--seed-slots`` in the generator, and points the default of ``+cases`` at ``build/s8/src/tests/cases``. ``s8/bench_latency_clear.patch`` follows it and changes only the ``LATENCY_MAX`` clears that the generator writes into ``axi`` (section Coverage and mutants below). The runs keep their names, stimulus and checks, and their expected decisions come from the model at eight slots. ``s8/design.json`` gives sign-off the same eleven runs, and ``signoff/vertex_selector_s8.toml`` is the derivative's configuration.
 
-All of the following belong to run F8, made from the derivative's files of commit 8793bd2.
+Run F8 was made from the derivative's files of commit 8793bd2, before the second patch. Run F9 was made at commit 8f3fb2d with the second patch and the ``make bench-mutants-s8`` target added, and repeated the bench, sign-off's function groups and the list of ``make bench-mutants``.
 
 .. list-table::
    :header-rows: 1
 
    * - Command
      - Checks
+     - Run
      - Time
    * - ``make bench-s8``
      - the eleven runs in Verilator, with the cases generated for eight slots
+     - F8
      - 56 s with the build, 3.3 s for the runs
+   * - ``make bench-s8``
+     - the same, after a new source copy
+     - F9
+     - 63 s with the copy, cases and build, 5.1 s for the runs
    * - ``signoff run signoff/vertex_selector_s8.toml --only lock,design,bench,coverage,mutants -j 4``
      - sign-off's function groups, except gate-level simulation
+     - F8
      - 464 s
+   * - the same sign-off command
+     - the same groups
+     - F9
+     - 493 s
    * - ``scripts/four_state.py --design s8/design.json``, with the simulator command of ``FOUR_STATE`` in ``flow/verify.mk``
      - the four-state reset simulation of the derivative's RTL
+     - F8
      - 0.4 s
    * - ``scripts/bench_mutants.py tests/cases/bench_mutants/mutations.txt``, from ``build/s8/src``
      - the list of ``make bench-mutants`` on the derivative's RTL and cases
+     - F8
      - 264 s
+   * - ``make bench-mutants-s8``
+     - the same list, by a target of ``flow/s8.mk`` with its output in ``build/s8/bench_mutants``
+     - F9
+     - 138 s
+   * - ``make bench-mutants-s8`` with ``S8_PATCHES`` set to release 1.1's patches and ``s8/slots.patch``, in a folder of its own
+     - the same list on a copy without ``s8/bench_latency_clear.patch``
+     - F9
+     - 200 s, with the copy and cases
 
 Bench
 ~~~~~
 
-Every run passes.
+Every run passes in F8 and in F9. The table gives F8's figures, and F9 gave the same for every run but ``axi``.
 
 .. list-table::
    :header-rows: 1
@@ -728,8 +749,8 @@ Every run passes.
      - 0
      -
    * - ``axi``
-     - 20,845
-     - 42
+     - 20,845, in F9 24,197
+     - 42, in F9 58
      - 4
      - ``latency_cycles`` 180
    * - ``worst_latency``
@@ -758,40 +779,45 @@ Every run passes.
      - 4
      - ``latency_cycles`` 180
 
-The worst latency inside the condition is 180 cycles against the bound of 192, and ``worst_latency`` gives 179. The 180 cycles are 28 above the 152 of release 1.1 at five slots, which is the difference between Tf = 100 and Tf = 72 in the Vertex selector specification, section Latency and throughput. The smallest spacing of successive L in ``workload`` was 102 cycles, or Tf + 2, and no decision there waited for the fit engines. The table write and read behind full track traffic in ``axi`` were answered 24 and 26 cycles after their handshakes, each with one cycle of ``trk_ready`` low.
+The worst latency inside the condition is 180 cycles against the bound of 192, and ``worst_latency`` gives 179. The 180 cycles are 28 above the 152 of release 1.1 at five slots, which is the difference between Tf = 100 and Tf = 72 in the Vertex selector specification, section Latency and throughput. The smallest spacing of successive L in ``workload`` was 102 cycles, or Tf + 2, and no decision there waited for the fit engines. The table write and read behind full track traffic in ``axi`` were answered 24 and 26 cycles after their handshakes, each with one cycle of ``trk_ready`` low, in both runs. F9's ``axi`` has eight more pairs of events, one for each added ``LATENCY_MAX`` clear.
 
 Coverage and mutants
 ~~~~~~~~~~~~~~~~~~~~
 
-The sign-off run ended in ``SIGNOFF PARTIAL`` with all five groups passed. Its bench group gave the figures of the table above.
+Both sign-off runs ended in ``SIGNOFF PARTIAL`` with all five groups passed. Their bench groups gave the figures of the table above.
 
 .. list-table::
    :header-rows: 1
 
    * - Check
-     - Result
+     - F8
+     - F9
    * - lines
+     - 100% (881 of 881)
      - 100% (881 of 881)
    * - branches
      - 99.7% (338 of 339)
+     - 100% (339 of 339)
    * - mutants over all modules
      - 30 of 30 caught, one set aside as an address bit of a curvature table
+     - 30 of 30 caught, the same one set aside
    * - mutants in control logic
      - 20 of 20 caught, one more proved equivalent
+     - 20 of 20 caught, the same one proved equivalent
 
-The branch not reached is the clear of ``LATENCY_MAX`` in the very cycle of a decision (``register_file.sv``, line 259). A clear reaches the core only in every other core cycle, since the AXI4-Lite slave runs on ``clk_axi``, and in these runs always in an odd one. The eight clears of ``axi`` step one cycle at a time, and the second event's start alternates by one cycle to move its decision between the two parities, but the seed clock's phase moves that decision by a cycle too. A probe outside the repository printed the core cycle of each clear. At eight slots the clears came 3, 2, 2 and 1 cycles before the decision and 1, 1, 2 and 4 cycles after it, so none met it. On release 1.0 at five slots two of them did.
+The branch that F8 did not reach is the clear of ``LATENCY_MAX`` in the very cycle of a decision (``register_file.sv``, line 259). A clear reaches the core only in every other core cycle, since the AXI4-Lite slave runs on ``clk_axi``, and in these runs always in an odd one. The eight clears of ``axi`` step one cycle at a time, and the second event's start alternates by one cycle to move its decision between the two parities, but the seed clock's phase moves that decision by a cycle too. A probe outside the repository printed the core cycle of each clear. At eight slots the clears came 3, 2, 2 and 1 cycles before the decision and 1, 1, 2 and 4 cycles after it, so none met it. On release 1.0 at five slots two of them did. For the same reason, ``axi`` in F8 did not catch the first line of the ``make bench-mutants`` list, which keeps the larger of the old maximum and the decision's field in the clear's cycle.
 
-For the same reason, ``axi`` no longer catches the first line of the ``make bench-mutants`` list, which keeps the larger of the old maximum and the decision's field in the clear's cycle. It is a listed miss of the derivative's bench.
+``s8/bench_latency_clear.patch`` therefore runs each of the eight delays once with each start of the second event, which gives sixteen clears in ``axi``. In F9 nine of them met a decision between their handshake and their response and read back its field (175), and the other seven read 0. Two of the nine, the eighth and the tenth, met the decision in its own cycle, as the mutant run below shows. Sign-off's coverage check then reached every branch, and ``make bench-mutants-s8`` caught every line of the list.
 
 .. list-table::
    :header-rows: 1
 
    * - Line of the list
      - Run
-     - Result at eight slots
+     - Result in F9
    * - ``LATENCY_MAX`` clear keeps the larger value
      - ``axi``
-     - not caught
+     - caught, ``op 321 (0x0b at 0x0034) read 0x000000b4, expected 0x00000000 or one of '{'haf}``
    * - a split write cut by ``rst_core_n`` left unanswered
      - ``reset_core``
      - caught, ``op 70 (0x06 at 0x0000) answered 0x0, expected 0x2``
@@ -805,18 +831,19 @@ For the same reason, ``axi`` no longer catches the first line of the ``make benc
      - ``workload``
      - caught by the SRAM model at the first clock edge without a write
 
-In a copy of the generator outside the repository, each of the eight delays was run with both starts of the second event (16 clears, 24,197 core cycles in ``axi``). Two clears then met the decision in its cycle, ``axi`` passed on the derivative, and it failed on that mutant::
+F8 caught the last four lines with the same reports and missed the first. In F9 ``make bench-mutants-s8`` also ran on a source copy without the second patch, in a folder of its own, where it caught four of the five lines, missed the first again and failed. With the patch the mutant fails ``axi`` at the eighth and tenth clears, which read back the 180 held before the clear where 0 or the decision's 175 was expected::
 
    BENCH FAIL test=axi cycle 18761: op 321 (0x0b at 0x0034) read 0x000000b4, expected 0x00000000 or one of '{'haf}
+   BENCH FAIL test=axi cycle 19601: op 337 (0x0b at 0x0034) read 0x000000b4, expected 0x00000000 or one of '{'haf}
 
 Survivor 23 at eight slots
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The draw at eight slots holds the same mutant under the same number, and it is caught::
+The draw at eight slots holds the same mutant under the same number, and ``reset_core`` catches it in F8 and again in F9::
 
    23,all,caught,test=reset_core,"../../var/cache/glassfish/build/s8/src/rtl/cone_gather.sv:514: u_cone_gather.pending_half stuck at 0 in 'if (last_queued && !fit_free) begin', in the logic of u_cone_gather.pending_half"
 
-Sign-off names one run that failed. Every run was then repeated on sign-off's mutant build with this mutant switched on (``+signoff_mutant=23``), and without it, where all eleven passed.
+Sign-off names one run that failed. In F8 every run was then repeated on sign-off's mutant build with this mutant switched on (``+signoff_mutant=23``), and without it, where all eleven passed.
 
 .. list-table::
    :header-rows: 1
@@ -845,7 +872,7 @@ At eight slots an event that finishes gathering while the fit engines are busy w
 Four-state reset
 ~~~~~~~~~~~~~~~~
 
-The derivative's RTL passes. No control output is unknown once its reset has acted, in the 411 core cycles of the run. The listed outputs are those of release 1.0, unknown until their first response or decision.
+The derivative's RTL passes in F8. No control output is unknown once its reset has acted, in the 411 core cycles of the run. The listed outputs are those of release 1.0, unknown until their first response or decision.
 
 .. list-table::
    :header-rows: 1
@@ -866,4 +893,4 @@ The derivative's RTL passes. No control output is unknown once its reset has act
 Not run
 ~~~~~~~
 
-Run F8 left out gate-level simulation, equivalence and every check of a layout, and with them the scan shift simulation and the four-state run of a netlist. The bench was not run in the four-state simulator at eight slots, and ``make bench-wrong`` was not repeated on the derivative's cases. The four-state cases of ``tests/cases/four_state`` were not run on the derivative. ``four_state.py --replace`` compares a source's resolved path with the unresolved paths of the design description, so it cannot replace a file under ``build/``, which is a link.
+Run F8 left out gate-level simulation, equivalence and every check of a layout, and with them the scan shift simulation and the four-state run of a netlist. The bench was not run in the four-state simulator at eight slots, and ``make bench-wrong`` was not repeated on the derivative's cases. The four-state cases of ``tests/cases/four_state`` were not run on the derivative. Run F9 repeated only the bench, sign-off's function groups and the list of ``make bench-mutants``, so the four-state reset run and the repetition of every run with mutant 23 are F8's alone. ``four_state.py --replace`` compares a source's resolved path with the unresolved paths of the design description, so it cannot replace a file under ``build/``, which is a link.

@@ -19,7 +19,7 @@ S8_BENCH_DIR = $(S8_DIR)/bench
 # Every rule of release 1.0's flow, pointed at the derivative's folders and settings.
 S8_MAKE = $(MAKE) --no-print-directory PNR_DIR=$(S8_PNR) PNR_SETTINGS=$(S8_SETTINGS) \
   PNR_NETLIST=$(S8_SYNTH)/vertex_selector.v PNR_UNIT_REPORT=$(S8_SYNTH)/summary.txt \
-  SYNTH_DIR=$(S8_SYNTH) SYNTH_SOURCES=$(S8_DIR)/files.f SYNTH_RTL="$(S8_DIR)/files.f scripts/rtl_sources.py" \
+  SYNTH_DIR=$(S8_SYNTH) SYNTH_SOURCES=$(S8_DIR)/files.f SYNTH_RTL="$(S8_DIR)/files.f $(S8_DIR)/rtl.sha256 scripts/rtl_sources.py" \
   HANDOFF_DIR=$(S8_DIR)/handoff VERIFY_DIR=$(S8_DIR)/verify EQUIV_RTL_PARAMETERS=SEED_SLOTS=8 \
   PNR_MAX_DIE_AREA=$(S8_MAX_DIE_AREA)
 
@@ -40,8 +40,15 @@ s8-force:
 $(S8_SOURCE)/.applied: $(S8_DIR)/source.inputs
 	$(call patched_source,$(S8_SOURCE),$(S8_PATCHES))
 
+# The file list and the checksums of the RTL copy are rewritten only when their content changes, so
+# that a patch of the bench alone leaves synthesis and layout as they are.
 $(S8_DIR)/files.f: $(S8_SOURCE)/.applied
-	sed 's|^rtl/|$(S8_SOURCE)/rtl/|' $(S8_SOURCE)/rtl/filelist.f > $@
+	sed 's|^rtl/|$(S8_SOURCE)/rtl/|' $(S8_SOURCE)/rtl/filelist.f > $@.new
+	if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(S8_DIR)/rtl.sha256: $(S8_SOURCE)/.applied
+	cd $(S8_SOURCE) && sha256sum rtl/*.sv rtl/*.f rtl/macro_models/*.v > $(abspath $@).new
+	if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 # cases for eight slots, written by the patched generator into the source copy
 s8-cases: $(S8_CASES)/.generated
@@ -66,7 +73,7 @@ bench-s8: $(S8_BENCH_DIR)/verilator/bench $(S8_CASES)/.generated
 # the synthesis and layout sub-makes take release 1.0's rules alone
 ifneq ($(PNR_DIR),$(S8_PNR))
 
-s8-synth: $(S8_DIR)/files.f
+s8-synth: $(S8_DIR)/files.f $(S8_DIR)/rtl.sha256
 	$(S8_MAKE) synth
 
 s8-place: s8-synth

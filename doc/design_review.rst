@@ -318,7 +318,7 @@ The eight-slot derivative (``vertex_selector_s8``, 28 macros) was reviewed in th
      - risk
      - The floorplan takes 240 ps for the read and 603.7 ps for the rest, and judges the crossbar on routed timing at SS instead of at placement. Where margin is needed, the derivative's settings buffer the read nets of slots 0 to 3 (worth about 55 to 110 ps on the worst) or balance slots 0 and 1 as in S8-8.
      - OpenSTA on the routed layout at SS and FF; ``make s8-check-route``
-     - This review's run on the routed trial layout gives +67.1 ps of setup at SS and +167.1 ps of hold at FF. The sign-off run on it finds the same path worst at TT (+179.8 ps) and FF (+225.7 ps), where the read keeps its typical delay, and passes. The plan's text is open.
+     - This review's run on the routed trial layout gives +67.1 ps of setup at SS and +167.1 ps of hold at FF. The sign-off run on it finds the same path worst at TT (+179.8 ps) and FF (+225.7 ps), where the read keeps its typical delay, and passes. The floorplan's text now takes 240 ps for the read and judges the crossbar on routed timing at SS. No read net is buffered yet; that margin is left for the derivative's closure.
    * - S8-2
      - The select from ``fit_step`` into the pair selector's sums. The Y3 netlist still has it. Synthesis's estimate, with wires by fan-out, gives -143.9 ps from ``u_cone_gather.fit_step[1]`` through an inverter, a BUFx2 with 12 loads, an AOI22 and an OR2 to an OR2x4 whose net drives 70 OA222 cells, one for each bit of the 70-bit operand of the sum-bank select, into ``momentum_y[11]``. OpenSTA on the same netlist with ideal clocks and pin loads gives +6.9 ps (``energy[17]``), so the whole miss is the estimate of the wires. In the trial placement the 70 loads lie at x 95 to 155 um and y 25 to 91 um, a box of 126 um half-perimeter around the sum banks of all eight slots, which the placer gathered at x 129 um (median). The driver sits at (155.1, 50.0) um beside ``fit_step``.
      - low
@@ -330,7 +330,7 @@ The eight-slot derivative (``vertex_selector_s8``, 28 macros) was reviewed in th
      - low
      - The floorplan gives five buffers on an input as the measured maximum at slots 0 and 1, within the allowance. S8-8 would lower it.
      - hold at FF and SS on the bundle inputs, hold cells by channel
-     - This review's run on the routed trial layout gives +15.1 ps of hold at FF and +81.3 ps at SS on the bundle inputs, +82.1 ps of setup at SS into them and +105.4 ps into their read and write gates' enables. The channel counts come from the routed DEF.
+     - This review's run on the routed trial layout gives +15.1 ps of hold at FF and +81.3 ps at SS on the bundle inputs, +82.1 ps of setup at SS into them and +105.4 ps into their read and write gates' enables. The channel counts come from the routed DEF. The floorplan's text now gives five buffers as the measured maximum.
    * - S8-4
      - Static drop with 28 macros at full access on release 1.0's grid over the wider die. The sign-off run on the trial layout takes power over the workload's sustained traffic from 8.7 to 13.3 us, with the locked full-access figures added to the 28 SRAMs (22.4 mW), and gives 119.2 mW. The drop is 1.39% (8.78 mV) on VDD and 1.69% (10.6 mV) on VSS, both at ``clk_core`` clock buffers, the VSS one at (384.9, 96.1) um in the north-east, 35 um east of the last VSS bump. Release 1.0 read 1.50% on its worst rail at 105.0 mW in run S5, and its worst VSS point in layout R8 also lay at the east end. The power per area falls from 3.22 to 2.94 mW per 1,000 um2, so the rise comes from the east end, where engines 0 and 2 sit and the bump rows stop at x 350 um (VSS) and 375 um (VDD). The worst bundle memory reads 7.4 mV on VDD and 6.5 mV on VSS.
      - none
@@ -342,13 +342,13 @@ The eight-slot derivative (``vertex_selector_s8``, 28 macros) was reviewed in th
      - low
      - The specification states that the bound holds for every spacing of at least Tf, with a wait of at most a_max - a_min, and makes the table's step for a late list agree with a_min.
      - bench runs ``workload``, ``worst_latency`` and ``outside`` at eight slots
-     - Run F8 gives 180 cycles in ``workload`` at 112.00 cycles per event, 179 in ``worst_latency`` and 270 in ``outside``, all passing. The text is open.
+     - Run F8 gives 180 cycles in ``workload`` at 112.00 cycles per event, 179 in ``worst_latency`` and 270 in ``outside``, all passing. The specification's section Eight-slot derivative now states the bound of 185 cycles for every spacing of at least Tf and gives 77 cycles as the step with the tracks last and 75 with the seeds last.
    * - S8-6
      - Scan chains. The trial's chain table has chain 0 on ``clk_seed`` with 827 flops, chains 1 to 18 on ``clk_core`` with 866 or 867, and chain 19 on ``clk_axi`` with 115, 16,542 flops in all. The longest chain takes 867 shift cycles, 8.67 us a load at the 100 MHz shift against 8.27 us in release 1.0, and 4.8% above an even share over the 20 ports, because domains never mix. The seed link and the AXI slave fit one chain each with 173 and 885 flops to spare, as the shift constraints require when they time ``scan_in[0]`` against ``clk_seed`` and the last port against ``clk_axi``. ``clk_core`` can grow by 2,400 flops (15%) before its 18 chains pass 1,000.
      - none
      - none needed
      - chain table; sign-off timing in ``shift``; ``make s8-scan-sim``
-     - The sign-off run on the trial layout passes shift timing (setup +4.50 ns at SS, hold +5.7 ps at FF). The scan shift simulation of the derivative is open: not yet run.
+     - The sign-off run on the trial layout passes shift timing (setup +4.50 ns at SS, hold +5.7 ps at FF). ``make s8-scan-sim`` on the routed layout R11 (the trial layout) shifts every chain with its length and polarity, with an edge at all 44 SRAM clock pins in every shift cycle.
    * - S8-7
      - Area by region. From west to east the regions are 12.366, 65.340, 245.268, 65.394 and 7.128 um wide, each planned at 63%. The trial's placed utilization is 55.0%, 68.7%, 63.0%, 70.0% and 52.4%, and 64.7% overall (65.0% with taps). The macro rows fit. A lane row spans 52.4 um of its region's 65.3 um, a track-buffer pair 26.4 um of each 61.3 um quarter of the centre and a bundle pair 21.9 um, and 21.0 um remain between the bundle row and the track buffer, 23.2 um below the row and 10.9 um between the two lane rows. The lanes' excess belongs to other units. By cell position lanes 0 and 1 hold 1,140.6 um2 of the gatherer, lanes 2 and 3 hold 1,323.7 um2 of engines 0 and 2 and the AXI end 327.8 um2 of engine 2, while 2,096 um2 of the lanes' own logic lies in the centre. Release 1.0's placement in the working build spreads its units in the same way.
      - none
@@ -360,10 +360,10 @@ The eight-slot derivative (``vertex_selector_s8``, 28 macros) was reviewed in th
      - low
      - The derivative's clock settings balance the bundle memories' gates against the mean of the crossbar registers that read them, or keep every SRAM pin within about 20 ps of the tree's mean as release 1.0 did. About 45 ps of crossbar setup and of bundle hold would return, paid from the write setup at those inputs (+82.1 ps).
      - routed clock report; crossbar setup and bundle hold at the next layout
-     - Measured on the routed trial layout by this review. The change is open.
+     - Measured on the routed trial layout by this review. The change is open and left for the derivative's closure.
    * - S8-9
      - The centre as placed. The floorplan lays the gatherer out in eight seed-slot columns with their sums, the engines south of the bundle row and the pair selector along the south edge. In the trial the sum banks of all eight slots lie at x 128.5 to 130.8 um (medians), in the second column. The engines' medians lie at x 283 to 387 um, engine 2 almost wholly in lanes 2 and 3 and the AXI end, and only engine 3 runs along the south edge. The pair selector's median lies at (175.8, 46.4) um. The crossbar and the mass select therefore take their lengths from the placer, and the run of about 110 um that the floorplan expects with the engines pulled toward the middle does not occur, since each read bit of slots 0 and 1 goes to all four engines.
      - low
      - The floorplan describes the centre as the trial placed it and gives the crossbar by its routed figures (S8-1). If the columns are wanted, the derivative's settings add placement guides, and the crossbar is timed again.
      - cell positions by unit after placement
-     - Read from the trial's placed DEF. The text is open.
+     - Read from the trial's placed DEF. The floorplan's section Eight-slot derivative now describes the centre as placed. No placement guide is set.

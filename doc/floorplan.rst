@@ -263,11 +263,13 @@ The regions hold the same units as in release 1.0. The centre grows by about 62 
 Centre
 ~~~~~~
 
-The centre follows the data flow from north to south. Tracks enter on the north edge over their lanes, and the track buffer lies along the north edge of the centre, eight 128x64 register files in four banks. Each bank's pair is centred on a quarter of the centre, so the banks lie about 61 um apart. Below the track buffer the gatherer is laid out in eight seed-slot columns of about 30.7 um, each with its comparators, queue and sums.
+The centre follows the data flow from north to south. Tracks enter on the north edge over their lanes, and the track buffer lies along the north edge of the centre, eight 128x64 register files in four banks. Each bank's pair is centred on a quarter of the centre, so the banks lie about 61 um apart. Below the track buffer the gatherer is planned in eight seed-slot columns of about 30.7 um, each with its comparators, queue and sums.
 
-The bundle row holds the eight 32x46 register files, one in each column. Slots 2k and 2k+1 face each other across the boundary of their columns and share one 8.64 um pin channel. The row splits the free height of the centre by the area above it (gatherer and track buffer, 6,165 um2 with scan growth) and the area below it (crossbar, engines, selector and top-level logic, 5,790 um2). Its lower edge then lies 25.92 um above the die's south edge, which leaves about 21 um for the gatherer between the row and the track buffer and about 23 um below the row. The four fit engines lie south of the bundle row, and the pair selector along the south edge over the decision pins.
+The bundle row holds the eight 32x46 register files, one in each column. Slots 2k and 2k+1 face each other across the boundary of their columns and share one 8.64 um pin channel. The row splits the free height of the centre by the area above it (gatherer and track buffer, 6,165 um2 with scan growth) and the area below it (crossbar, engines, selector and top-level logic, 5,790 um2). Its lower edge then lies 25.92 um above the die's south edge, which leaves about 21 um for the gatherer between the row and the track buffer and about 23 um below the row. The four fit engines are planned south of the bundle row, and the pair selector along the south edge over the decision pins.
 
-The crossbar registers each engine's two 46-bit inputs at the engine, with an 8:1 select in front of each register. One cycle of the fit therefore holds the bundle memory's read from its clock, the wire across the centre, the select and the engine's input register. The read takes about 240 ps, 264 ps with the SRAM derate of 10%, so with the setup uncertainty of 26 ps about 580 ps remain for the wire, the select and the register's setup, before clock skew. Engine 0 reads all eight slots and the other engines slots 0 to 6, so every engine reads from both end channels, that of slots 0 and 1 and that of slots 6 and 7, which lie 184 um apart. An engine under an end pair of columns therefore has a wire of about 185 um across the centre and about 20 um down from the bundle row, some 205 um in all. The placer is free to pull the engines toward the middle, which halves the run across and leaves about 110 um in all. This wire is the derivative's main timing risk. It is judged by the worst slack at placement, which must be no worse than -43 ps (5% of the period), and by the design review.
+The regions do not fence the placer, and the first layout placed the centre by connection rather than by column (design review S8-9). The sum banks of all eight slots gathered near x = 129 um, in the second column, the engines' cells lie east of the middle with their medians at x = 283 to 387 um, engine 2 mostly in the region of lanes 2 and 3, and the pair selector's median lies at x = 176 um. Placement guides for the columns would be a setting of the derivative, and are not set.
+
+The crossbar registers each engine's two 46-bit inputs at the engine, with an 8:1 select in front of each register. One cycle of the fit therefore holds the bundle memory's read from its clock, the wire across the centre, the select and the engine's input register. The read takes 218 ps in the register file's view, 240 ps with the SRAM derate of 10%, so with the setup uncertainty of 26 ps about 604 ps remain for the wire, the select and the register's setup, before clock skew (design review S8-1). Engine 0 reads all eight slots and the other engines slots 0 to 6, so every engine reads from both end channels, that of slots 0 and 1 and that of slots 6 and 7, which lie 184 um apart. An engine under an end pair of columns therefore has a wire of about 185 um across the centre and about 20 um down from the bundle row, some 205 um in all. The placer is free to pull the engines toward the middle, which would halve the run across. This wire is the derivative's main timing risk. Repair leaves the read nets unbuffered, because the view's read delay does not grow with its load, and placement timing with estimated wires showed the worst crossbar path 295 ps better than the routed layout did. The crossbar is therefore judged on routed timing at SS with extracted wires, not at placement. In the first routed layout R11 its worst path, from slot 0 to engine 0, meets by +67.6 ps over 205 um of wire, and the read nets run up to 239 um.
 
 The select from the gatherer's ``fit_step`` into the pair selector's momentum sums is a path to watch as well. It runs through a net of 70 loads, which missed the clock by 138 ps at eight slots in run Y1 (record First synthesis and the SEED_SLOTS setting) until placement buffered it in run P1. In the Y3 netlist it is again the worst path before repair, 143.9 ps short with ideal clocks and no buffering, while the synthesis estimate of the buffered layout meets the clock.
 
@@ -276,7 +278,7 @@ Channels and hold buffers
 
 Channels are 8.64 um wide (160 sites), every macro has a keep-out of 0.54 um, and each channel carries a partial blockage of 60% during global placement, all as in release 1.0. The bundle row has four shared channels, where release 1.0 had two and a fifth bundle memory facing into its own column.
 
-A 32x46 register file has 106 input pins. Its 46 write-mask pins are tied high and its two clock pins are driven by their clock gates, so 58 take hold buffers, namely 46 write data, five write and five read address bits, and the two enables. A pair of bundle memories that shares a channel has 116 such inputs. At the plan's allowance of five BUFx2 for each macro input (0.0729 um2 each), they need 42.3 um2, a third of the channel's 127 um2 of rows (7.56 um between the keep-outs by the 16.8 um height of the macros). That is less than the 40% of the channel that the blockage keeps free. Release 1.0's first routed layout (run R1) had 3,322 hold cells for the 1,562 macro inputs that take hold repair in its 25 macros, at most about two for each input, so the allowance is ample. The 28 macros of the derivative have 1,736 such inputs, 174 more than release 1.0.
+A 32x46 register file has 106 input pins. Its 46 write-mask pins are tied high and its two clock pins are driven by their clock gates, so 58 take hold buffers, namely 46 write data, five write and five read address bits, and the two enables. A pair of bundle memories that shares a channel has 116 such inputs. At the plan's allowance of five BUFx2 for each macro input (0.0729 um2 each), they need 42.3 um2, a third of the channel's 127 um2 of rows (7.56 um between the keep-outs by the 16.8 um height of the macros). That is less than the 40% of the channel that the blockage keeps free. The 28 macros of the derivative have 1,736 such inputs, 174 more than release 1.0. In the first routed layout R11 the bundle memories of slots 0 and 1, whose clocks arrive 40 to 50 ps later than those of the other slots, needed up to five buffers on an input, the full allowance, and 222 hold cells in their channel, where slots 6 and 7 needed 2 (design review S8-3 and S8-8). The fullest channel ended 64% full.
 
 Power grid
 ~~~~~~~~~~

@@ -237,6 +237,17 @@ One row for each run that decided something. Synthesis runs are named Y, placeme
      - 0
      - 0
      - s8_signoff_s6
+   * - S7
+     - 751bad9
+     - whole sign-off of the derivative on R11 with ``--record``: SIGNOFF PASS, 28 checks pass, its figures written to ``runs/signoff.csv``
+     - 113,443
+     - 17,072
+     - +20.7
+     - 0
+     - +5.7
+     - 0
+     - 0
+     - s8_signoff_s6
 
 The verification runs V below were made on the release 1.0 sources, the F runs on the eight-slot derivative's. The Verification plan records them in its sections Scan shift and reset simulation and Not covered.
 
@@ -277,4 +288,9 @@ The verification runs V below were made on the release 1.0 sources, the F runs o
      - 8793bd2
      - ``make bench-s8`` and ``signoff run --only lock,design,bench,coverage,mutants`` on the eight-slot derivative
      - 11 of 11 runs pass, 112 cycles per event, latency 180; 100% of lines, 99.7% of branches; mutants 30 of 30 and 20 of 20, survivor 23 caught
+     - s8_function
+   * - F9
+     - b59bb11
+     - as F8, with the ``LATENCY_MAX`` clears of ``axi`` at both starts of the second event, and ``make bench-mutants-s8``
+     - 11 of 11 runs pass; 100% of lines and branches; mutants 30 of 30 and 20 of 20; bench-mutant list 5 of 5 caught
      - s8_function

@@ -96,3 +96,8 @@ Its main figures:
 The drop was taken with the bump sites of ``signoff/power_sources_s8.toml``, 48 for VDD and 42 for VSS on the derivative's M9 straps, written from its grid by ``make s8-power-sources``. The power window of release 1.0, 8,700 to 13,300 ns of the workload run, holds the sustained traffic at eight slots too: the bench's table load and traffic run at the same times at five and eight slots, and the fit engines are busy until 13,363 ns (run F8, record Eight-slot derivative: bench, coverage and mutants).
 
 The one branch that coverage missed is the ``LATENCY_MAX`` clear in the cycle of a decision, which the ``axi`` run reaches at five slots and no longer at eight (run F8).
+
+Run S7
+------
+
+Sign-off run S7 repeated S6 on the same layout R11 with ``--record``, at commit 751bad9, after the bench patch of run F9 and the review's corrections to the plan. It ended in SIGNOFF PASS with 28 checks passed and ``record`` not applicable, since a recording run writes the figures instead of comparing them. Every figure of the table above was the same, and coverage reached 100% of lines and branches. Its 16 main figures for ``vertex_selector_s8`` are now rows of ``runs/signoff.csv``, which later runs' ``record`` check compares with. It took 1,457 s.

@@ -100,4 +100,4 @@ The one branch that coverage missed is the ``LATENCY_MAX`` clear in the cycle of
 Run S7
 ------
 
-Sign-off run S7 repeated S6 on the same layout R11 with ``--record``, at commit 751bad9, after the bench patch of run F9 and the review's corrections to the plan. It ended in SIGNOFF PASS with 28 checks passed and ``record`` not applicable, since a recording run writes the figures instead of comparing them. Every figure of the table above was the same, and coverage reached 100% of lines and branches. Its 16 main figures for ``vertex_selector_s8`` are now rows of ``runs/signoff.csv``, which later runs' ``record`` check compares with. It took 1,457 s.
+Sign-off run S7 repeated S6 on the same layout R11 with ``--record``, at commit 751bad9, after the bench patch of run F9 and the review's corrections to the plan. It ended in SIGNOFF PASS with 28 checks passed and ``record`` not applicable, since a recording run writes the figures instead of comparing them. Every figure of the table above was the same but branch coverage, which reached 100%. Its 16 main figures for ``vertex_selector_s8`` are now rows of ``runs/signoff.csv``, which later runs' ``record`` check compares with. It took 1,457 s.

@@ -1,6 +1,51 @@
 Release notes
 =============
 
+Eight-slot derivative (first full pass)
+---------------------------------------
+
+The eight-slot derivative, ``vertex_selector_s8``, is the block at the planned ``SEED_SLOTS`` = 8 with 28 macros, with the function of release 1.1, for running at higher pileup. It is not yet a release: this pass took it from its plan and review to a routed layout and its RTL freeze, and its closure and hand-off follow. Its sources are release 1.1's with the patches in ``s8/``, its settings are in ``flow/settings_s8`` and its build in ``build/s8`` (``make s8``). Release 1.0 and 1.1 are unchanged by it and rebuild exactly (record Eight-slot derivative: trial netlist and first full pass, section Release 1.0 and 1.1 unchanged).
+
+Its plan is in the Vertex selector specification and the Vertex selector floorplan, sections Eight-slot derivative, and its review in the Design review, rows S8-1 to S8-9. The first routed layout R11 ended in SIGNOFF PASS in sign-off run S7, with the figures below, and again when ``make signoff`` rebuilt it from a fresh clone of commit e767594 (run S8, record Sign-off run S8), and its RTL is frozen at commit 8793bd2 with the outline of 399.816 x 101.520 um (record Eight-slot derivative: RTL freeze).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Limit
+     - Eight-slot derivative (S7)
+   * - setup slack, SS, both modes (5% OCV, 26 ps)
+     - 0 ps or more
+     - +20.7 ps
+   * - hold slack, FF (8 ps)
+     - 0 ps or more
+     - +5.7 ps
+   * - sustained throughput, latency
+     - 112 cycles per event, 192 cycles
+     - 112.00, 180
+   * - static IR drop, worst rail, SS, SRAMs at full access
+     - 2.5%
+     - 1.69% (estimate)
+   * - power, SS, sustained traffic
+     -
+     - 119.2 mW (estimate)
+   * - placed cells, utilization, die
+     - 226,000 at most
+     - 113,443; 67.3%; 40,589.3 um2
+   * - coverage, mutants (all, control)
+     - 90%; 85%, 70%
+     - 100% lines and branches; 100%, 100%
+   * - DRC, LVS, router violations
+     - clean
+     - 0, clean, 0
+
+Open items of the derivative:
+
+- There is no hand-off set yet, and the derivative's die-area goal of 40,589 um2 is not yet among its locked limits. The floorplan check holds the die to 40,590 um2 meanwhile.
+- The bundle memories of slots 0 and 1 are clocked 40 to 50 ps later than the other slots, which costs crossbar setup and bundle hold (design review S8-8). The crossbar meets by +67.6 ps in the flow on unbuffered read nets of up to 239 um (S8-1). Neither is changed yet.
+- The placer gathers the centre by connection, not by the planned columns (S8-9), and no placement guide is set.
+- The open items of release 1.0 and 1.1 that concern their function stand for the derivative too, except survivor 23, which the derivative's bench catches.
+
 Release 1.1
 -----------
 

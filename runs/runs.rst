@@ -248,6 +248,17 @@ One row for each run that decided something. Synthesis runs are named Y, placeme
      - 0
      - 0
      - s8_signoff_s6
+   * - S8
+     - e767594
+     - ``make signoff`` from a fresh clone: R10, E1 and R11 rebuilt with their figures, SIGNOFF PASS for all three configurations and every project check on each
+     - 80,168, 80,526 and 113,443
+     - 12,161, 12,205 and 17,072
+     - +24.7, +22.7 and +20.7
+     - 0
+     - +6.2, +6.2 and +5.7
+     - 0
+     - 0
+     - signoff_s8
 
 The verification runs V below were made on the release 1.0 sources, the F runs on the eight-slot derivative's. The Verification plan records them in its sections Scan shift and reset simulation and Not covered.
 

@@ -90,3 +90,8 @@ max = 112
 [[goal]]
 figure = "bench_max_latency_cycles"
 max = 192
+
+# outline at the frozen netlist: cells, scan growth and macros at 63% starting utilization, 4:1
+[[goal]]
+figure = "die_area_um2"
+max = 40590

@@ -122,7 +122,8 @@ eco-check-cell-list-saved:
 # new cells against the floorplan of release 1.0
 eco-check-floorplan:
 	$(PNR_PYTHON) scripts/check_floorplan.py --placed $(ECO_PNR)/10_eco.def --floorplan $(PNR_DIR)/3_scan_swap.def \
-	  --regions $(ECO_PNR)/regions.tsv --chains $(ECO_PNR)/scan_chains.tsv --settings flow/settings
+	  --regions $(ECO_PNR)/regions.tsv --chains $(ECO_PNR)/scan_chains.tsv --settings flow/settings \
+	  --limits $(PNR_LIMITS)
 
 # The routed ECO netlist is proved against the patched RTL in two steps: the patched RTL's own
 # netlist against that RTL, and the ECO netlist against that netlist, register for register. The

@@ -9,6 +9,7 @@ PNR_PICTURE_TOOL ?= openroad
 # A derivative's settings folder holds only the files that differ from flow/settings, and a stage
 # depends on both copies of each.
 PNR_SETTINGS ?= flow/settings
+PNR_LIMITS ?= signoff/vertex_selector.limits.toml
 pnr_setting = $(sort flow/settings/$(1) $(wildcard $(PNR_SETTINGS)/$(1)))
 
 PNR_ENV = PNR_DIR=$(PNR_DIR) PNR_NETLIST=$(PNR_NETLIST) PNR_UNIT_REPORT=$(PNR_UNIT_REPORT) \
@@ -109,7 +110,7 @@ check-floorplan: $(PNR_DIR)/6_place.def
 	$(PNR_PYTHON) scripts/check_floorplan.py --placed $(PNR_DIR)/6_place.def \
 	  --floorplan $(PNR_DIR)/3_scan_swap.def --regions $(PNR_DIR)/regions.tsv \
 	  --chains $(PNR_DIR)/scan_chains.tsv --settings $(sort flow/settings $(PNR_SETTINGS)) \
-	  $(if $(PNR_MAX_DIE_AREA),--max-die-area $(PNR_MAX_DIE_AREA))
+	  --limits $(PNR_LIMITS)
 
 FLOORPLAN_CASES = $(sort $(wildcard tests/cases/floorplan/*/))
 

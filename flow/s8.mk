@@ -8,8 +8,6 @@ S8_PNR = $(S8_DIR)/pnr
 S8_SETTINGS = flow/settings_s8
 S8_CONFIG = signoff/vertex_selector_s8.toml
 
-# the outline of flow/settings_s8/floorplan.tcl, derived from the trial netlist at 63% (Floorplan, Eight-slot derivative)
-S8_MAX_DIE_AREA = 40590
 S8_PATCHES = $(sort $(wildcard eco/*.patch)) s8/slots.patch $(filter-out s8/slots.patch,$(sort $(wildcard s8/*.patch)))
 S8_SOURCE_INPUTS = $(S8_PATCHES) $(wildcard rtl/*.sv rtl/*.v rtl/*.f rtl/macro_models/*.v tb/*.sv tb/*.svh \
   tests/cases/*.py model/*.py) design.json
@@ -21,7 +19,7 @@ S8_MAKE = $(MAKE) --no-print-directory PNR_DIR=$(S8_PNR) PNR_SETTINGS=$(S8_SETTI
   PNR_NETLIST=$(S8_SYNTH)/vertex_selector.v PNR_UNIT_REPORT=$(S8_SYNTH)/summary.txt \
   SYNTH_DIR=$(S8_SYNTH) SYNTH_SOURCES=$(S8_DIR)/files.f SYNTH_RTL="$(S8_DIR)/files.f $(S8_DIR)/rtl.sha256 scripts/rtl_sources.py" \
   HANDOFF_DIR=$(S8_DIR)/handoff VERIFY_DIR=$(S8_DIR)/verify EQUIV_RTL_PARAMETERS=SEED_SLOTS=8 \
-  PNR_MAX_DIE_AREA=$(S8_MAX_DIE_AREA)
+  PNR_LIMITS=signoff/vertex_selector_s8.limits.toml
 
 .PHONY: s8 s8-source s8-synth s8-place s8-route s8-cases bench-s8 s8-force signoff-s8-function signoff-s8-early \
   s8-check-place-timing s8-check-route s8-picture

@@ -3,6 +3,7 @@
 import argparse
 import re
 import sys
+import tomllib
 from collections import defaultdict
 from pathlib import Path
 
@@ -12,7 +13,6 @@ from utilization import (KIT_LEFS, MACRO_LEFS, LayoutError, measure, read_def, r
 
 START_UTILIZATION = 63.0
 UTILIZATION_TOLERANCE = 1.5
-MAX_DIE_AREA = 32586.0
 DIE_TOLERANCE = 0.001
 MIN_CHANNEL_UM = 8.0
 MAX_CHAIN = 1000
@@ -31,7 +31,7 @@ LANE_REGIONS = {0: "lanes_01", 1: "lanes_01", 2: "lanes_23", 3: "lanes_23"}
 PINS_WEST = {"N", "FS"}
 PINS_EAST = {"FN", "S"}
 CASE_FILES = {"placed": "placed.def", "floorplan": "floorplan.def", "regions": "regions.tsv",
-              "chains": "scan_chains.tsv", "settings": "settings"}
+              "chains": "scan_chains.tsv", "settings": "settings", "limits": "limits.toml"}
 
 
 class Report:
@@ -72,7 +72,7 @@ def layer_number(layer):
     return int(match.group(1)) if match else None
 
 
-def check_settings(report, settings, max_die_area=MAX_DIE_AREA):
+def check_settings(report, settings, max_die_area):
     problems = []
 
     def number(stage, name):
@@ -127,7 +127,7 @@ def core_of(regions):
             max(box[2] for box in boxes), max(box[3] for box in boxes))
 
 
-def check_outline(report, floorplan, masters, regions, fixed_die, max_die_area=MAX_DIE_AREA):
+def check_outline(report, floorplan, masters, regions, fixed_die, max_die_area):
     problems = []
     core, totals, _ = measure(floorplan, masters, regions)
     area = (core[2] - core[0]) * (core[3] - core[1])
@@ -392,6 +392,15 @@ def check_chains(report, layout, masters, chains):
     report.result(f"scan chains ({len(chains)} chains, longest {longest} flops)", problems)
 
 
+def read_die_area_goal(path):
+    with open(path, "rb") as handle:
+        limits = tomllib.load(handle)
+    bounds = [goal.get("max") for goal in limits.get("goal", []) if goal.get("figure") == "die_area_um2"]
+    if len(bounds) != 1 or not isinstance(bounds[0], (int, float)):
+        raise ValueError(f"{path}: expected one die_area_um2 goal with a max, found {len(bounds)}")
+    return float(bounds[0])
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--placed", type=Path, help="DEF after placement and scan stitching")
@@ -400,8 +409,7 @@ def main():
     parser.add_argument("--chains", type=Path, help="scan chain table")
     parser.add_argument("--settings", type=Path, nargs="+",
                         help="folders of the flow's settings, a derivative's own after the common one")
-    parser.add_argument("--max-die-area", type=float, default=MAX_DIE_AREA,
-                        help="die-area goal in um2 (default: release 1.0's)")
+    parser.add_argument("--limits", type=Path, help="locked limits whose die_area_um2 goal bounds the outline")
     parser.add_argument("--case", type=Path, help="folder with the five inputs; missing ones come from ../good")
     parser.add_argument("--lef", type=Path, action="append", default=[], help="LEF of masters (default: the kit's)")
     arguments = parser.parse_args()
@@ -424,15 +432,16 @@ def main():
         floorplan = read_def(arguments.floorplan)
         placed = read_def(arguments.placed)
         chains = read_chains(arguments.chains)
-        halo, die = check_settings(report, settings, arguments.max_die_area)
-        check_outline(report, floorplan, masters, regions, die, arguments.max_die_area)
+        max_die_area = read_die_area_goal(arguments.limits)
+        halo, die = check_settings(report, settings, max_die_area)
+        check_outline(report, floorplan, masters, regions, die, max_die_area)
         unplaced = [name for name, component in placed["components"].items() if component["x"] is None]
         report.result("every cell placed", [f"{len(unplaced)} unplaced, such as {unplaced[0]}"] if unplaced else [])
         check_macros(report, placed, masters, regions, halo)
         check_pins(report, placed, regions)
         check_wiring(report, placed)
         check_chains(report, placed, masters, chains)
-    except (LayoutError, OSError, ValueError) as error:
+    except (LayoutError, OSError, ValueError, tomllib.TOMLDecodeError) as error:
         print(f"check_floorplan: error: {error}", file=sys.stderr)
         return 1
     print(f"check_floorplan: {report.checks} checks, {report.checks - report.failures} passed, {report.failures} failed")

@@ -133,21 +133,16 @@ foreach gate $macro_gates {
 detailed_placement
 estimate_parasitics -placement
 
-# The gate takes the input, from its leaf's parent or the level above, and the size that bring the
-# SRAM closest to the registers of its leaf at both corners.
-foreach entry $macro_entries {
-  lassign $entry gate sram_pin leaf
+# The gate takes the input among those given, and the size, that bring the SRAM closest to the targets
+# at both corners.
+proc place_gate_input {gate sram_pin inputs targets} {
   set input_pin [$gate findITerm CLK]
-  set targets [corner_means [lindex [walk_tree $leaf] 0]]
-  set inputs [list [$input_pin getNet]]
-  set upper [[[$input_pin getNet] getFirstOutput] getInst]
-  if {[tree_cell $upper]} { lappend inputs [[$upper findITerm A] getNet] }
   set best ""
   foreach input $inputs {
     $input_pin disconnect
     $input_pin connect $input
     estimate_parasitics -placement
-    foreach master $macro_gate_masters {
+    foreach master $::macro_gate_masters {
       $gate swapMaster [approved_master $master]
       set gap [corner_gap [list $sram_pin] $targets]
       if {$best eq "" || $gap < $best_gap} {
@@ -160,7 +155,18 @@ foreach entry $macro_entries {
   $input_pin disconnect
   $input_pin connect $input
   $gate swapMaster [approved_master $master]
-  puts [format "cts: %s %s from %s, %.1f ps from its leaf" [$gate getName] $master [$input getName] $best_gap]
+  return [list $input $master $best_gap]
+}
+
+# First the leaf's registers are the target, with the input from the leaf's parent or the level above.
+foreach entry $macro_entries {
+  lassign $entry gate sram_pin leaf
+  set input_pin [$gate findITerm CLK]
+  set inputs [list [$input_pin getNet]]
+  set upper [[[$input_pin getNet] getFirstOutput] getInst]
+  if {[tree_cell $upper]} { lappend inputs [[$upper findITerm A] getNet] }
+  lassign [place_gate_input $gate $sram_pin $inputs [corner_means [lindex [walk_tree $leaf] 0]]] input master gap
+  puts [format "cts: %s %s from %s, %.1f ps from its leaf" [$gate getName] $master [$input getName] $gap]
 }
 detailed_placement
 estimate_parasitics -placement
@@ -172,6 +178,31 @@ puts "cts: tap means at SS [lmap {net mean} $means { format %.1f [dict get $mean
 foreach net $tap_nets {
   set tap [[$net getFirstOutput] getInst]
   pad_to [dict get $tap_registers [$net getName]] [dict get $means $latest] [input_pin $tap] [$net getName] $tap
+}
+
+# A leaf deep in a tap's tree can end 30 ps or more after the clock's mean, and its SRAMs with it. Where
+# the settings ask for it, each gate then takes the clock's mean as its target, with any net between its
+# input and its tap as the input.
+if {$macro_gate_target eq "clock"} {
+  detailed_placement
+  estimate_parasitics -placement
+  set tap_names [lmap net $tap_nets { $net getName }]
+  set clock_means [corner_means [concat {*}[dict values $tap_registers]]]
+  foreach entry $macro_entries {
+    lassign $entry gate sram_pin
+    set net [[$gate findITerm CLK] getNet]
+    set inputs [list $net]
+    while {[$net getName] ni $tap_names} {
+      set upper [[$net getFirstOutput] getInst]
+      if {![tree_cell $upper]} break
+      set net [[$upper findITerm A] getNet]
+      lappend inputs $net
+    }
+    lassign [place_gate_input $gate $sram_pin $inputs $clock_means] input master gap
+    puts [format "cts: %s %s from %s, %.1f ps from the clock's mean" [$gate getName] $master [$input getName] $gap]
+  }
+  detailed_placement
+  estimate_parasitics -placement
 }
 
 # clk_axi is padded at its root to clk_core's mean arrival.

@@ -11,6 +11,9 @@ set sram_clock_pins {clk rclk wclk}
 set macro_gate_masters {ICGx4_ASAP7_75t_L ICGx5_ASAP7_75t_L ICGx4DC_ASAP7_75t_L ICGx5p33DC_ASAP7_75t_L
                         ICGx6p67DC_ASAP7_75t_L ICGx8DC_ASAP7_75t_L}
 
+# target of each SRAM clock gate: its leaf's registers, or at the end the mean of all the clock's registers
+set macro_gate_target leaf
+
 # Clock wires are estimated on M5, which the tree mostly uses, in place of the platform's mean of all layers.
 set clock_wire_layer M5
 

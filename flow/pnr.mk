@@ -150,6 +150,19 @@ $(PNR_DIR)/9_final_clock.rpt: $(PNR_DIR)/final.def scripts/clock_report.tcl $(ca
 	cat $(foreach corner,$(CLOCK_REPORT_CORNERS),$(PNR_DIR)/9_final_clock_$(corner).rpt) > $@
 	@cat $@
 
+# the bundle memories' reads into the crossbar, routed
+$(PNR_DIR)/9_final_crossbar.rpt: $(PNR_DIR)/final.def scripts/crossbar_report.tcl $(call pnr_setting,corners.tcl) $(PNR_CONSTRAINTS)
+	@for corner in $(CLOCK_REPORT_CORNERS); do \
+	  env $(PNR_ENV) CROSSBAR_LAYOUT=$(PNR_DIR)/9_final.odb CROSSBAR_SPEF=$(PNR_DIR)/final.spef CROSSBAR_CORNER=$$corner \
+	    CROSSBAR_OUT=$(PNR_DIR)/9_final_crossbar_$$corner.rpt \
+	    $(PNR_RUN) scripts/crossbar_report.tcl > $(PNR_DIR)/9_final_crossbar_$$corner.log 2>&1 || \
+	    { tail -5 $(PNR_DIR)/9_final_crossbar_$$corner.log; echo "crossbar report at $$corner failed"; exit 1; }; \
+	done
+	grep -h -A3 "^corner" $(foreach corner,$(CLOCK_REPORT_CORNERS),$(PNR_DIR)/9_final_crossbar_$(corner).rpt) > $@
+	@cat $@
+
+crossbar-report: $(PNR_DIR)/9_final_crossbar.rpt
+
 CLOCK_REPORT_CASES = $(sort $(wildcard tests/cases/clock_report/*/))
 
 test-clock-report: | $(PNR_DIR)

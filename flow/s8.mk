@@ -95,6 +95,10 @@ s8-check-route: s8-route
 	$(CHECK_FIGURE) $(S8_PNR)/9_final_timing.rpt --field setup_wns_ss --min 0 --key s8_route_setup
 	$(CHECK_FIGURE) $(S8_PNR)/9_final_timing.rpt --field hold_wns_ff --min 0 --key s8_route_hold
 
+# S8-1: the crossbar timed on the routed layout at both corners
+s8-crossbar-report: s8-route
+	$(S8_MAKE) crossbar-report
+
 signoff-s8-function: s8-cases
 	signoff run $(S8_CONFIG) --only lock,design,bench --out build/signoff/s8_function
 

@@ -129,7 +129,7 @@ The plan's two timing risks were timed separately in the layout (static timing a
 
 Placed utilization was 64.7% of the core (cells and macros), the centre at 63.0% and the lane regions at 68.7% and 70.0% (``build/s8/pnr/6_place.utilization``). After routing it is 67.0%. The 18 ``clk_core`` chains hold 866 or 867 flops, the ``clk_seed`` chain 827 and the ``clk_axi`` chain 115.
 
-The clock report of the routed trees at SS gives ``clk_core`` a skew of 30.2 ps over 15,600 registers with a mean insertion of 203.4 ps, the SRAM clock pins within 24.0 ps and the port registers within 9.2 ps of the mean, and ``clk_axi`` 6.2 ps earlier than ``clk_core``.
+The clock report of the routed trees gives ``clk_core`` at SS a skew of 51.4 ps over 15,600 registers with a mean insertion of 337.2 ps, the SRAM clock pins within 41.7 ps and the port registers within 7.4 ps of the mean, and ``clk_axi`` 5.4 ps later than ``clk_core``. At FF the skew is 30.2 ps, the mean 203.4 ps, the SRAM pins lie within 24.0 ps and the port registers within 9.2 ps, and ``clk_axi`` is 6.2 ps earlier. An earlier version of this record gave the FF figures as those at SS.
 
 One fault was found and mended on the way. Repair put a clock inverter (CKINVDCx16) into the scan-enable tree, and the check in the clock-tree stage that every SRAM clock gate's test enable comes from ``scan_en`` stopped the first run, because it followed only BUF and INV cells. It now follows clock inverters too. Release 1.0's clock-tree stage gave a byte-identical database with the change.
 

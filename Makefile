@@ -68,7 +68,7 @@ done
 endef
 
 # The eight-slot derivative is not yet closed: its run may end OPEN, with every miss in signoff/pending.
-signoff: all eco eco-handoff eco-cases s8 s8-cases
+signoff: all eco eco-handoff eco-cases s8 s8-cases s8-handoff
 	@mkdir -p $(SIGNOFF_OUT)/checks
 	@status=0; summary=$(SIGNOFF_OUT)/summary.txt; start=$$(date +%s); \
 	printf 'sign-off of commit %s, %s\n' "$$(git rev-parse --short HEAD 2>/dev/null || echo unknown)" "$$(date -u '+%Y-%m-%d %H:%M UTC')" > $$summary; \
@@ -82,7 +82,8 @@ utilization-final: $(PNR_DIR)/final.utilization
 clock-report-final: $(PNR_DIR)/9_final_clock.rpt
 
 # the hand-off set loaded as the chip top would load it
-handoff-check: check-pin-order check-gds-lef check-lef-views check-handoff-sdc check-timing-views check-handoff-netlist
+handoff-check: check-pin-order check-gds-lef check-lef-views check-handoff-sdc check-timing-views check-handoff-netlist \
+  check-handoff-identity
 
 # stage figures against their bounds; a miss passes only when signoff/pending lists its key
 CHECK_FIGURE = $(PYTHON) scripts/check_figure.py

@@ -5,6 +5,7 @@ set_thread_count $threads
 # One corner a session: with both loaded, the fast view would take the slow clock-to-output.
 set tag $::env(HANDOFF_CORNER)
 set out $::env(HANDOFF_DIR)
+set cell [expr {[info exists ::env(HANDOFF_CELL_NAME)] ? $::env(HANDOFF_CELL_NAME) : $design}]
 read_lef $tech_lef
 foreach lef [concat $cell_lefs $macro_lefs] { read_lef $lef }
 foreach liberty [corner_liberty $tag] { read_liberty $liberty }
@@ -20,7 +21,8 @@ source constraints/derates.sdc
 source constraints/ports_func.sdc
 source constraints/crossings.sdc
 
-write_timing_model -library_name vertex_selector_$tag $out/vertex_selector_$tag.lib
+# The abstract takes the routed block's own name, and make renames its macro where the set's cell differs.
+write_timing_model -library_name ${cell}_$tag -cell_name $cell $out/${cell}_$tag.lib
 if {$tag eq "SS"} {
-  write_abstract_lef -bloat_occupied_layers $out/vertex_selector.lef
+  write_abstract_lef -bloat_occupied_layers $out/$cell.lef
 }

@@ -8,6 +8,7 @@ set_thread_count $threads
 # The delivered netlist, parasitics and constraints alone, one corner a session, as the chip top reads them.
 set corner $::env(HANDOFF_CORNER)
 set sdc $::env(HANDOFF_SDC)
+set cell [expr {[info exists ::env(HANDOFF_CELL_NAME)] ? $::env(HANDOFF_CELL_NAME) : $design}]
 foreach path [list $::env(HANDOFF_NETLIST) $::env(HANDOFF_SPEF) $sdc] {
   if {![file exists $path]} { error "no file $path" }
 }
@@ -16,7 +17,7 @@ foreach liberty [corner_liberty [dict get $corners $corner]] { read_liberty -cor
 read_lef $tech_lef
 foreach lef [concat $cell_lefs $macro_lefs] { read_lef $lef }
 read_verilog $::env(HANDOFF_NETLIST)
-link_design $design
+link_design $cell
 read_spef -corner $corner $::env(HANDOFF_SPEF)
 
 # Everything printed from here on comes from the constraints, and must hold no warning.

@@ -10,6 +10,7 @@ set corner $::env(HANDOFF_CORNER)
 set view $::env(HANDOFF_VIEW)
 set sdc $::env(HANDOFF_SDC)
 set work $::env(HANDOFF_WORK)
+set cell [expr {[info exists ::env(HANDOFF_CELL_NAME)] ? $::env(HANDOFF_CELL_NAME) : $design}]
 foreach path [list $view $sdc $::env(HANDOFF_NETLIST) $::env(HANDOFF_LEF)] {
   if {![file exists $path]} { error "no file $path" }
 }
@@ -25,11 +26,11 @@ foreach {line direction range name} [regexp -all -inline -line {^\s*(input|outpu
   lappend declarations "  $direction $range $name;"
 }
 if {![llength $ports]} { error "no port declarations in $::env(HANDOFF_NETLIST)" }
-set top ${design}_view_top
+set top ${cell}_view_top
 set handle [open $work/$top.v w]
 puts $handle "module $top ([join $ports {, }]);"
 puts $handle [join $declarations \n]
-puts $handle "  $design u_block ([join [lmap port $ports { string cat .$port ( $port ) }] {, }]);"
+puts $handle "  $cell u_block ([join [lmap port $ports { string cat .$port ( $port ) }] {, }]);"
 puts $handle "endmodule"
 close $handle
 

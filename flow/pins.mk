@@ -1,4 +1,7 @@
-PIN_ORDER = flow/settings/pin_order.tsv
+# a derivative takes its own table and outline where its settings folder holds them
+pin_setting = $(firstword $(wildcard $(PNR_SETTINGS)/$(1)) flow/settings/$(1))
+PIN_ORDER = $(call pin_setting,pin_order.tsv)
+PIN_FLOORPLAN = $(call pin_setting,floorplan.tcl)
 PINS_PYTHON ?= python3
 PINS_GDS_PYTHON ?= $(PYTHON_EXE)
 PINS_DIR ?= build/pins
@@ -9,11 +12,11 @@ INTEGRATION_DOC = doc/integration.rst
 
 # each check on a folder that holds the views, the table and the scan results under the hand-off names
 pin_check_table = $(PINS_PYTHON) scripts/pin_order.py $(1)/pin_order.tsv
-pin_check_pin-order = $(PINS_PYTHON) scripts/check_pin_order.py $(1)/vertex_selector.lef --table $(1)/pin_order.tsv
-pin_check_gds-lef = $(PINS_GDS_PYTHON) scripts/check_gds_lef.py $(1)/vertex_selector.gds $(1)/vertex_selector.lef \
+pin_check_pin-order = $(PINS_PYTHON) scripts/check_pin_order.py $(1)/$(HANDOFF_CELL_NAME).lef --table $(1)/pin_order.tsv
+pin_check_gds-lef = $(PINS_GDS_PYTHON) scripts/check_gds_lef.py $(1)/$(HANDOFF_CELL_NAME).gds $(1)/$(HANDOFF_CELL_NAME).lef \
   --technology $(PINS_TECHNOLOGY)
-pin_check_lef-views = $(PINS_PYTHON) scripts/check_lef_views.py $(1)/vertex_selector.lef --netlist $(1)/vertex_selector.v \
-  --liberty $(1)/vertex_selector_SS.lib $(1)/vertex_selector_FF.lib --supply $(HANDOFF_SUPPLIES)
+pin_check_lef-views = $(PINS_PYTHON) scripts/check_lef_views.py $(1)/$(HANDOFF_CELL_NAME).lef --netlist $(1)/$(HANDOFF_CELL_NAME).v \
+  --liberty $(1)/$(HANDOFF_CELL_NAME)_SS.lib $(1)/$(HANDOFF_CELL_NAME)_FF.lib --supply $(HANDOFF_SUPPLIES)
 pin_check_scan-table = $(PINS_PYTHON) scripts/scan_table.py $(1)/scan_chains.tsv --shift $(1)/shift
 
 .PHONY: pin-order-doc check-pin-order check-gds-lef check-lef-views scan-table test-pin-checks
@@ -22,8 +25,8 @@ pin-order-doc:
 	$(PINS_PYTHON) scripts/pin_order.py $(PIN_ORDER) --rst $(INTEGRATION_DOC)
 
 check-pin-order:
-	$(PINS_PYTHON) scripts/pin_order.py $(PIN_ORDER)
-	$(PINS_PYTHON) scripts/check_pin_order.py $(PINS_VIEWS)/vertex_selector.lef --table $(PIN_ORDER)
+	$(PINS_PYTHON) scripts/pin_order.py $(PIN_ORDER) --settings $(PIN_FLOORPLAN)
+	$(PINS_PYTHON) scripts/check_pin_order.py $(PINS_VIEWS)/$(HANDOFF_CELL_NAME).lef --table $(PIN_ORDER) --settings $(PIN_FLOORPLAN)
 
 check-gds-lef:
 	$(call pin_check_gds-lef,$(PINS_VIEWS))

@@ -195,17 +195,28 @@ $(PNR_DIR)/final_cells.png: $(PNR_DIR)/final.def scripts/layout_picture.tcl
 # hand-off views: timing views one corner a session, abstract, layout, netlist, parasitics, cell list; the
 # constraints come from flow/handoff.mk
 HANDOFF_DIR ?= build/handoff
+
+# Two blocks with the same ports and another outline must not be mixed up at the chip top, so a
+# derivative's set names its own cell in every view. The flow's files name the routed design, and the
+# set's copies of them are renamed where the two differ.
+HANDOFF_CELL_NAME ?= vertex_selector
+HANDOFF_ROUTED_NAME = vertex_selector
+handoff_renamed = $(filter-out $(HANDOFF_ROUTED_NAME),$(HANDOFF_CELL_NAME))
+handoff_copy = $(if $(handoff_renamed),$(PNR_PYTHON) scripts/rename_cell.py $(1) $(2) --from $(HANDOFF_ROUTED_NAME) \
+  --to $(HANDOFF_CELL_NAME),cp $(1) $(2))
+
 .PHONY: handoff
-handoff: $(PNR_DIR)/final.def $(PNR_DIR)/final.gds flow/handoff.tcl
+handoff: $(PNR_DIR)/final.def $(PNR_DIR)/final.gds flow/handoff.tcl $(if $(handoff_renamed),scripts/rename_cell.py)
 	@test -n "$(HANDOFF_SDC_FILES)" || { echo "handoff: flow/handoff.mk writes the constraints, include it"; exit 1; }
 	mkdir -p $(HANDOFF_DIR)
 	for corner in SS FF; do \
-	  env $(PNR_ENV) HANDOFF_CORNER=$$corner HANDOFF_DIR=$(HANDOFF_DIR) $(PNR_RUN) flow/handoff.tcl \
-	    > $(HANDOFF_DIR)/views_$$corner.log 2>&1 || { tail -20 $(HANDOFF_DIR)/views_$$corner.log; exit 1; }; \
+	  env $(PNR_ENV) HANDOFF_CORNER=$$corner HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_CELL_NAME=$(HANDOFF_CELL_NAME) \
+	    $(PNR_RUN) flow/handoff.tcl > $(HANDOFF_DIR)/views_$$corner.log 2>&1 || { tail -20 $(HANDOFF_DIR)/views_$$corner.log; exit 1; }; \
 	done
-	cp $(PNR_DIR)/final.gds $(HANDOFF_DIR)/vertex_selector.gds
-	cp $(PNR_DIR)/final.v $(HANDOFF_DIR)/vertex_selector.v
-	cp $(PNR_DIR)/final.spef $(HANDOFF_DIR)/vertex_selector.spef
+	$(if $(handoff_renamed),$(call handoff_copy,$(HANDOFF_DIR)/$(HANDOFF_CELL_NAME).lef,$(HANDOFF_DIR)/$(HANDOFF_CELL_NAME).lef))
+	$(call handoff_copy,$(PNR_DIR)/final.gds,$(HANDOFF_DIR)/$(HANDOFF_CELL_NAME).gds)
+	$(call handoff_copy,$(PNR_DIR)/final.v,$(HANDOFF_DIR)/$(HANDOFF_CELL_NAME).v)
+	$(call handoff_copy,$(PNR_DIR)/final.spef,$(HANDOFF_DIR)/$(HANDOFF_CELL_NAME).spef)
 	mkdir -p $(HANDOFF_DIR)/cell_list
 	cp $(foreach list,approved removed counts physical,$(PNR_CELL_LIST)/$(list).txt) $(HANDOFF_DIR)/cell_list/
 	ls -l $(HANDOFF_DIR) $(HANDOFF_DIR)/constraints $(HANDOFF_DIR)/cell_list

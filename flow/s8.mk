@@ -14,11 +14,14 @@ S8_SOURCE_INPUTS = $(S8_PATCHES) $(wildcard rtl/*.sv rtl/*.v rtl/*.f rtl/macro_m
 S8_CASES = $(S8_SOURCE)/tests/cases
 S8_BENCH_DIR = $(S8_DIR)/bench
 
+# the derivative's own cell name in its hand-off set, so that the chip top cannot take it for release 1.0's block
+S8_CELL_NAME = vertex_selector_s8
+
 # Every rule of release 1.0's flow, pointed at the derivative's folders and settings.
 S8_MAKE = $(MAKE) --no-print-directory PNR_DIR=$(S8_PNR) PNR_SETTINGS=$(S8_SETTINGS) \
   PNR_NETLIST=$(S8_SYNTH)/vertex_selector.v PNR_UNIT_REPORT=$(S8_SYNTH)/summary.txt \
   SYNTH_DIR=$(S8_SYNTH) SYNTH_SOURCES=$(S8_DIR)/files.f SYNTH_RTL="$(S8_DIR)/files.f $(S8_DIR)/rtl.sha256 scripts/rtl_sources.py" \
-  HANDOFF_DIR=$(S8_DIR)/handoff VERIFY_DIR=$(S8_DIR)/verify EQUIV_RTL_PARAMETERS=SEED_SLOTS=8 \
+  HANDOFF_DIR=$(S8_DIR)/handoff HANDOFF_CELL_NAME=$(S8_CELL_NAME) VERIFY_DIR=$(S8_DIR)/verify EQUIV_RTL_PARAMETERS=SEED_SLOTS=8 \
   PNR_LIMITS=signoff/vertex_selector_s8.limits.toml
 
 .PHONY: s8 s8-source s8-synth s8-place s8-route s8-cases bench-s8 s8-force signoff-s8-function signoff-s8-early \
@@ -101,10 +104,38 @@ signoff-s8-function: s8-cases
 signoff-s8-early: s8-place
 	signoff run $(S8_CONFIG) --early $(S8_PNR)/6_place.def --out build/signoff/s8_early
 
-# the project's checks on the derivative's databases, as on release 1.0's
+# the project's checks on the derivative's databases and hand-off set, as on release 1.0's
 S8_CHECKS = s8-scan-sim s8-four-state s8-check-cell-list-saved s8-utilization-final s8-check-floorplan \
-  s8-clock-report-final s8-equiv-final
-.PHONY: $(S8_CHECKS)
+  s8-clock-report-final s8-equiv-final s8-handoff-check test-handoff-identity
+.PHONY: $(S8_CHECKS) s8-handoff
+
+s8-handoff: s8-route
+	$(S8_MAKE) handoff
+
+s8-handoff-check:
+	$(S8_MAKE) handoff-check
+
+# Each case puts a view of one block into the other's set, and the identity check must reject it. The
+# cases are built from both real sets, so they run in sign-off rather than in CI.
+HANDOFF_IDENTITY_CASES = $(sort $(dir $(wildcard tests/cases/handoff_identity/*/edit)))
+HANDOFF_IDENTITY_WORK = $(S8_DIR)/handoff_work/identity
+
+test-handoff-identity:
+	@passed=0; failed=0; \
+	[ -n "$(HANDOFF_IDENTITY_CASES)" ] || { echo "no identity cases"; exit 1; }; \
+	mkdir -p $(HANDOFF_IDENTITY_WORK); \
+	for case in $(HANDOFF_IDENTITY_CASES); do \
+	  dir=$(HANDOFF_IDENTITY_WORK)/$$(basename $$case); \
+	  if ! $(PYTHON) tests/cases/handoff_identity/make_case.py $$case --release $(HANDOFF_DIR) \
+	    --release-cell $(HANDOFF_CELL_NAME) --derivative $(S8_DIR)/handoff --derivative-cell $(S8_CELL_NAME) \
+	    --derivative-layout $(S8_PNR) --out $$dir > $(HANDOFF_IDENTITY_WORK)/make.out 2>&1; then \
+	    cat $(HANDOFF_IDENTITY_WORK)/make.out; echo "WRONG $$case: no case made"; failed=$$((failed + 1)); continue; fi; \
+	  got=pass; \
+	  $(call handoff_identity,$$dir/views,$$(cat $$dir/cell)) > $$dir/out.txt 2>&1 || got=fail; \
+	  $(verify_verdict); \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ]
 
 s8-scan-sim s8-utilization-final s8-clock-report-final s8-check-floorplan s8-equiv-final: s8-%: s8-route
 	$(S8_MAKE) $*

@@ -37,30 +37,9 @@ def inside(point, box):
     return box[0] - TOLERANCE <= x <= box[2] + TOLERANCE and box[1] - TOLERANCE <= y <= box[3] + TOLERANCE
 
 
-def main():
-    parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("gds", type=Path)
-    parser.add_argument("lef", type=Path, help="abstract LEF of the block")
-    parser.add_argument("--technology", type=Path, required=True, help="the platform's KLayout technology file")
-    arguments = parser.parse_args()
-
-    try:
-        macro = read_abstract_lef(arguments.lef)
-        names, outline_name = read_layer_map(arguments.technology)
-        if not arguments.gds.is_file():
-            raise ViewError(f"{arguments.gds}: no such file")
-        layout = db.Layout()
-        layout.read(str(arguments.gds))
-    except (ViewError, RuntimeError) as error:
-        print(f"check_gds_lef: error: {error}")
-        return 1
-
+def compare(layout, top, macro, names, outline_name):
+    """Name, boundary, labels and pin shapes of the top cell against the LEF macro: problems, pin layers checked, labels."""
     problems = []
-    tops = layout.top_cells()
-    if len(tops) != 1:
-        print(f"FAIL  {len(tops)} top cells in {arguments.gds}")
-        return 1
-    top = tops[0]
     if top.name != macro["name"]:
         problems.append(f"top cell {top.name}, the LEF macro is {macro['name']}")
 
@@ -130,6 +109,33 @@ def main():
         problems.append(f"label {name} on {layer_name} names no LEF pin on that layer")
     if not label_count:
         problems.append("no pin labels in the top cell")
+    return problems, checked, label_count
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("gds", type=Path)
+    parser.add_argument("lef", type=Path, help="abstract LEF of the block")
+    parser.add_argument("--technology", type=Path, required=True, help="the platform's KLayout technology file")
+    arguments = parser.parse_args()
+
+    try:
+        macro = read_abstract_lef(arguments.lef)
+        names, outline_name = read_layer_map(arguments.technology)
+        if not arguments.gds.is_file():
+            raise ViewError(f"{arguments.gds}: no such file")
+        layout = db.Layout()
+        layout.read(str(arguments.gds))
+    except (ViewError, RuntimeError) as error:
+        print(f"check_gds_lef: error: {error}")
+        return 1
+
+    tops = layout.top_cells()
+    if len(tops) != 1:
+        print(f"FAIL  {len(tops)} top cells in {arguments.gds}")
+        return 1
+    top = tops[0]
+    problems, checked, label_count = compare(layout, top, macro, names, outline_name)
 
     for problem in problems[:40]:
         print(f"FAIL  {problem}")

@@ -32,6 +32,19 @@ def content_hash(path):
     return digest.hexdigest()
 
 
+def renamed_hash(path, design, cell):
+    """Content hash of the routed netlist with its module named as the hand-off set names the cell."""
+    try:
+        text = Path(path).read_bytes()
+    except OSError as error:
+        raise CheckError(f"{path}: cannot read ({error})")
+    text, count = re.subn(rb"^(\s*module\s+)" + re.escape(design.encode()) + rb"\b", rb"\g<1>" + cell.encode(), text,
+                          count=1, flags=re.M)
+    if count != 1:
+        raise CheckError(f"{path}: no module {design}")
+    return hashlib.sha256(text).hexdigest()
+
+
 # gate-level verilog, flat, as the layout tool writes it
 
 VERILOG_TOKEN = re.compile(r"\s+|//[^\n]*|/\*.*?\*/|\\\S+|[A-Za-z_][A-Za-z0-9_$]*|\d+'[bdhoBDHO][0-9a-fA-FxXzZ_]+|\d+|[()\[\]:;,.{}=#]",
@@ -248,29 +261,32 @@ def main():
     parser.add_argument("--layout", required=True, help="the routed layout, DEF")
     parser.add_argument("--physical", required=True,
                         help="masters without a signal pin, which the netlist leaves out (physical.txt)")
+    parser.add_argument("--cell", help="cell name of the hand-off set, where it renames the routed design")
     arguments = parser.parse_args()
 
     failures = []
     try:
         delivered = Path(arguments.netlist)
         routed = Path(arguments.routed)
+        design, components, pins, def_nets = read_def(Path(arguments.layout))
+        cell = arguments.cell or design
         delivered_hash = content_hash(delivered)
-        routed_hash = content_hash(routed)
+        routed_hash = content_hash(routed) if cell == design else renamed_hash(routed, design, cell)
         print(f"content hash  {delivered_hash}  {delivered}")
-        print(f"              {routed_hash}  {routed}")
+        print(f"              {routed_hash}  {routed}" + ("" if cell == design else f", module renamed {cell}"))
         if delivered_hash != routed_hash:
             failures.append("content hash differs from the routed netlist")
 
         physical = set(Path(arguments.physical).read_text().split())
         top, ports, nets, instances = read_verilog(delivered)
-        design, components, pins, def_nets = read_def(Path(arguments.layout))
     except (CheckError, OSError) as error:
         print(f"check_handoff_netlist: error: {error}")
         print("FAIL")
         return 1
 
-    if top != design:
-        failures.append(f"module {top} against DEF design {design}")
+    if top != cell:
+        failures.append(f"module {top} against DEF design {design}" if cell == design else
+                        f"module {top} against the cell {cell} of the set")
 
     # instances, leaving out tap, fill and decap cells
     layout_instances = {name: master for name, master in components.items() if master not in physical}

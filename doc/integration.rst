@@ -387,3 +387,190 @@ The floorplan places every signal pin from the table ``flow/settings/pin_order.t
      - 0.624
 
 .. end of the generated pin order tables
+
+Eight-slot derivative
+---------------------
+
+The eight-slot derivative is release 1.1's block at ``SEED_SLOTS`` = 8 with 28 macros (Vertex selector specification, section Eight-slot derivative). It keeps the ports, clocks, modes, port budgets and pin edges of release 1.0, but its outline is larger and most pins sit elsewhere, so the chip top must treat it as another block. ``make s8-handoff`` writes its hand-off set into ``build/s8/handoff/`` with the files of section Hand-off views, and ``make s8-handoff-check`` loads that set in fresh sessions with the same checks as release 1.0's. The figures below come from layout R11 (record Eight-slot derivative: trial netlist and first full pass), its hand-off set and the sign-off runs S7 and S8 on it.
+
+Cell name
+~~~~~~~~~
+
+The derivative's set names its cell ``vertex_selector_s8`` in every view and file name, so that a chip top built for ``vertex_selector`` cannot load one of its views by mistake. Release 1.0's and 1.1's sets keep the name ``vertex_selector`` and are unchanged. The layout flow itself and the sign-off configuration of the derivative keep the routed design's name, and only the copies in the hand-off set are renamed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - File
+     - Where the name stands
+     - How it is written
+   * - layout
+     - ``vertex_selector_s8.gds``
+     - top structure
+     - the one structure name record of the merged layout is rewritten, every other record is copied
+   * - abstract
+     - ``vertex_selector_s8.lef``
+     - ``MACRO``, ``FOREIGN`` and ``END`` lines
+     - rewritten in the file that the router writes, which takes the routed design's name
+   * - timing views
+     - ``vertex_selector_s8_SS.lib``, ``vertex_selector_s8_FF.lib``
+     - library ``vertex_selector_s8_SS`` or ``_FF`` and its one cell
+     - written under the set's name by the router
+   * - netlist
+     - ``vertex_selector_s8.v``
+     - the one module
+     - module line rewritten, the rest copied
+   * - parasitics
+     - ``vertex_selector_s8.spef``
+     - ``*DESIGN``
+     - header line rewritten, the rest copied
+   * - constraints
+     - ``constraints/vertex_selector_s8_func.sdc``, ``vertex_selector_s8_shift.sdc``
+     - file name only
+     - the files set no ``current_design``
+
+``scripts/rename_cell.py`` does each rewrite, and stops unless it finds the old name exactly once where it belongs. The delivered netlist is held to the routed netlist by the content hash of the routed netlist with its module renamed.
+
+``make handoff-check`` of every configuration ends with ``check-handoff-identity`` (``scripts/check_handoff_identity.py``), which reads every view of a set and fails when they disagree. It compares the cell name of each view with the set's, the LEF size with the GDS boundary and extent, the area of each timing view with the cells of the netlist at the kit's areas and with the outline, and the signal pins by name in every view and by position between the LEF and the GDS labels and pin shapes. The timing view's area is the area of the block's cells, not of its outline, which is why it is compared with the netlist. ``make test-handoff-identity`` builds mixed sets from the two real sets and expects each to fail. It needs both routed layouts, so it runs in ``make signoff`` and not in CI.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Set
+     - Result
+   * - ``good``
+     - the derivative's set as delivered
+     - pass
+   * - ``lef_of_release``
+     - the derivative's set with release 1.0's LEF
+     - fail, macro and ``FOREIGN`` name ``vertex_selector``, boundary 399.816 x 101.520 um against a LEF of 350.838 x 92.880 um, 731 pins elsewhere
+   * - ``liberty_renamed_to_release``
+     - the derivative's set with its SS view renamed to ``vertex_selector_SS`` and ``vertex_selector``
+     - fail, library and cell name
+   * - ``gds_of_unrenamed_layout``
+     - release 1.0's set with the derivative's layout as the flow writes it, top cell ``vertex_selector``
+     - fail, boundary and 731 pins elsewhere, although every name agrees
+
+The whole acceptance check, run once on the set of ``lef_of_release``, failed in the pin order, GDS against LEF, LEF against netlist and timing views, view timing and identity checks, and passed only the constraint and netlist checks, which do not read the LEF.
+
+Software tells the blocks apart by ``CONFIG``, since both answer ``ID`` with 0x47464456. The register map is that of release 1.1 (section Release 1.1 and the Vertex selector interface, section Registers), and ``CONFIG`` reads 0x48 (eight seed slots, four fit engines), where release 1.0 and 1.1 read 0x25.
+
+Outline and pins
+~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.0
+     - Eight-slot derivative
+   * - outline (LEF ``SIZE``, GDS boundary)
+     - 350.838 x 92.880 um
+     - 399.816 x 101.520 um
+   * - die area
+     - 32,585.8 um2
+     - 40,589.3 um2
+   * - cell area in the timing views
+     - 20,278.184 um2
+     - 25,436.289 um2
+   * - signal pins, supply pins
+     - 771, 2
+     - 771, 2
+   * - instances and nets of the netlist
+     - 80,193 and 87,432
+     - 113,471 and 123,762
+
+The pins keep their edges, layers, pitches and order, and are placed from the derivative's own table ``flow/settings_s8/pin_order.tsv``. Its groups, with their first and last positions beside release 1.0's, are listed in the Floorplan document, section Eight-slot derivative, Pins. Only the 40 scan pins on M7 keep release 1.0's positions, and the other 731 signal pins have moved. ``make s8-handoff-check`` held the abstract to that table and found all 771 signal pins on their track, edge, layer and position, and the GDS carried a label and pin shape over each of the 773 LEF pins. The supply pins are the M9 straps as in release 1.0.
+
+Timing at the boundary
+~~~~~~~~~~~~~~~~~~~~~~
+
+The set made from R11 gave these figures in ``make s8-handoff-check`` (``build/s8/handoff_checks``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - func
+     - shift
+   * - worst setup slack at SS, flow's timing and delivered SDC
+     - 13.719 ps, 13.719 ps
+     - 4,498.919 ps, 4,498.919 ps
+   * - worst hold slack at FF, flow's timing and delivered SDC
+     - 6.332 ps, 6.332 ps
+     - 6.332 ps, 6.332 ps
+   * - largest difference of a port's worst slack, 670 setup and 667 hold
+     - 0.001 ps
+     - 0.001 ps
+   * - largest view difference from flat, SS
+     - 7.97 ps (setup of ``axi_wdata[4]``, view lower)
+     -
+   * - largest view difference from flat, FF
+     - 5.10 ps (setup of ``axi_wdata[4]``, view lower)
+     -
+
+The SS view comes within 0.03 ps of the 8 ps tolerance of ``check-timing-views``, and errs on the safe side. The views' hold slack was at most 6.5 ps above flat timing (``axi_wdata[4]`` at SS), and no output differed by more than 2.0 ps.
+
+Clocks
+~~~~~~
+
+The clock pins and the relation of ``clk_axi`` to ``clk_core`` are those of section Clocks. The insertion delays below are the mean arrival at the registers from the clock pin in the routed trees with extracted wires (``build/s8/pnr/9_final_clock.rpt``), and the chip's clock plan must balance the derivative's pins for them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - SS
+     - FF
+   * - ``clk_core`` insertion delay, mean (range), 15,600 registers
+     - 337.2 ps (323.5 to 374.9 ps)
+     - 203.4 ps (195.2 to 225.3 ps)
+   * - ``clk_core`` port registers, largest distance from the mean, 505 registers
+     - 7.4 ps
+     - 9.2 ps
+   * - ``clk_core`` SRAM clock pins, largest distance from the mean, 28 macros
+     - 41.7 ps
+     - 24.0 ps
+   * - ``clk_axi`` insertion delay, mean, and its port registers
+     - 342.6 ps, 2.1 ps
+     - 197.2 ps, 1.9 ps
+   * - ``clk_axi`` against ``clk_core``
+     - 5.4 ps later
+     - 6.2 ps earlier
+   * - ``clk_seed`` insertion delay, mean, and its port registers
+     - 97.1 ps, 1.1 ps
+     - 57.7 ps, 1.1 ps
+
+At both corners the port registers lie well within the clock report's limit for them, the smaller of 30 ps and 5% of the period.
+
+Power
+~~~~~
+
+The grid, the feed points and the rule of section Power apply. The derivative's bump sites are written from its own grid into ``signoff/power_sources_s8.toml``, 48 VDD and 42 VSS points. Static drop is analysed at SS with each of the 28 SRAMs at its full-access power, 22.4 mW in all (Floorplan document, section Eight-slot derivative, Power grid).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+     - Run
+   * - static drop, VDD
+     - 1.393% (8.78 mV)
+     - S7
+   * - static drop, VSS, the worst rail
+     - 1.690% (10.6 mV)
+     - S7, and 1.69% in S8
+   * - power at SS over the sustained traffic of the workload run
+     - 119.2 mW, of which the macros 83.2 mW
+     - S7, and 119.2 mW in S8
+
+The block's drop takes 68% of a 2.5% limit on VSS and 56% on VDD, where release 1.0 takes 1.50% on its worst rail. If the chip holds each rail to 2.5% from its bumps to the cells, at most 0.81% (5.1 mV) on VSS and 1.11% (7.0 mV) on VDD remain for the chip's own drop to the derivative's straps.
+
+The SRAM macros have typical timing views only, which serve both corners. The power and drop above are therefore estimates, as are the timing of paths that start or end at a macro and the insertion delay of the SRAM clock pins. The port figures of section Timing at the boundary do not rest on them, because every port is registered next to its pin.
+
+Scan
+~~~~
+
+The 20 chains keep their ports and clocks. The 18 ``clk_core`` chains hold 866 or 867 flops, the ``clk_seed`` chain 827 and the ``clk_axi`` chain 115, so a full load takes 867 shift cycles (Floorplan document, section Eight-slot derivative, Scan). ``make s8-scan-sim`` measures the length and polarity of every chain in the routed netlist.

@@ -220,3 +220,15 @@ handoff: $(PNR_DIR)/final.def $(PNR_DIR)/final.gds flow/handoff.tcl $(if $(hando
 	mkdir -p $(HANDOFF_DIR)/cell_list
 	cp $(foreach list,approved removed counts physical,$(PNR_CELL_LIST)/$(list).txt) $(HANDOFF_DIR)/cell_list/
 	ls -l $(HANDOFF_DIR) $(HANDOFF_DIR)/constraints $(HANDOFF_DIR)/cell_list
+
+# Hold cells of the routed layout by the endpoints they serve, in $(PNR_DIR)/hold_cells.rpt. It reads the
+# layout as it stands and never runs a stage. HOLD_REPORT_LAYOUT, HOLD_REPORT_SPEF (empty for wires
+# estimated from placement) and HOLD_REPORT_OUT in the environment point it at another database.
+HOLD_REPORT_THREADS ?= 2
+.PHONY: hold-report
+hold-report:
+	@test -n "$(PNR_RUN)" || { echo "hold report: PNR_RUN is not set, include the tools' make file first"; exit 1; }
+	@log=$$(mktemp); \
+	if env $(PNR_ENV) PNR_THREADS=$(HOLD_REPORT_THREADS) $(PNR_RUN) scripts/hold_cells.tcl > $$log 2>&1; then \
+	  sed -n '/^hold cells of/,$$p' $$log; rm -f $$log; \
+	else tail -20 $$log; rm -f $$log; echo "hold report failed"; exit 1; fi

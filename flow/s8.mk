@@ -166,3 +166,8 @@ bench-mutants-s8: $(S8_CASES)/.generated
 	cd $(S8_SOURCE) && $(BENCH_PYTHON) $(abspath scripts/bench_mutants.py) \
 	  $(abspath tests/cases/bench_mutants/mutations.txt) --out $(abspath $(S8_DIR))/bench_mutants \
 	  --verilator '$(BENCH_VERILATOR)' --period $(BENCH_PERIOD) --python $(BENCH_PYTHON)
+
+# hold cells of the derivative's routed layout, by the endpoints they serve
+.PHONY: s8-hold-report
+s8-hold-report:
+	$(S8_MAKE) hold-report

@@ -121,7 +121,7 @@ repair_timing -setup -setup_margin $setup_margin
 source flow/slvt_swap.tcl
 
 set before_hold [llength [$block getInsts]]
-repair_timing -hold -hold_margin $hold_margin
+if {$hold_repair_at_cts} { repair_timing -hold -hold_margin $hold_margin }
 set hold_cells [expr {[llength [$block getInsts]] - $before_hold}]
 detailed_placement
 global_connect

@@ -36,5 +36,6 @@ set balance_buffer BUFx4_ASAP7_75t_L
 set balance_step 20
 set balance_rounds 16
 
-# repair after the tree
+# repair after the tree; hold is repaired here, or only on the global routes of the next stage
 set hold_margin 5
+set hold_repair_at_cts 1

@@ -13,3 +13,6 @@ set pin_keepout_outside 0.012
 # of its neighbours' implant.
 set fill_cells {}
 foreach flavour {R L SL} { lappend fill_cells FILLER_ASAP7_75t_$flavour FILLERxp5_ASAP7_75t_$flavour }
+
+# hold repair on the global routes
+set route_hold_margin $hold_margin

@@ -218,13 +218,13 @@ Release 1.1 adds ``ACCEPT_VETO`` and ``VETOES`` to the signed-off release 1.0 as
      - none
      - none needed
      - VR-1; a directed bench case with the write performed at a decision's edge
-     - The ``axi`` run's write while an event is gathered passes, but it lets that event take either mask. The edge case is open: not yet run.
+     - The ``axi`` run's write while an event is gathered passes, but it lets that event take either mask. The edge case is open: not yet run. The eight-slot derivative's ``axi`` runs it (Vertex selector verification, section ACCEPT_VETO cases, run F10) with seven mask writes around a decision, and a decision seen at most two core cycles after the write's handshake must take the old mask. It passes. The two decisions that came two cycles after the handshake, loaded at the edge that performed the write, took the old mask, and the bench mutant that gives the word the new mask at that edge fails them both.
    * - VR-4
      - A write to a release 1.0 register never reaches an event whose rounds have started, since the pair selector takes its cuts in the first cycle of the rounds and the other registers act earlier. ``ACCEPT_VETO`` is read at the decision, so it also reaches an event in the fit. The interface calls this allowed by the free order between a write and an event being gathered, which does not cover an event past its gathering.
      - low
      - The interface states that the order between an ``ACCEPT_VETO`` write and any event not yet decided is free.
      - bench run ``axi`` with a write during an event's rounds
-     - open: not yet run
+     - open: not yet run. The eight-slot derivative's ``axi`` runs it (run F10) with four mask writes 100 and 130 cycles after an event's last track beat, with ``STATUS`` showing the fit busy after each response. It passes. Each of the four events took the new mask, and ``VETOES`` matched the decision words after every step. The bench mutant whose ``dec_vetoed`` takes the mask of the first round fails on ``VETOES``.
    * - VR-5
      - Mask bit 6 never clears ``accept``. An event decided with ``missing_seeds`` has no seeds and therefore no passing pair.
      - low
@@ -248,7 +248,7 @@ Release 1.1 adds ``ACCEPT_VETO`` and ``VETOES`` to the signed-off release 1.0 as
      - low
      - The interface states that a register write left unanswered by ``rst_axi_n`` may or may not have been performed, so the control system reads ``ACCEPT_VETO`` back.
      - bench run ``reset_axi`` (release 1.1); a case with a write to ``ACCEPT_VETO`` across ``rst_axi_n``
-     - ``reset_axi`` passes with nothing in flight. The case with a write in flight is open: not yet run.
+     - ``reset_axi`` passes with nothing in flight. The case with a write in flight is open: not yet run. The eight-slot derivative's ``reset_axi`` runs it (run F10) with four writes and ``axi_bready`` low, and passes. The write accepted before the reset and the one accepted at the second core edge after ``rst_axi_n`` fell read back the new mask, those accepted at the fourth and sixth edges the old one. Each read, offered in the first cycle after the reset, was answered OKAY, no write got a response, and the next event took the mask read back. The bench mutant whose write response outlives ``rst_axi_n`` fails.
    * - VR-9
      - ``rst_seed_n`` alone leaves both registers. The event that it marks with ``seed_error`` is vetoed under bit 5 and counted in ``VETOES``.
      - none

@@ -666,9 +666,9 @@ The capture and the functional paths in scan mode are not simulated. The simulat
 Eight-slot derivative
 ---------------------
 
-The eight-slot derivative (Vertex selector specification, section Eight-slot derivative) is verified with release 1.1's testbench and generator and ``s8/slots.patch`` on top, in the source copy that ``make s8-source`` writes under ``build/s8/src``. The patch sets the default of ``SEED_SLOTS`` to 8 in the RTL and of ``--seed-slots`` in the generator, and points the default of ``+cases`` at ``build/s8/src/tests/cases``. ``s8/bench_latency_clear.patch`` follows it and changes only the ``LATENCY_MAX`` clears that the generator writes into ``axi`` (section Coverage and mutants below). The runs keep their names, stimulus and checks, and their expected decisions come from the model at eight slots. ``s8/design.json`` gives sign-off the same eleven runs, and ``signoff/vertex_selector_s8.toml`` is the derivative's configuration.
+The eight-slot derivative (Vertex selector specification, section Eight-slot derivative) is verified with release 1.1's testbench and generator and ``s8/slots.patch`` on top, in the source copy that ``make s8-source`` writes under ``build/s8/src``. The patch sets the default of ``SEED_SLOTS`` to 8 in the RTL and of ``--seed-slots`` in the generator, and points the default of ``+cases`` at ``build/s8/src/tests/cases``. The other patches of ``s8/`` follow it in name order. ``s8/bench_accept_veto.patch`` adds three ``ACCEPT_VETO`` cases to ``axi`` and ``reset_axi`` and the testbench operations they need (section ACCEPT_VETO cases below), and ``s8/bench_latency_clear.patch`` changes only the ``LATENCY_MAX`` clears that the generator writes into ``axi`` (section Coverage and mutants below). Neither changes the RTL. The runs keep their names, stimulus and checks, and their expected decisions come from the model at eight slots. ``s8/design.json`` gives sign-off the same eleven runs, and ``signoff/vertex_selector_s8.toml`` is the derivative's configuration.
 
-Run F8 was made from the derivative's files of commit 8793bd2, before the second patch. Run F9 was made at commit 8f3fb2d with the second patch and the ``make bench-mutants-s8`` target added, and repeated the bench, sign-off's function groups and the list of ``make bench-mutants``.
+Run F8 was made from the derivative's files of commit 8793bd2, before the second patch. Run F9 was made at commit 8f3fb2d with the second patch and the ``make bench-mutants-s8`` target added, and repeated the bench, sign-off's function groups and the list of ``make bench-mutants``. Run F10 was made at commit 32bebf5 with ``s8/bench_accept_veto.patch``, the derivative's own bench-mutant list ``s8/bench_mutants.txt`` and its command in ``make bench-mutants-s8`` added, in the folder ``build/s8_bench``. It repeated the bench, both mutant lists and sign-off's function groups.
 
 .. list-table::
    :header-rows: 1
@@ -709,11 +709,27 @@ Run F8 was made from the derivative's files of commit 8793bd2, before the second
      - the same list on a copy without ``s8/bench_latency_clear.patch``
      - F9
      - 200 s, with the copy and cases
+   * - ``make bench-s8 S8_DIR=build/s8_bench``
+     - the eleven runs with the ``ACCEPT_VETO`` cases
+     - F10
+     - 91 s with the copy, cases and build, 4.7 s for the runs
+   * - ``make bench-mutants-s8 S8_DIR=build/s8_bench``
+     - the list of ``make bench-mutants``, then ``s8/bench_mutants.txt``
+     - F10
+     - 267 s
+   * - the same target with ``S8_PATCHES`` set to release 1.1's patches, ``s8/slots.patch`` and ``s8/bench_latency_clear.patch``, in ``build/s8_bench/before``
+     - both lists on a copy without ``s8/bench_accept_veto.patch``
+     - F10
+     - 155 s, on a copy made earlier from the same patches
+   * - the sign-off command with ``--out build/s8_bench/signoff_function``, after ``make s8-source`` and ``make s8-cases`` had refreshed ``build/s8/src``
+     - sign-off's function groups
+     - F10
+     - 507 s
 
 Bench
 ~~~~~
 
-Every run passes in F8 and in F9. The table gives F8's figures, and F9 gave the same for every run but ``axi``.
+Every run passes in F8, F9 and F10. The table gives F8's figures. F9 gave the same for every run but ``axi``, and F10 for every run but ``axi`` and ``reset_axi``.
 
 .. list-table::
    :header-rows: 1
@@ -744,14 +760,14 @@ Every run passes in F8 and in F9. The table gives F8's figures, and F9 gave the 
      - 1
      -
    * - ``reset_axi``
-     - 11,585
-     - 8
-     - 0
+     - 11,585, in F10 13,377
+     - 8, in F10 12
+     - 0, in F10 2
      -
    * - ``axi``
-     - 20,845, in F9 24,197
-     - 42, in F9 58
-     - 4
+     - 20,845, in F9 24,197, in F10 31,237
+     - 42, in F9 58, in F10 80
+     - 4, in F10 14
      - ``latency_cycles`` 180
    * - ``worst_latency``
      - 11,373
@@ -781,10 +797,132 @@ Every run passes in F8 and in F9. The table gives F8's figures, and F9 gave the 
 
 The worst latency inside the condition is 180 cycles against the bound of 192, and ``worst_latency`` gives 179. The 180 cycles are 28 above the 152 of release 1.1 at five slots, which is the difference between Tf = 100 and Tf = 72 in the Vertex selector specification, section Latency and throughput. The smallest spacing of successive L in ``workload`` was 102 cycles, or Tf + 2, and no decision there waited for the fit engines. The table write and read behind full track traffic in ``axi`` were answered 24 and 26 cycles after their handshakes, each with one cycle of ``trk_ready`` low, in both runs. F9's ``axi`` has eight more pairs of events, one for each added ``LATENCY_MAX`` clear.
 
+F10's vetoed decisions were counted from its logs, taking for each decision with a choice the word that came. The 4 given for ``axi`` in F8 is the generator's count of vetoed expected words, which counts every word of a choice. In F10 the first 58 decisions of ``axi``, those of F9's script, hold 3 vetoed decisions, and the generator's count for the whole run is 21.
+
+ACCEPT_VETO cases
+~~~~~~~~~~~~~~~~~
+
+Release 1.1's runs leave out three orders of ``ACCEPT_VETO`` that the Vertex selector interface states: a write performed at the edge that loads a decision (Design review, VR-3), a write while an event's fit rounds run (VR-4), and a write left unanswered by ``rst_axi_n`` (VR-8). ``s8/bench_accept_veto.patch`` adds a case for each, the first two at the end of ``axi`` and the third at the end of ``reset_axi``, so the derivative keeps its eleven runs. Every event in these cases has ``seed_overflow`` as its only flag and passes without a mask, so mask bit 1 alone decides whether it is vetoed. The generator writes the decision of the event that meets the write under the old and under the new mask, and the testbench keeps which of the two words came and judges it.
+
+The patch gives the testbench five script operations.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Operation
+     - Action
+   * - ``b_ready``
+     - sets ``axi_bready``. A B response is taken only while it is high.
+   * - ``write_noted``
+     - a write whose handshake and response cycles the testbench keeps
+   * - ``reset_write``
+     - an ``rst_axi_n`` pulse, with a write offered a given number of core cycles after the operation begins
+   * - ``read_either``
+     - a read that must return one of two values, and the testbench keeps which
+   * - ``check_choice``
+     - judges the word that a decision with a choice took, against the noted write or against the last ``read_either``
+
+An ``rst_axi_n`` pulse now also gives up an access accepted while the reset takes hold, and not only one open when it asserts.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 10 39 39
+
+   * - Case
+     - Run
+     - Stimulus
+     - Check
+   * - write during the rounds (VR-4)
+     - ``axi``
+     - four events, each with a mask write 100 or 130 core cycles after its last track beat, the mask going from 0 to 0x02 and back at each delay, and ``STATUS`` read after the write's response. The next event's tracks are held until that response.
+     - ``STATUS`` bit 5, fit busy, is set. The event may take either mask and the next event must take the new one. After each step ``VETOES`` and the other counters must equal the testbench's counts from the words.
+   * - write at the decision's edge (VR-3)
+     - ``axi``
+     - seven events, each with a mask write 174 to 178 core cycles after its last track beat and the event's start moved by one cycle, so that the decision comes from 4 core cycles after the write's handshake to 1 cycle before it. The mask alternates between 0 and 0x02, and the next event is held as in VR-4.
+     - A decision seen at most two core cycles after the handshake must take the old mask. Later decisions may take either, and the next event must take the new one. The counters are checked as in VR-4.
+   * - write across ``rst_axi_n`` (VR-8)
+     - ``reset_axi``
+     - four mask writes, the mask going from 0x0A to 0x21 or back, each with ``axi_bready`` low: one accepted about six core cycles before an ``rst_axi_n`` pulse, and three offered 0, 2 and 4 core cycles after the pulse's operation begins. ``axi_bready`` rises as the reset ends, and a read of ``ACCEPT_VETO`` is offered in the first cycle after it. An event with ``seed_overflow`` follows.
+     - No B response comes. The read is answered OKAY with the old or the new mask, ``CHI2_MAX`` and ``VETOES`` keep their values, and the event is decided with the mask that was read back.
+
+The rule of VR-3 needs no knowledge of the loader's timing. The testbench sees a decision one core cycle after the edge that loaded it, and the first core edge after the handshake is the earliest that can perform the write, since every input is registered at its pin. A decision seen two cycles after the handshake was therefore loaded at that edge or before it, and the interface's collision table gives it the old mask in either case. In the RTL the loader performs a register write at exactly that edge, so the two steps whose decision came two cycles after the handshake met the write in the decision's own cycle.
+
+Every step passed in F10.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Write
+     - Decision after the write's handshake
+     - Mask taken
+   * - VR-4
+     - 100 cycles after the last track beat, to 0x02 and to 0
+     - 77 cycles, 73 after the response
+     - new, in both steps
+   * - VR-4
+     - 130 cycles after the last track beat, to 0x02 and to 0
+     - 47 cycles, 43 after the response
+     - new, in both steps
+   * - VR-3
+     - 174 to 178 cycles after the last track beat
+     - 4 and 3 cycles
+     - new
+   * - VR-3
+     - the same
+     - 2 cycles (two steps), 1, 0 and -1 cycles
+     - old
+
+.. list-table::
+   :header-rows: 1
+
+   * - VR-8 write
+     - Handshake
+     - ``ACCEPT_VETO`` read back
+   * - 0x0A to 0x21
+     - before the reset, its response waiting for ``axi_bready``
+     - 0x21, new
+   * - 0x21 to 0x0A
+     - at the second core edge after ``rst_axi_n`` fell
+     - 0x0A, new
+   * - 0x0A to 0x21
+     - at the fourth
+     - 0x0A, old
+   * - 0x21 to 0x0A
+     - at the sixth
+     - 0x21, old
+
+In all eight steps of VR-3 and VR-4 the next event took the new mask, and in all four of VR-8 the event took the mask read back. No response came to any of the four writes. The VR-8 steps thus give both outcomes that the interface allows, a write performed with its response lost and a write not performed.
+
+Each case has a line in ``s8/bench_mutants.txt``, which ``make bench-mutants-s8`` runs after release 1.0's list. F10 caught all three, and the same target on a copy without the patch missed all three and failed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 8 46 12
+
+   * - Line of ``s8/bench_mutants.txt``
+     - Case
+     - Result in F10
+     - Without the patch
+   * - the decision word loaded at the edge of a mask write takes the new mask (``register_file.sv``)
+     - VR-3
+     - caught by ``axi``, ``op 522 (0x23 at 0x0000): decision 70 came 2 cycles after the handshake of the mask write with the new mask``
+     - ``axi`` passed
+   * - ``dec_vetoed`` takes the mask of the event's first round and the word that of its decision (``pair_selector.sv``)
+     - VR-4
+     - caught by ``axi``, ``op 423 (0x0b at 0x0040) read 0x00000004, expected 0x00000005 under mask 0xffffffff``
+     - ``axi`` passed
+   * - a write response waiting for ``axi_bready`` outlives ``rst_axi_n`` (``axi_lite_slave.sv``)
+     - VR-8
+     - caught by ``reset_axi``, ``B response 0x0 with no write open``
+     - ``reset_axi`` passed
+
+The first mutant failed exactly the two steps whose decision came two cycles after the handshake, the second the ``VETOES`` reads after the first and third steps of VR-4 and after the first step of VR-3, and the third the two steps in which the write had been performed. After a step that clears the mask, the second mutant counts a veto that the word does not show, which cancels the earlier difference, so its failures follow the steps that set the mask.
+
 Coverage and mutants
 ~~~~~~~~~~~~~~~~~~~~
 
-Both sign-off runs ended in ``SIGNOFF PARTIAL`` with all five groups passed. Their bench groups gave the figures of the table above.
+The three sign-off runs ended in ``SIGNOFF PARTIAL`` with all five groups passed. Their bench groups gave the figures of section Bench.
 
 .. list-table::
    :header-rows: 1
@@ -792,18 +930,25 @@ Both sign-off runs ended in ``SIGNOFF PARTIAL`` with all five groups passed. The
    * - Check
      - F8
      - F9
+     - F10
    * - lines
+     - 100% (881 of 881)
      - 100% (881 of 881)
      - 100% (881 of 881)
    * - branches
      - 99.7% (338 of 339)
      - 100% (339 of 339)
+     - 100% (339 of 339)
    * - mutants over all modules
      - 30 of 30 caught, one set aside as an address bit of a curvature table
+     - 30 of 30 caught, the same one set aside
      - 30 of 30 caught, the same one set aside
    * - mutants in control logic
      - 20 of 20 caught, one more proved equivalent
      - 20 of 20 caught, the same one proved equivalent
+     - 20 of 20 caught, the same one proved equivalent
+
+F10 drew the same 50 mutants as F9. The new cases add no line or branch to the count, since F9 already reached every one.
 
 The branch that F8 did not reach is the clear of ``LATENCY_MAX`` in the very cycle of a decision (``register_file.sv``, line 259). A clear reaches the core only in every other core cycle, since the AXI4-Lite slave runs on ``clk_axi``, and in these runs always in an odd one. The eight clears of ``axi`` step one cycle at a time, and the second event's start alternates by one cycle to move its decision between the two parities, but the seed clock's phase moves that decision by a cycle too. A probe outside the repository printed the core cycle of each clear. At eight slots the clears came 3, 2, 2 and 1 cycles before the decision and 1, 1, 2 and 4 cycles after it, so none met it. On release 1.0 at five slots two of them did. For the same reason, ``axi`` in F8 did not catch the first line of the ``make bench-mutants`` list, which keeps the larger of the old maximum and the decision's field in the clear's cycle.
 
@@ -836,12 +981,16 @@ F8 caught the last four lines with the same reports and missed the first. In F9 
    BENCH FAIL test=axi cycle 18761: op 321 (0x0b at 0x0034) read 0x000000b4, expected 0x00000000 or one of '{'haf}
    BENCH FAIL test=axi cycle 19601: op 337 (0x0b at 0x0034) read 0x000000b4, expected 0x00000000 or one of '{'haf}
 
+In F10 the five lines were caught again with the same reports, since the new cases come after the steps at which those runs fail.
+
 Survivor 23 at eight slots
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The draw at eight slots holds the same mutant under the same number, and ``reset_core`` catches it in F8 and again in F9::
 
    23,all,caught,test=reset_core,"../../var/cache/glassfish/build/s8/src/rtl/cone_gather.sv:514: u_cone_gather.pending_half stuck at 0 in 'if (last_queued && !fit_free) begin', in the logic of u_cone_gather.pending_half"
+
+In F10 sign-off named ``outside``, another of the four runs that fail with it.
 
 Sign-off names one run that failed. In F8 every run was then repeated on sign-off's mutant build with this mutant switched on (``+signoff_mutant=23``), and without it, where all eleven passed.
 
@@ -893,4 +1042,4 @@ The derivative's RTL passes in F8. No control output is unknown once its reset h
 Not run
 ~~~~~~~
 
-Run F8 left out gate-level simulation, equivalence and every check of a layout, and with them the scan shift simulation and the four-state run of a netlist. The bench was not run in the four-state simulator at eight slots, and ``make bench-wrong`` was not repeated on the derivative's cases. The four-state cases of ``tests/cases/four_state`` were not run on the derivative. Run F9 repeated only the bench, sign-off's function groups and the list of ``make bench-mutants``, so the four-state reset run and the repetition of every run with mutant 23 are F8's alone. ``four_state.py --replace`` compares a source's resolved path with the unresolved paths of the design description, so it cannot replace a file under ``build/``, which is a link.
+Run F8 left out gate-level simulation, equivalence and every check of a layout, and with them the scan shift simulation and the four-state run of a netlist. The bench was not run in the four-state simulator at eight slots, and ``make bench-wrong`` was not repeated on the derivative's cases. The four-state cases of ``tests/cases/four_state`` were not run on the derivative. Run F9 repeated only the bench, sign-off's function groups and the list of ``make bench-mutants``, so the four-state reset run and the repetition of every run with mutant 23 are F8's alone. Run F10 repeated the same and added the derivative's list. The ``ACCEPT_VETO`` cases were not run in the four-state simulator, and they are not in the benches of release 1.0 or 1.1. ``four_state.py --replace`` compares a source's resolved path with the unresolved paths of the design description, so it cannot replace a file under ``build/``, which is a link.

@@ -166,6 +166,9 @@ bench-mutants-s8: $(S8_CASES)/.generated
 	cd $(S8_SOURCE) && $(BENCH_PYTHON) $(abspath scripts/bench_mutants.py) \
 	  $(abspath tests/cases/bench_mutants/mutations.txt) --out $(abspath $(S8_DIR))/bench_mutants \
 	  --verilator '$(BENCH_VERILATOR)' --period $(BENCH_PERIOD) --python $(BENCH_PYTHON)
+	cd $(S8_SOURCE) && $(BENCH_PYTHON) $(abspath scripts/bench_mutants.py) \
+	  $(abspath s8/bench_mutants.txt) --out $(abspath $(S8_DIR))/bench_mutants_s8 \
+	  --verilator '$(BENCH_VERILATOR)' --period $(BENCH_PERIOD) --python $(BENCH_PYTHON)
 
 # hold cells of the derivative's routed layout, by the endpoints they serve
 .PHONY: s8-hold-report

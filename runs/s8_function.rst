@@ -221,3 +221,164 @@ From its report, the line, branch and mutant items::
 Mutant 23 in ``mutants/mutants.csv``::
 
    23,all,caught,test=reset_core,"../../var/cache/glassfish/build/s8/src/rtl/cone_gather.sv:514: u_cone_gather.pending_half stuck at 0 in 'if (last_queued && !fit_free) begin', in the logic of u_cone_gather.pending_half"
+
+Run F10
+-------
+
+Run F10 adds the three ``ACCEPT_VETO`` cases of ``s8/bench_accept_veto.patch`` to ``axi`` and ``reset_axi``, and repeats the bench, both bench-mutant lists and sign-off's function groups. It was made on 2026-12-23 from about 04:11 UTC at commit 32bebf5, with that patch, the list ``s8/bench_mutants.txt`` and its command in the ``bench-mutants-s8`` target added. The bench and mutant outputs went to ``build/s8_bench``. The sign-off command read the source copy ``build/s8/src``, which ``make s8-source`` and ``make s8-cases`` had refreshed with the patch just before, and wrote to ``build/s8_bench/signoff_function``.
+
+Commands
+~~~~~~~~
+
+::
+
+   make bench-s8 S8_DIR=build/s8_bench
+   make bench-mutants-s8 S8_DIR=build/s8_bench
+   make s8-source
+   make s8-cases
+   signoff run signoff/vertex_selector_s8.toml --only lock,design,bench,coverage,mutants \
+     --out build/s8_bench/signoff_function -j 4
+   make bench-mutants-s8 S8_DIR=build/s8_bench/before \
+     S8_PATCHES="eco/bench.patch eco/rtl.patch s8/slots.patch s8/bench_latency_clear.patch"
+
+``make s8-source`` and ``make s8-cases`` rewrote only ``build/s8/src`` and the cases' log ``build/s8/cases.log``. The checksums of its RTL equalled those in ``build/s8/rtl.sha256``, which kept its time of 00:54:58, so synthesis was not due. The last command runs both lists on a source copy without the new patch, in a folder of its own. An earlier call of the target had made that copy and its cases from the same four patches, before the new patch was added to ``s8/``, so this call found them up to date.
+
+Figures
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - bench runs passed
+     - 11 of 11
+   * - ``axi`` core cycles and decisions
+     - 31,237 and 80
+   * - ``reset_axi`` core cycles and decisions
+     - 13,377 and 12
+   * - mask writes noted in ``axi``
+     - 11, 4 during the rounds and 7 around a decision
+   * - decisions two cycles after a write's handshake
+     - 2, both with the old mask
+   * - writes across ``rst_axi_n`` in ``reset_axi``
+     - 4, 2 read back new and 2 old, none answered
+   * - ``cycles_per_event`` (``workload``)
+     - 112.00
+   * - ``latency_cycles``, worst inside the condition
+     - 180, against 192
+   * - ``latency_cycles`` of ``worst_latency``
+     - 179
+   * - ``latency_outside_cycles`` (``outside``)
+     - 270
+   * - line and branch coverage
+     - 100% (881 of 881) and 100% (339 of 339)
+   * - mutants caught, all and control
+     - 30 of 30 and 20 of 20
+   * - ``make bench-mutants-s8`` lists
+     - 5 of 5 and 3 of 3 caught
+   * - the same lists without the patch
+     - 5 of 5 and 0 of 3 caught, the target failed
+   * - time of ``make bench-s8``
+     - 91 s, with the copy, cases and build
+   * - time of ``make bench-mutants-s8``
+     - 267 s, and 155 s without the patch
+   * - time of the sign-off command
+     - 507 s
+
+Output
+~~~~~~
+
+``make bench-s8`` printed::
+
+   workload       BENCH PASS    286 ms  FIGURE latency_cycles 180 FIGURE cycles_per_event 112.00
+   random         BENCH PASS    956 ms  FIGURE latency_cycles 180
+   reset_core     BENCH PASS    254 ms
+   reset_seed     BENCH PASS    253 ms
+   reset_axi      BENCH PASS    228 ms
+   axi            BENCH PASS    827 ms  FIGURE latency_cycles 180
+   worst_latency  BENCH PASS    322 ms  FIGURE latency_cycles 179
+   far_vertex     BENCH PASS    368 ms  FIGURE latency_cycles 180
+   outside        BENCH PASS    367 ms  FIGURE latency_outside_cycles 270
+   pairing        BENCH PASS    405 ms
+   keep_format    BENCH PASS    403 ms  FIGURE latency_cycles 180
+
+The ``axi`` log judged the eleven noted writes, the first four during the rounds and the other seven around a decision::
+
+   op 417 (0x23 at 0x0000): decision 58 with the new mask, 77 cycles after the write's handshake and 73 after its response
+   op 435 (0x23 at 0x0000): decision 60 with the new mask, 77 cycles after the write's handshake and 73 after its response
+   op 453 (0x23 at 0x0000): decision 62 with the new mask, 47 cycles after the write's handshake and 43 after its response
+   op 471 (0x23 at 0x0000): decision 64 with the new mask, 47 cycles after the write's handshake and 43 after its response
+   op 488 (0x23 at 0x0000): decision 66 with the new mask, 4 cycles after the write's handshake and 0 after its response
+   op 505 (0x23 at 0x0000): decision 68 with the new mask, 3 cycles after the write's handshake and -1 after its response
+   op 522 (0x23 at 0x0000): decision 70 with the old mask, 2 cycles after the write's handshake and -2 after its response
+   op 539 (0x23 at 0x0000): decision 72 with the old mask, 2 cycles after the write's handshake and -2 after its response
+   op 556 (0x23 at 0x0000): decision 74 with the old mask, 1 cycles after the write's handshake and -3 after its response
+   op 573 (0x23 at 0x0000): decision 76 with the old mask, 0 cycles after the write's handshake and -4 after its response
+   op 590 (0x23 at 0x0000): decision 78 with the old mask, -1 cycles after the write's handshake and -5 after its response
+   run test=axi: 80 decisions, 104 of 104 expected entries used, 5120 track beats, 668 seed beats, 31237 cycles
+
+and the ``reset_axi`` log gave the four writes across ``rst_axi_n``, the first accepted before the reset::
+
+   rst_axi_n asserted in cycle 11201 with 512 track and 64 seed beats accepted
+   op 51 (0x22 at 0x003c) read 0x00000021, the new value, accepted in cycle 11225
+   rst_axi_n asserted in cycle 11647 with 576 track and 73 seed beats accepted
+   op 68 (0x21 at 0x003c) accepted in cycle 11649
+   op 70 (0x22 at 0x003c) read 0x0000000a, the new value, accepted in cycle 11671
+   rst_axi_n asserted in cycle 12093 with 640 track and 82 seed beats accepted
+   op 87 (0x21 at 0x003c) accepted in cycle 12097
+   op 89 (0x22 at 0x003c) read 0x0000000a, the old value, accepted in cycle 12117
+   rst_axi_n asserted in cycle 12539 with 704 track and 91 seed beats accepted
+   op 106 (0x21 at 0x003c) accepted in cycle 12545
+   op 108 (0x22 at 0x003c) read 0x00000021, the old value, accepted in cycle 12563
+   run test=reset_axi: 12 decisions, 16 of 16 expected entries used, 768 track beats, 100 seed beats, 13377 cycles
+
+``make bench-mutants-s8`` printed the five lines of release 1.0's list as in F9, then::
+
+   caught     0 rtl/register_file.sv: axi: BENCH FAIL test=axi cycle 28174: op 522 (0x23 at 0x0000): decision 70 came 2 cycles after the handshake of the mask write with the new mask
+   caught     1 rtl/pair_selector.sv: axi: BENCH FAIL test=axi cycle 24381: op 423 (0x0b at 0x0040) read 0x00000004, expected 0x00000005 under mask 0xffffffff
+   caught     2 rtl/axi_lite_slave.sv: reset_axi: BENCH FAIL test=reset_axi cycle 11219: B response 0x0 with no write open
+   3 caught, 0 not caught
+
+Their logs failed at::
+
+   BENCH FAIL test=axi cycle 28174: op 522 (0x23 at 0x0000): decision 70 came 2 cycles after the handshake of the mask write with the new mask
+   BENCH FAIL test=axi cycle 28814: op 539 (0x23 at 0x0000): decision 72 came 2 cycles after the handshake of the mask write with the new mask
+
+   BENCH FAIL test=axi cycle 24381: op 423 (0x0b at 0x0040) read 0x00000004, expected 0x00000005 under mask 0xffffffff
+   BENCH FAIL test=axi cycle 25661: op 459 (0x0b at 0x0040) read 0x00000006, expected 0x00000007 under mask 0xffffffff
+   BENCH FAIL test=axi cycle 26941: op 494 (0x0b at 0x0040) read 0x00000008, expected 0x00000009 under mask 0xffffffff
+
+   BENCH FAIL test=reset_axi cycle 11219: B response 0x0 with no write open
+   BENCH FAIL test=reset_axi cycle 11665: B response 0x0 with no write open
+
+Without the patch the same target caught release 1.0's five lines again and ended with::
+
+   NOT CAUGHT 0 rtl/register_file.sv: axi passed
+   NOT CAUGHT 1 rtl/pair_selector.sv: axi passed
+   NOT CAUGHT 2 rtl/axi_lite_slave.sv: reset_axi passed
+   0 caught, 3 not caught
+   make: *** [flow/s8.mk:167: bench-mutants-s8] Error 1
+
+The sign-off command printed::
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  design       14 of 14 items passed, 30 s
+   PASS  bench        16 of 16 items passed, 73 s
+   PASS  coverage     3 of 3 items passed, 74 s
+           note: 2 points in constant functions, or in code that constants switch off, are not counted
+   PASS  mutants      2 of 2 items passed, 505 s
+           note: all: set aside by rule, without proof, and redrawn: 14. Each changes only a RAM's idle pins, unused reads or order of words, or scan mode
+   figures: bench_latency_cycles=180 bench_cycles_per_event=112 bench_latency_outside_cycles=270
+   SIGNOFF PARTIAL vertex_selector_s8 (not signed off): 5 passed; not run: gatesim, size, equiv, rtl, structure, crossings, frozen, placement, macros, grid, routing, antenna, power, ir, drc, lvs, corners, parasitics, slack, clocks, electrical, sdc, constrained, exceptions, rebuilt, levels, goals, faults, record
+
+From its report, the line, branch and mutant items::
+
+   lines: 100 % (at least 90), 881 of 881 covered
+   branches: 100 % (at least 90), 339 of 339 covered
+   all: 100 % (at least 85), 30 of 30 caught (0 others proved equivalent, 1 set aside)
+   control: 100 % (at least 70), 20 of 20 caught (1 others proved equivalent)
+
+Mutant 23 in ``mutants/mutants.csv``::
+
+   23,all,caught,test=outside,"../../var/cache/glassfish/build/s8/src/rtl/cone_gather.sv:514: u_cone_gather.pending_half stuck at 0 in 'if (last_queued && !fit_free) begin', in the logic of u_cone_gather.pending_half"

@@ -3,6 +3,3 @@ source flow/settings/cts.tcl
 # The bundle memories of slots 0 and 1 and the track buffer's bank 0 hang on leaves deep in the third
 # tap's tree, 37 ps after the clock's mean at SS.
 set macro_gate_target clock
-
-# Hold repaired on placement estimates left cells that the routed wires did not need.
-set hold_repair_at_cts 0

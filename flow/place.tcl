@@ -1,6 +1,51 @@
 source flow/settings/common.tcl
 source [settings_file place.tcl]
 set_thread_count $threads
+
+# An input whose loads lie farther from its pin than input_buffer_distance gets a buffer beside the
+# pin, and repair keeps the short net between them. A timing view lumps the net at a pin into one
+# capacitance, which cannot stand for a long wire.
+proc buffer_far_inputs {} {
+  set block [ord::get_db_block]
+  set units [$block getDbUnitsPerMicron]
+  set limit [expr {$::input_buffer_distance * $units}]
+  set master [[ord::get_db] findMaster $::input_buffer]
+  if {$master eq "NULL"} { error "no LEF view of $::input_buffer" }
+  set core [$block getCoreArea]
+  set clock_ports {}
+  foreach clock [all_clocks] {
+    foreach pin [get_property $clock sources] { lappend clock_ports [get_full_name $pin] }
+  }
+  set count 0
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {[$bterm getIoType] ne "INPUT" || [$bterm getName] in $clock_ports || $net eq "NULL"} continue
+    set loads [$net getITerms]
+    if {![llength $loads]} continue
+    lassign [$bterm getFirstPinLocation] - pin_x pin_y
+    set far 0
+    foreach iterm $loads {
+      lassign [$iterm getAvgXY] - x y
+      if {abs($x - $pin_x) + abs($y - $pin_y) > $limit} { set far 1 }
+    }
+    if {!$far} continue
+    set inst [odb::dbInst_create $block $master input_pin_$count]
+    set x [expr {min(max($pin_x, [$core xMin]), [$core xMax] - [$master getWidth])}]
+    set y [expr {min(max($pin_y, [$core yMin]), [$core yMax] - [$master getHeight])}]
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    set load_net [odb::dbNet_create $block input_pin_${count}_net]
+    foreach iterm $loads {
+      $iterm disconnect
+      $iterm connect $load_net
+    }
+    [$inst findITerm A] connect $net
+    [$inst findITerm Y] connect $load_net
+    $net setDoNotTouch 1
+    incr count
+  }
+  puts "place: $count inputs buffered at their pins"
+}
 set step $::env(PNR_PLACE_STEP)
 
 read_views
@@ -27,6 +72,7 @@ if {$step eq "global"} {
 
   # Every port that switches gets its own buffer, even where its register sits right at the pin.
   buffer_ports -inputs -outputs
+  if {$input_buffer_distance > 0} { buffer_far_inputs }
   repair_design
   set_case_analysis $scan_enable_value [get_ports $scan_enable]
   detailed_placement

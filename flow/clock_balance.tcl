@@ -133,18 +133,17 @@ foreach gate $macro_gates {
 detailed_placement
 estimate_parasitics -placement
 
-# The gate takes the input among those given, and the size, that bring the SRAM closest to the targets
-# at both corners.
-proc place_gate_input {gate sram_pin inputs targets} {
-  set input_pin [$gate findITerm CLK]
+# A clock cell takes the input among those given, and the size, that bring the mean of the pins below
+# it closest to the targets at both corners.
+proc place_clock_input {cell input_pin pins masters inputs targets} {
   set best ""
   foreach input $inputs {
     $input_pin disconnect
     $input_pin connect $input
     estimate_parasitics -placement
-    foreach master $::macro_gate_masters {
-      $gate swapMaster [approved_master $master]
-      set gap [corner_gap [list $sram_pin] $targets]
+    foreach master $masters {
+      $cell swapMaster [approved_master $master]
+      set gap [corner_gap $pins $targets]
       if {$best eq "" || $gap < $best_gap} {
         set best [list $input $master]
         set best_gap $gap
@@ -154,8 +153,11 @@ proc place_gate_input {gate sram_pin inputs targets} {
   lassign $best input master
   $input_pin disconnect
   $input_pin connect $input
-  $gate swapMaster [approved_master $master]
+  $cell swapMaster [approved_master $master]
   return [list $input $master $best_gap]
+}
+proc place_gate_input {gate sram_pin inputs targets} {
+  place_clock_input $gate [$gate findITerm CLK] [list $sram_pin] $::macro_gate_masters $inputs $targets
 }
 
 # First the leaf's registers are the target, with the input from the leaf's parent or the level above.
@@ -180,29 +182,159 @@ foreach net $tap_nets {
   pad_to [dict get $tap_registers [$net getName]] [dict get $means $latest] [input_pin $tap] [$net getName] $tap
 }
 
-# A leaf deep in a tap's tree can end 30 ps or more after the clock's mean, and its SRAMs with it. Where
-# the settings ask for it, each gate then takes the clock's mean as its target, with any net between its
-# input and its tap as the input.
-if {$macro_gate_target eq "clock"} {
-  detailed_placement
-  estimate_parasitics -placement
-  set tap_names [lmap net $tap_nets { $net getName }]
-  set clock_means [corner_means [concat {*}[dict values $tap_registers]]]
-  foreach entry $macro_entries {
-    lassign $entry gate sram_pin
-    set net [[$gate findITerm CLK] getNet]
-    set inputs [list $net]
-    while {[$net getName] ni $tap_names} {
-      set upper [[$net getFirstOutput] getInst]
-      if {![tree_cell $upper]} break
-      set net [[$upper findITerm A] getNet]
-      lappend inputs $net
+# the nets of the tree below a net, through tree buffers only
+proc tree_nets {net} {
+  set nets {}
+  set pending [list $net]
+  while {[llength $pending]} {
+    set pending [lassign $pending net]
+    lappend nets $net
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal] && [tree_cell [$iterm getInst]]} { lappend pending [[[$iterm getInst] findITerm Y] getNet] }
     }
-    lassign [place_gate_input $gate $sram_pin $inputs $clock_means] input master gap
-    puts [format "cts: %s %s from %s, %.1f ps from the clock's mean" [$gate getName] $master [$input getName] $gap]
   }
+  return $nets
+}
+
+# the nets between a clock cell's input and its tap
+proc upper_inputs {net} {
+  set inputs [list $net]
+  while {[$net getName] ni $::tap_names} {
+    set upper [[$net getFirstOutput] getInst]
+    if {![tree_cell $upper]} break
+    set net [[$upper findITerm A] getNet]
+    lappend inputs $net
+  }
+  return $inputs
+}
+
+# the free nets of the tree whose drivers lie nearest a point, within macro_gate_reach, leaving out a
+# cell's own subtree
+proc near_inputs {x y free own} {
+  set reach [expr {$::macro_gate_reach * [$::block getDbUnitsPerMicron]}]
+  set near {}
+  foreach net $free {
+    if {$net in $own} continue
+    lassign [[[$net getFirstOutput] getInst] getLocation] net_x net_y
+    set distance [expr {abs($net_x - $x) + abs($net_y - $y)}]
+    if {$distance <= $reach} { lappend near [list $net $distance] }
+  }
+  lmap entry [lrange [lsort -integer -index 1 $near] 0 [expr {$::macro_gate_candidates - 1}]] { lindex $entry 0 }
+}
+
+# A leaf deep in a tap's tree can end 30 ps or more after the clock's mean, and the SRAMs and port
+# registers below it with it. Where the settings ask for it, their clock cells move once the taps are
+# balanced, the port registers' first, so that the SRAM gates see the final loads.
+set tap_names [lmap net $tap_nets { $net getName }]
+if {$macro_gate_target eq "clock" || $port_leaf_limit > 0} {
   detailed_placement
   estimate_parasitics -placement
+  set clock_means [corner_means [concat {*}[dict values $tap_registers]]]
+  set free_nets [concat {*}[lmap net $tap_nets { lrange [tree_nets $net] 1 end }]]
+}
+
+# Registers on port paths count their budgets from the clock's mean. Where the settings give a limit,
+# the clock cell above each group of them that lies farther from the mean moves as the SRAM gates do:
+# the leaf's buffer where it hangs on the free tree, else the clock gate above it.
+if {$port_leaf_limit > 0} {
+  set port_pins {}
+  foreach end [find_timing_paths -from [all_inputs] -group_path_count 100000 -endpoint_path_count 1] {
+    if {[get_property $end startpoint_clock] eq ""} continue
+    set pin [get_property $end endpoint_clock_pin]
+    if {$pin ne "" && ![$pin is_top_level_port]} { dict set port_pins [get_full_name $pin] 1 }
+  }
+  foreach end [find_timing_paths -to [all_outputs] -group_path_count 100000 -endpoint_path_count 1] {
+    set pin [get_property $end startpoint]
+    if {[$pin is_top_level_port]} continue
+    if {![get_property $pin is_register_clock]} {
+      set pin [lindex [get_pins -of_objects [$pin instance] -filter "is_register_clock"] 0]
+    }
+    dict set port_pins [get_full_name $pin] 1
+  }
+  proc clock_input {cell} { expr {[clock_gate $cell] ? [$cell findITerm CLK] : [$cell findITerm A]} }
+  set stops [concat $tap_names [lmap net $free_nets { $net getName }]]
+  set movers {}
+  foreach leaf $leaves {
+    set cell [[$leaf getFirstOutput] getInst]
+    while {[[[clock_input $cell] getNet] getName] ni $stops} {
+      set driver [[[clock_input $cell] getNet] getFirstOutput]
+      if {$driver eq "NULL"} { error "clock leaf [$leaf getName] has no free net above it" }
+      set cell [$driver getInst]
+    }
+    if {$cell ni $movers} { lappend movers $cell }
+  }
+  set moved 0
+  foreach cell $movers {
+    set output [[$cell getFirstOutput] getNet]
+    set pins [lmap iterm [lindex [walk_tree $output] 0] {
+      if {![dict exists $port_pins [get_full_name [sta::db_to_sta_pin $iterm]]]} continue
+      set iterm
+    }]
+    if {![llength $pins] || [corner_gap $pins $clock_means] <= $port_leaf_limit} continue
+    set input_pin [clock_input $cell]
+    set masters [expr {[clock_gate $cell] ? [list [[$cell getMaster] getName]] : $clock_buffers}]
+    lassign [$cell getLocation] x y
+    set inputs [concat [upper_inputs [$input_pin getNet]] [near_inputs $x $y $free_nets [tree_nets $output]]]
+    lassign [place_clock_input $cell $input_pin $pins $masters $inputs $clock_means] input master gap
+    puts [format "cts: %s (%d port registers) %s from %s, %.1f ps from the clock's mean" [$cell getName] [llength $pins] $master [$input getName] $gap]
+    incr moved
+  }
+  puts "cts: $moved clock cells moved for port registers"
+  detailed_placement
+  estimate_parasitics -placement
+}
+
+# Each SRAM gate then takes the clock's mean as its target, with any net between its input and its tap
+# as the input. One still farther than macro_gate_close from it tries the nearest free nets of the
+# tree, and then a pad buffer in front of it from each of those inputs. A second sweep repeats this for
+# the gates that later moves have pushed off again.
+set pad_count 0
+proc pad_gate_input {gate sram_pin inputs targets} {
+  set input_pin [$gate findITerm CLK]
+  set before [list [$input_pin getNet] [corner_gap [list $sram_pin] $targets]]
+  lassign [$gate getLocation] x y
+  set pad [clock_buffer sram_clock_pad_$::pad_count $::balance_buffer $x $y [lindex $inputs 0]]
+  $input_pin disconnect
+  $input_pin connect [[$pad findITerm Y] getNet]
+  lassign [place_clock_input $pad [$pad findITerm A] [list $sram_pin] $::clock_buffers $inputs $targets] input master gap
+  if {$gap < [lindex $before 1]} {
+    incr ::pad_count
+    return [list "[$pad getName] on [$input getName]" $master $gap]
+  }
+  set net [[$pad findITerm Y] getNet]
+  $input_pin disconnect
+  $input_pin connect [lindex $before 0]
+  odb::dbInst_destroy $pad
+  odb::dbNet_destroy $net
+  estimate_parasitics -placement
+  return [list [[lindex $before 0] getName] [[$gate getMaster] getName] [lindex $before 1]]
+}
+if {$macro_gate_target eq "clock"} {
+  set clock_means [corner_means [concat {*}[dict values $tap_registers]]]
+  foreach sweep {1 2} {
+    foreach entry $macro_entries {
+      lassign $entry gate sram_pin
+      set driver [[[$gate findITerm CLK] getNet] getFirstOutput]
+      if {$sweep == 2 && ([corner_gap [list $sram_pin] $clock_means] <= $macro_gate_close
+                          || [string match sram_clock_pad_* [[$driver getInst] getName]])} continue
+      set upper [upper_inputs [[$gate findITerm CLK] getNet]]
+      lassign [place_gate_input $gate $sram_pin $upper $clock_means] input master gap
+      if {$gap > $macro_gate_close} {
+        lassign [$sram_pin getAvgXY] - x y
+        set near [near_inputs $x $y $free_nets {}]
+        lassign [place_gate_input $gate $sram_pin [concat [list $input] $near] $clock_means] input master gap
+        set input [$input getName]
+        if {$gap > $macro_gate_close} {
+          lassign [pad_gate_input $gate $sram_pin [lsort -unique [concat $upper $near]] $clock_means] input master gap
+        }
+      } else {
+        set input [$input getName]
+      }
+      puts [format "cts: sweep %d, %s %s from %s, %.1f ps from the clock's mean" $sweep [$gate getName] $master $input $gap]
+    }
+    detailed_placement
+    estimate_parasitics -placement
+  }
 }
 
 # clk_axi is padded at its root to clk_core's mean arrival.

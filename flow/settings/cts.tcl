@@ -11,8 +11,17 @@ set sram_clock_pins {clk rclk wclk}
 set macro_gate_masters {ICGx4_ASAP7_75t_L ICGx5_ASAP7_75t_L ICGx4DC_ASAP7_75t_L ICGx5p33DC_ASAP7_75t_L
                         ICGx6p67DC_ASAP7_75t_L ICGx8DC_ASAP7_75t_L}
 
-# target of each SRAM clock gate: its leaf's registers, or at the end the mean of all the clock's registers
+# Target of each SRAM clock gate: its leaf's registers, or at the end the mean of all the clock's
+# registers. A gate still farther than macro_gate_close ps from it then tries the nearest nets of the
+# tree, up to macro_gate_candidates within macro_gate_reach um of the SRAM's pin.
 set macro_gate_target leaf
+set macro_gate_close 8.0
+set macro_gate_candidates 8
+set macro_gate_reach 40
+
+# Largest distance in ps of a group of port registers from the clock's mean before their clock cell moves
+# (0: none move).
+set port_leaf_limit 0
 
 # Clock wires are estimated on M5, which the tree mostly uses, in place of the platform's mean of all layers.
 set clock_wire_layer M5

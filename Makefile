@@ -67,14 +67,14 @@ for check in $(3); do \
 done
 endef
 
-# The eight-slot derivative is not yet closed: its run may end OPEN, with every miss in signoff/pending.
-signoff: all eco eco-handoff eco-cases s8 s8-cases s8-handoff
+# The derivative's crossbar and hold reports come from the layout that its sign-off reads.
+signoff: all eco eco-handoff eco-cases s8 s8-cases s8-handoff s8-crossbar-report s8-hold-report
 	@mkdir -p $(SIGNOFF_OUT)/checks
 	@status=0; summary=$(SIGNOFF_OUT)/summary.txt; start=$$(date +%s); \
 	printf 'sign-off of commit %s, %s\n' "$$(git rev-parse --short HEAD 2>/dev/null || echo unknown)" "$$(date -u '+%Y-%m-%d %H:%M UTC')" > $$summary; \
 	$(call signoff_release,$(SIGNOFF_CONFIG),full,$(SIGNOFF_CHECKS)); \
 	$(call signoff_release,$(SIGNOFF_ECO_CONFIG),eco1,$(ECO_CHECKS)); \
-	$(call signoff_release,$(S8_CONFIG),s8,$(S8_CHECKS),"SIGNOFF PASS"|"SIGNOFF OPEN"); \
+	$(call signoff_release,$(S8_CONFIG),s8,$(S8_CHECKS)); \
 	printf 'checks took %d s\n' $$(( $$(date +%s) - start )) >> $$summary; \
 	echo; cat $$summary; exit $$status
 

@@ -84,6 +84,7 @@ s8-route: s8-synth
 	$(S8_MAKE) pnr-final
 
 s8-picture: s8-route
+	$(S8_MAKE) $(S8_PNR)/6_place.png
 	convert $(S8_PNR)/6_place.png -resize 1000x -colors 32 runs/s8_placed.png
 	convert $(S8_PNR)/final_cells.png -resize 1000x -colors 32 runs/s8_routed.png
 

@@ -317,8 +317,8 @@ The eight-slot derivative (``vertex_selector_s8``, 28 macros) was reviewed in th
      - The crossbar read across the centre. The 32x46 view gives a read of 218 ps at every load and corner, 239.8 ps with the SRAM derate of 10%, where the floorplan derates 240 ps a second time to 264 ps. After the 26 ps uncertainty 603.7 ps remain of the 869.5 ps cycle, not 580 ps. The select (AO222 and OR3, 165.6 ps at SS in the trial) and the scan flop's setup (23.7 ps) leave 414.4 ps for the wire and the clock skew. A repeated wire on M4 to M6 at SS costs about 0.70 to 0.75 ps/um with BUFx8 or BUFx12 every 135 to 160 um, and 0.96 ps/um with BUFx4 every 170 um, with the 5% derate. The estimate takes each stage's delay from the kit's SS buffer tables and a distributed RC wire with the platform's mean M4 to M6 figures of 17.2 ohm and 0.179 fF per um, so 205 um would cost 143 to 196 ps. In the trial the crossbar registers gather at x 236 to 255 um (the median of each engine's port), 125 to 145 um east of the channel of slots 0 and 1, and each bit of those slots feeds a register of all four engines. Repair leaves all 368 read nets unbuffered, since the view's delay does not grow with its load. The longest is 238.9 um (slot 0, bit 13). The worst path, slot 0 bit 4 to ``engine_entry_a[4]``, runs 204.8 um with 101.5 um of it on M2 and M3, takes 252.1 ps on its wire and meets by +67.1 ps after 87.9 ps of clock skew (S8-8). The crossbar's worst path showed +295.1 ps at placement with ideal clocks and estimated wires, so the bound of -43 ps at placement cannot judge it.
      - risk
      - The floorplan takes 240 ps for the read and 603.7 ps for the rest, and judges the crossbar on routed timing at SS instead of at placement. Where margin is needed, the derivative's settings buffer the read nets of slots 0 to 3 (worth about 55 to 110 ps on the worst) or balance slots 0 and 1 as in S8-8.
-     - OpenSTA on the routed layout at SS and FF; ``make s8-check-route``
-     - This review's run on the routed trial layout gives +67.1 ps of setup at SS and +167.1 ps of hold at FF. The sign-off run on it finds the same path worst at TT (+179.8 ps) and FF (+225.7 ps), where the read keeps its typical delay, and passes. The floorplan's text now takes 240 ps for the read and judges the crossbar on routed timing at SS. No read net is buffered yet; that margin is left for the derivative's closure.
+     - OpenSTA on the routed layout at SS and FF; ``make s8-check-route``; ``make s8-crossbar-report``
+     - This review's run on the routed trial layout gives +67.1 ps of setup at SS and +167.1 ps of hold at FF. The sign-off run on it finds the same path worst at TT (+179.8 ps) and FF (+225.7 ps), where the read keeps its typical delay, and passes. The floorplan's text now takes 240 ps for the read and judges the crossbar on routed timing at SS. Closed at closure: ``make s8-crossbar-report`` on layouts R12 to R19 gives the worst crossbar path at +88.2 to +136.5 ps at SS, +97.4 ps in the released layout R20, with none of the 368 read nets buffered and none needing it (record Eight-slot derivative: closure of the review findings).
    * - S8-2
      - The select from ``fit_step`` into the pair selector's sums. The Y3 netlist still has it. Synthesis's estimate, with wires by fan-out, gives -143.9 ps from ``u_cone_gather.fit_step[1]`` through an inverter, a BUFx2 with 12 loads, an AOI22 and an OR2 to an OR2x4 whose net drives 70 OA222 cells, one for each bit of the 70-bit operand of the sum-bank select, into ``momentum_y[11]``. OpenSTA on the same netlist with ideal clocks and pin loads gives +6.9 ps (``energy[17]``), so the whole miss is the estimate of the wires. In the trial placement the 70 loads lie at x 95 to 155 um and y 25 to 91 um, a box of 126 um half-perimeter around the sum banks of all eight slots, which the placer gathered at x 129 um (median). The driver sits at (155.1, 50.0) um beside ``fit_step``.
      - low
@@ -330,7 +330,7 @@ The eight-slot derivative (``vertex_selector_s8``, 28 macros) was reviewed in th
      - low
      - The floorplan gives five buffers on an input as the measured maximum at slots 0 and 1, within the allowance. S8-8 would lower it.
      - hold at FF and SS on the bundle inputs, hold cells by channel
-     - This review's run on the routed trial layout gives +15.1 ps of hold at FF and +81.3 ps at SS on the bundle inputs, +82.1 ps of setup at SS into them and +105.4 ps into their read and write gates' enables. The channel counts come from the routed DEF. The floorplan's text now gives five buffers as the measured maximum.
+     - This review's run on the routed trial layout gives +15.1 ps of hold at FF and +81.3 ps at SS on the bundle inputs, +82.1 ps of setup at SS into them and +105.4 ps into their read and write gates' enables. The channel counts come from the routed DEF. The floorplan's text now gives five buffers as the measured maximum. At closure, with the clocks of slots 0 and 1 balanced (S8-8) and hold repaired on the global routes, the hold report counts 72 cells on the paths into the inputs of slots 0 and 1 in the released layout R20, against 245 in R11, and 368 for those of slots 0 to 5 against 590.
    * - S8-4
      - Static drop with 28 macros at full access on release 1.0's grid over the wider die. The sign-off run on the trial layout takes power over the workload's sustained traffic from 8.7 to 13.3 us, with the locked full-access figures added to the 28 SRAMs (22.4 mW), and gives 119.2 mW. The drop is 1.39% (8.78 mV) on VDD and 1.69% (10.6 mV) on VSS, both at ``clk_core`` clock buffers, the VSS one at (384.9, 96.1) um in the north-east, 35 um east of the last VSS bump. Release 1.0 read 1.50% on its worst rail at 105.0 mW in run S5, and its worst VSS point in layout R8 also lay at the east end. The power per area falls from 3.22 to 2.94 mW per 1,000 um2, so the rise comes from the east end, where engines 0 and 2 sit and the bump rows stop at x 350 um (VSS) and 375 um (VDD). The worst bundle memory reads 7.4 mV on VDD and 6.5 mV on VSS.
      - none
@@ -358,12 +358,12 @@ The eight-slot derivative (``vertex_selector_s8``, 28 macros) was reviewed in th
    * - S8-8
      - The clock of the bundle memories of slots 0 and 1. The clock stage puts their four gates within 6.8 to 10.1 ps of their own leaf, which hangs on a late branch of the trunk's third tap. At SS their clock pins arrive at 410.5 and 411.3 ps (late), where slots 2 to 7 arrive at 359.1 to 373.5 ps and the crossbar registers at 304.6 to 319.9 ps early and 353.5 to 371.3 ps late. Midway between early and late, slot 0 lies 34.7 ps after the mean arrival of the ``clk_core`` port registers in the sign-off run (342.5 ps) and slots 2 to 7 within 7 ps of it, where release 1.0 kept every SRAM pin within 21.2 ps of the mean (MCG-3). These 40 to 50 ps cost setup on the crossbar (S8-1) and hold at the same macros' inputs, whose channel holds 222 hold cells where that of slots 6 and 7 holds 2 (S8-3).
      - low
-     - The derivative's clock settings balance the bundle memories' gates against the mean of the crossbar registers that read them, or keep every SRAM pin within about 20 ps of the tree's mean as release 1.0 did. About 45 ps of crossbar setup and of bundle hold would return, paid from the write setup at those inputs (+82.1 ps).
-     - routed clock report; crossbar setup and bundle hold at the next layout
-     - Measured on the routed trial layout by this review. The change is open and left for the derivative's closure.
+     - The derivative's clock stage brings every SRAM gate to the mean of the ``clk_core`` registers once the taps are balanced, with a pad buffer or a nearby net of the tree where its own branch offers none close enough, and moves the clock cells of port registers far from that mean first.
+     - routed clock report; crossbar report; hold report
+     - Closed at closure. The SRAM pins lie within 8.6 ps of the mean at SS and 7.5 ps at FF in R12, and within 19.9 and 8.4 ps in the released layout R20, against 41.7 and 24.0 ps in R11 and release 1.0's 21.2 and 11.1 ps. The crossbar's worst path went from +67.6 to +97.4 ps at SS, and the hold cells serving slots 0 and 1 from 245 to 72 (record Eight-slot derivative: closure of the review findings).
    * - S8-9
      - The centre as placed. The floorplan lays the gatherer out in eight seed-slot columns with their sums, the engines south of the bundle row and the pair selector along the south edge. In the trial the sum banks of all eight slots lie at x 128.5 to 130.8 um (medians), in the second column. The engines' medians lie at x 283 to 387 um, engine 2 almost wholly in lanes 2 and 3 and the AXI end, and only engine 3 runs along the south edge. The pair selector's median lies at (175.8, 46.4) um. The crossbar and the mass select therefore take their lengths from the placer, and the run of about 110 um that the floorplan expects with the engines pulled toward the middle does not occur, since each read bit of slots 0 and 1 goes to all four engines.
      - low
      - The floorplan describes the centre as the trial placed it and gives the crossbar by its routed figures (S8-1). If the columns are wanted, the derivative's settings add placement guides, and the crossbar is timed again.
-     - cell positions by unit after placement
-     - Read from the trial's placed DEF. The floorplan's section Eight-slot derivative now describes the centre as placed. No placement guide is set.
+     - cell positions by unit after placement; crossbar report
+     - Read from the trial's placed DEF. The floorplan's section Eight-slot derivative now describes the centre as placed. Closed at closure without guides: the read nets as placed span at most 156.4 um and 72.3 um on average, against about 110 to 205 um for the planned columns, and the crossbar meets by +97.4 ps at SS in R20 with no buffer.

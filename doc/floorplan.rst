@@ -267,9 +267,9 @@ The centre follows the data flow from north to south. Tracks enter on the north 
 
 The bundle row holds the eight 32x46 register files, one in each column. Slots 2k and 2k+1 face each other across the boundary of their columns and share one 8.64 um pin channel. The row splits the free height of the centre by the area above it (gatherer and track buffer, 6,165 um2 with scan growth) and the area below it (crossbar, engines, selector and top-level logic, 5,790 um2). Its lower edge then lies 25.92 um above the die's south edge, which leaves about 21 um for the gatherer between the row and the track buffer and about 23 um below the row. The four fit engines are planned south of the bundle row, and the pair selector along the south edge over the decision pins.
 
-The regions do not fence the placer, and the first layout placed the centre by connection rather than by column (design review S8-9). The sum banks of all eight slots gathered near x = 129 um, in the second column, the engines' cells lie east of the middle with their medians at x = 283 to 387 um, engine 2 mostly in the region of lanes 2 and 3, and the pair selector's median lies at x = 176 um. Placement guides for the columns would be a setting of the derivative, and are not set.
+The regions do not fence the placer, and the first layout placed the centre by connection rather than by column (design review S8-9). The sum banks of all eight slots gathered near x = 129 um, in the second column, the engines' cells lie east of the middle with their medians at x = 283 to 387 um, engine 2 mostly in the region of lanes 2 and 3, and the pair selector's median lies at x = 176 um. Placement guides for the columns would be a setting of the derivative, and are not set: the read nets as placed span at most 156 um and 72 um on average, against the 110 to 205 um that the columns would give (design review S8-9).
 
-The crossbar registers each engine's two 46-bit inputs at the engine, with an 8:1 select in front of each register. One cycle of the fit therefore holds the bundle memory's read from its clock, the wire across the centre, the select and the engine's input register. The read takes 218 ps in the register file's view, 240 ps with the SRAM derate of 10%, so with the setup uncertainty of 26 ps about 604 ps remain for the wire, the select and the register's setup, before clock skew (design review S8-1). Engine 0 reads all eight slots and the other engines slots 0 to 6, so every engine reads from both end channels, that of slots 0 and 1 and that of slots 6 and 7, which lie 184 um apart. An engine under an end pair of columns therefore has a wire of about 185 um across the centre and about 20 um down from the bundle row, some 205 um in all. The placer is free to pull the engines toward the middle, which would halve the run across. This wire is the derivative's main timing risk. Repair leaves the read nets unbuffered, because the view's read delay does not grow with its load, and placement timing with estimated wires showed the worst crossbar path 295 ps better than the routed layout did. The crossbar is therefore judged on routed timing at SS with extracted wires, not at placement. In the first routed layout R11 its worst path, from slot 0 to engine 0, meets by +67.6 ps over 205 um of wire, and the read nets run up to 239 um.
+The crossbar registers each engine's two 46-bit inputs at the engine, with an 8:1 select in front of each register. One cycle of the fit therefore holds the bundle memory's read from its clock, the wire across the centre, the select and the engine's input register. The read takes 218 ps in the register file's view, 240 ps with the SRAM derate of 10%, so with the setup uncertainty of 26 ps about 604 ps remain for the wire, the select and the register's setup, before clock skew (design review S8-1). Engine 0 reads all eight slots and the other engines slots 0 to 6, so every engine reads from both end channels, that of slots 0 and 1 and that of slots 6 and 7, which lie 184 um apart. An engine under an end pair of columns therefore has a wire of about 185 um across the centre and about 20 um down from the bundle row, some 205 um in all. The placer is free to pull the engines toward the middle, which would halve the run across. This wire is the derivative's main timing risk. Repair leaves the read nets unbuffered, because the view's read delay does not grow with its load, and placement timing with estimated wires showed the worst crossbar path 295 ps better than the routed layout did. The crossbar is therefore judged on routed timing at SS with extracted wires, not at placement. In the first routed layout R11 its worst path, from slot 0 to engine 0, meets by +67.6 ps over 205 um of wire, and the read nets run up to 239 um. With the bundle memories' clocks balanced (design review S8-8), ``make s8-crossbar-report`` gives the released layout's worst crossbar path with the figure in the record Eight-slot derivative: closure of the review findings, and no read net needs a buffer.
 
 The select from the gatherer's ``fit_step`` into the pair selector's momentum sums is a path to watch as well. It runs through a net of 70 loads, which missed the clock by 138 ps at eight slots in run Y1 (record First synthesis and the SEED_SLOTS setting) until placement buffered it in run P1. In the Y3 netlist it is again the worst path before repair, 143.9 ps short with ideal clocks and no buffering, while the synthesis estimate of the buffered layout meets the clock.
 
@@ -318,7 +318,9 @@ Release 1.0's 25 macros come to 21.5 mW at full access. At eight slots each bund
 Clock
 ~~~~~
 
-The clock plan is that of release 1.0. ``clk_core`` enters at the middle of the south edge and feeds a trunk at mid-height along the strip, whose eight taps sit at the centres of eight equal columns of the core. The taps are 49.4 um apart (395.496 / 8), against 43.3 um in release 1.0, and each drives the subtree of its column. Every SRAM clock pin has its own access clock gate, placed beside it and balanced against its register leaf as in release 1.0 (record Closure). The derivative has 44 such gates, one for each of the 12 lane tables and one for each read and write clock of the 16 register files, against 38 in release 1.0. ``clk_axi`` is balanced to the mean arrival of ``clk_core``.
+The clock plan is that of release 1.0. ``clk_core`` enters at the middle of the south edge and feeds a trunk at mid-height along the strip, whose eight taps sit at the centres of eight equal columns of the core. The taps are 49.4 um apart (395.496 / 8), against 43.3 um in release 1.0, and each drives the subtree of its column. Every SRAM clock pin has its own access clock gate, placed beside it and first balanced against its register leaf as in release 1.0 (record Closure). The derivative has 44 such gates, one for each of the 12 lane tables and one for each read and write clock of the 16 register files, against 38 in release 1.0. ``clk_axi`` is balanced to the mean arrival of ``clk_core``.
+
+In the first layout R11 the gates of slots 0 and 1 and of the track buffer's bank 0 hung on leaves deep in the third tap's tree, and their SRAM pins arrived about 40 ps after the clock's mean (design review S8-8). Once the taps are balanced, the derivative's clock stage therefore moves the clock cell above every group of port registers that lies more than 10 ps from the mean of the ``clk_core`` registers, and then brings each SRAM gate to that mean. A gate takes any net between its input and its tap, and where none comes within 8 ps, one of the eight nearest free nets of the tree within 40 um or a pad buffer in front of it. The record Eight-slot derivative: closure of the review findings gives the figures.
 
 Scan
 ~~~~
@@ -423,4 +425,4 @@ The pins keep their edges, layers, pitches and order, and only their positions m
 Settings
 ~~~~~~~~
 
-The settings that differ from release 1.0 lie in ``flow/settings_s8``. So far these are ``floorplan.tcl``, which reads release 1.0's floorplan settings and sets the outline and the pin table, and ``pin_order.tsv``. Every other setting, script and constraint is that of release 1.0, and ``flow/s8.mk`` runs release 1.0's flow with them in ``build/s8``. The floorplan check holds the derivative to a die of at most 40,590 um2, and that die-area goal joins the derivative's locked limits at its RTL freeze.
+The settings that differ from release 1.0 lie in ``flow/settings_s8``. ``floorplan.tcl`` reads release 1.0's floorplan settings and sets the outline and the pin table, ``pin_order.tsv`` gives the pin positions, ``place.tcl`` buffers the far inputs at their pins, and ``cts.tcl`` balances the SRAM gates and the port registers against the clock's mean. Each of the last two reads release 1.0's file first and changes only the settings named here. Every other setting, script and constraint is that of release 1.0, and ``flow/s8.mk`` runs release 1.0's flow with them in ``build/s8``. The floorplan check takes its die-area bound from the configuration's locked limits, 40,590 um2 for the derivative.

@@ -259,6 +259,105 @@ One row for each run that decided something. Synthesis runs are named Y, placeme
      - 0
      - 0
      - signoff_s8
+   * - R12
+     - 5aebcaa
+     - the derivative to GDS, SRAM gates balanced against the clock's mean
+     - 113,567
+     - not measured
+     - +11.6
+     - 0
+     - +5.5
+     - 0
+     - 0
+     - s8_closure
+   * - R13
+     - 626f69a with a margin of 5 ps
+     - R12 with hold repaired on the global routes only
+     - 112,297
+     - not measured
+     - +15.7
+     - 0
+     - +1.9
+     - 0
+     - 0
+     - s8_closure
+   * - R14
+     - 626f69a
+     - R13 at a margin of 8 ps; hand-off views 8.42 ps from flat timing, over the 8 ps allowed
+     - 112,982
+     - not measured
+     - +13.6
+     - 0
+     - +6.1
+     - 0
+     - 0
+     - s8_closure
+   * - R15
+     - 131764c
+     - R12 with the far inputs buffered at their pins; views within 2.3 ps
+     - 113,325
+     - not measured
+     - +14.3
+     - 0
+     - +6.4
+     - 0
+     - 0
+     - s8_closure
+   * - R16
+     - 131764c with hold on the global routes
+     - R15 with hold repaired on the global routes, margin 8 ps
+     - 112,759
+     - not measured
+     - +14.4
+     - 0
+     - +5.4
+     - 0
+     - 0
+     - s8_closure
+   * - R17
+     - not committed
+     - R15 with a near-net search for every SRAM gate: stopped in the clock stage at about a minute a gate
+     - not reached
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - s8_closure
+   * - R18
+     - not committed
+     - R15 with the nearest nets for far SRAM gates and port-register leaves balanced
+     - 113,382
+     - not measured
+     - +13.1
+     - 0
+     - +4.3
+     - 0
+     - 0
+     - s8_closure
+   * - R19
+     - a0bb638
+     - R18 with the port leaves first, pad buffers for far gates and a second sweep
+     - 113,245
+     - 17,120
+     - +12.3
+     - 0
+     - +4.8
+     - 0
+     - 0
+     - s8_closure
+   * - R20
+     - 110543e
+     - R19 with hold repaired on the global routes, margin 8 ps; the released layout
+     - 112,626
+     - 17,017
+     - +11.9
+     - 0
+     - +4.4
+     - 0
+     - 0
+     - s8_closure
 
 The verification runs V below were made on the release 1.0 sources, the F runs on the eight-slot derivative's. The Verification plan records them in its sections Scan shift and reset simulation and Not covered.
 
@@ -304,4 +403,9 @@ The verification runs V below were made on the release 1.0 sources, the F runs o
      - b59bb11
      - as F8, with the ``LATENCY_MAX`` clears of ``axi`` at both starts of the second event, and ``make bench-mutants-s8``
      - 11 of 11 runs pass; 100% of lines and branches; mutants 30 of 30 and 20 of 20; bench-mutant list 5 of 5 caught
+     - s8_function
+   * - F10
+     - 8596526
+     - as F9, with the three ``ACCEPT_VETO`` cases of ``s8/bench_accept_veto.patch`` and the list ``s8/bench_mutants.txt``
+     - 11 of 11 runs pass; 100% of lines and branches; mutants 30 of 30 and 20 of 20; bench-mutant lists 5 of 5 and 3 of 3 caught
      - s8_function

@@ -34,16 +34,16 @@ vertex_selector-eco1,wire_length_um,618418
 vertex_selector_s8,bench_cycles_per_event,112
 vertex_selector_s8,bench_latency_cycles,180
 vertex_selector_s8,bench_latency_outside_cycles,270
-vertex_selector_s8,cell_area_um2,17071.6
+vertex_selector_s8,cell_area_um2,17017.3
 vertex_selector_s8,core_area_um2,38442.2
 vertex_selector_s8,die_area_um2,40589.3
 vertex_selector_s8,excepted_endpoints,2772
 vertex_selector_s8,exceptions,12
-vertex_selector_s8,hold_slack_ns,0.00568
+vertex_selector_s8,hold_slack_ns,0.004718
 vertex_selector_s8,max_delays_ns,13.8885
 vertex_selector_s8,period_ns,0.8695
-vertex_selector_s8,power_mw,119.165
-vertex_selector_s8,setup_slack_ns,0.020719
+vertex_selector_s8,power_mw,119.3
+vertex_selector_s8,setup_slack_ns,0.019705
 vertex_selector_s8,synth_cells,98604
 vertex_selector_s8,timed_endpoints,70238
-vertex_selector_s8,wire_length_um,879993
+vertex_selector_s8,wire_length_um,878209

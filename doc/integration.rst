@@ -391,7 +391,7 @@ The floorplan places every signal pin from the table ``flow/settings/pin_order.t
 Eight-slot derivative
 ---------------------
 
-The eight-slot derivative is release 1.1's block at ``SEED_SLOTS`` = 8 with 28 macros (Vertex selector specification, section Eight-slot derivative). It keeps the ports, clocks, modes, port budgets and pin edges of release 1.0, but its outline is larger and most pins sit elsewhere, so the chip top must treat it as another block. ``make s8-handoff`` writes its hand-off set into ``build/s8/handoff/`` with the files of section Hand-off views, and ``make s8-handoff-check`` loads that set in fresh sessions with the same checks as release 1.0's. The figures below come from layout R11 (record Eight-slot derivative: trial netlist and first full pass), its hand-off set and the sign-off runs S7 and S8 on it.
+The eight-slot derivative is release 1.1's block at ``SEED_SLOTS`` = 8 with 28 macros (Vertex selector specification, section Eight-slot derivative). It keeps the ports, clocks, modes, port budgets and pin edges of release 1.0, but its outline is larger and most pins sit elsewhere, so the chip top must treat it as another block. ``make s8-handoff`` writes its hand-off set into ``build/s8/handoff/`` with the files of section Hand-off views, and ``make s8-handoff-check`` loads that set in fresh sessions with the same checks as release 1.0's. The figures below come from the released layout R20 (record Eight-slot derivative: closure of the review findings), its hand-off set and the sign-off runs S9 and S10 on it.
 
 Cell name
 ~~~~~~~~~
@@ -474,20 +474,20 @@ Outline and pins
      - 40,589.3 um2
    * - cell area in the timing views
      - 20,278.184 um2
-     - 25,436.289 um2
+     - 25,381.889 um2
    * - signal pins, supply pins
      - 771, 2
      - 771, 2
    * - instances and nets of the netlist
      - 80,193 and 87,432
-     - 113,471 and 123,762
+     - 112,654 and 122,945
 
 The pins keep their edges, layers, pitches and order, and are placed from the derivative's own table ``flow/settings_s8/pin_order.tsv``. Its groups, with their first and last positions beside release 1.0's, are listed in the Floorplan document, section Eight-slot derivative, Pins. Only the 40 scan pins on M7 keep release 1.0's positions, and the other 731 signal pins have moved. ``make s8-handoff-check`` held the abstract to that table and found all 771 signal pins on their track, edge, layer and position, and the GDS carried a label and pin shape over each of the 773 LEF pins. The supply pins are the M9 straps as in release 1.0.
 
 Timing at the boundary
 ~~~~~~~~~~~~~~~~~~~~~~
 
-The set made from R11 gave these figures in ``make s8-handoff-check`` (``build/s8/handoff_checks``).
+The set made from R20 gave these figures in ``make s8-handoff-check`` (``build/s8/handoff_checks``).
 
 .. list-table::
    :header-rows: 1
@@ -496,22 +496,22 @@ The set made from R11 gave these figures in ``make s8-handoff-check`` (``build/s
      - func
      - shift
    * - worst setup slack at SS, flow's timing and delivered SDC
-     - 13.719 ps, 13.719 ps
-     - 4,498.919 ps, 4,498.919 ps
+     - 11.930 ps, 11.930 ps
+     - 4,471.346 ps, 4,471.347 ps
    * - worst hold slack at FF, flow's timing and delivered SDC
-     - 6.332 ps, 6.332 ps
-     - 6.332 ps, 6.332 ps
+     - 4.413 ps, 4.413 ps
+     - 4.413 ps, 4.413 ps
    * - largest difference of a port's worst slack, 670 setup and 667 hold
      - 0.001 ps
      - 0.001 ps
    * - largest view difference from flat, SS
-     - 7.97 ps (setup of ``axi_wdata[4]``, view lower)
+     - 2.23 ps (setup of ``axi_rdata[20]``, view lower)
      -
    * - largest view difference from flat, FF
-     - 5.10 ps (setup of ``axi_wdata[4]``, view lower)
+     - 1.90 ps (setup of ``dec_data[8]``, view lower)
      -
 
-The SS view comes within 0.03 ps of the 8 ps tolerance of ``check-timing-views``, and errs on the safe side. The views' hold slack was at most 6.5 ps above flat timing (``axi_wdata[4]`` at SS), and no output differed by more than 2.0 ps.
+The views' hold slack was at most 1.2 ps above flat timing (``scan_out[19]`` at SS). In R11 the SS view had come within 0.03 ps of the 8 ps tolerance of ``check-timing-views``, at the AXI write data, whose pins drove up to 116 um of wire to buffers inside the block that the view lumps into the pin. The released layout buffers each of those 36 inputs beside its pin, and its views lie within 2.3 ps of flat timing at every port.
 
 Clocks
 ~~~~~~
@@ -525,25 +525,25 @@ The clock pins and the relation of ``clk_axi`` to ``clk_core`` are those of sect
      - SS
      - FF
    * - ``clk_core`` insertion delay, mean (range), 15,600 registers
-     - 337.2 ps (323.5 to 374.9 ps)
-     - 203.4 ps (195.2 to 225.3 ps)
+     - 325.4 ps (309.4 to 356.0 ps)
+     - 195.2 ps (185.8 to 209.6 ps)
    * - ``clk_core`` port registers, largest distance from the mean, 505 registers
-     - 7.4 ps
-     - 9.2 ps
+     - 17.6 ps
+     - 8.7 ps
    * - ``clk_core`` SRAM clock pins, largest distance from the mean, 28 macros
-     - 41.7 ps
-     - 24.0 ps
+     - 19.9 ps
+     - 8.4 ps
    * - ``clk_axi`` insertion delay, mean, and its port registers
-     - 342.6 ps, 2.1 ps
-     - 197.2 ps, 1.9 ps
+     - 335.7 ps, 1.2 ps
+     - 195.7 ps, 3.1 ps
    * - ``clk_axi`` against ``clk_core``
-     - 5.4 ps later
-     - 6.2 ps earlier
+     - 10.3 ps later
+     - 0.5 ps later
    * - ``clk_seed`` insertion delay, mean, and its port registers
-     - 97.1 ps, 1.1 ps
-     - 57.7 ps, 1.1 ps
+     - 91.5 ps, 1.6 ps
+     - 54.6 ps, 1.2 ps
 
-At both corners the port registers lie well within the clock report's limit for them, the smaller of 30 ps and 5% of the period.
+At both corners the port registers lie within the clock report's limit for them, the smaller of 30 ps and 5% of the period. At SS the spread of the ``clk_core`` port registers is 17.6 ps, where R11 had 7.4 ps, since the tree changed with the buffered inputs; the clock stage moves any group of them that its estimate before routing puts farther than 10 ps from the mean.
 
 Power
 ~~~~~
@@ -557,16 +557,16 @@ The grid, the feed points and the rule of section Power apply. The derivative's 
      - Value
      - Run
    * - static drop, VDD
-     - 1.393% (8.78 mV)
-     - S7
+     - 1.263% (7.96 mV), at the track buffer's bank 3
+     - S9
    * - static drop, VSS, the worst rail
-     - 1.690% (10.6 mV)
-     - S7, and 1.69% in S8
+     - 1.770% (11.2 mV), at the first buffer below the trunk's west tap
+     - S9
    * - power at SS over the sustained traffic of the workload run
-     - 119.2 mW, of which the macros 83.2 mW
-     - S7, and 119.2 mW in S8
+     - 119.3 mW, of which the macros 83.2 mW
+     - S9
 
-The block's drop takes 68% of a 2.5% limit on VSS and 56% on VDD, where release 1.0 takes 1.50% on its worst rail. If the chip holds each rail to 2.5% from its bumps to the cells, at most 0.81% (5.1 mV) on VSS and 1.11% (7.0 mV) on VDD remain for the chip's own drop to the derivative's straps.
+The block's drop takes 71% of a 2.5% limit on VSS and 51% on VDD, where release 1.0 takes 1.50% on its worst rail. If the chip holds each rail to 2.5% from its bumps to the cells, at most 0.73% (4.6 mV) on VSS and 1.24% (7.8 mV) on VDD remain for the chip's own drop to the derivative's straps. R11 read 1.69% on VSS and 1.39% on VDD at 119.2 mW in runs S7 and S8.
 
 The SRAM macros have typical timing views only, which serve both corners. The power and drop above are therefore estimates, as are the timing of paths that start or end at a macro and the insertion delay of the SRAM clock pins. The port figures of section Timing at the boundary do not rest on them, because every port is registered next to its pin.
 

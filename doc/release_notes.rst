@@ -1,50 +1,101 @@
 Release notes
 =============
 
-Eight-slot derivative (first full pass)
----------------------------------------
+Release 1.2
+-----------
 
-The eight-slot derivative, ``vertex_selector_s8``, is the block at the planned ``SEED_SLOTS`` = 8 with 28 macros, with the function of release 1.1, for running at higher pileup. It is not yet a release: this pass took it from its plan and review to a routed layout and its RTL freeze, and its closure and hand-off follow. Its sources are release 1.1's with the patches in ``s8/``, its settings are in ``flow/settings_s8`` and its build in ``build/s8`` (``make s8``). Release 1.0 and 1.1 are unchanged by it and rebuild exactly (record Eight-slot derivative: trial netlist and first full pass, section Release 1.0 and 1.1 unchanged).
+Release 1.2 is the eight-slot derivative, the block at the planned ``SEED_SLOTS`` = 8 with 28 macros and the function of release 1.1, for running at higher pileup. It is a block of its own for the chip top, with the cell name ``vertex_selector_s8`` in every view of its hand-off set. Its sources are release 1.1's with the patches in ``s8/``, its layout settings those of ``flow/settings_s8`` where they differ from release 1.0's, and its build ``build/s8``. ``make s8`` builds it to GDS, ``make s8-handoff`` writes its hand-off set and ``make s8-handoff-check`` loads that set as the chip top would. Releases 1.0 and 1.1 are unchanged by it and rebuild exactly.
 
-Its plan is in the Vertex selector specification and the Vertex selector floorplan, sections Eight-slot derivative, and its review in the Design review, rows S8-1 to S8-9. The first routed layout R11 ended in SIGNOFF PASS in sign-off run S7, with the figures below, and again when ``make signoff`` rebuilt it from a fresh clone of commit e767594 (run S8, record Sign-off run S8), and its RTL is frozen at commit 8793bd2 with the outline of 399.816 x 101.520 um (record Eight-slot derivative: RTL freeze).
+Its plan is in the Vertex selector specification and the Vertex selector floorplan, sections Eight-slot derivative, and its review in the Design review, rows S8-1 to S8-9, all closed. Its RTL is frozen at commit 8793bd2 (record Eight-slot derivative: RTL freeze). The first full pass, layout R11, ended in SIGNOFF PASS in runs S7 and S8 (records Eight-slot derivative: trial netlist and first full pass, and Sign-off run S8). Closure then balanced the SRAM and port-register clocks against the clock's mean, buffered the far inputs at their pins and moved hold repair onto the global routes, and gave the released layout R20 (record Eight-slot derivative: closure of the review findings). The bench gained the three ``ACCEPT_VETO`` cases that release 1.1 lacked (run F10, Verification plan). Release 1.2 is commit 8aabd53, and its sign-off run is S10, ``make signoff`` from a fresh clone, which signed off all three configurations in one summary (record Sign-off run S10).
+
+What is new for the chip is in the Integration notes, section Eight-slot derivative: the cell name and the check that rejects a mixed set, the outline and pins, the boundary timing, the clock insertion, and the power and drop.
+
+Against release 1.1
+~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.1
+     - Release 1.2
+   * - seed slots, fit engines, macros
+     - 5, 2, 25
+     - 8, 4, 28
+   * - ``CONFIG``
+     - 0x25
+     - 0x48
+   * - cell name of the hand-off set
+     - ``vertex_selector``
+     - ``vertex_selector_s8``
+   * - outline, die area
+     - 350.838 x 92.880 um, 32,585.8 um2
+     - 399.816 x 101.520 um, 40,589.3 um2
+   * - signal pins, of which moved
+     - 771
+     - 771, 731 (the 40 scan pins keep their positions)
+   * - placed cells
+     - 80,526
+     - 112,626
+   * - power at SS, sustained traffic
+     - 105.0 mW (estimate)
+     - 119.3 mW (estimate)
+   * - latency, worst of the bench
+     - 152 cycles
+     - 180 cycles
+
+Figures
+~~~~~~~
+
+From sign-off run S10 at commit 8aabd53.
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
      - Limit
-     - Eight-slot derivative (S7)
+     - Release 1.2
    * - setup slack, SS, both modes (5% OCV, 26 ps)
      - 0 ps or more
-     - +20.7 ps
+     - +19.7 ps
    * - hold slack, FF (8 ps)
      - 0 ps or more
-     - +5.7 ps
+     - +4.7 ps
    * - sustained throughput, latency
      - 112 cycles per event, 192 cycles
      - 112.00, 180
    * - static IR drop, worst rail, SS, SRAMs at full access
      - 2.5%
-     - 1.69% (estimate)
-   * - power, SS, sustained traffic
-     -
-     - 119.2 mW (estimate)
+     - 1.77% (estimate)
    * - placed cells, utilization, die
-     - 226,000 at most
-     - 113,443; 67.3%; 40,589.3 um2
+     - 226,000 at most; 40,590 um2 at most
+     - 112,626; 67.2%; 40,589.3 um2
    * - coverage, mutants (all, control)
      - 90%; 85%, 70%
      - 100% lines and branches; 100%, 100%
    * - DRC, LVS, router violations
      - clean
      - 0, clean, 0
+   * - SRAM clock pins from the ``clk_core`` mean, SS and FF
+     - release 1.0's 21.2 and 11.1 ps
+     - 19.9 and 8.4 ps
+   * - hold cells
+     -
+     - 5,577 (R11: 6,949)
+   * - hand-off views against flat timing
+     - 8 ps
+     - 2.23 ps
 
-Open items of the derivative:
+Open items
+~~~~~~~~~~
 
-- There is no hand-off set yet, and the derivative's die-area goal of 40,589 um2 is not yet among its locked limits. The floorplan check holds the die to 40,590 um2 meanwhile.
-- The bundle memories of slots 0 and 1 are clocked 40 to 50 ps later than the other slots, which costs crossbar setup and bundle hold (design review S8-8). The crossbar meets by +67.6 ps in the flow on unbuffered read nets of up to 239 um (S8-1). Neither is changed yet.
-- The placer gathers the centre by connection, not by the planned columns (S8-9), and no placement guide is set.
-- The open items of release 1.0 and 1.1 that concern their function stand for the derivative too, except survivor 23, which the derivative's bench catches.
+- Of the 5,577 hold cells, 2,683 stand at endpoints that meet the repair's margin without any cell on the extracted wires. Removing them needs an ECO on the routed database, and why the repair sees these endpoints as failing was not traced. The scan hops carry 2,622 cells because the chains are stitched before the clock tree; stitching them again leaf by leaf would remove most of them but changes the chain table, and is not done (record Eight-slot derivative: closure of the review findings, section Hold repair).
+- The ``clk_core`` port registers lie within 17.6 ps of the clock's mean at SS, within the bound of 30 ps, where R11 had 7.4 ps.
+- The derivative's clock stage takes 604 s, against 117 s in R11 before its balancing passes. CI's run grew with it from 2,054 s at run S8 to 2,900 s beside run S10, where that stage took 799 s.
+- ``make s8-handoff-check`` and ``make test-handoff-identity`` run in ``make signoff`` only, not in CI.
+- The SRAM views are typical only and their power is the kit's placeholder, so every figure that touches the SRAMs is an estimate.
+- Release 1.0's bench on the release 1.1 RTL still fails its ``axi`` run at the two addresses that release 1.1 maps (VR-10), and the mask still resets with ``rst_core_n`` (VR-7). The three ``ACCEPT_VETO`` cases run in the derivative's bench, not in release 1.1's.
+- Survivor 23 stays unproved at five slots; the derivative's bench catches it.
 
 Release 1.1
 -----------

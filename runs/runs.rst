@@ -358,6 +358,28 @@ One row for each run that decided something. Synthesis runs are named Y, placeme
      - 0
      - 0
      - s8_closure
+   * - S9
+     - 110543e
+     - whole sign-off of the derivative on R20 with ``--record``: SIGNOFF PASS, 28 checks pass, its figures written to ``runs/signoff.csv``
+     - 112,626
+     - 17,017
+     - +19.7
+     - 0
+     - +4.7
+     - 0
+     - 0
+     - s8_closure
+   * - S10
+     - 8aabd53
+     - ``make signoff`` from a fresh clone, release 1.2: R10, E1 and R20 rebuilt with their figures, SIGNOFF PASS for all three configurations and every project check on each, the three hand-off checks and the mixed-set cases included
+     - 80,168, 80,526 and 112,626
+     - 12,161, 12,205 and 17,017
+     - +24.7, +22.7 and +19.7
+     - 0
+     - +6.2, +6.2 and +4.7
+     - 0
+     - 0
+     - signoff_s10
 
 The verification runs V below were made on the release 1.0 sources, the F runs on the eight-slot derivative's. The Verification plan records them in its sections Scan shift and reset simulation and Not covered.
 

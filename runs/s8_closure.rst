@@ -120,7 +120,7 @@ In R11 the four gates of slots 0 and 1, and the four of the track buffer's bank 
 
 The derivative now sets ``macro_gate_target`` to ``clock``. Once the taps are balanced, every SRAM gate takes the mean of all the clock's registers as its target, with any net between its input and its tap as its input (R12). This brought every SRAM pin within 8.6 ps of the mean at SS and 7.5 ps at FF, and the skew of ``clk_core`` from 51.4 to 28.3 ps at SS. Release 1.0 keeps its leaf target, and its clock-tree database rebuilds byte for byte with the changed script.
 
-Buffering the far inputs at their pins (below) changed the tree, and in R15 four gates of the track buffer's bank 1 found no net near the mean on their way to the tap: the steps between levels are 25 to 35 ps, and the gate's sizes trim 10 ps. The stage therefore tries more for a gate that stays farther than 8 ps from the mean. It tries the eight nearest free nets of the tree within 40 um of the SRAM pin, and then a pad buffer in front of the gate, fed from any of those nets, in the size that comes closest. A second sweep takes the gates that later moves pushed off again. Searching the nearest nets for every gate took about a minute a gate, and R17 was stopped in the clock stage for that reason. In R19 three gates of bank 1 took pads, and the clock stage took 538 s against 361 s before.
+Buffering the far inputs at their pins (below) changed the tree, and in R15 four gates of the track buffer's bank 1 found no net near the mean on their way to the tap, and came out 16.7 to 26.2 ps from it at the clock stage's own estimate. The stage therefore tries more for a gate that stays farther than 8 ps from the mean. It tries the eight nearest free nets of the tree within 40 um of the SRAM pin, and then a pad buffer in front of the gate, fed from any of those nets, in the size that comes closest. A second sweep takes the gates that later moves pushed off again. Searching the nearest nets for every gate took about a minute a gate, and R17 was stopped in the clock stage for that reason. In R19 three gates of bank 1 took pads. The balancing passes lengthen the clock stage, which took 117 s in R11, 361 s in R13, 538 s in R19 and 604 s in R20, mostly in timing each candidate input on freshly estimated wires.
 
 .. list-table::
    :header-rows: 1
@@ -140,6 +140,11 @@ Buffering the far inputs at their pins (below) changed the tree, and in R15 four
      - 46
      - 87
      - 72
+   * - hold cells placed in the channel between those two macros
+     - 231
+     - not counted
+     - not counted
+     - 68
    * - hold cells serving the track buffer's bank 0
      - 471
      - 151
@@ -161,7 +166,7 @@ Buffering the far inputs at their pins (below) changed the tree, and in R15 four
      - 6,188
      - 5,577
 
-Release 1.0 kept its SRAM pins within 21.2 ps at SS and 11.1 ps at FF (MCG-3), and R12, R19 and R20 all lie inside that. R19 and R20 each take three pad buffers, in front of gates of the track buffer's bank 1. The review counted 222 hold cells in front of the macro inputs of slots 0 and 1 in R11; the hold report counts every cell on a path into those inputs, 245.
+Release 1.0 kept its SRAM pins within 21.2 ps at SS and 11.1 ps at FF (MCG-3), and R12, R19 and R20 all lie inside that. R19 and R20 each take three pad buffers, in front of gates of the track buffer's bank 1. The review counted 222 hold cells in front of the macro inputs of slots 0 and 1 in R11. The hold report counts every cell on a path into those inputs, 245 in R11, and a count by position takes every hold cell whose origin lies between the two macros' facing edges (x 106.20 to 114.86 um, y 25.92 to 42.72 um), 231 in R11 and 68 in R20.
 
 Port registers
 --------------
@@ -230,3 +235,40 @@ The inputs' buffers and the timing views
 ----------------------------------------
 
 R14 failed ``make s8-handoff-check``: the SS view's setup at ``axi_wdata[2]`` was 8.42 ps below flat timing, over the 8 ps that the check allows, and R11 and R12 had come within 1.0 ps of the bound at the same kind of port. Flat timing showed the port driving 18.1 fF of wire to a repair buffer 116 um away, with 22 ps on the wire and a slew of 104 ps at its end, where the view lumps that wire into the pin's capacitance. Thirty-six inputs, the 32 bits of ``axi_wdata`` and the four of ``axi_wstrb``, had their loads over 20 um from the pin, because placement had moved their buffers toward the registers. The derivative now sets ``input_buffer_distance`` to 20 um, so that placement puts a buffer beside the pin of each such input and keeps the short net between them from repair. From R15 on, the views lie within 2.3 ps of flat timing at every port and corner.
+
+Sign-off of the released layout
+--------------------------------
+
+Sign-off run S9 is ``signoff run signoff/vertex_selector_s8.toml --record`` on R20 in the working build, at the sources of commit 110543e, on 2026-12-23 from 06:16 UTC. It took 1,548 s and ended in SIGNOFF PASS, with 28 checks passed and ``record`` not applicable, since a recording run writes its 16 main figures to ``runs/signoff.csv`` instead of comparing them. R20 was rebuilt there from the committed settings before the run, and its clock-tree database and routed DEF were byte-identical to those of the experiment that first made it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - R11 (S7)
+     - R20 (S9)
+   * - setup slack, func, SS, TT, FF
+     - +20.7, +179.8, +225.7 ps
+     - +19.7, +193.0, +234.5 ps
+   * - hold slack, func, SS, TT, FF
+     - +14.2, +12.3, +5.7 ps
+     - +16.4, +11.6, +4.7 ps
+   * - static drop, VDD and VSS
+     - 1.39% and 1.69%
+     - 1.26% and 1.77%
+   * - power at SS, sustained traffic
+     - 119.2 mW
+     - 119.3 mW
+   * - placed cells, cell area, wire length
+     - 113,443, 17,071.6 um2, 880.0 mm
+     - 112,626, 17,017.3 um2, 878.2 mm
+   * - clock skew, port-register spread at SS (sign-off's own figures)
+     - 47.6 ps, 10.6 ps
+     - 45.3 ps, 15.9 ps
+
+The worst setup path at SS runs inside the gatherer, from a momentum sum into a sum bank, and the worst hold path at FF from a lane record into the track buffer's bank 3. The worst drop on VSS lies at the first buffer below the trunk's west tap, 1.77% against the limit of 2.5%.
+
+Release 1.0 and 1.1 unchanged
+-----------------------------
+
+The shared scripts gained switched-off steps: the clock stage's balancing passes and its choice of where hold is repaired (``flow/clock_balance.tcl``, ``flow/cts.tcl``, ``flow/route.tcl``), the input buffers of placement (``flow/place.tcl``), the crossbar report and the floorplan check's bound from the locked limits. Release 1.0's settings leave each of them off. Release 1.0's clock-tree database, rebuilt in a scratch folder from its placed database after each change to the clock stage, was byte-identical to the working build's three times. Sign-off run S10, from a fresh clone, then rebuilt everything: release 1.0's synthesized netlist, routed DEF and routed netlist, and release 1.1's ECO DEF and routed netlist, were byte-identical to copies kept from before these changes, and both GDS files were equal to theirs record by record but for 208 and 209 date records (``scripts/gds_same.py``). The derivative's synthesized netlist and routed DEF were byte-identical to R20's in the working build.

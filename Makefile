@@ -16,6 +16,7 @@ include flow/eco_source.mk
 include flow/eco.mk
 include flow/eco_bench.mk
 include flow/s8.mk
+include flow/s8_lp.mk
 
 .PHONY: all test unit model-test ci ci-eco signoff-eco-function signoff signoff-early signoff-function lock check-place-timing \
   utilization-final clock-report-final handoff-check \

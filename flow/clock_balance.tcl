@@ -133,11 +133,45 @@ foreach gate $macro_gates {
 detailed_placement
 estimate_parasitics -placement
 
+# mean of a net's rising arrivals at its driver's output, at both corners; empty for a port's net
+proc net_arrivals {net} {
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} { return "" }
+  corner_means [list $driver]
+}
+
+# Each input tried costs a timing update of the whole block. Where the settings bound the inputs timed,
+# the others are ranked first by the arrival that their drivers already have against the arrival that
+# the present input would need to bring the pins to the targets, and only the closest are timed.
+proc screen_inputs {input_pin pins inputs targets} {
+  set limit $::balance_timed_inputs
+  if {$limit <= 0 || [llength $inputs] <= $limit} { return $inputs }
+  set present [$input_pin getNet]
+  set here [net_arrivals $present]
+  if {$here eq ""} { return $inputs }
+  set means [corner_means $pins]
+  set kept {}
+  set ranked {}
+  foreach input $inputs {
+    set there [net_arrivals $input]
+    if {$input eq $present || $there eq ""} { lappend kept $input; continue }
+    set miss 0.0
+    dict for {corner arrival} $there {
+      set need [expr {[dict get $here $corner] + [dict get $targets $corner] - [dict get $means $corner]}]
+      set miss [expr {max($miss, abs($arrival - $need))}]
+    }
+    lappend ranked [list $miss $input]
+  }
+  set room [expr {max(0, $limit - [llength $kept])}]
+  foreach entry [lrange [lsort -real -index 0 $ranked] 0 [expr {$room - 1}]] { lappend kept [lindex $entry 1] }
+  return $kept
+}
+
 # A clock cell takes the input among those given, and the size, that bring the mean of the pins below
 # it closest to the targets at both corners.
 proc place_clock_input {cell input_pin pins masters inputs targets} {
   set best ""
-  foreach input $inputs {
+  foreach input [screen_inputs $input_pin $pins $inputs $targets] {
     $input_pin disconnect
     $input_pin connect $input
     estimate_parasitics -placement

@@ -100,6 +100,7 @@ clock_tree_synthesis -clk_nets $tree_nets -root_buf $trunk_buffer -apply_ndr roo
 
 source flow/clock_balance.tcl
 set clock_cells [expr {[llength [$block getInsts]] - $placed_cells}]
+if {$scan_restitch} { source flow/scan_restitch.tcl }
 
 # Repair keeps the trunk, the pads and the SRAM clock gates as they are.
 foreach inst [$block getInsts] {

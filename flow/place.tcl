@@ -84,6 +84,12 @@ if {$step eq "global"} {
   estimate_parasitics -placement
   source flow/slvt_swap.tcl
   detailed_placement
+
+  if {$place_recover_power > 0} {
+    estimate_parasitics -placement
+    repair_timing -recover_power $place_recover_power -setup_margin $place_recover_margin
+    detailed_placement
+  }
   global_connect
   check_placement
 

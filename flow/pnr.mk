@@ -9,11 +9,12 @@ PNR_PICTURE_TOOL ?= openroad
 # A derivative's settings folder holds only the files that differ from flow/settings, and a stage
 # depends on both copies of each.
 PNR_SETTINGS ?= flow/settings
+PNR_SETTINGS_BASE ?=
 PNR_LIMITS ?= signoff/vertex_selector.limits.toml
-pnr_setting = $(sort flow/settings/$(1) $(wildcard $(PNR_SETTINGS)/$(1)))
+pnr_setting = $(sort flow/settings/$(1) $(wildcard $(PNR_SETTINGS)/$(1)) $(if $(PNR_SETTINGS_BASE),$(wildcard $(PNR_SETTINGS_BASE)/$(1))))
 
 PNR_ENV = PNR_DIR=$(PNR_DIR) PNR_NETLIST=$(PNR_NETLIST) PNR_UNIT_REPORT=$(PNR_UNIT_REPORT) \
-  PNR_SDC=$(PNR_SDC) PNR_SETTINGS=$(PNR_SETTINGS) PNR_APPROVED=$(PNR_CELL_LIST)/approved.txt PNR_DONT_USE=$(PNR_CELL_LIST)/dont_use.txt \
+  PNR_SDC=$(PNR_SDC) PNR_SETTINGS=$(PNR_SETTINGS) PNR_SETTINGS_BASE=$(PNR_SETTINGS_BASE) PNR_APPROVED=$(PNR_CELL_LIST)/approved.txt PNR_DONT_USE=$(PNR_CELL_LIST)/dont_use.txt \
   PNR_HOOKS=$(PNR_HOOKS)
 
 PNR_COMMON = flow/settings/common.tcl
@@ -109,7 +110,7 @@ pnr-utilization: $(PNR_DIR)/6_place.utilization $(PNR_DIR)/final.utilization
 check-floorplan: $(PNR_DIR)/6_place.def
 	$(PNR_PYTHON) scripts/check_floorplan.py --placed $(PNR_DIR)/6_place.def \
 	  --floorplan $(PNR_DIR)/3_scan_swap.def --regions $(PNR_DIR)/regions.tsv \
-	  --chains $(PNR_DIR)/scan_chains.tsv --settings $(sort flow/settings $(PNR_SETTINGS)) \
+	  --chains $(PNR_DIR)/scan_chains.tsv --settings $(sort flow/settings $(PNR_SETTINGS) $(PNR_SETTINGS_BASE)) \
 	  --limits $(PNR_LIMITS)
 
 FLOORPLAN_CASES = $(sort $(wildcard tests/cases/floorplan/*/))

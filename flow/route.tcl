@@ -35,6 +35,32 @@ foreach inst [$block getInsts] {
   lappend keepouts [odb::dbObstruction_create $block $keepout_layer $x0 [$box yMin] $x1 [$box yMax]]
 }
 
+# Threshold swaps keep each cell's footprint, so the routes stand. Any other change of a cell stops the stage.
+proc recover_power_routed {} {
+  extract_parasitics -ext_model_file $::platform/rcx_patterns.rules
+  write_spef $::pnr_dir/8_route_recover.spef
+  foreach corner [dict keys $::corners] { read_spef -corner $corner $::pnr_dir/8_route_recover.spef }
+  set block [ord::get_db_block]
+  set before {}
+  foreach inst [$block getInsts] { dict set before [$inst getName] [[$inst getMaster] getName] }
+  repair_timing -recover_power $::route_recover_power -match_cell_footprint -setup_margin $::route_recover_margin \
+    -skip_buffering -skip_buffer_removal -skip_pin_swap -skip_gate_cloning -skip_cell_moves -skip_remap
+  set swapped 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $before $name]} { error "power recovery added [$inst getName]" }
+    set old [[ord::get_db] findMaster [dict get $before $name]]
+    set new [$inst getMaster]
+    if {$old eq $new} continue
+    if {[$old getWidth] != [$new getWidth] || [$old getHeight] != [$new getHeight]} {
+      error "power recovery changed the footprint of $name from [$old getName] to [$new getName]"
+    }
+    incr swapped
+  }
+  if {[llength [$block getInsts]] != [dict size $before]} { error "power recovery removed cells" }
+  puts "route: power recovery swapped $swapped cells"
+}
+
 # Any overflow stops the stage, and the congestion report names the crowded places.
 proc route_globally {args} {
   set report $::pnr_dir/8_route_congestion.rpt
@@ -60,7 +86,7 @@ route_globally -end_incremental
 
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $route_hold_margin
+repair_timing -hold -hold_margin $route_hold_margin {*}$route_hold_options
 global_route -start_incremental
 detailed_placement
 route_globally -end_incremental
@@ -77,6 +103,8 @@ if {[file exists $pnr_dir/8_route_drc.rpt]} {
   set drc [regexp -all -line {^\s*violation type} [read $handle]]
   close $handle
 }
+
+if {$route_recover_power > 0} { recover_power_routed }
 
 filler_placement $fill_cells
 global_connect

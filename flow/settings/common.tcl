@@ -54,10 +54,14 @@ proc save_stage {name} {
 }
 
 # A derivative keeps in its own folder (PNR_SETTINGS) only the settings files that differ from these;
-# each of its files may source the file here and change what differs.
+# each of its files may source the file here and change what differs. A derivative of a derivative
+# names its parent's folder in PNR_SETTINGS_BASE, which is searched next.
 proc settings_file {name} {
-  if {[info exists ::env(PNR_SETTINGS)] && [file exists [file join $::env(PNR_SETTINGS) $name]]} {
-    return [file join $::env(PNR_SETTINGS) $name]
+  foreach variable {PNR_SETTINGS PNR_SETTINGS_BASE} {
+    if {[info exists ::env($variable)] && $::env($variable) ne ""
+        && [file exists [file join $::env($variable) $name]]} {
+      return [file join $::env($variable) $name]
+    }
   }
   return [file join flow settings $name]
 }

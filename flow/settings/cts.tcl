@@ -45,6 +45,12 @@ set balance_buffer BUFx4_ASAP7_75t_L
 set balance_step 20
 set balance_rounds 16
 
+# inputs of a clock cell timed in full while balancing, the closest by their drivers' arrivals (0: all)
+set balance_timed_inputs 0
+
+# scan chains stitched again once the trees stand, by clock net
+set scan_restitch 0
+
 # repair after the tree; hold is repaired here, or only on the global routes of the next stage
 set hold_margin 5
 set hold_repair_at_cts 1

@@ -11,6 +11,10 @@ set slvt_paths 2000
 # cells whose every pin keeps this much setup slack go back to their own flavour
 set recovery_slack 25.0
 
+# Once setup is repaired, slack beyond the margin may go to smaller and slower cells (0: off).
+set place_recover_power 0
+set place_recover_margin 0
+
 # Inputs whose loads lie farther from the pin get a buffer beside it, which repair keeps (0: none).
 set input_buffer_distance 0
 set input_buffer BUFx4_ASAP7_75t_R

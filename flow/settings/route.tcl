@@ -16,3 +16,9 @@ foreach flavour {R L SL} { lappend fill_cells FILLER_ASAP7_75t_$flavour FILLERxp
 
 # hold repair on the global routes
 set route_hold_margin $hold_margin
+set route_hold_options {}
+
+# After detailed routing, cells with setup slack beyond the margin may take a slower threshold voltage
+# of the same footprint, timed on extracted wires (0: off).
+set route_recover_power 0
+set route_recover_margin 0

@@ -84,7 +84,7 @@ clock-report-final: $(PNR_DIR)/9_final_clock.rpt
 
 # the hand-off set loaded as the chip top would load it
 handoff-check: check-pin-order check-gds-lef check-lef-views check-handoff-sdc check-timing-views check-handoff-netlist \
-  check-handoff-identity
+  check-handoff-identity $(if $(HANDOFF_RELEASE),check-handoff-manifest)
 
 # stage figures against their bounds; a miss passes only when signoff/pending lists its key
 CHECK_FIGURE = $(PYTHON) scripts/check_figure.py

@@ -116,3 +116,69 @@ test-handoff-checks: $(HANDOFF_CHECK_DIR)/reference_func.txt
 	  $(HANDOFF_CHECK_DIR)/cases/netlist_stale.log,netlist_stale); \
 	echo "handoff checks: $$failed wrong"; \
 	[ $$failed -eq 0 ]
+
+# Release 1.3 is a drop-in for release 1.2 under the same cell name and outline, so its set carries a
+# manifest of its release, commit and view checksums. Releases 1.0 to 1.2 are made without one.
+HANDOFF_RELEASE ?=
+HANDOFF_MANIFEST = $(HANDOFF_PYTHON) scripts/handoff_manifest.py
+HANDOFF_OTHER_MANIFEST ?=
+handoff_other_manifest = $(addprefix --other-manifest ,$(HANDOFF_OTHER_MANIFEST))
+
+.PHONY: check-handoff-manifest test-handoff-manifest
+check-handoff-manifest:
+	@test -n "$(HANDOFF_RELEASE)" || { echo "check-handoff-manifest: give HANDOFF_RELEASE, the release of $(HANDOFF_DIR)"; exit 1; }
+	$(HANDOFF_MANIFEST) check $(HANDOFF_DIR) --release $(HANDOFF_RELEASE) --cell $(HANDOFF_CELL_NAME) $(handoff_other_manifest)
+
+# Cases of the manifest check, from a set with a manifest and release 1.2's set. The case folders link
+# to the files of the two sets, so a view is copied before it is edited.
+MANIFEST_NEW_SET ?= $(HANDOFF_DIR)
+MANIFEST_OLD_SET ?=
+MANIFEST_OLD_RELEASE ?= 1.2
+
+# release 1.2's set was made from this commit and carries no manifest of its own
+MANIFEST_OLD_COMMIT ?= 8aabd53
+MANIFEST_WORK ?= $(HANDOFF_CHECK_DIR)/manifest_cases
+MANIFEST_CASES = unchanged old_netlist gds_byte no_manifest extra_file
+
+manifest_new_view = $(MANIFEST_WORK)/$(1)/$(HANDOFF_CELL_NAME)$(2)
+
+# a case passes alone, or fails with one problem that names its reason
+manifest_expect = $(HANDOFF_MANIFEST) check $(MANIFEST_WORK)/$(1) --release $(HANDOFF_RELEASE) --cell $(HANDOFF_CELL_NAME) \
+    --other-manifest $(MANIFEST_WORK)/old/manifest.tsv > $(MANIFEST_WORK)/$(1).out 2>&1 && got=pass || got=fail; \
+  problems=$$(grep -c '^FAIL' $(MANIFEST_WORK)/$(1).out); \
+  if [ $$got = $(2) ] && grep -qF -- "$(3)" $(MANIFEST_WORK)/$(1).out && { [ $$got = pass ] || [ $$problems = 1 ]; }; then \
+    echo "ok    $(1) ($$got): $$(grep -F -- "$(3)" $(MANIFEST_WORK)/$(1).out | head -1)"; \
+  else echo "WRONG $(1): expected $(2) with \"$(3)\", got $$got with $$problems problem(s)"; \
+    tail -5 $(MANIFEST_WORK)/$(1).out; failed=$$((failed + 1)); fi
+
+test-handoff-manifest:
+	@test -n "$(HANDOFF_RELEASE)" || { echo "test-handoff-manifest: give HANDOFF_RELEASE, the release of $(MANIFEST_NEW_SET)"; exit 1; }
+	@test -f $(MANIFEST_NEW_SET)/manifest.tsv || { echo "test-handoff-manifest: no set with a manifest at $(MANIFEST_NEW_SET)"; exit 1; }
+	@test -f "$(MANIFEST_OLD_SET)/$(HANDOFF_CELL_NAME).v" || \
+	  { echo "test-handoff-manifest: no release $(MANIFEST_OLD_RELEASE) set at MANIFEST_OLD_SET=$(MANIFEST_OLD_SET)"; exit 1; }
+	@rm -rf $(MANIFEST_WORK) && mkdir -p $(MANIFEST_WORK)
+	@cp -rs $(abspath $(MANIFEST_OLD_SET)) $(MANIFEST_WORK)/old && rm -f $(MANIFEST_WORK)/old/manifest.tsv
+	@for case in $(MANIFEST_CASES); do cp -rs $(abspath $(MANIFEST_NEW_SET)) $(MANIFEST_WORK)/$$case; done
+	@$(HANDOFF_MANIFEST) write $(MANIFEST_WORK)/old --release $(MANIFEST_OLD_RELEASE) --cell $(HANDOFF_CELL_NAME) \
+	  --commit $(MANIFEST_OLD_COMMIT) > $(MANIFEST_WORK)/old.out || { cat $(MANIFEST_WORK)/old.out; exit 1; }
+
+	@rm $(call manifest_new_view,old_netlist,.v)
+	@ln -s $(abspath $(MANIFEST_OLD_SET)/$(HANDOFF_CELL_NAME).v) $(call manifest_new_view,old_netlist,.v)
+
+# one byte in the middle of the layout, raised by one
+	@gds=$(call manifest_new_view,gds_byte,.gds) && rm $$gds && cp $(MANIFEST_NEW_SET)/$(HANDOFF_CELL_NAME).gds $$gds && \
+	offset=$$(( $$(stat -c %s $$gds) / 2 )) && byte=$$(od -An -tu1 -j $$offset -N1 $$gds | tr -d ' ') && \
+	printf "$$(printf '\\%03o' $$(( (byte + 1) % 256 )))" | dd of=$$gds bs=1 seek=$$offset conv=notrunc status=none
+
+	@rm $(MANIFEST_WORK)/no_manifest/manifest.tsv
+	@cp $(MANIFEST_OLD_SET)/constraints/$(HANDOFF_CELL_NAME)_func.sdc \
+	  $(MANIFEST_WORK)/extra_file/constraints/$(HANDOFF_CELL_NAME)_func.sdc.orig
+
+	@failed=0; \
+	$(call manifest_expect,unchanged,pass,PASS); \
+	$(call manifest_expect,old_netlist,fail,$(HANDOFF_CELL_NAME).v differs from the manifest and is release $(MANIFEST_OLD_RELEASE)'s); \
+	$(call manifest_expect,gds_byte,fail,$(HANDOFF_CELL_NAME).gds differs from the manifest); \
+	$(call manifest_expect,no_manifest,fail,no manifest); \
+	$(call manifest_expect,extra_file,fail,constraints/$(HANDOFF_CELL_NAME)_func.sdc.orig is in the set but not in the manifest); \
+	echo "manifest cases: $$failed wrong"; \
+	[ $$failed -eq 0 ]

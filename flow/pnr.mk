@@ -234,6 +234,7 @@ handoff: $(PNR_DIR)/final.def $(PNR_DIR)/final.gds flow/handoff.tcl $(if $(hando
 	mkdir -p $(HANDOFF_DIR)/cell_list
 	cp $(foreach list,approved removed counts physical,$(PNR_CELL_LIST)/$(list).txt) $(HANDOFF_DIR)/cell_list/
 	ls -l $(HANDOFF_DIR) $(HANDOFF_DIR)/constraints $(HANDOFF_DIR)/cell_list
+	$(if $(HANDOFF_RELEASE),$(HANDOFF_MANIFEST) write $(HANDOFF_DIR) --release $(HANDOFF_RELEASE) --cell $(HANDOFF_CELL_NAME))
 
 # Hold cells of the routed layout by the endpoints they serve, in $(PNR_DIR)/hold_cells.rpt. It reads the
 # layout as it stands and never runs a stage. HOLD_REPORT_LAYOUT, HOLD_REPORT_SPEF (empty for wires

@@ -426,3 +426,49 @@ Settings
 ~~~~~~~~
 
 The settings that differ from release 1.0 lie in ``flow/settings_s8``. ``floorplan.tcl`` reads release 1.0's floorplan settings and sets the outline and the pin table, ``pin_order.tsv`` gives the pin positions, ``place.tcl`` buffers the far inputs at their pins, and ``cts.tcl`` balances the SRAM gates and the port registers against the clock's mean. Each of the last two reads release 1.0's file first and changes only the settings named here. Every other setting, script and constraint is that of release 1.0, and ``flow/s8.mk`` runs release 1.0's flow with them in ``build/s8``. The floorplan check takes its die-area bound from the configuration's locked limits, 40,590 um2 for the derivative.
+
+Release 1.3: power and area
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.3 lays the derivative's frozen netlist out again, as a drop-in for release 1.2 with the same cell name, outline, ports, pins and pin order, and aims at 116.0 mW and 16,500 um2 of cells against release 1.2's 119.3 mW and 17,017.3 um2. Its settings lie in ``flow/settings_s8_lp``, each file reading the derivative's own first, and ``flow/s8_lp.mk`` lays it out in ``build/s8_lp``. The record Eight-slot derivative: power and area of layout R20 splits release 1.2's power and area by role, from sign-off run S10. Of the 119.3 mW, the macros take 83.2 mW, which the layout does not change. The rest is 36.1 mW: registers 16.2 mW, of which their clock pins take an estimated 11.7 mW, the clock tree 7.9 mW, logic 9.8 mW, repair buffers 1.6 mW and hold cells 0.6 mW. The plan below takes each item at its cause. Savings are estimates from that record and from trial runs on R20's databases, and each is judged on a layout.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Cause in release 1.2
+     - Change
+     - Expected saving (estimate)
+   * - scan order
+     - Chains are stitched after global placement, before the tree exists. Of 16,522 hops, 10,260 join flops on different clock nets, and 2,622 hold cells sit on scan hops.
+     - The clock stage stitches each chain again once the tree stands (``flow/scan_restitch.tcl``). A chain keeps its flops, ports and length and orders them by the net at their clock pins. On R20's clock-tree database 15,008 hops then lie within one clock net, the most that the chains' 1,534 clock nets allow, the hops' length falls from 52.0 to 30.9 mm, and the shift-in ends below 8 ps of hold at FF fall from 1,229 to 218 on placement estimates.
+     - most of the 2,622 cells, about 200 um2 and 0.2 mW
+   * - hold repair
+     - Repair on the global routes adds cells at ends that already meet its margin, to keep slack in hand.
+     - Ends that meet the margin get no padding. The margin stays at 8 ps, since on R20 the global routes read hold at FF up to 7.95 ps better than the extracted wires at 99% of the ends within 20 ps of failing.
+     - about 1,900 cells, 150 um2 and 0.2 mW
+   * - clock stage run time
+     - Each input that balancing tries is a netlist edit, and each edit costs a timing update of the whole block, 0.65 s on R20's clock-tree database. The stage tried about 900.
+     - Inputs are ranked by the arrival that their drivers already have against the arrival needed, and only the three closest are timed.
+     - half of the 619 s
+   * - trees behind the register clock gates
+     - Their leaves are mostly BUFx12f for about ten registers, and their clocks ran at 15 MHz on average in the workload.
+     - The trees behind the register gates take BUFx4 and BUFx6f only.
+     - 81 um2, no power worth counting
+   * - sizing at placement
+     - Setup repair leaves slack beyond what routing needs on most paths.
+     - Slack beyond 15 ps at placement goes to smaller and slower cells.
+     - area, not yet estimated
+   * - threshold voltage after routing
+     - 46,261 of 112,626 cells are LVT, many with slack to spare.
+     - After detailed routing, LVT cells off the clock network take their RVT twin of the same footprint, in passes from the most slack down, while the flow's worst setup slack stays at 12 ps or more (about 20 ps at sign-off).
+     - leakage 0.3 mW, and less internal power in swapped registers
+
+What stays, and why:
+
+* The ``clk_core`` insertion of 325.4 ps at SS is 130.9 ps of trunk, which keeps the eight columns in step, 26.0 ps of pads that bring six taps to the latest one for 0.05 mW, and 143.8 ps of tree, gates and leaves that fan out to 15,600 pins within the 30 ps skew bound. The delay lies in few cells, so a shorter insertion saves little power, and the SRAM and port-register balance of release 1.2 rests on this structure.
+* The 305 free-running leaves of BUFx8 and larger would save at most about 0.5 mW as BUFx6f (estimate), but the tree builder sizes them to their loads, and smaller leaves slow their edges. They stay as built unless a layout shows the saving is needed and the skew holds.
+* 3,013 free-running ``clk_core`` registers change their output in at most one cycle in ten of the workload, and their clock pins and leaves take an estimated 4.5 mW (an upper bound). Most of them are plain registers of the fit engines and track lanes without an enable in the RTL, so a clock gate in front of them is a change of the RTL, which stays frozen for this release.
+* Uncertainty, derates, corners, port budgets and the minimum input delays stay as specified.
+
+The first layouts of release 1.3 follow in the record Release 1.3: power and area recovery, with each change judged there.

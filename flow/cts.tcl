@@ -91,7 +91,7 @@ foreach inst [$block getInsts] {
 # the gates early. A gated net gets a tree only when listed.
 set tree_options [list -buf_list $clock_buffers -sink_clustering_size $leaf_fanout \
   -sink_clustering_max_diameter $leaf_diameter {*}[skew_bound_options $max_skew]]
-clock_tree_synthesis -clk_nets $gated_nets -apply_ndr none {*}$tree_options
+clock_tree_synthesis -clk_nets $gated_nets -apply_ndr none {*}[lreplace $tree_options 1 1 $gated_tree_buffers]
 
 # trees below the taps, and those of the other clocks
 set tree_nets [lmap net $tap_nets { $net getName }]

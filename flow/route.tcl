@@ -35,30 +35,12 @@ foreach inst [$block getInsts] {
   lappend keepouts [odb::dbObstruction_create $block $keepout_layer $x0 [$box yMin] $x1 [$box yMax]]
 }
 
-# Threshold swaps keep each cell's footprint, so the routes stand. Any other change of a cell stops the stage.
+# Threshold swaps keep each cell's footprint, so the routes stand.
 proc recover_power_routed {} {
   extract_parasitics -ext_model_file $::platform/rcx_patterns.rules
   write_spef $::pnr_dir/8_route_recover.spef
   foreach corner [dict keys $::corners] { read_spef -corner $corner $::pnr_dir/8_route_recover.spef }
-  set block [ord::get_db_block]
-  set before {}
-  foreach inst [$block getInsts] { dict set before [$inst getName] [[$inst getMaster] getName] }
-  repair_timing -recover_power $::route_recover_power -match_cell_footprint -setup_margin $::route_recover_margin \
-    -skip_buffering -skip_buffer_removal -skip_pin_swap -skip_gate_cloning -skip_cell_moves -skip_remap
-  set swapped 0
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {![dict exists $before $name]} { error "power recovery added [$inst getName]" }
-    set old [[ord::get_db] findMaster [dict get $before $name]]
-    set new [$inst getMaster]
-    if {$old eq $new} continue
-    if {[$old getWidth] != [$new getWidth] || [$old getHeight] != [$new getHeight]} {
-      error "power recovery changed the footprint of $name from [$old getName] to [$new getName]"
-    }
-    incr swapped
-  }
-  if {[llength [$block getInsts]] != [dict size $before]} { error "power recovery removed cells" }
-  puts "route: power recovery swapped $swapped cells"
+  source flow/vt_recover.tcl
 }
 
 # Any overflow stops the stage, and the congestion report names the crowded places.

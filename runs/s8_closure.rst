@@ -222,7 +222,7 @@ The hold report classifies every hold cell by the endpoint of the worst hold pat
      - 53
      - Input ports with small minimum delays, and paths across the 20 ps ``clk_core`` and ``clk_axi`` budget.
 
-"Spare" counts the cells at endpoints that meet the repair's 5 ps margin without any cell on extracted wires. In R19 these were 3,105 of 6,188, 1,877 of them from the clock stage. The clock stage repairs hold on wires estimated from placement, so the first remedy tried was to repair hold only on the global routes, one stage later (R13, R14). That took out 1,004 cells from R12's count with a margin of 8 ps (R14), where a margin of 5 ps left only +1.9 ps of hold after detailed routing (R13). 5,577TEXT
+"Spare" counts the cells at endpoints that meet the repair's 5 ps margin without any cell on extracted wires. In R19 these were 3,105 of 6,188, 1,877 of them from the clock stage. The clock stage repairs hold on wires estimated from placement, so the first remedy tried was to repair hold only on the global routes, one stage later (R13, R14). That took out 1,004 cells from R12's count with a margin of 8 ps (R14), where a margin of 5 ps left only +1.9 ps of hold after detailed routing (R13). The released layout R20 holds 5,577 hold cells.
 
 What stays, and why:
 

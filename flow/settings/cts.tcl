@@ -3,6 +3,9 @@ set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12
 set trunk_buffer BUFx16f_ASAP7_75t_L
 set clock_gate ICGx4_ASAP7_75t_L
 
+# cells of the trees behind register clock gates
+set gated_tree_buffers $clock_buffers
+
 # SRAM clock pins, each driven by a clock gate of its own
 set sram_clock_pins {clk rclk wclk}
 

@@ -22,3 +22,4 @@ set route_hold_options {}
 # of the same footprint, timed on extracted wires (0: off).
 set route_recover_power 0
 set route_recover_margin 0
+set route_recover_levels {200 120 80 50 30}

@@ -5,5 +5,7 @@ source flow/settings_s8/route.tcl
 # at the worst. Ends that meet it get no padding.
 set route_hold_options {-hold_missed_only}
 
-set route_recover_power 100
+# LVT cells with setup slack take their RVT twin after detailed routing, down to a worst slack of
+# 12 ps in the flow's timing, which reads about 8 ps below sign-off's.
+set route_recover_power 1
 set route_recover_margin 12

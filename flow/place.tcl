@@ -78,18 +78,18 @@ if {$step eq "global"} {
   detailed_placement
 
   estimate_parasitics -placement
-  repair_timing -setup -setup_margin $setup_margin
+  if {$place_spend_slack} {
+    set_opt_config -spend_slack 1
+    repair_timing -setup -setup_margin $place_spend_margin
+    set_opt_config -spend_slack 0
+  } else {
+    repair_timing -setup -setup_margin $setup_margin
+  }
   detailed_placement
 
   estimate_parasitics -placement
   source flow/slvt_swap.tcl
   detailed_placement
-
-  if {$place_recover_power > 0} {
-    estimate_parasitics -placement
-    repair_timing -recover_power $place_recover_power -setup_margin $place_recover_margin
-    detailed_placement
-  }
   global_connect
   check_placement
 

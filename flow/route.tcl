@@ -40,7 +40,7 @@ proc recover_power_routed {} {
   extract_parasitics -ext_model_file $::platform/rcx_patterns.rules
   write_spef $::pnr_dir/8_route_recover.spef
   foreach corner [dict keys $::corners] { read_spef -corner $corner $::pnr_dir/8_route_recover.spef }
-  source flow/vt_recover.tcl
+  uplevel #0 {source flow/vt_recover.tcl}
 }
 
 # Any overflow stops the stage, and the congestion report names the crowded places.
@@ -87,6 +87,12 @@ if {[file exists $pnr_dir/8_route_drc.rpt]} {
 }
 
 if {$route_recover_power > 0} { recover_power_routed }
+if {$route_hold_eco} {
+  source flow/hold_eco.tcl
+  set handle [open $pnr_dir/8_route_eco_drc.rpt]
+  set drc [regexp -all -line {^\s*violation type} [read $handle]]
+  close $handle
+}
 
 filler_placement $fill_cells
 global_connect

@@ -159,11 +159,10 @@ endif
 s8-power-sources: s8-place
 	$(PYTHON) scripts/power_sources.py $(S8_PNR)/2_pdn.def --out signoff/power_sources_s8.toml
 
-# CI: the derivative's bench and function groups, its flow at full size through detailed routing with
-# the stage figures held to their bounds, and the sign-off command's early run on its placed DEF
+# CI: the derivative's bench and function groups. Release 1.2's layout is rebuilt in make signoff, and
+# CI lays out release 1.3 (ci-s8-lp), which takes the same netlist.
 .PHONY: ci-s8
-ci-s8: bench-s8 signoff-s8-function s8-check-place-timing s8-check-route signoff-s8-early s8-check-floorplan \
-  s8-check-cell-list-saved s8-scan-sim
+ci-s8: bench-s8 signoff-s8-function
 
 # the list of bench-mutants on the derivative's source copy and cases
 .PHONY: bench-mutants-s8

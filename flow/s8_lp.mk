@@ -18,7 +18,7 @@ S8_LP_MAKE = $(MAKE) --no-print-directory PNR_DIR=$(S8_LP_PNR) PNR_SETTINGS=$(S8
   EQUIV_RTL_PARAMETERS=SEED_SLOTS=8 PNR_LIMITS=signoff/vertex_selector_s8.limits.toml SCAN_CHAINS=$(S8_LP_CHAINS)
 
 .PHONY: s8-lp s8-lp-place s8-lp-route s8-lp-picture s8-lp-check-place-timing s8-lp-check-route s8-lp-crossbar-report \
-  s8-lp-hold-report s8-lp-handoff s8-lp-handoff-check signoff-s8-lp-early ci-s8-lp
+  s8-lp-hold-report s8-lp-handoff s8-lp-handoff-check signoff-s8-lp-early signoff-s8-lp-lock ci-s8-lp
 
 s8-lp: s8-lp-route
 
@@ -84,5 +84,17 @@ s8-lp-hold-check:
 	$(CHECK_FIGURE) $(S8_LP_DIR)/hold_count.txt --field hold_cells --max $(S8_LP_HOLD_CELLS_MAX) --key s8_lp_hold_cells
 
 # CI: release 1.3's layout through detailed routing with its stage figures, and the early sign-off run
-ci-s8-lp: s8-lp-check-place-timing s8-lp-check-route signoff-s8-lp-early s8-lp-check-floorplan s8-lp-check-cell-list-saved \
+signoff-s8-lp-lock:
+	signoff run $(S8_LP_CONFIG) --only lock --out build/signoff/s8_lp_lock
+
+ci-s8-lp: signoff-s8-lp-lock s8-lp-check-place-timing s8-lp-check-route signoff-s8-lp-early s8-lp-check-floorplan s8-lp-check-cell-list-saved \
   s8-lp-scan-sim s8-lp-hold-check
+
+# Hold at FF on estimated against extracted wires, on release 1.2's routed layout: the measure behind
+# the hold repair's margin on the global routes.
+.PHONY: s8-hold-wire-error
+s8-hold-wire-error:
+	env $(PNR_ENV) PNR_DIR=$(S8_PNR) PNR_SETTINGS=$(S8_SETTINGS) PNR_NETLIST=$(S8_SYNTH)/vertex_selector.v \
+	  WIRE_ERROR_LAYOUT=$(S8_PNR)/9_final.odb WIRE_ERROR_SPEF=$(S8_PNR)/final.spef WIRE_ERROR_OUT=$(S8_DIR)/hold_wire_error \
+	  $(PNR_RUN) scripts/hold_wire_error.tcl > $(S8_DIR)/hold_wire_error.log 2>&1 || { tail -5 $(S8_DIR)/hold_wire_error.log; exit 1; }
+	$(PYTHON) scripts/hold_wire_error.py $(S8_DIR)/hold_wire_error

@@ -18,6 +18,8 @@ HOLD_NAMES = re.compile(r"^hold\d+$")
 INPUT_NAMES = re.compile(r"^input(_pin_)?\d+$")
 OUTPUT_NAMES = re.compile(r"^output\d+$")
 SYNTHESIS_NAMES = re.compile(r"(^|\.)_\d+_$")
+# logic cones that timing repair built anew
+REMAP_NAMES = re.compile(r"^remap\d+$")
 TRUNK_NAMES = re.compile(r"^\w+_trunk_\d+_\d+$")
 PAD_NAMES = re.compile(r"_pad_\d+$")
 
@@ -357,7 +359,7 @@ def classify(layout, masters, kinds, clock_cells, drivers, loads, pin_nets):
             if kind not in ("buffer", "inverter"):
                 raise BreakdownError(f"repair cell {name} is neither buffer nor inverter")
             classes[name] = "other repair buffers"
-        elif SYNTHESIS_NAMES.search(name):
+        elif SYNTHESIS_NAMES.search(name) or REMAP_NAMES.match(name):
             classes[name] = "combinational logic"
         else:
             raise BreakdownError(f"instance {name} ({master}) fits no class")

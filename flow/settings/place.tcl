@@ -11,9 +11,9 @@ set slvt_paths 2000
 # cells whose every pin keeps this much setup slack go back to their own flavour
 set recovery_slack 25.0
 
-# Once setup is repaired, slack beyond the margin may go to smaller and slower cells (0: off).
-set place_recover_power 0
-set place_recover_margin 0
+# Setup repair at placement may give slack beyond a margin to area and power (0: off).
+set place_spend_slack 0
+set place_spend_margin 0
 
 # Inputs whose loads lie farther from the pin get a buffer beside it, which repair keeps (0: none).
 set input_buffer_distance 0

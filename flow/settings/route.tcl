@@ -23,3 +23,11 @@ set route_hold_options {}
 set route_recover_power 0
 set route_recover_margin 0
 set route_recover_levels {200 120 80 50 30}
+
+# Hold cells whose paths keep hold_eco_margin ps without them come out after detailed routing, and ends
+# that then miss are mended to hold_eco_mend_margin (route_hold_eco 0: off).
+set route_hold_eco 0
+set hold_eco_margin 5
+set hold_eco_mend_margin 2
+set hold_eco_batch 128
+set hold_eco_smallest_batch 8

@@ -7,7 +7,3 @@ set balance_timed_inputs 3
 
 # hops of a chain join flops of one clock net
 set scan_restitch 1
-
-# Behind the register clock gates, whose clocks ran at 15 MHz on average in release 1.2's workload, the
-# leaves were mostly BUFx12f for about ten registers each. Smaller cells save area there.
-set gated_tree_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L}

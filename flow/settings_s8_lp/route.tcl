@@ -9,3 +9,7 @@ set route_hold_options {-hold_missed_only}
 # 12 ps in the flow's timing, which reads about 8 ps below sign-off's.
 set route_recover_power 1
 set route_recover_margin 12
+
+# Hold cells whose paths keep 4 ps of hold without them, on the extracted wires, come out after routing.
+set route_hold_eco 1
+set hold_eco_margin 4

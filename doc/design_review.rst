@@ -367,3 +367,135 @@ The eight-slot derivative (``vertex_selector_s8``, 28 macros) was reviewed in th
      - The floorplan describes the centre as the trial placed it and gives the crossbar by its routed figures (S8-1). If the columns are wanted, the derivative's settings add placement guides, and the crossbar is timed again.
      - cell positions by unit after placement; crossbar report
      - Read from the trial's placed DEF. The floorplan's section Eight-slot derivative now describes the centre as placed. Closed at closure without guides: the read nets as placed span at most 156.4 um and 72.3 um on average, against about 110 to 205 um for the planned columns, and the crossbar meets by +97.4 ps at SS in R20 with no buffer.
+
+Release 1.3
+-----------
+
+Release 1.3 lays the derivative's frozen netlist out again for power and area, as a drop-in for release 1.2. Its plan (Vertex selector floorplan, section Eight-slot derivative, Release 1.3: power and area) was reviewed by someone who had no part in it, against the requirements, the architecture plan and the records of release 1.2 (Eight-slot derivative: closure of the review findings, hold cells of layout R11, power and area of layout R20, sign-off run S10, the integration notes' section Eight-slot derivative and the constraints document). The review read the plan's text and its settings in ``flow/settings_s8_lp`` as of commit f35a6e8, with ``flow/scan_restitch.tcl``, ``flow/clock_balance.tcl``, ``flow/route.tcl``, ``flow/vt_recover.tcl``, ``flow/place.tcl``, ``flow/s8_lp.mk`` and the sign-off configuration ``vertex_selector_s8-lp`` with its locked limits. It read layout R20 with its clock-tree database, chain table, clock reports and hand-off set, sign-off run S10's report and power table, trial L1a (the plan without the re-stitch), trial L1b (all settings of the plan) and the re-stitch tried alone on R20's clock-tree database, with that trial's shift simulations. Commit 1ee5e93 changed the settings while the review ran, and its trial was read as far as it went.
+
+In the router's timing engine with four threads the review timed the scan inputs of the re-stitch trial at FF on placement estimates, ran the routed clock report on L1a, and took the distributions of setup at SS and hold at FF on R20, L1a and L1b. The first run of trial L1b stopped in its routing stage (P13-10), so the review ran the routing stage again in a scratch folder from L1b's clock-tree database with the threshold recovery off, then ``flow/vt_recover.tcl`` on that routed database at the top level of a session of its own, and the final stage. This replay reproduced the counts of hold cells and resized cells in that run's log, and its power, cell area and hold cells equal those that commit 1ee5e93 gives for L1b. On the replay the review ran the routed clock report, the hold report, the hand-off timing views against flat timing and an estimate of power with run S10's workload activity by instance name. It ran ``signoff run --only power,ir`` and ``--only slack,clocks,electrical`` on the replay, each with its own output folder. Nothing in the plan, the settings or the scripts was changed, and a fix below that changes the plan is a proposal.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 22 14 16
+
+   * - ID
+     - Case
+     - Severity
+     - Fix or answer
+     - Covered by
+     - Status
+   * - P13-1
+     - Hold at the scan hops after the re-stitch. On R20's clock-tree database the hops within one clock net go from 6,262 to 15,008 of 16,522, and the chains' 1,534 clock nets need at least 1,514 joins between nets, so no order does better. At FF on placement estimates the flop-fed SI ends below 8 ps fall from 1,212 to 198, those below 0 from 226 to 36, and the worst from -18.8 to -11.5 ps. All 198 lie at joins between nets, where the group that follows is chosen by its centroid and not by its clock. The longest hop grows from 55.2 to 104.2 um (chain 19, from ``write_data[4]`` to ``request_write`` of the AXI slave), and 61 hops exceed 20 um against 20 before.
+     - low
+     - None needed. Where the last cells count, the next group can be taken among the near ones with a clock no later than the present group's, so that a join launches late and captures early.
+     - ``make s8-lp-hold-report``
+     - On the replay of L1b the hold report counts 287 hold cells at SI pins, 230 behind flops and 57 behind the scan inputs, against 2,622 in R20 (2,569 and 53).
+   * - P13-2
+     - The first SI of each chain, now the flop nearest the scan input's pin. The inputs carry a minimum delay of 0 from the clock's mean arrival, which shares no clock path with these flops, so the wire from the pin is all that covers their late clock, and the nearest flop has the shortest wire. On R20's clock-tree database 16 of the 20 first SI ends missed hold at FF before the re-stitch and all 20 after it, with the worst going from -24.8 to -33.5 ps (``scan_in[11]``) and the shortfall below 8 ps from 334 to 555 ps.
+     - low
+     - None needed. Hold repair pads these 20 ends, and the plan should count them.
+     - hold report, start group scan inputs
+     - 57 hold cells follow the scan inputs in the replay, against 53 in R20.
+   * - P13-3
+     - Shift mode against functional mode. The library checks SI against the clock whatever ``scan_en`` says, and both modes time the scan inputs at a minimum delay of 0 from the same mean, so the SI checks are the same in both. Timed with either mode's constraints, R20's clock-tree database gives 1,229 SI ends below 8 ps and 6,031 ps of shortfall before the re-stitch and 218 and 1,428 ps after it.
+     - none
+     - None needed. The functional repair covers shift.
+     - sign-off timing in ``shift``
+     - Sign-off on the replay gives hold at FF of +2.8 ps in both ``func`` and ``shift``.
+   * - P13-4
+     - Whether the shift simulation and the hand-off follow the new order. ``flow/s8_lp.mk`` gives the shift simulation ``scan_chains_cts.tsv``. On the re-stitched database it passes every chain with the new list (827, 866 or 867 and 115 flops, no inverter between flops, the polarities of release 1.2) and fails every chain at position 0 or 1 with the old list. The order changes for 15,216 of 16,542 SI pins in L1b. The hand-off set carries no chain list, so the only record of the new order is the netlist, and scan patterns made on release 1.2's netlist do not load release 1.3. The floorplan check still reads the chain list of the placement stitch.
+     - risk
+     - The release 1.3 set carries the final chain list under its manifest, and the integration notes say that the chain order differs from release 1.2 while the scan ports, lengths and polarities stay. The floorplan check, or a check of its own, holds the final list to the rules on chain ends and domains.
+     - ``make s8-lp-scan-sim``; ``make s8-lp-handoff-check``
+     - The shift simulations were read from the re-stitch trial. The hand-off is open.
+   * - P13-5
+     - The spread of the ``clk_core`` port registers, limit 30 ps from the mean (R20: 17.6 ps at SS and 8.7 ps at FF). L1a gives 19.7 and 10.0 ps and the replay 17.1 and 13.9 ps in the routed clock report.
+     - none
+     - None needed.
+     - routed clock report; sign-off ``clocks``
+     - Sign-off on the replay passes ``clocks`` with 18.2 ps at SS and 14.8 ps at FF over the 505 port registers, against 15.9 ps at SS in run S9.
+   * - P13-6
+     - The SRAM clock balance, 21.2 ps at SS and 11.1 ps at FF from the ``clk_core`` mean (R20: 19.9 and 8.4 ps). The replay gives 9.6 and 8.6 ps. L1a gives 22.9 and 9.1 ps, over the bound at SS, although every choice that its clock stage logs equals R20's and its clock cells are R20's but for 18 drivers moved by legalization. The routing around a tree that did not change moved the SRAM pins by 3.0 ps, where R20 kept 1.3 ps to the bound. No check of the flow reads these figures.
+     - risk
+     - ``ci-s8-lp`` holds the routed clock report to 21.2 and 11.1 ps for the SRAM pins and 30 ps for the port registers, and the clock stage aims a few ps inside the SRAM bound.
+     - routed clock report
+     - Measured on L1a and the replay. The release layout is open.
+   * - P13-7
+     - Smaller trees behind the register clock gates. In L1b's clock-tree database the 763 buffers behind register gates are 709 BUFx12f and 54 BUFx16f, none of the BUFx4 and BUFx6f that the setting lists, and they take 203.4 um2 against 619 buffers and 165.1 um2 in R20, where six BUFx24 outside the list already showed that the tree's cells are resized after the builder. The item costs 38 um2 where the plan expected a saving of 81 um2.
+     - fault
+     - Drop the item, or keep those trees from later repair and check their masters when the stage ends.
+     - clock-tree database, cells behind register gates by master
+     - Commit 1ee5e93 dropped the setting. The plan's table still lists the item.
+   * - P13-8
+     - Balancing that times only three inputs. The clock stage took 302 s in L1a and 323 s in L1b, against 619 s for R20. In L1a every choice of the stage equals R20's, and in L1b the SRAM gates end within 10.7 ps of the mean at the stage's estimate (R20: 11.9 ps) and routed within 9.6 and 8.6 ps. L1b's tap 5 ends 11.6 ps from its target, where R20 kept every tap within 3.4 ps, but the taps' pads are sized without the screen.
+     - none
+     - None needed.
+     - clock stage log and runtime; routed clock report
+     - Measured on L1a, L1b and the replay.
+   * - P13-9
+     - The hand-off timing views against flat timing, tolerance 8 ps (release 1.2: 2.23 ps), with threshold swaps after routing. The swaps keep every footprint and wire, and the input buffers were RVT already (478 of 479 in R20).
+     - none
+     - None needed.
+     - ``make s8-lp-handoff-check``
+     - On the replay with 13,304 swaps the views differ from flat timing by at most 2.69 ps at SS (setup of ``axi_rdata[10]``) and 2.19 ps at FF over 1,334 port checks, and the check passes. The release layout is open.
+   * - P13-10
+     - Threshold recovery after routing cannot run. ``recover_power_routed`` sources ``flow/vt_recover.tcl`` inside the procedure, so the script's own variables are the procedure's and the flow's settings are out of its reach. The first run of L1b stopped in its routing stage after detailed routing with no violation, at ``can't read "approved_file"`` (``route.tcl`` line 89). ``vt_try`` reads ``::vt_margin`` and ``::vt_smallest_batch``, which the script sets as locals, and ``route_recover_margin`` and ``route_recover_levels`` are not visible either.
+     - fault
+     - Source the script at the top level.
+     - ``make s8-lp-route``
+     - L1b was finished with the script sourced at the top level, and commit 1ee5e93 sources it with ``uplevel #0``. That commit's trial swapped 14,483 cells, with setup going from 13.6 to 12.1 ps in the flow's timing.
+   * - P13-11
+     - What the swaps cost. Before any swap the replay's worst setup at SS is 7.97 ps in the flow's timing, so the margin is 8 ps and not the plan's 12 ps. The script swapped 13,304 of 41,389 LVT cells in 103 s. Endpoints below 12, 20 and 30 ps of setup went from 4, 72 and 369 to 213, 803 and 1,615 (R20: 2, 23 and 136). Hold at FF stayed at +2.50 ps with 124 ends below 10 ps against 126, and the timer found no slew, capacitance or fanout violator at SS or FF before or after. The script accepts a batch on the worst setup slack alone.
+     - risk
+     - The plan gives the margin as measured, not 12 ps. ``vt_try`` also takes back a batch that lowers hold at FF or adds an electrical violation, since these are not timed today.
+     - sign-off ``slack`` and ``electrical``
+     - Sign-off on the replay passes with setup +12.8 ps at SS, not the plan's 20 ps (R20: +19.7 ps), hold +2.8 ps at FF (R20: +4.7 ps), and 13 of 13 electrical items.
+   * - P13-12
+     - Hold repair that pads no end meeting the margin. L1a keeps 3,581 hold cells (294.1 um2) and the replay 2,860 (240.0 um2), against 5,577 (450.2 um2) in R20. Hold at FF in the flow falls from +4.41 ps (R20, no end below 4 ps) to +0.47 ps in L1a (5 ends below 2 ps) and +2.50 ps in the replay. The plan's own figure puts the global routes up to 15.8 ps above extracted hold at the worst end, and no repair follows detailed routing. ``make s8-lp-hold-check`` allows 2,800 hold cells, and L1b has 2,860.
+     - risk
+     - Set the hold-cell bound of ``ci-s8-lp`` from a layout that was made, and mend ends that miss on the extracted wires after detailed routing, as the ECO of commit 1ee5e93 intends.
+     - ``make s8-lp-check-route``; ``make s8-lp-hold-check``; sign-off hold
+     - The bound of 2,800 fails on L1b's 2,860. Sign-off on the replay passes hold at FF with +2.8 ps.
+   * - P13-13
+     - The hold-cell ECO of commit 1ee5e93. In its trial 1,851 hold cells would keep 4 ps without them and 711 came out, and the incremental global route then found 144 tracks of overflow on 117 gcell edges, all with free tracks, so ``route_globally`` stopped the stage (``flow/hold_eco.tcl`` line 73). The layer adjustments that keep vertical tracks free for pin access still apply to a design whose other nets are already routed in detail.
+     - fault
+     - Route the ECO's nets without the layer adjustments, or judge the ECO by detailed routing and its DRC count alone.
+     - ``make s8-lp-route``
+     - The trial of commit 1ee5e93 stopped in its routing stage. Open.
+   * - P13-14
+     - Static drop, limit 2.5% per rail (R20: 1.26% on VDD, 1.77% on VSS). The layout's power falls by less than 1 mW and the grid is release 1.2's.
+     - none
+     - None needed.
+     - sign-off ``ir``
+     - Sign-off on the replay gives 1.33% (8.39 mV) on VDD at the track buffer's bank 3 and 1.63% (10.3 mV) on VSS at the first buffer below the trunk's west tap.
+   * - P13-15
+     - The power goal. Sign-off's ``power_mw`` is the power table over 8,700 to 13,300 ns of the workload at SS, plus 22.4 mW of full-access macro power from the limits, and the macros take 83.2 mW that the layout does not change. The plan must find 3.3 mW in the other 36.1 mW, and its own items come to about 0.7 mW (0.2 for the scan order, 0.2 for hold, 0.3 of leakage) with the rest not estimated, while the quiet registers' gating of up to 4.5 mW is left out because the RTL stays frozen. With run S10's activity by name, the replay's table falls from 97.33 to 97.03 mW with the swaps, where R20 reads 97.46 mW by the same method.
+     - fault
+     - The layout alone cannot reach 116.0 mW. Either the release takes an RTL change as an ECO with its own patch and sign-off (clock gates for the quiet registers, estimated at up to 4.5 mW), or its power goal is set from a layout that was made.
+     - sign-off ``power``; the goal in ``vertex_selector_s8-lp``
+     - Sign-off on the replay gives 118.73 mW (internal 78.12, switching 14.07, leakage 4.15, macros 83.17 mW), against 119.3 mW for R20 and the goal of 116.0 mW.
+   * - P13-16
+     - The area goal of 16,500 um2 (R20: 17,017.3 um2). The replay has 16,794.1 um2. Sizing after placement changed no cell: the placed components of L1a and L1b are R20's, and the repair's log shows nothing resized at margins of 30 and 15 ps. The plan's estimated items add up to 431 um2 against the 517 um2 needed, and the trees behind the gates added area (P13-7).
+     - fault
+     - As P13-15, the goal is set from a layout that was made, or the release finds area outside the layout's settings.
+     - sign-off ``placement`` (``cell_area_um2``)
+     - Commit 1ee5e93 lets setup repair at placement spend slack. Its trial placed 16,189.0 um2 against 16,194.9 um2 for R20 and left the clock stage at 16,604.7 um2 against 16,565.0 um2 in L1b. The plan's table still lists sizing at placement.
+   * - P13-17
+     - Margin given away. The layout and sign-off read the same constraints, corners, derates, uncertainties, port budgets and minimum input delays as release 1.2, and the configuration includes the same locked limits. What shrinks is the flow's own slack, setup from +11.9 to +8.0 ps and hold from +4.4 to +2.5 ps (R20 against the replay), and sign-off's from +19.7 to +12.8 ps and from +4.7 to +2.8 ps.
+     - low
+     - None in the constraints. The plan states the slack it keeps (P13-11, P13-12).
+     - sign-off ``sdc`` and ``slack``
+     - Read from the settings and the configurations, slack from the replay.
+   * - P13-18
+     - What a drop-in must keep. The cell name is release 1.2's, the frozen check keeps ports, pins, pin order and outline against release 1.2's routed DEF, and equivalence with ``scan_en`` at 0 keeps the function. The scan order changes (P13-4). The insertion delays that the integration notes give for the chip's clock plan also move, ``clk_core`` from 325.4 to 334.8 ps at SS and from 195.2 to 202.7 ps at FF, ``clk_axi`` from 335.7 to 341.2 ps and ``clk_seed`` from 91.5 to 95.3 ps at SS in the replay.
+     - risk
+     - The integration notes of release 1.3 give its insertion delays beside release 1.2's and say what the chip top must time again, and the plan sets a bound on the change of ``clk_core``'s mean insertion.
+     - routed clock report; sign-off ``frozen`` and ``equiv``
+     - Insertion delays from the replay, where sign-off's own mean for ``clk_core`` is 336.7 ps at SS. ``frozen`` and ``equiv`` were not run.
+   * - P13-19
+     - The clock stage's inputs in ``flow/pnr.mk`` leave out ``flow/scan_restitch.tcl``, so a change of the re-stitch does not run the stage again, and L1b's stamp of the stage has no line for it.
+     - low
+     - Add the script to the stage's inputs.
+     - the stage's stamp of inputs
+     - Read from ``flow/pnr.mk`` at commit 1ee5e93 and L1b's stamp.

@@ -68,14 +68,17 @@ for check in $(3); do \
 done
 endef
 
-# The derivative's crossbar and hold reports come from the layout that its sign-off reads.
-signoff: all eco eco-handoff eco-cases s8 s8-cases s8-handoff s8-crossbar-report s8-hold-report
+# The derivative's crossbar and hold reports come from the layout that its sign-off reads. Release 1.3
+# is judged with its pending rows: a goal listed there leaves its verdict OPEN, which the summary shows.
+signoff: all eco eco-handoff eco-cases s8 s8-cases s8-handoff s8-crossbar-report s8-hold-report \
+  s8-lp s8-lp-handoff s8-lp-crossbar-report
 	@mkdir -p $(SIGNOFF_OUT)/checks
 	@status=0; summary=$(SIGNOFF_OUT)/summary.txt; start=$$(date +%s); \
 	printf 'sign-off of commit %s, %s\n' "$$(git rev-parse --short HEAD 2>/dev/null || echo unknown)" "$$(date -u '+%Y-%m-%d %H:%M UTC')" > $$summary; \
 	$(call signoff_release,$(SIGNOFF_CONFIG),full,$(SIGNOFF_CHECKS)); \
 	$(call signoff_release,$(SIGNOFF_ECO_CONFIG),eco1,$(ECO_CHECKS)); \
 	$(call signoff_release,$(S8_CONFIG),s8,$(S8_CHECKS)); \
+	$(call signoff_release,$(S8_LP_CONFIG),s8_lp,$(S8_LP_CHECKS) test-handoff-manifest-s8-lp,"SIGNOFF PASS"|"SIGNOFF OPEN"); \
 	printf 'checks took %d s\n' $$(( $$(date +%s) - start )) >> $$summary; \
 	echo; cat $$summary; exit $$status
 

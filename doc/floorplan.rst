@@ -451,14 +451,14 @@ Release 1.3 lays the derivative's frozen netlist out again, as a drop-in for rel
      - Each input that balancing tries is a netlist edit, and each edit costs a timing update of the whole block, 0.65 s on R20's clock-tree database. The stage tried about 900.
      - Inputs are ranked by the arrival that their drivers already have against the arrival needed, and only the three closest are timed.
      - half of the 619 s
-   * - trees behind the register clock gates
-     - Their leaves are mostly BUFx12f for about ten registers, and their clocks ran at 15 MHz on average in the workload.
-     - The trees behind the register gates take BUFx4 and BUFx6f only.
-     - 81 um2, no power worth counting
    * - sizing at placement
      - Setup repair leaves slack beyond what routing needs on most paths.
-     - Slack beyond 15 ps at placement goes to smaller and slower cells.
+     - Setup repair at placement gives slack beyond 15 ps to area and power.
      - area, not yet estimated
+   * - hold cells that the routed wires do not need
+     - Repair on the global routes cannot tell the routed wires, and some cells stand at ends that keep their margin without them.
+     - After detailed routing, hold cells come out in trials that keep hold at FF above 4 ps on the extracted wires, their nets are routed again, and any end that then misses is mended.
+     - some hundred cells
    * - threshold voltage after routing
      - 46,261 of 112,626 cells are LVT, many with slack to spare.
      - After detailed routing, LVT cells off the clock network take their RVT twin of the same footprint, in passes from the most slack down, while the flow's worst setup slack stays at 12 ps or more (about 20 ps at sign-off).
@@ -469,6 +469,7 @@ What stays, and why:
 * The ``clk_core`` insertion of 325.4 ps at SS is 130.9 ps of trunk, which keeps the eight columns in step, 26.0 ps of pads that bring six taps to the latest one for 0.05 mW, and 143.8 ps of tree, gates and leaves that fan out to 15,600 pins within the 30 ps skew bound. The delay lies in few cells, so a shorter insertion saves little power, and the SRAM and port-register balance of release 1.2 rests on this structure.
 * The 305 free-running leaves of BUFx8 and larger would save at most about 0.5 mW as BUFx6f (estimate), but the tree builder sizes them to their loads, and smaller leaves slow their edges. They stay as built unless a layout shows the saving is needed and the skew holds.
 * 3,013 free-running ``clk_core`` registers change their output in at most one cycle in ten of the workload, and their clock pins and leaves take an estimated 4.5 mW (an upper bound). Most of them are plain registers of the fit engines and track lanes without an enable in the RTL, so a clock gate in front of them is a change of the RTL, which stays frozen for this release.
+* Smaller trees behind the register clock gates (BUFx4 and BUFx6f only) were tried in layout L1b and dropped: the tree builder needed 136 more buffers, for 42 um2 and 0.18 mW more.
 * Uncertainty, derates, corners, port budgets and the minimum input delays stay as specified.
 
 The first layouts of release 1.3 follow in the record Release 1.3: power and area recovery, with each change judged there.

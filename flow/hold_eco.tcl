@@ -38,7 +38,7 @@ proc eco_try {names} {
   if {![llength $names]} { return {} }
   begin_trial
   if {![catch {remove_buffers $names}] && [sta::worst_slack_cmd min] * 1e12 >= $::floor} {
-    end_trial
+    end_trial -keep
     return $names
   }
   end_trial -undo
@@ -70,16 +70,18 @@ foreach name $removed {
   dict set merged $net 1
   if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
 }
-route_globally -end_incremental
+# The adjusted capacities served the first routing. The few edges that the merged nets take over them
+# have free tracks, and detailed routing reports any violation.
+global_route -end_incremental
 detailed_route -output_drc $pnr_dir/8_route_eco_drc.rpt -verbose 1
 set hold [eco_extract]
 puts [format "hold eco: hold %.1f ps, setup %.1f ps after routing again" $hold [expr {[sta::worst_slack_cmd max] * 1e12}]]
 if {$hold < 0} {
   set before [llength [$block getInsts]]
   global_route -start_incremental
-  repair_timing -hold -hold_margin $hold_eco_mend_margin
+  repair_timing -hold -hold_margin $hold_eco_mend_margin -hold_missed_only
   detailed_placement
-  route_globally -end_incremental
+  global_route -end_incremental
   detailed_route -output_drc $pnr_dir/8_route_eco_drc.rpt -verbose 1
   set hold [eco_extract]
   puts [format "hold eco: %d cells mended hold to %.1f ps" [expr {[llength [$block getInsts]] - $before}] $hold]

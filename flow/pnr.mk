@@ -33,7 +33,7 @@ pnr_inputs_6_place = $(PNR_DIR)/5_scan_stitch.odb flow/place.tcl flow/slvt_swap.
   $(call pnr_setting,place.tcl) $(PNR_CONSTRAINTS) $(PNR_CELL_LIST)/dont_use.txt $(PNR_CELL_LIST)/approved.txt \
   $(PNR_CELL_LIST)/physical.txt
 
-pnr_inputs_7_cts = $(PNR_DIR)/6_place.odb flow/cts.tcl flow/clock_trunk.tcl flow/clock_balance.tcl flow/slvt_swap.tcl \
+pnr_inputs_7_cts = $(PNR_DIR)/6_place.odb flow/cts.tcl flow/clock_trunk.tcl flow/clock_balance.tcl flow/scan_restitch.tcl flow/slvt_swap.tcl \
   flow/report.tcl $(PNR_COMMON) $(call pnr_setting,corners.tcl) $(call pnr_setting,place.tcl) $(call pnr_setting,scan.tcl) \
   $(call pnr_setting,cts.tcl) $(PNR_HOOKS) $(PNR_CONSTRAINTS) $(PNR_CELL_LIST)/dont_use.txt $(PNR_CELL_LIST)/approved.txt \
   $(PNR_CELL_LIST)/physical.txt
@@ -214,6 +214,8 @@ HANDOFF_DIR ?= build/handoff
 # derivative's set names its own cell in every view. The flow's files name the routed design, and the
 # set's copies of them are renamed where the two differ.
 HANDOFF_CELL_NAME ?= vertex_selector
+# the chain order, in the set of a release whose chains differ from those the netlist was first stitched with
+HANDOFF_SCAN_CHAINS ?=
 HANDOFF_ROUTED_NAME = vertex_selector
 handoff_renamed = $(filter-out $(HANDOFF_ROUTED_NAME),$(HANDOFF_CELL_NAME))
 handoff_copy = $(if $(handoff_renamed),$(PNR_PYTHON) scripts/rename_cell.py $(1) $(2) --from $(HANDOFF_ROUTED_NAME) \
@@ -233,6 +235,7 @@ handoff: $(PNR_DIR)/final.def $(PNR_DIR)/final.gds flow/handoff.tcl $(if $(hando
 	$(call handoff_copy,$(PNR_DIR)/final.spef,$(HANDOFF_DIR)/$(HANDOFF_CELL_NAME).spef)
 	mkdir -p $(HANDOFF_DIR)/cell_list
 	cp $(foreach list,approved removed counts physical,$(PNR_CELL_LIST)/$(list).txt) $(HANDOFF_DIR)/cell_list/
+	$(if $(HANDOFF_SCAN_CHAINS),cp $(HANDOFF_SCAN_CHAINS) $(HANDOFF_DIR)/scan_chains.tsv)
 	ls -l $(HANDOFF_DIR) $(HANDOFF_DIR)/constraints $(HANDOFF_DIR)/cell_list
 	$(if $(HANDOFF_RELEASE),$(HANDOFF_MANIFEST) write $(HANDOFF_DIR) --release $(HANDOFF_RELEASE) --cell $(HANDOFF_CELL_NAME))
 

@@ -15,10 +15,11 @@ S8_LP_MAKE = $(MAKE) --no-print-directory PNR_DIR=$(S8_LP_PNR) PNR_SETTINGS=$(S8
   PNR_SETTINGS_BASE=$(S8_SETTINGS) PNR_NETLIST=$(S8_SYNTH)/vertex_selector.v PNR_UNIT_REPORT=$(S8_SYNTH)/summary.txt \
   SYNTH_DIR=$(S8_SYNTH) SYNTH_SOURCES=$(S8_DIR)/files.f SYNTH_RTL="$(S8_DIR)/files.f $(S8_DIR)/rtl.sha256 scripts/rtl_sources.py" \
   HANDOFF_DIR=$(S8_LP_DIR)/handoff HANDOFF_CELL_NAME=$(S8_LP_CELL_NAME) VERIFY_DIR=$(S8_LP_DIR)/verify \
-  EQUIV_RTL_PARAMETERS=SEED_SLOTS=8 PNR_LIMITS=signoff/vertex_selector_s8.limits.toml SCAN_CHAINS=$(S8_LP_CHAINS)
+  EQUIV_RTL_PARAMETERS=SEED_SLOTS=8 PNR_LIMITS=signoff/vertex_selector_s8.limits.toml SCAN_CHAINS=$(S8_LP_CHAINS) \
+  HANDOFF_SCAN_CHAINS=$(S8_LP_CHAINS)
 
 .PHONY: s8-lp s8-lp-place s8-lp-route s8-lp-picture s8-lp-check-place-timing s8-lp-check-route s8-lp-crossbar-report \
-  s8-lp-hold-report s8-lp-handoff s8-lp-handoff-check signoff-s8-lp-early signoff-s8-lp-lock ci-s8-lp
+  s8-lp-hold-report s8-lp-handoff s8-lp-handoff-check test-handoff-manifest-s8-lp signoff-s8-lp-early signoff-s8-lp-lock ci-s8-lp
 
 s8-lp: s8-lp-route
 
@@ -68,6 +69,11 @@ s8-lp-handoff: s8-lp-route
 
 s8-lp-handoff-check:
 	$(S8_LP_MAKE) handoff-check HANDOFF_RELEASE=$(S8_LP_RELEASE)
+
+# release 1.3's set against release 1.2's: mixed sets must fail
+test-handoff-manifest-s8-lp:
+	$(S8_LP_MAKE) test-handoff-manifest HANDOFF_RELEASE=$(S8_LP_RELEASE) MANIFEST_OLD_SET=$(S8_DIR)/handoff \
+	  MANIFEST_WORK=$(S8_LP_DIR)/handoff_work/manifest
 
 endif
 

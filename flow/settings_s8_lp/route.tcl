@@ -10,6 +10,6 @@ set route_hold_options {-hold_missed_only}
 set route_recover_power 1
 set route_recover_margin 12
 
-# Hold cells whose paths keep 4 ps of hold without them, on the extracted wires, come out after routing.
-set route_hold_eco 1
-set hold_eco_margin 4
+# The hold-cell ECO stays off. In layout L3 it took out 711 cells, but the merged nets left 32 pins
+# over the slew limit and 7 ends 1.4 ps short of hold at FF in sign-off.
+set route_hold_eco 0

@@ -1,6 +1,4 @@
 source flow/settings_s8/place.tcl
 
-# Setup repair at placement gives slack beyond 15 ps to area and power. Release 1.2's placement met
-# setup with 23.5 ps, and its routed layout with 11.9 ps in the flow's timing.
-set place_spend_slack 1
-set place_spend_margin 15
+# Setup repair at placement keeps release 1.2's settings. Giving the slack beyond 15 ps to area (layout
+# L3) saved 6 um2 and left a BUFx2 driving 32 pins over the slew limit that sign-off sets.

@@ -47,3 +47,19 @@ vertex_selector_s8,setup_slack_ns,0.019705
 vertex_selector_s8,synth_cells,98604
 vertex_selector_s8,timed_endpoints,70238
 vertex_selector_s8,wire_length_um,878209
+vertex_selector_s8-lp,bench_cycles_per_event,112
+vertex_selector_s8-lp,bench_latency_cycles,180
+vertex_selector_s8-lp,bench_latency_outside_cycles,270
+vertex_selector_s8-lp,cell_area_um2,16769.7
+vertex_selector_s8-lp,core_area_um2,38442.2
+vertex_selector_s8-lp,die_area_um2,40589.3
+vertex_selector_s8-lp,excepted_endpoints,2772
+vertex_selector_s8-lp,exceptions,12
+vertex_selector_s8-lp,hold_slack_ns,0.001422
+vertex_selector_s8-lp,max_delays_ns,13.8885
+vertex_selector_s8-lp,period_ns,0.8695
+vertex_selector_s8-lp,power_mw,118.688
+vertex_selector_s8-lp,setup_slack_ns,0.000597
+vertex_selector_s8-lp,synth_cells,98604
+vertex_selector_s8-lp,timed_endpoints,70238
+vertex_selector_s8-lp,wire_length_um,864203

@@ -574,3 +574,49 @@ Scan
 ~~~~
 
 The 20 chains keep their ports and clocks. The 18 ``clk_core`` chains hold 866 or 867 flops, the ``clk_seed`` chain 827 and the ``clk_axi`` chain 115, so a full load takes 867 shift cycles (Floorplan document, section Eight-slot derivative, Scan). ``make s8-scan-sim`` measures the length and polarity of every chain in the routed netlist.
+
+Release 1.3
+-----------
+
+Release 1.3 is the eight-slot derivative laid out again for less power and area, and replaces release 1.2 at the chip top without a change of the top's netlist. It keeps the cell name ``vertex_selector_s8``, the outline of 399.816 x 101.520 um, the ports, the pins and their order, the register map and the function, and sign-off's frozen check holds its ports, pins, pin order and outline against release 1.2's routed DEF. ``make s8-lp-handoff`` writes its set into ``build/s8_lp/handoff/`` and ``make s8-lp-handoff-check`` loads it as the chip top would. The figures below come from its released layout L4 and its sign-off run S11 (record Release 1.3: power and area recovery).
+
+Telling the two sets apart
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Releases 1.2 and 1.3 share the cell name, outline and pins, so the identity check cannot tell their views apart. Release 1.3's set therefore carries ``manifest.tsv``, which names the release, the cell and the commit and gives the size and SHA-256 of every view in the set. ``make check-handoff-manifest``, part of ``make s8-lp-handoff-check``, rejects a set whose manifest is missing or names another release or cell, whose views differ from it, or that holds a view it does not list. ``make test-handoff-manifest-s8-lp`` builds mixed sets from both releases' real sets and sees each rejected, among them release 1.2's netlist beside release 1.3's GDS. The chip team should keep the manifest with the set and run the same check on what it receives.
+
+What changes for the chip top
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Release 1.2 (R20)
+     - Release 1.3 (L4)
+   * - timing views, netlist, parasitics, GDS
+     - their own
+     - new, from L4; load them together with the manifest
+   * - ``clk_core`` insertion at SS, mean (range)
+     - 325.4 ps (309.4 to 356.0 ps)
+     - 325.4 ps (309.3 to 356.8 ps)
+   * - ``clk_core`` insertion at FF, mean
+     - 195.2 ps
+     - 195.6 ps
+   * - ``clk_core`` SRAM clock pins from the mean, SS and FF
+     - 19.9 and 8.4 ps
+     - 20.8 and 7.8 ps
+   * - ``clk_core`` port registers from the mean, SS and FF
+     - 17.6 and 8.7 ps
+     - 18.4 and 6.8 ps
+   * - ``clk_axi`` insertion at SS, mean
+     - 335.7 ps
+     - 333.7 ps
+   * - ``clk_seed`` insertion at SS, mean
+     - 91.5 ps
+     - 91.3 ps
+   * - scan chains
+     - stitched after placement
+     - the same 20 chains with the same flops, ports and lengths, in a new order within each chain; the set carries the order as ``scan_chains.tsv``, and test patterns made for release 1.2 do not load release 1.3
+
+The insertion delays are read from the routed trees with extracted wires (``build/s8_lp/pnr/9_final_clock.rpt``). The SRAM figures rest on the kit's typical-only views and are estimates. Power, drop and the boundary timing follow in the record of run S11 and in the release notes.

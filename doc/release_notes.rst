@@ -1,6 +1,66 @@
 Release notes
 =============
 
+Release 1.3
+-----------
+
+Release 1.3 lays release 1.2's frozen netlist out again for less power and area, and replaces release 1.2 at the chip top without a change of the top's netlist: the cell name ``vertex_selector_s8``, the outline, ports, pins, pin order, register map and function stay, and sign-off's frozen check holds the ports, pins, pin order and outline against release 1.2's routed DEF. Its settings are ``flow/settings_s8_lp`` on top of the derivative's, its build ``build/s8_lp`` (``make s8-lp``), and its sign-off configuration ``signoff/vertex_selector_s8_lp.toml`` with the name ``vertex_selector_s8-lp`` and the derivative's locked limits. Its plan is in the Vertex selector floorplan, section Eight-slot derivative, Release 1.3: power and area, its review in the Design review, rows P13-1 to P13-19, and its layouts L1a to L4 in the record Release 1.3: power and area recovery. The released layout is L4, and sign-off run S11 on it ended in SIGNOFF OPEN with only the power and cell-area goals open.
+
+What changed in the layout:
+
+- The scan chains are stitched again once the clock tree stands (``flow/scan_restitch.tcl``). Each chain keeps its flops, ports and length, in a new order by clock net, so that 15,008 of 16,522 hops join flops of one clock net. The hand-off set carries the order as ``scan_chains.tsv``.
+- Hold repair on the global routes no longer pads ends that meet its margin of 8 ps, which stays: on release 1.2's layout the global routes read hold up to 7.95 ps better than the extracted wires at 99% of the ends near failing (``make s8-hold-wire-error``).
+- Balancing times only the three clock inputs whose drivers' arrivals come closest to the need, since every input tried costs a timing update of the whole block.
+- After detailed routing, 18,589 LVT cells off the clock network take their RVT twin of the same footprint while setup holds (``flow/vt_recover.tcl``).
+- The hand-off set carries a manifest of its release, commit and views, and ``make check-handoff-manifest`` rejects a set mixed from two releases.
+
+Against release 1.2
+~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.2 (R20, S10)
+     - Release 1.3 (L4, S11)
+   * - power at SS, sustained traffic (estimate; target 116.0 mW)
+     - 119.3 mW
+     - 118.7 mW
+   * - cell area (target 16,500 um2)
+     - 17,017.3 um2
+     - 16,769.7 um2
+   * - hold cells (target 2,800)
+     - 5,577
+     - 2,420
+   * - placed cells, of which LVT
+     - 112,626, 46,261
+     - 109,130, 28,783
+   * - setup at SS, hold at FF
+     - +19.7 ps, +4.7 ps
+     - +0.6 ps, +1.4 ps
+   * - static drop, worst rail (estimate)
+     - 1.77%
+     - 1.77%
+   * - ``clk_core`` insertion at SS, mean
+     - 325.4 ps
+     - 325.4 ps
+   * - SRAM clock pins from the ``clk_core`` mean, SS and FF
+     - 19.9 and 8.4 ps
+     - 20.8 and 7.8 ps
+   * - clock stage of the layout flow
+     - 604 s (619 s in S10)
+     - 302 to 390 s, on a shared machine
+
+Open items of release 1.3:
+
+- Power is 118.7 mW against the target of 116.0 mW after three attempts (L1b 118.73 mW, L3e 118.63 mW, L4 118.69 mW), and is pending in ``signoff/pending``. The macros take 83.2 mW, and of the rest the registers' clock pins take an estimated 11.7 mW and the tree that drives them 7.3 mW, which no change of the layout moves while the frozen RTL clocks every free-running register in every cycle.
+- Cell area is 16,769.7 um2 against 16,500 um2 after three attempts (best 16,744.8 um2 in L3 with an ECO that failed sign-off), and is pending. Registers and logic take 15,555 um2.
+- Setup at SS is +0.6 ps, on the seed FIFO's crossing from ``clk_seed``, which the threshold swaps slowed while the flow read its own worst setup at +10.3 ps. Release 1.2 had +19.7 ps.
+- The hold-cell ECO after routing (``route_hold_eco``) stays switched off: in L3 its merged nets broke the slew limit and left 7 ends 1.4 ps short of hold in sign-off. 537 hold cells still stand at ends that meet the margin without them.
+- The SRAM clock pins lie 20.8 ps from the mean at SS, inside release 1.0's 21.2 ps, but no check holds that bound.
+- Test patterns made for release 1.2 do not load release 1.3, whose chains hold the same flops in another order.
+- The open items of release 1.2 that the layout does not touch stand: SRAM figures are estimates, VR-10, VR-7 and survivor 23 at five slots.
+
 Release 1.2
 -----------
 

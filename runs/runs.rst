@@ -380,6 +380,83 @@ One row for each run that decided something. Synthesis runs are named Y, placeme
      - 0
      - 0
      - signoff_s10
+   * - L1a
+     - a90b762
+     - release 1.3 from the derivative netlist: three inputs timed in balancing, no padding by hold repair, the router's power recovery (changed nothing); flow figures
+     - 110,425
+     - 16,851
+     - +13.4
+     - 0
+     - +0.5
+     - 0
+     - 0
+     - s8_lp_closure
+   * - L1b
+     - f35a6e8
+     - L1a with the chains stitched again after the tree, threshold swaps after routing and smaller gated trees; flow figures, sign-off of slack, power, ir, electrical and clocks passing at 118.73 mW
+     - 109,732
+     - 16,794
+     - +8.0
+     - 0
+     - +2.5
+     - 0
+     - 0
+     - s8_lp_closure
+   * - L2
+     - 1ee5e93 with all candidates at once
+     - L1b with the hold-cell ECO taking out 1,156 cells at once; hold -12.6 ps after routing again, 2,000 cells to mend
+     - 110,576
+     - 16,860
+     - +8.0
+     - 0
+     - +4.2
+     - 0
+     - 0
+     - s8_lp_closure
+   * - L3
+     - ef97eef with the ECO on
+     - gated trees as in release 1.2, slack given to area at placement, the ECO in trials (711 out, 7 mended); sign-off failed the slew limit at 32 pins and hold at FF by 1.4 ps
+     - 109,138
+     - 16,745
+     - +10.5
+     - 0
+     - +1.4
+     - 0
+     - 0
+     - s8_lp_closure
+   * - L3e
+     - ef97eef
+     - L3 without the ECO; sign-off failed the slew limit at the same 32 pins, 118.63 mW
+     - 109,842
+     - 16,802
+     - +12.1
+     - 0
+     - +2.2
+     - 0
+     - 0
+     - s8_lp_closure
+   * - L4
+     - b2a371c
+     - L3e with release 1.2's setup repair at placement; the released layout of release 1.3
+     - 109,130
+     - 16,770
+     - +10.3
+     - 0
+     - +1.5
+     - 0
+     - 0
+     - s8_lp_closure
+   * - S11
+     - 33d30b0
+     - whole sign-off of release 1.3 on L4 with ``--record``: SIGNOFF OPEN, 28 checks pass, only the power (118.69 mW) and cell-area goals open, its figures written to ``runs/signoff.csv``
+     - 109,130
+     - 16,770
+     - +0.6
+     - 0
+     - +1.4
+     - 0
+     - 0
+     - s8_lp_closure
 
 The verification runs V below were made on the release 1.0 sources, the F runs on the eight-slot derivative's. The Verification plan records them in its sections Scan shift and reset simulation and Not covered.
 

@@ -499,3 +499,5 @@ In the router's timing engine with four threads the review timed the scan inputs
      - Add the script to the stage's inputs.
      - the stage's stamp of inputs
      - Read from ``flow/pnr.mk`` at commit 1ee5e93 and L1b's stamp.
+
+After the review, release 1.3 was laid out as L4 and signed off in run S11 (record Release 1.3: power and area recovery). The rows then stand as follows. P13-4: the hand-off set carries the chain order as ``scan_chains.tsv``, and the integration notes state that release 1.2's patterns do not load. P13-6: L4's SRAM pins lie 20.8 ps from the mean at SS and 7.8 ps at FF, inside 21.2 and 11.1 ps, and the bound is still held by no check (an open item). P13-7: the smaller gated trees were dropped. P13-10, P13-13 and P13-19 are mended in the scripts; the ECO of P13-13 then failed sign-off in L3 and stays off. P13-11 and P13-17: L4 signs off with +0.6 ps of setup at SS, on the seed FIFO's crossing, and +1.4 ps of hold at FF (open items). P13-12: L4 holds 2,420 hold cells against the bound of 2,800. P13-15 and P13-16: the power and area goals stay missed after three attempts, at 118.69 mW and 16,769.7 um2, and are pending with their figures. P13-18: sign-off's frozen check passes in S11, and the integration notes give the new insertion delays.

@@ -4,7 +4,7 @@ Release notes
 Release 1.3
 -----------
 
-Release 1.3 lays release 1.2's frozen netlist out again for less power and area, and replaces release 1.2 at the chip top without a change of the top's netlist: the cell name ``vertex_selector_s8``, the outline, ports, pins, pin order, register map and function stay, and sign-off's frozen check holds the ports, pins, pin order and outline against release 1.2's routed DEF. Its settings are ``flow/settings_s8_lp`` on top of the derivative's, its build ``build/s8_lp`` (``make s8-lp``), and its sign-off configuration ``signoff/vertex_selector_s8_lp.toml`` with the name ``vertex_selector_s8-lp`` and the derivative's locked limits. Its plan is in the Vertex selector floorplan, section Eight-slot derivative, Release 1.3: power and area, its review in the Design review, rows P13-1 to P13-19, and its layouts L1a to L4 in the record Release 1.3: power and area recovery. The released layout is L4, and sign-off run S11 on it ended in SIGNOFF OPEN with only the power and cell-area goals open.
+Release 1.3 lays release 1.2's frozen netlist out again for less power and area, and replaces release 1.2 at the chip top without a change of the top's netlist: the cell name ``vertex_selector_s8``, the outline, ports, pins, pin order, register map and function stay, and sign-off's frozen check holds the ports, pins, pin order and outline against release 1.2's routed DEF. Its settings are ``flow/settings_s8_lp`` on top of the derivative's, its build ``build/s8_lp`` (``make s8-lp``), and its sign-off configuration ``signoff/vertex_selector_s8_lp.toml`` with the name ``vertex_selector_s8-lp`` and the derivative's locked limits. Its plan is in the Vertex selector floorplan, section Eight-slot derivative, Release 1.3: power and area, its review in the Design review, rows P13-1 to P13-19, and its layouts L1a to L4 in the record Release 1.3: power and area recovery. The released layout is L4, and sign-off run S11 on it ended in SIGNOFF OPEN with only the power and cell-area goals open. Sign-off run S12, ``make signoff`` from a fresh clone of commit 53a9dd5, rebuilt releases 1.0 to 1.3, the first three exactly as before, and gave SIGNOFF PASS for releases 1.0 to 1.2 and SIGNOFF OPEN for release 1.3 with every project check passing (record Sign-off run S12). The hand-off views of release 1.3 lie within 2.2 ps of flat timing.
 
 What changed in the layout:
 
@@ -50,6 +50,9 @@ Against release 1.2
    * - clock stage of the layout flow
      - 604 s (619 s in S10)
      - 302 to 390 s, on a shared machine
+   * - CI, ``.ci/run`` from a fresh clone with an empty HOME
+     - 2,900 s beside run S10, laying out release 1.2
+     - 2,573 s beside run S12 at commit 33d30b0, laying out release 1.3
 
 Open items of release 1.3:
 

@@ -457,6 +457,17 @@ One row for each run that decided something. Synthesis runs are named Y, placeme
      - 0
      - 0
      - s8_lp_closure
+   * - S12
+     - 53a9dd5, built at 33d30b0
+     - ``make signoff`` from a fresh clone, releases 1.0 to 1.3: R10, E1, R20 and L4 rebuilt, SIGNOFF PASS for releases 1.0 to 1.2 and SIGNOFF OPEN for release 1.3 (its two goals pending), every project check passing on each
+     - 80,168, 80,526, 112,626 and 109,130
+     - 12,161, 12,205, 17,017 and 16,770
+     - +24.7, +22.7, +19.7 and +0.6
+     - 0
+     - +6.2, +6.2, +4.7 and +1.4
+     - 0
+     - 0
+     - signoff_s12
 
 The verification runs V below were made on the release 1.0 sources, the F runs on the eight-slot derivative's. The Verification plan records them in its sections Scan shift and reset simulation and Not covered.
 

@@ -15,7 +15,7 @@ Release 1.3 as routed (layout L4): the eight-slot derivative on its 399.816 x 10
 | 1.2 | the eight-slot derivative, `SEED_SLOTS` = 8, 28 macros | `vertex_selector_s8.toml` | signed off, SIGNOFF PASS with every project check |
 | 1.3 | release 1.2's netlist laid out again for power and area, a drop-in for release 1.2 | `vertex_selector_s8_lp.toml` | SIGNOFF OPEN: every check passes but the power and cell-area goals, which stay pending after three attempts; every project check passes |
 
-The figures below come from sign-off run S11 on release 1.3's layout L4 and from run S10 for releases 1.0 to 1.2. `make signoff` from a fresh clone (run S12, commit 53a9dd5) rebuilds all four and judges them in one summary; its record is `runs/signoff_s12.rst`.
+The figures below come from sign-off run S11 on release 1.3's layout L4 and from run S10 for releases 1.0 to 1.2. `make signoff` from a fresh clone (run S12, commit 53a9dd5) rebuilt all four in 8,034 s, releases 1.0 to 1.2 exactly as before, and gave SIGNOFF PASS for releases 1.0 to 1.2 and SIGNOFF OPEN for release 1.3, with every project check of each passing (record `runs/signoff_s12.rst`). CI (`.ci/run` on a fresh clone of 33d30b0, empty HOME) passed beside it in 2,573 s.
 
 | Target | Limit | Release 1.0 | Release 1.1 | Release 1.2 | Release 1.3 |
 |---|---|---|---|---|---|
@@ -35,7 +35,7 @@ The figures below come from sign-off run S11 on release 1.3's layout L4 and from
 | mutants caught, all and control | 85% and 70% | 96.7%, 100% | 96.7%, 100% | 100%, 100% | 100%, 100% |
 | DRC, LVS, routing | clean | clean | clean | clean | clean |
 | SRAM clock pins from the `clk_core` mean, SS and FF | release 1.0's 21.2 and 11.1 ps | 21.2, 11.1 ps | | 19.9, 8.4 ps | 20.8, 7.8 ps |
-| hand-off views against flat timing | 8 ps | 7.1 ps | 7.05 ps | 2.23 ps | see `runs/signoff_s12.rst` |
+| hand-off views against flat timing | 8 ps | 7.1 ps | 7.05 ps | 2.23 ps | 2.15 ps |
 
 Open, none of them a failed sign-off check other than release 1.3's two goals: release 1.3 misses its power target (118.7 against 116.0 mW) and its cell-area target (16,770 against 16,500 um2), since most of the power outside the macros lies in the clock pins of registers that the frozen RTL clocks every cycle; its setup slack at SS is +0.6 ps, on the seed FIFO's crossing; release 1.0's bench fails its `axi` run on the release 1.1 RTL at the two addresses that release 1.1 maps; mutant survivor 23 is caught only at eight slots; every figure that touches the SRAMs is an estimate. The release notes (`doc/release_notes.rst`) list all open items, and the records in `runs/` tell each run.
 

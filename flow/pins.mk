@@ -1,5 +1,5 @@
 # a derivative takes its own table and outline where its settings folder holds them
-pin_setting = $(firstword $(wildcard $(PNR_SETTINGS)/$(1)) $(if $(PNR_SETTINGS_BASE),$(wildcard $(PNR_SETTINGS_BASE)/$(1))) flow/settings/$(1))
+pin_setting = $(firstword $(wildcard $(PNR_SETTINGS)/$(1)) $(foreach base,$(PNR_SETTINGS_BASE),$(wildcard $(base)/$(1))) flow/settings/$(1))
 PIN_ORDER = $(call pin_setting,pin_order.tsv)
 PIN_FLOORPLAN = $(call pin_setting,floorplan.tcl)
 PINS_PYTHON ?= python3

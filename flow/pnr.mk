@@ -11,10 +11,10 @@ PNR_PICTURE_TOOL ?= openroad
 PNR_SETTINGS ?= flow/settings
 PNR_SETTINGS_BASE ?=
 PNR_LIMITS ?= signoff/vertex_selector.limits.toml
-pnr_setting = $(sort flow/settings/$(1) $(wildcard $(PNR_SETTINGS)/$(1)) $(if $(PNR_SETTINGS_BASE),$(wildcard $(PNR_SETTINGS_BASE)/$(1))))
+pnr_setting = $(sort flow/settings/$(1) $(wildcard $(PNR_SETTINGS)/$(1)) $(foreach base,$(PNR_SETTINGS_BASE),$(wildcard $(base)/$(1))))
 
 PNR_ENV = PNR_DIR=$(PNR_DIR) PNR_NETLIST=$(PNR_NETLIST) PNR_UNIT_REPORT=$(PNR_UNIT_REPORT) \
-  PNR_SDC=$(PNR_SDC) PNR_SETTINGS=$(PNR_SETTINGS) PNR_SETTINGS_BASE=$(PNR_SETTINGS_BASE) PNR_APPROVED=$(PNR_CELL_LIST)/approved.txt PNR_DONT_USE=$(PNR_CELL_LIST)/dont_use.txt \
+  PNR_SDC=$(PNR_SDC) PNR_SETTINGS=$(PNR_SETTINGS) PNR_SETTINGS_BASE="$(PNR_SETTINGS_BASE)" PNR_APPROVED=$(PNR_CELL_LIST)/approved.txt PNR_DONT_USE=$(PNR_CELL_LIST)/dont_use.txt \
   PNR_HOOKS=$(PNR_HOOKS)
 
 PNR_COMMON = flow/settings/common.tcl

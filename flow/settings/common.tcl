@@ -55,13 +55,14 @@ proc save_stage {name} {
 
 # A derivative keeps in its own folder (PNR_SETTINGS) only the settings files that differ from these;
 # each of its files may source the file here and change what differs. A derivative of a derivative
-# names its parent's folder in PNR_SETTINGS_BASE, which is searched next.
+# names its parents' folders in PNR_SETTINGS_BASE, nearest first, which are searched next.
 proc settings_file {name} {
+  set folders {}
   foreach variable {PNR_SETTINGS PNR_SETTINGS_BASE} {
-    if {[info exists ::env($variable)] && $::env($variable) ne ""
-        && [file exists [file join $::env($variable) $name]]} {
-      return [file join $::env($variable) $name]
-    }
+    if {[info exists ::env($variable)]} { lappend folders {*}$::env($variable) }
+  }
+  foreach folder $folders {
+    if {[file exists [file join $folder $name]]} { return [file join $folder $name] }
   }
   return [file join flow settings $name]
 }

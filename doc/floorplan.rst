@@ -473,3 +473,64 @@ What stays, and why:
 * Uncertainty, derates, corners, port budgets and the minimum input delays stay as specified.
 
 The first layouts of release 1.3 follow in the record Release 1.3: power and area recovery, with each change judged there.
+
+Release 1.4: clock gates
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.3 ended at 118.69 mW and 16,769.7 um2 of cells (sign-off run S11), against targets of 116.0 mW and 16,500 um2, with the free-running registers' clock pins left as its largest item. Release 1.4 gates them at their cause, in the RTL (specification, section Clock gates of release 1.4), and keeps release 1.3's outline, ports, pins, pin order and layout settings. ``flow/s8_cg.mk`` applies ``s8/cg/clock_enables.patch`` to a copy of release 1.2's source in ``build/s8_cg``, synthesises it and lays it out with ``flow/settings_s8_cg`` on top of release 1.3's settings.
+
+The record Release 1.4: register groups and clock gates surveys every register group of ``clk_core`` and ``clk_seed`` in sign-off's power window of release 1.3 and gives the estimate behind each line below. A free-running ``clk_core`` register costs an estimated 1.46 uW in its clock pin, its share of a leaf's load and its leaf, and a ``clk_seed`` register 1.03 uW with its share of that tree. A gate costs about 0.9 uW on its free clock and 0.70 um2 at the size the clock stage gives it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Bits
+     - Gates
+     - Enable high (share of cycles)
+     - Saving (mW, estimate)
+     - Area (um2, estimate)
+   * - fit engine entry, square, weighted and second-sum stages
+     - 1,172
+     - 16
+     - 0.374
+     - 1.05
+     - +11.2
+   * - fit engine vertex stages 1 to 4
+     - 1,808
+     - 16
+     - 0.062
+     - 2.46
+     - +11.2
+   * - track lane read, product and record stages
+     - 2,364
+     - 12
+     - 0.563
+     - 1.49
+     - +8.4
+   * - seed FIFO words
+     - 752
+     - 16
+     - 0.007
+     - 0.76
+     - -98.0
+   * - enable registers
+     - 32 added
+     -
+     -
+     - -0.05
+     - +11.7
+   * - sum
+     - 6,096
+     - 60
+     -
+     - 5.7
+     - -55.5
+
+The estimated 5.7 mW is about twice the 2.7 mW that release 1.3 misses by, and the estimate is an upper bound, since each gated branch's upper tree and the gates' own outputs still toggle. The area falls only where a hold multiplexer goes, that is at the seed FIFO's words. The 60 gates and 32 enable registers add about 43 um2, so the gates alone bring release 1.3's 16,769.7 um2 to about 16,714 um2. The remaining 214 um2 would need other items: the 922 other register bits whose RTL enable synthesis builds as a hold multiplexer (about 86 um2 of multiplexers), the trees behind the gates, and the hold cells.
+
+Clock tree. The clock stage treats the 60 new gates as it treats the existing register clock gates: each takes the common gate size, and the trees behind all gates are built first, so that the taps' trees allow for their delay. The fit engines' vertex and sum stages then hang below 32 gates of four engines, the lanes' stages below 12, and the seed FIFO's words below 16 gates of ``clk_seed``. The free-running part of ``clk_core`` loses about 5,300 register pins of its 10,411, and its leaves shrink with them. The SRAM clock gates and the port registers are balanced against the mean of all ``clk_core`` registers as in releases 1.2 and 1.3. That mean now includes the gated registers, whose arrival carries the gate's delay but whose trees the builder keeps within its skew bound. The SRAM pins must stay within 21.2 ps at SS and 11.1 ps at FF of that mean, and the port registers within 30 ps, which a check now holds on every layout of the derivative.
+
+Enable timing. Every enable comes from a register in the same unit as its gate: the entry window and stage delays beside the fit engine's stages, the lookup and table-access delays inside each lane, and the FIFO's ``in_valid`` and write pointer. ``round_start`` comes from the crossbar's output register and reaches the entry gates of all four engines, which stand in the centre, as the entries themselves do. The lanes' ``lookup`` already reaches all four lanes across the strip and now feeds only registers there. A gate's enable is checked against the gate's clock input, which arrives earlier than the registers' clock, so the enables lose the delay of the gate and its tree.
+
+Scan. Every new gate has ``scan_en`` as its test enable, so the chains shift through the gated flops. The chains are stitched and re-stitched after the clock stage as in release 1.3, so their order changes and release 1.3's scan patterns do not load release 1.4.

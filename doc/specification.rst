@@ -36,6 +36,57 @@ There are two modes. In ``func`` the clocks run as above and ``scan_en`` is 0. I
 
 Resets are active low and asynchronous at the pins. Each is synchronised in its own domain by a reset synchroniser, and the logic behind it uses synchronous reset. ``rst_core_n`` and ``rst_seed_n`` are also synchronised into each other's domain, because the seed FIFO has one pointer in each. Datapath registers carry no reset.
 
+Clock gates of release 1.4
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.4 of the eight-slot derivative clocks its pipeline registers only in the cycles whose values are read later. Its ports, register map and cycle behaviour at the pins are those of releases 1.2 and 1.3. The registers that change are the fit engines' sum and vertex stages, the track lanes' read, product and record stages, and the seed FIFO's words, and each group gets a clock gate of the existing kind (``clock_gate``, an ICG whose test enable is ``scan_en``). The enables come from registers of the gate's own clock. A gated register holds its value while its enable is low, and the table gives the reason why that held value is never read.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Bits
+     - Enable, high in the cycle before the edge that loads
+     - Why the held value is never read
+   * - fit engine entry stage: ``weight_sum``, moments, square partials, ``weight_1``
+     - 126 per engine
+     - ``round_start``, or the entry window that ``round_start`` opens and ``round_end`` closes
+     - Entries are valid only inside the window (assertion ``entries_in_window``). Outside it the ungated stage would load zero weights and moments, which add nothing to the sums, so holding the last entry's values gives the same totals.
+   * - fit engine square stage: ``moment_sum``, ``square_a``, ``square_b``, ``weight_2``
+     - 79
+     - the entry window one cycle later
+     - as above, one stage later
+   * - fit engine ``weighted_a``, ``weighted_b``
+     - 56
+     - the entry window two cycles later
+     - as above
+   * - fit engine ``second_sum``
+     - 32
+     - the entry window three cycles later
+     - as above; ``second_sum`` is complete three cycles after the round's last entry
+   * - fit engine vertex stages 1 to 4
+     - 147, 107, 144, 54
+     - ``end_delay[3]`` to ``end_delay[6]``, one cycle each round
+     - Each stage is read only by the next one, in the cycle after it loads, and the result registers take stage 4 at ``end_delay[7]``. The sums are complete when stage 1 loads.
+   * - track lane read stage: table entries, the four copies of pt, ``read_*``
+     - 231 per lane
+     - a lookup one cycle earlier, or a table access of this lane one cycle earlier
+     - The product stage reads it one cycle after a lookup, and the table loader's return register one cycle after a table read. Lookups and table accesses never meet (assertion ``table_access_free``).
+   * - track lane product stage
+     - 232
+     - a lookup two cycles earlier
+     - Only the record stage reads it, in the next cycle.
+   * - track lane ``record``
+     - 128
+     - a lookup three cycles earlier
+     - The track buffer writes it into its register files in the next cycle (``write_store[3]``), and at no other time.
+   * - seed FIFO words (``clk_seed``)
+     - 47 per word, 16 words
+     - ``in_valid`` with the write pointer at the word
+     - The words already held their value when not written: the gate takes the place of the hold multiplexer, and every register keeps the value that release 1.2 gives it.
+
+The new enable registers (the entry window and its three delays in each engine, and the three lookup delays and the table access delay in each lane) reset with ``rst_core_n``, so every gate is closed from the second cycle of a reset on and its enable is never unknown after it. The gated registers carry no reset, as before. A round or a lookup cut by a reset leaves values that no later stage reads, since the result registers, the record's write and the table loader's return all follow strobes that the reset clears. In ``shift`` mode ``scan_en`` opens every gate, so the chains shift through gated flops as through free ones.
+
 Data formats
 ------------
 

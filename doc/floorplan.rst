@@ -527,7 +527,7 @@ The record Release 1.4: register groups and clock gates surveys every register g
      - 5.7
      - -55.5
 
-The estimated 5.7 mW is about twice the 2.7 mW that release 1.3 misses by, and the estimate is an upper bound, since each gated branch's upper tree and the gates' own outputs still toggle. The area falls only where a hold multiplexer goes, that is at the seed FIFO's words. The 60 gates and 32 enable registers add about 43 um2, so the gates alone bring release 1.3's 16,769.7 um2 to about 16,714 um2. The remaining 214 um2 would need other items: the 922 other register bits whose RTL enable synthesis builds as a hold multiplexer (about 86 um2 of multiplexers), the trees behind the gates, and the hold cells.
+The estimated 5.7 mW is about twice the 2.7 mW that release 1.3 misses by, and the estimate is an upper bound, since each gated branch's upper tree and the gates' own outputs still toggle. The area falls only where a hold multiplexer goes, that is at the seed FIFO's words. The 60 gates and 32 enable registers add about 43 um2, so the gates alone bring release 1.3's 16,769.7 um2 to about 16,714 um2. The remaining 214 um2 would need other items: the 877 other free-running register bits (773 of ``clk_core``, 104 of ``clk_axi``) whose RTL enable synthesis builds as a hold multiplexer, with 114 um2 of multiplexers, the trees behind the gates, and the hold cells.
 
 Clock tree. The clock stage treats the 60 new gates as it treats the existing register clock gates: each takes the common gate size, and the trees behind all gates are built first, so that the taps' trees allow for their delay. The fit engines' vertex and sum stages then hang below 32 gates of four engines, the lanes' stages below 12, and the seed FIFO's words below 16 gates of ``clk_seed``. The free-running part of ``clk_core`` loses about 5,300 register pins of its 10,411, and its leaves shrink with them. The SRAM clock gates and the port registers are balanced against the mean of all ``clk_core`` registers as in releases 1.2 and 1.3. That mean now includes the gated registers, whose arrival carries the gate's delay but whose trees the builder keeps within its skew bound. The SRAM pins must stay within 21.2 ps at SS and 11.1 ps at FF of that mean, and the port registers within 30 ps, which a check now holds on every layout of the derivative.
 

@@ -211,11 +211,15 @@ def survey(arguments):
     for clock, (bits, changes, enabled) in sorted(small.items()):
         print(f"{'groups under ' + str(arguments.least) + ' bits':<52} {clock:<9} {bits:>5} {changes / bits:>8.3f} "
               f"{enabled:>6}")
-    totals = defaultdict(int)
+    totals = defaultdict(lambda: [0, 0, 0.0])
     for group in groups.values():
         if group["bits"]:
-            totals[group["clock"]] += group["bits"]
-    print("free-running bits: " + ", ".join(f"{clock} {bits}" for clock, bits in sorted(totals.items())))
+            total = totals[group["clock"]]
+            total[0] += group["bits"]
+            total[1] += group["enable"]
+            total[2] += group["mux_area"]
+    for clock, (bits, enabled, area) in sorted(totals.items()):
+        print(f"free-running {clock}: {bits} bits, {enabled} with an RTL enable, {area:.2f} um2 of hold multiplexers")
 
     # the plan: each line's groups, the share of cycles its enable is high, and the estimated saving
     print()

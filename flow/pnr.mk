@@ -40,8 +40,9 @@ pnr_inputs_7_cts = $(PNR_DIR)/6_place.odb flow/cts.tcl flow/clock_trunk.tcl flow
 pnr_inputs_8_route = $(PNR_DIR)/7_cts.odb flow/route.tcl flow/vt_recover.tcl flow/hold_eco.tcl flow/report.tcl $(PNR_COMMON) $(call pnr_setting,corners.tcl) \
   $(call pnr_setting,place.tcl) $(call pnr_setting,cts.tcl) $(call pnr_setting,route.tcl) $(PNR_CONSTRAINTS) \
   $(PNR_CELL_LIST)/dont_use.txt $(PNR_CELL_LIST)/physical.txt
-pnr_inputs_9_final = $(PNR_DIR)/8_route.odb flow/final.tcl flow/report.tcl $(PNR_COMMON) $(call pnr_setting,corners.tcl) \
-  $(PNR_CONSTRAINTS) $(PNR_CELL_LIST)/physical.txt
+pnr_inputs_9_final = $(PNR_DIR)/8_route.odb flow/final.tcl flow/report.tcl scripts/extract_parasitics.tcl $(PNR_COMMON) \
+  $(call pnr_setting,corners.tcl) $(call pnr_setting,cts.tcl) $(call pnr_setting,route.tcl) $(PNR_CONSTRAINTS) \
+  $(PNR_CELL_LIST)/physical.txt
 
 pnr_script_1_floorplan = flow/floorplan.tcl
 pnr_script_2_pdn = flow/pdn.tcl

@@ -104,3 +104,17 @@ s8-hold-wire-error:
 	  WIRE_ERROR_LAYOUT=$(S8_PNR)/9_final.odb WIRE_ERROR_SPEF=$(S8_PNR)/final.spef WIRE_ERROR_OUT=$(S8_DIR)/hold_wire_error \
 	  $(PNR_RUN) scripts/hold_wire_error.tcl > $(S8_DIR)/hold_wire_error.log 2>&1 || { tail -5 $(S8_DIR)/hold_wire_error.log; exit 1; }
 	$(PYTHON) scripts/hold_wire_error.py $(S8_DIR)/hold_wire_error
+
+# Setup at SS as the flow times it against sign-off's own timing, on release 1.3's routed layout: the
+# measure behind the threshold swaps' margin of release 1.4.
+S8_LP_SIGNOFF_TIMING ?= build/signoff/s8_lp/timing/func/SS/sta.tsv
+SETUP_GAP_DIR ?= $(S8_LP_DIR)/setup_gap
+.PHONY: s8-lp-setup-gap
+s8-lp-setup-gap:
+	@test -f $(S8_LP_SIGNOFF_TIMING) || { echo "no sign-off timing $(S8_LP_SIGNOFF_TIMING), see make signoff"; exit 1; }
+	mkdir -p $(SETUP_GAP_DIR)
+	env $(PNR_ENV) PNR_DIR=$(S8_LP_PNR) PNR_SETTINGS=$(S8_LP_SETTINGS) PNR_SETTINGS_BASE=$(S8_SETTINGS) \
+	  PNR_NETLIST=$(S8_SYNTH)/vertex_selector.v SETUP_GAP_LAYOUT=$(S8_LP_PNR)/9_final.odb SETUP_GAP_SPEF=$(S8_LP_PNR)/final.spef \
+	  SETUP_GAP_OUT=$(SETUP_GAP_DIR)/flow.tsv $(PNR_RUN) scripts/setup_gap.tcl > $(SETUP_GAP_DIR)/flow.log 2>&1 || \
+	  { tail -5 $(SETUP_GAP_DIR)/flow.log; exit 1; }
+	$(PYTHON) scripts/setup_gap.py $(SETUP_GAP_DIR)/flow.tsv $(S8_LP_SIGNOFF_TIMING)

@@ -501,3 +501,98 @@ In the router's timing engine with four threads the review timed the scan inputs
      - Read from ``flow/pnr.mk`` at commit 1ee5e93 and L1b's stamp.
 
 After the review, release 1.3 was laid out as L4 and signed off in run S11 (record Release 1.3: power and area recovery). The rows then stand as follows. P13-4: the hand-off set carries the chain order as ``scan_chains.tsv``, and the integration notes state that release 1.2's patterns do not load. P13-6: L4's SRAM pins lie 20.8 ps from the mean at SS and 7.8 ps at FF, inside 21.2 and 11.1 ps, and the bound is still held by no check (an open item). P13-7: the smaller gated trees were dropped. P13-10, P13-13 and P13-19 are mended in the scripts; the ECO of P13-13 then failed sign-off in L3 and stays off. P13-11 and P13-17: L4 signs off with +0.6 ps of setup at SS, on the seed FIFO's crossing, and +1.4 ps of hold at FF (open items). P13-12: L4 holds 2,420 hold cells against the bound of 2,800. P13-15 and P13-16: the power and area goals stay missed after three attempts, at 118.69 mW and 16,769.7 um2, and are pending with their figures. P13-18: sign-off's frozen check passes in S11, and the integration notes give the new insertion delays.
+
+Release 1.4: clock gates
+------------------------
+
+Release 1.4 puts clock gates in front of idle pipeline registers of the eight-slot derivative, as a drop-in for releases 1.2 and 1.3. Its plan and RTL were reviewed by someone who had no part in them. The review read the Vertex selector specification (sections Clock gates of release 1.4, Resets, Test and Eight-slot derivative), the Vertex selector floorplan (section Eight-slot derivative with Clock, Release 1.3: power and area and Release 1.4: clock gates), the records Eight-slot derivative: closure of the review findings, Release 1.3: power and area recovery, Eight-slot derivative: power and area of layout R20 and Release 1.4: register groups and clock gates, the constraints in ``constraints/`` and the sign-off configuration ``vertex_selector_s8-cg``. It read ``s8/cg/clock_enables.patch`` of commit 7f3429f against release 1.2's source, with the patched ``fit_engine``, ``track_lane``, ``seed_link`` and ``vertex_selector`` and the unchanged ``fit_crossbar``, ``track_buffer``, ``table_loader``, ``cone_gather``, ``bundle_memory`` and ``clock_gate``. The plan was read as of commit b7a2be8 and the survey record as of commit 0f2fbb5.
+
+The review worked each gated group cycle by cycle (the fit engines' entry, square, weighted, second-sum and vertex stages, the lanes' read, product and record stages and the FIFO words), each reset alone in mid-traffic, scan shift and capture, four-state behaviour after reset, the enables' setup and hold, the FIFO crossing, rounds that start in the cycle of the previous round's ``end_delay[7]``, table reads and writes through the read stage, and the method of the savings estimate.
+
+It ran these simulations and checks, each in a folder of its own.
+
+* Release 1.2's bench, built as ``make bench-s8-cg`` builds it, passes its eleven runs on the release 1.4 RTL, and no assertion fires.
+* A scratch bench outside the repository ran releases 1.2 and 1.4 side by side in Verilator on the same random traffic of tracks, seeds and AXI accesses to registers, tables and unmapped addresses, with single resets at random times, and compared every output in every core cycle. Four runs of 1,000,000 core cycles (two with a reset every 1,500 cycles on average, two every 200) gave 28,583 decisions, 130,406 writes, 69,906 table reads, 3,553 core, 2,296 seed and 1,647 AXI resets, and no difference. Two broken copies of release 1.4, one without the table access in the read gate's enable and one with vertex stage 4 enabled by ``end_delay[5]``, each gave differences.
+* A scratch bench ran one fit engine of each release side by side with rounds 13 to 15 cycles apart and a reset every 4,000 cycles on average. Two runs of 2,000,000 cycles gave 300,323 rounds, 232,873 of them starting in the cycle of the previous round's ``end_delay[7]``, 976 resets, and no difference. A copy whose entry gate leaves out ``round_start`` fired ``entries_in_window``, and the copy with vertex stage 4 enabled early gave differences.
+* The project's four-state check of the RTL (``scripts/four_state.py``) passes on release 1.4 in the simulator. The side-by-side bench ran once in the simulator from unknown for 400,000 core cycles (P14-4).
+* ``signoff run --only crossings`` on the placed database of release 1.4, once with the configuration as committed and once with a scratch copy that names the words as P14-1 proposes.
+* The router's timing engine on the first routed database of release 1.4, with its extracted wires and the functional constraints, at SS for the enables and the crossing and at FF for hold. That layout was made by ``make s8-cg-route`` while the review ran, with layout settings still in progress, and it is not a recorded run. The flow's own report for it gives setup +12.0 ps at SS and hold +2.8 ps at FF.
+
+No file of the design, the plan, the flow or the configuration was changed, and a fix below is a proposal.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 22 14 16
+
+   * - ID
+     - Case
+     - Severity
+     - Fix or answer
+     - Covered by
+     - Status
+   * - P14-1
+     - The sign-off entry for the FIFO words. The configuration's ``[[crossing]]`` entry of scheme ``qualified`` names ``u_seed_link.memory_word``, which is neither a register nor a bus, since the words are now ``u_seed_link.memory_word[i].value``. On the placed database of release 1.4 the check fails. The entry matches no crossing, and 11,472 crossings from the words into ``clk_core`` have no entry.
+     - fault
+     - Name the words ``u_seed_link.memory_word[*].value``. With that change alone, made in a scratch copy of the configuration, the same run passes all five items of ``crossings``, the ``qualified`` entry included.
+     - sign-off ``crossings``, which ``ci-s8-cg`` does not run today
+     - open
+   * - P14-2
+     - Hold cells. The routed layout of the review holds 3,507 hold cells, against 2,420 in release 1.3's layout L4 and the bound of 2,800 in ``make s8-cg-hold-check``. Following each chain of hold cells to its end, the added cells sit before inputs of logic (658), data pins of flops (226), macro pins (152) and scan inputs (47). At FF the gated registers' clocks arrive later than those of the free-running registers that feed them, by 40.7 ps on the worst path, ``macro_z0`` into ``read_z0`` of lane 1.
+     - risk
+     - The clock stage aims the gated registers' arrival at the mean of the registers that feed them, and the bound of ``ci-s8-cg`` is set from a layout of release 1.4 that was made.
+     - ``make s8-cg-hold-check``
+     - open
+   * - P14-3
+     - The savings estimate against sign-off's power check. The survey reads each enable's duty in the same window of the workload (8,700 to 13,300 ns) that the power check will read, from release 1.3's activity, so the window matches. The estimate counts 0.70 um2 and 0.9 uW for each gate and nothing for the trees behind the gates or for hold cells. In the routed layout of the review the trees behind the 60 new gates hold 519 buffers and inverters of 138.8 um2, the hold cells grow by 1,087 (P14-2), and the flow's design area after routing is 25,697 um2 against 25,578 um2 for L4. The area thus grows by 119 um2 where the plan expects 55.5 um2 less, and the goal of 16,500 um2 moves further away. The review did not run the power check, so the power saving is not measured.
+     - fault
+     - The plan takes the trees behind the gates and the hold cells from a layout of release 1.4, and the goals stay open until sign-off's power and area figures on that layout are known.
+     - sign-off ``power`` and ``placement`` (``cell_area_um2``) on release 1.4
+     - open
+   * - P14-4
+     - Four-state after reset. Every new enable is a register cleared by its reset or a function of such registers, so no gate has an unknown enable once its reset has acted. All 6,096 registers behind the new gates are plain flops without reset or enable in the placed netlist, so their values stay unknown until their first load. The project's four-state check runs 411 core cycles without track, seed or table traffic, so no gated register is ever loaded or read in it and a held unknown could not reach an output there. In the simulator's run from unknown (400,000 core cycles, 191 core, 149 seed and 167 AXI resets), no output bit of release 1.4 was unknown where release 1.2's was known, and none differed. The copy without the table access in the read gate's enable gave 11,200 such unknown bits.
+     - low
+     - The four-state check gets traffic that loads and reads the gated stages (events through the fit and a table read), or the side-by-side run of releases 1.2 and 1.4 becomes a check of release 1.4.
+     - ``make s8-cg-four-state``
+     - open
+   * - P14-5
+     - The fit engine, cycle by cycle. With ``round_start`` in cycle 0 and ``round_end`` in cycle 5, the entry stage loads at the ends of cycles 0 to 5, the square stage 1 to 6, ``weighted_a`` and ``weighted_b`` 2 to 7 and ``second_sum`` 3 to 8. Vertex stages 1 to 4 load at the ends of cycles 9 to 12 and the result registers at 13. Each stage is read after its last load and before its next, and a held value equals what release 1.2 holds, since its ungated stages add zero weights outside the window. A round may start in cycle 13, which ``sums_in_use`` allows, and the result registers then take vertex stage 4 and the leading tracks at the same edge at which the new round's first entry loads. ``entries_in_window`` holds for every input, since the crossbar's valid bits, ``round_start`` and ``round_end`` come from the same six read steps of a round through the same two registers, and ``rst_core_n`` clears all of them together.
+     - none
+     - None needed.
+     - assertions ``entries_in_window`` and ``sums_in_use``; bench
+     - open
+   * - P14-6
+     - The lanes and the tables. A lookup in cycle L loads the read stage at the end of L+1, the product stage at L+2 and ``record`` at L+3, and the track buffer writes it at L+4 (``write_store[3]``). A table access performed in cycle t, never together with a lookup, loads the read stage at the end of t+1, and the loader's return register takes it at the end of t+2. A lookup in t+1 reloads the read stage only at that same edge. A table write loads the read stage as well, and nothing reads that value before the next lookup replaces it.
+     - none
+     - None needed.
+     - bench runs ``axi`` and ``workload``
+     - open
+   * - P14-7
+     - Each reset alone in mid-traffic. No gated register has a reset, so none needs its gate open during a reset. ``rst_core_n`` clears the lookup and access delays, the entry window and its delays, ``end_delay`` and the crossbar's strobes at one edge, so a cut round or lookup leaves values that no later stage takes. The word gates follow ``in_valid`` and the write pointer, which either reset clears in ``clk_seed``, and the words carried no reset in release 1.2 either. After ``rst_axi_n`` the read gate may open once more for a cancelled access, and nothing reads that load. The side-by-side runs above cover single resets of each kind with accesses in the cycles after them. ``make s8-cg-equiv-rtl`` reports the RTL equivalent to release 1.2's after a common reset, which the review read and did not run.
+     - none
+     - None needed.
+     - bench runs ``reset_core``, ``reset_seed`` and ``reset_axi``
+     - open
+   * - P14-8
+     - Scan. In mode ``shift``, ``scan_en`` opens all 60 gates, so the chains shift through the gated flops. In capture a gated flop takes its data only if its enable, computed from scan-loaded registers, is high, as behind the 147 gates that were there before. At FF the worst hold at the SI pins of gated flops is +7.6 ps (``deviation[17]`` of engine 1) and +7.8 ps at a FIFO word. The review did not simulate shift on release 1.4.
+     - low
+     - None in the design. The pattern generator models the gates as it models the existing ones.
+     - ``make s8-cg-scan-sim``
+     - open
+   * - P14-9
+     - Enable setup at SS across the strip. Every gate stands within 18 um of its enable registers, except the entry gates, whose enable includes ``round_start``. The four ``round_start`` registers lie together at about x = 240 um, 17 to 170 um from the entry gates (engine 2's at x = 368 um) in the placed database. On the routed database the entry gate of engine 0 takes its clock 119.8 ps before the launching register and needs 87.2 ps of setup, and still has +277.9 ps, the worst of the 60 enables. The lanes' read gates have +459.6 ps and the FIFO word gates +778.8 ps.
+     - none
+     - None needed.
+     - sign-off ``slack`` (gating checks)
+     - open
+   * - P14-10
+     - Hold at FF on the gated clocks and the enables. The worst enable has +59.3 ps (engine 0's second-sum gate), the worst data pin behind a new gate +11.9 ps (P14-2) and the FIFO words +36.1 ps from ``in_data``.
+     - none
+     - None needed beyond P14-2.
+     - sign-off ``slack``
+     - open
+   * - P14-11
+     - The FIFO crossing's exception. The pattern ``u_seed_link?memory*`` of the crossing constraints matches the 752 word registers under their new names. The word gates are enabled from ``clk_seed`` registers alone. The bounded path from the words into ``clk_core`` has +229.5 ps at SS, into ``complete[0]`` of the seed store.
+     - none
+     - None needed.
+     - sign-off ``exceptions`` and ``slack``
+     - open

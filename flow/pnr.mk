@@ -152,6 +152,34 @@ $(PNR_DIR)/9_final_clock.rpt: $(PNR_DIR)/final.def scripts/clock_report.tcl $(ca
 	cat $(foreach corner,$(CLOCK_REPORT_CORNERS),$(PNR_DIR)/9_final_clock_$(corner).rpt) > $@
 	@cat $@
 
+# SRAM clock pins and port registers of clk_core against the mean of its registers, from the routed
+# clock reports, with release 1.0's bounds
+CLOCK_BALANCE = $(PNR_PYTHON) scripts/check_clock_balance.py
+CLOCK_BALANCE_BOUNDS = --sram ss=21.2 --sram ff=11.1 --port ss=30 --port ff=30
+CLOCK_BALANCE_CASES = $(sort $(wildcard tests/cases/clock_balance/*/))
+
+.PHONY: clock-balance-check test-clock-balance
+clock-balance-check: $(PNR_DIR)/9_final_clock.rpt
+	$(CLOCK_BALANCE) $(foreach corner,$(CLOCK_REPORT_CORNERS),--report $(corner)=$(PNR_DIR)/9_final_clock_$(corner).rpt) \
+	  $(CLOCK_BALANCE_BOUNDS)
+
+# Each case holds a report a corner, and bounds in place of the check's where it has them.
+test-clock-balance:
+	@passed=0; failed=0; out=$$(mktemp); \
+	[ -n "$(CLOCK_BALANCE_CASES)" ] || { echo "no clock balance cases"; exit 1; }; \
+	for case in $(CLOCK_BALANCE_CASES); do \
+	  bounds="$(CLOCK_BALANCE_BOUNDS)"; [ -f $$case/bounds ] && bounds=$$(cat $$case/bounds); \
+	  expect=fail; [ -f $$case/expect_pass ] && expect=pass; \
+	  if $(CLOCK_BALANCE) $(foreach corner,$(CLOCK_REPORT_CORNERS),--report $(corner)=$$case/$(corner).rpt) $$bounds \
+	    > $$out 2>&1; then got=pass; else got=fail; fi; \
+	  if [ $$got = fail ] && ! grep -qF -f $$case/expect_fail $$out; then got="fail for another reason"; fi; \
+	  if [ "$$got" = $$expect ]; then echo "ok    $$case ($$got): $$(grep -m1 FAIL $$out || tail -1 $$out)"; \
+	    passed=$$((passed + 1)); \
+	  else echo "WRONG $$case: expected $$expect, got $$got"; cat $$out; failed=$$((failed + 1)); fi; \
+	done; \
+	rm -f $$out; echo "$$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ]
+
 # the bundle memories' reads into the crossbar, routed
 $(PNR_DIR)/9_final_crossbar.rpt: $(PNR_DIR)/final.def scripts/crossbar_report.tcl $(call pnr_setting,corners.tcl) $(PNR_CONSTRAINTS)
 	@for corner in $(CLOCK_REPORT_CORNERS); do \

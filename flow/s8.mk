@@ -111,7 +111,7 @@ signoff-s8-early: s8-place
 
 # the project's checks on the derivative's databases and hand-off set, as on release 1.0's
 S8_CHECKS = s8-scan-sim s8-four-state s8-check-cell-list-saved s8-utilization-final s8-check-floorplan \
-  s8-clock-report-final s8-equiv-final s8-handoff-check test-handoff-identity
+  s8-clock-report-final s8-clock-balance-check s8-equiv-final s8-handoff-check test-handoff-identity
 .PHONY: $(S8_CHECKS) s8-handoff
 
 s8-handoff: s8-route
@@ -142,7 +142,7 @@ test-handoff-identity:
 	echo "$$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
 
-s8-scan-sim s8-utilization-final s8-clock-report-final s8-check-floorplan s8-equiv-final: s8-%: s8-route
+s8-scan-sim s8-utilization-final s8-clock-report-final s8-clock-balance-check s8-check-floorplan s8-equiv-final: s8-%: s8-route
 	$(S8_MAKE) $*
 
 s8-four-state: s8-route

@@ -51,10 +51,10 @@ signoff-s8-lp-early: s8-lp-place s8-cases
 	signoff run $(S8_LP_CONFIG) --early $(S8_LP_PNR)/6_place.def --out build/signoff/s8_lp_early
 
 S8_LP_CHECKS = s8-lp-scan-sim s8-lp-four-state s8-lp-check-cell-list-saved s8-lp-utilization-final s8-lp-check-floorplan \
-  s8-lp-clock-report-final s8-lp-equiv-final s8-lp-hold-check s8-lp-handoff-check
+  s8-lp-clock-report-final s8-lp-clock-balance-check s8-lp-equiv-final s8-lp-hold-check s8-lp-handoff-check
 .PHONY: $(S8_LP_CHECKS)
 
-s8-lp-scan-sim s8-lp-utilization-final s8-lp-clock-report-final s8-lp-check-floorplan s8-lp-equiv-final: s8-lp-%: s8-lp-route
+s8-lp-scan-sim s8-lp-utilization-final s8-lp-clock-report-final s8-lp-clock-balance-check s8-lp-check-floorplan s8-lp-equiv-final: s8-lp-%: s8-lp-route
 	$(S8_LP_MAKE) $*
 
 s8-lp-four-state: s8-lp-route

@@ -268,6 +268,18 @@ handoff: $(PNR_DIR)/final.def $(PNR_DIR)/final.gds flow/handoff.tcl $(if $(hando
 	ls -l $(HANDOFF_DIR) $(HANDOFF_DIR)/constraints $(HANDOFF_DIR)/cell_list
 	$(if $(HANDOFF_RELEASE),$(HANDOFF_MANIFEST) write $(HANDOFF_DIR) --release $(HANDOFF_RELEASE) --cell $(HANDOFF_CELL_NAME))
 
+# Insertion delay of each clock at SS level by level on the routed layout, with its extracted wires. Like
+# the hold report, it reads the layout as it stands and never runs a stage.
+CLOCK_LEVELS_OUT ?= $(PNR_DIR)/../clock_levels_ss.rpt
+CLOCK_LEVELS_THREADS ?= 4
+.PHONY: clock-levels
+clock-levels:
+	@test -n "$(PNR_RUN)" || { echo "clock levels: PNR_RUN is not set, include the tools' make file first"; exit 1; }
+	env $(PNR_ENV) PNR_THREADS=$(CLOCK_LEVELS_THREADS) CLOCK_LEVELS_LAYOUT=$(PNR_DIR)/9_final.odb \
+	  CLOCK_LEVELS_SPEF=$(PNR_DIR)/final.spef CLOCK_LEVELS_OUT=$(CLOCK_LEVELS_OUT) \
+	  $(PNR_RUN) scripts/clock_levels.tcl > $(CLOCK_LEVELS_OUT).log 2>&1 || { tail -5 $(CLOCK_LEVELS_OUT).log; exit 1; }
+	@cat $(CLOCK_LEVELS_OUT)
+
 # Hold cells of the routed layout by the endpoints they serve, in $(PNR_DIR)/hold_cells.rpt. It reads the
 # layout as it stands and never runs a stage. HOLD_REPORT_LAYOUT, HOLD_REPORT_SPEF (empty for wires
 # estimated from placement) and HOLD_REPORT_OUT in the environment point it at another database.

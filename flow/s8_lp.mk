@@ -77,6 +77,12 @@ test-handoff-manifest-s8-lp:
 
 endif
 
+# clk_core's insertion level by level on the routed layout, in $(S8_LP_DIR)/clock_levels_ss.rpt; two such
+# reports go side by side with scripts/compare_clock_levels.py
+.PHONY: s8-lp-clock-levels
+s8-lp-clock-levels:
+	$(S8_LP_MAKE) clock-levels
+
 # hold cells of the layout by the endpoints they serve, and their count against the release's target
 S8_LP_HOLD_CELLS_MAX = 2800
 

@@ -58,7 +58,7 @@ Open items of release 1.3:
 
 - Power is 118.7 mW against the target of 116.0 mW after three attempts (L1b 118.73 mW, L3e 118.63 mW, L4 118.69 mW), and is pending in ``signoff/pending``. The macros take 83.2 mW, and of the rest the registers' clock pins take an estimated 11.7 mW and the tree that drives them 7.3 mW, which no change of the layout moves while the frozen RTL clocks every free-running register in every cycle.
 - Cell area is 16,769.7 um2 against 16,500 um2 after three attempts (best 16,744.8 um2 in L3 with an ECO that failed sign-off), and is pending. Registers and logic take 15,555 um2.
-- Setup at SS is +0.6 ps, on the seed FIFO's crossing from ``clk_seed``, which the threshold swaps slowed while the flow read its own worst setup at +10.3 ps. Release 1.2 had +19.7 ps.
+- Setup at SS is +0.6 ps, on the path from engine 2's ``chi2[2]`` into the pair selector's ``compared_ahead[0][2]``, which the threshold swaps slowed while the flow read its own worst setup at +10.3 ps on the router's extraction. Release 1.2 had +19.7 ps. An earlier version of these notes named the seed FIFO's crossing, which sign-off times at +203.9 ps.
 - The hold-cell ECO after routing (``route_hold_eco``) stays switched off: in L3 its merged nets broke the slew limit and left 7 ends 1.4 ps short of hold in sign-off. 537 hold cells still stand at ends that meet the margin without them.
 - The SRAM clock pins lie 20.8 ps from the mean at SS, inside release 1.0's 21.2 ps, but no check holds that bound.
 - Test patterns made for release 1.2 do not load release 1.3, whose chains hold the same flops in another order.

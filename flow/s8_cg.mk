@@ -124,11 +124,16 @@ signoff-s8-cg-early: s8-cg-place s8-cases
 	signoff run $(S8_CG_CONFIG) --early $(S8_CG_PNR)/6_place.def --out build/signoff/s8_cg_early
 
 S8_CG_CHECKS = s8-cg-scan-sim s8-cg-four-state s8-cg-check-cell-list-saved s8-cg-utilization-final s8-cg-check-floorplan \
-  s8-cg-clock-report-final s8-cg-equiv-final s8-cg-hold-check s8-cg-handoff-check
-.PHONY: $(S8_CG_CHECKS)
+  s8-cg-clock-report-final s8-cg-clock-balance-check s8-cg-equiv-final s8-cg-hold-check s8-cg-handoff-check
+.PHONY: $(S8_CG_CHECKS) s8-cg-clock-levels
 
-s8-cg-scan-sim s8-cg-utilization-final s8-cg-clock-report-final s8-cg-check-floorplan s8-cg-equiv-final: s8-cg-%: s8-cg-route
+s8-cg-scan-sim s8-cg-utilization-final s8-cg-clock-report-final s8-cg-clock-balance-check s8-cg-check-floorplan \
+  s8-cg-equiv-final: s8-cg-%: s8-cg-route
 	$(S8_CG_MAKE) $*
+
+# clk_core's insertion level by level, beside release 1.3's
+s8-cg-clock-levels: s8-cg-route
+	$(S8_CG_MAKE) clock-levels
 
 s8-cg-four-state: s8-cg-route
 	$(FOUR_STATE) --design $(S8_CG_DESIGN) --out $(S8_CG_DIR)/verify/four_state/rtl

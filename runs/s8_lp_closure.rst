@@ -125,7 +125,7 @@ Sign-off run S11 is ``signoff run signoff/vertex_selector_s8_lp.toml --record`` 
      - 18.4 ps
      - 30 ps
 
-The worst setup path at SS is the seed FIFO's crossing from ``clk_seed`` into ``clk_core``, a path bound by ``set_max_delay``, at +0.6 ps. The flow read its worst setup at +10.3 ps after the threshold swaps, and the swaps stop at the flow's own figure, so they spent the margin of this crossing that sign-off times more tightly. A later layout should keep the cells of bounded crossings at their threshold.
+The worst setup path at SS, at +0.6 ps, ends at ``u_pair_selector.compared_ahead[0][2]``, launched by engine 2's ``chi2[2]`` behind its result gate. The flow read the same path at +12.1 ps and its worst setup at +10.3 ps after the threshold swaps, and the swaps stop at the flow's own figure. A first reading of this record put the worst path on the seed FIFO's crossing, which sign-off in fact times at +203.9 ps and the flow at +193.7 ps. The measurement behind the correction (``make s8-lp-setup-gap``, and the flow's timing of L4 on sign-off's parasitics) found the whole difference in the parasitics: the router's own extraction reads less wire capacitance than sign-off's, and on sign-off's parasitics the flow gives +0.57 ps on this path. Release 1.4's final stage therefore times on the same extraction as sign-off.
 
 Where the targets stand
 -----------------------

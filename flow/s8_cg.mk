@@ -170,3 +170,23 @@ s8-cg-hold-check:
 # figures, and the early sign-off run
 ci-s8-cg: bench-s8-cg signoff-s8-cg-function s8-cg-check-place-timing s8-cg-check-route signoff-s8-cg-early \
   s8-cg-check-floorplan s8-cg-check-cell-list-saved s8-cg-scan-sim s8-cg-hold-check
+
+# unit benches of the seed FIFO and the fit engine on release 1.4's RTL, and the new FIFO bench on
+# release 1.2's too
+S8_CG_UNIT_DIR = $(S8_CG_DIR)/unit
+S8_CG_UNIT = $(PYTHON) tests/unit/run_unit.py --threads 3
+S8_CG_UNIT_MUTATIONS = tests/cases/unit/mutations_s8_cg.txt
+
+.PHONY: unit-s8-cg unit-s8-cg-bad
+
+unit-s8-cg: $(S8_CG_SOURCE)/.applied
+	$(S8_CG_UNIT) --rtl $(S8_SOURCE)/rtl --bench seed_fifo_tb --build $(S8_CG_UNIT_DIR)/release_1.2
+	$(S8_CG_UNIT) --rtl $(S8_CG_SOURCE)/rtl --bench seed_link_tb --bench seed_fifo_tb --build $(S8_CG_UNIT_DIR)/release_1.4
+	$(S8_CG_UNIT) --rtl $(S8_CG_SOURCE)/rtl --bench fit_engine_tb --simulator $(SIM_UNIT) --build $(S8_CG_UNIT_DIR)/fit
+
+# each broken copy of release 1.4's RTL must fail its bench
+unit-s8-cg-bad: $(S8_CG_SOURCE)/.applied
+	$(S8_CG_UNIT) --bad --rtl $(S8_CG_SOURCE)/rtl --mutations $(S8_CG_UNIT_MUTATIONS) --bench seed_fifo_tb \
+	  --build $(S8_CG_UNIT_DIR)/bad
+	$(S8_CG_UNIT) --bad --rtl $(S8_CG_SOURCE)/rtl --mutations $(S8_CG_UNIT_MUTATIONS) --bench fit_engine_tb \
+	  --simulator $(SIM_UNIT) --build $(S8_CG_UNIT_DIR)/bad_fit

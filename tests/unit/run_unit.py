@@ -7,10 +7,19 @@ import shutil
 import subprocess
 import sys
 
+import run_back
+
 BENCHES = {
     "track_lane_tb": [1, 2],
     "seed_link_tb": [1, 2, 3],
+    "seed_fifo_tb": [1, 2],
     "front_tb": [1, 2],
+}
+
+# Benches run only when named. fit_engine_tb drives its inputs on the clock edge, and Verilator then
+# lets the free registers take them in that edge but not the gated ones, so it runs four-state.
+NAMED_BENCHES = {
+    "fit_engine_tb": [1, 2],
 }
 
 
@@ -38,12 +47,15 @@ def run(root, binary, seed):
     return passed, lines[-1] if lines else "no output"
 
 
-def run_bench(root, bench, folder, threads):
+def run_bench(root, bench, folder, threads, simulator=None):
+    seeds = dict(BENCHES, **NAMED_BENCHES)[bench]
+    if simulator:
+        return run_back.run_simulator(root, bench, {}, seeds, threads, simulator)
     binary = build(root, bench, folder, threads)
     if binary is None:
         return False
     verdict = True
-    for seed in BENCHES[bench]:
+    for seed in seeds:
         passed, last = run(root, os.path.abspath(os.path.join(root, binary)), seed)
         print("%s seed %d: %s" % (bench, seed, last))
         verdict = verdict and passed
@@ -66,20 +78,39 @@ def main():
     parser.add_argument("--bad", action="store_true", help="run the broken copies, which must fail")
     parser.add_argument("--build", default="build/unit")
     parser.add_argument("--threads", type=int, default=2)
+    parser.add_argument("--rtl", default="rtl", help="the RTL folder under test, such as a derivative's copy")
+    parser.add_argument("--bench", action="append", choices=sorted(dict(BENCHES, **NAMED_BENCHES)),
+                        help="run only this bench; may be given more than once")
+    parser.add_argument("--mutations", default="tests/cases/unit/mutations.txt")
+    parser.add_argument("--simulator", help="run four-state by this script instead of Verilator, as run_back.py does")
     options = parser.parse_args()
-    root = os.getcwd()
     os.makedirs(options.build, exist_ok=True)
+    benches = options.bench or list(BENCHES)
+    simulator = os.path.abspath(options.simulator) if options.simulator else None
+
+    # another RTL folder is read through a root of its own beside the benches
+    root = os.getcwd()
+    if os.path.abspath(options.rtl) != os.path.abspath("rtl"):
+        if not os.path.isfile(os.path.join(options.rtl, "seed_link.sv")):
+            raise SystemExit("no RTL in %s" % options.rtl)
+        root = os.path.abspath(os.path.join(options.build, "root"))
+        shutil.rmtree(root, ignore_errors=True)
+        os.makedirs(os.path.join(root, "tests"))
+        os.symlink(os.path.abspath(options.rtl), os.path.join(root, "rtl"))
+        os.symlink(os.path.abspath("tests/unit"), os.path.join(root, "tests", "unit"))
 
     if not options.bad:
-        results = [run_bench(root, bench, options.build, options.threads) for bench in BENCHES]
+        results = [run_bench(root, bench, options.build, options.threads, simulator) for bench in benches]
         print("unit benches: %s" % ("pass" if all(results) else "FAIL"))
         return 0 if all(results) else 1
 
     failures = 0
-    for number, (bench, name, text, replacement) in enumerate(mutations("tests/cases/unit/mutations.txt")):
+    for number, (bench, name, text, replacement) in enumerate(mutations(options.mutations)):
+        if options.bench and bench not in options.bench:
+            continue
         copy = os.path.abspath(os.path.join(options.build, "bad", str(number)))
         shutil.rmtree(copy, ignore_errors=True)
-        shutil.copytree("rtl", os.path.join(copy, "rtl"))
+        shutil.copytree(options.rtl, os.path.join(copy, "rtl"))
         shutil.copytree("tests/unit", os.path.join(copy, "tests", "unit"))
         source = os.path.join(copy, name)
         with open(source) as handle:
@@ -90,7 +121,7 @@ def main():
             continue
         with open(source, "w") as handle:
             handle.write(content.replace(text, replacement))
-        caught = not run_bench(copy, bench, copy, options.threads)
+        caught = not run_bench(copy, bench, copy, options.threads, simulator)
         print("mutation %d in %s: %s" % (number, name, "caught" if caught else "NOT CAUGHT"))
         failures += 0 if caught else 1
     print("broken copies: %s" % ("all caught" if failures == 0 else "%d not caught" % failures))

@@ -1,0 +1,6 @@
+rtl/synchronizer.sv
+rtl/reset_synchronizer.sv
+rtl/clock_gate.sv
+rtl/seed_link.sv
++incdir+tests/unit
+tests/unit/seed_fifo_tb.sv

@@ -190,3 +190,22 @@ unit-s8-cg-bad: $(S8_CG_SOURCE)/.applied
 	  --build $(S8_CG_UNIT_DIR)/bad
 	$(S8_CG_UNIT) --bad --rtl $(S8_CG_SOURCE)/rtl --mutations $(S8_CG_UNIT_MUTATIONS) --bench fit_engine_tb \
 	  --simulator $(SIM_UNIT) --build $(S8_CG_UNIT_DIR)/bad_fit
+
+# release 1.4's fit engine against release 1.2's, with the gates as their cell's function: outputs alike
+# after a common reset, and a copy whose vertex stage 4 loads a cycle early must fail
+S8_CG_FORMAL_DIR = $(S8_CG_DIR)/formal_fit
+S8_CG_FORMAL_TASK ?= pdr
+S8_CG_FORMAL_WALL_S ?= 3600
+
+.PHONY: s8-cg-formal-fit
+
+s8-cg-formal-fit: $(S8_CG_SOURCE)/.applied
+	rm -rf $(S8_CG_FORMAL_DIR)
+	mkdir -p $(S8_CG_FORMAL_DIR)
+	sed 's/\.enable(end_delay\[6\]),/.enable(end_delay[5]),/' $(S8_CG_SOURCE)/rtl/fit_engine.sv \
+	  > $(S8_CG_FORMAL_DIR)/broken_fit_engine.sv
+	! cmp -s $(S8_CG_SOURCE)/rtl/fit_engine.sv $(S8_CG_FORMAL_DIR)/broken_fit_engine.sv
+	tests/formal/fit_engine_gates/prove.sh $(S8_SOURCE)/rtl/fit_engine.sv $(S8_CG_FORMAL_DIR)/broken_fit_engine.sv \
+	  $(S8_CG_FORMAL_DIR)/broken $(S8_CG_FORMAL_TASK) $(S8_CG_FORMAL_WALL_S) FAIL
+	tests/formal/fit_engine_gates/prove.sh $(S8_SOURCE)/rtl/fit_engine.sv $(S8_CG_SOURCE)/rtl/fit_engine.sv \
+	  $(S8_CG_FORMAL_DIR)/proof $(S8_CG_FORMAL_TASK) $(S8_CG_FORMAL_WALL_S)

@@ -39,7 +39,7 @@ Resets are active low and asynchronous at the pins. Each is synchronised in its 
 Clock gates of release 1.4
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Release 1.4 of the eight-slot derivative clocks its pipeline registers only in the cycles whose values are read later. Its ports, register map and cycle behaviour at the pins are those of releases 1.2 and 1.3. The registers that change are the fit engines' sum and vertex stages, the track lanes' read, product and record stages, and the seed FIFO's words, and each group gets a clock gate of the existing kind (``clock_gate``, an ICG whose test enable is ``scan_en``). The enables come from registers of the gate's own clock. A gated register holds its value while its enable is low, and the table gives the reason why that held value is never read.
+Release 1.4 of the eight-slot derivative clocks its pipeline registers only in the cycles whose values are read later. Its ports, register map and cycle behaviour at the pins are those of releases 1.2 and 1.3. The registers that change are the fit engines' sum and vertex stages and the seed FIFO's words, and each group gets a clock gate of the existing kind (``clock_gate``, an ICG whose test enable is ``scan_en``). The enables come from registers of the gate's own clock. A gated register holds its value while its enable is low, and the table gives the reason why that held value is never read.
 
 .. list-table::
    :header-rows: 1
@@ -68,24 +68,14 @@ Release 1.4 of the eight-slot derivative clocks its pipeline registers only in t
      - 147, 107, 144, 54
      - ``end_delay[3]`` to ``end_delay[6]``, one cycle each round
      - Each stage is read only by the next one, in the cycle after it loads, and the result registers take stage 4 at ``end_delay[7]``. The sums are complete when stage 1 loads.
-   * - track lane read stage: table entries, the four copies of pt, ``read_*``
-     - 231 per lane
-     - a lookup one cycle earlier, or a table access of this lane one cycle earlier
-     - The product stage reads it one cycle after a lookup, and the table loader's return register one cycle after a table read. Lookups and table accesses never meet (assertion ``table_access_free``).
-   * - track lane product stage
-     - 232
-     - a lookup two cycles earlier
-     - Only the record stage reads it, in the next cycle.
-   * - track lane ``record``
-     - 128
-     - a lookup three cycles earlier
-     - The track buffer writes it into its register files in the next cycle (``write_store[3]``), and at no other time.
    * - seed FIFO words (``clk_seed``)
      - 47 per word, 16 words
      - ``in_valid`` with the write pointer at the word
      - The words already held their value when not written: the gate takes the place of the hold multiplexer, and every register keeps the value that release 1.2 gives it.
 
-The new enable registers (the entry window and its three delays in each engine, and the three lookup delays and the table access delay in each lane) reset with ``rst_core_n``, so every gate is closed from the second cycle of a reset on and its enable is never unknown after it. The gated registers carry no reset, as before. A round or a lookup cut by a reset leaves values that no later stage reads, since the result registers, the record's write and the table loader's return all follow strobes that the reset clears. In ``shift`` mode ``scan_en`` opens every gate, so the chains shift through gated flops as through free ones.
+The new enable registers (the entry window and its three delays in each engine) reset with ``rst_core_n``, so every gate is closed from the second cycle of a reset on and its enable is never unknown after it. The gated registers carry no reset, as before. A round cut by a reset leaves values that no later stage reads, since the result registers follow strobes that the reset clears. In ``shift`` mode ``scan_en`` opens every gate, so the chains shift through gated flops as through free ones.
+
+The track lanes' read, product and record stages stay free running. Gated in the first layout of release 1.4, they saved little against the hold cells that the records' paths into the track buffer's register files then needed, and the register files' write data pins took other values in idle cycles than in release 1.2, where no proof at the block's pins can see that the register files ignore them (record Release 1.4: clock gates in layout).
 
 Data formats
 ------------

@@ -57,7 +57,7 @@ reason = "seed FIFO pointers cross as Gray codes through two-flop synchronisers"
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_seed_link.memory_word"]
+from = ["u_seed_link.memory_word[*].value"]
 reason = "seed FIFO words are written through their own clock gates and read only behind the synchronised write pointer"
 
 [[crossing]]

@@ -61,7 +61,7 @@ report_wire_length -summary -global_route
 # repair on global-route wires
 estimate_parasitics -global_routing
 set before_repair [llength [$block getInsts]]
-repair_design
+repair_design {*}$route_repair_design_options
 global_route -start_incremental
 detailed_placement
 route_globally -end_incremental

@@ -14,6 +14,9 @@ set pin_keepout_outside 0.012
 set fill_cells {}
 foreach flavour {R L SL} { lappend fill_cells FILLER_ASAP7_75t_$flavour FILLERxp5_ASAP7_75t_$flavour }
 
+# options of the slew, load and fanout repair on the global routes
+set route_repair_design_options {}
+
 # hold repair on the global routes
 set route_hold_margin $hold_margin
 set route_hold_options {}

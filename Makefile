@@ -69,10 +69,11 @@ for check in $(3); do \
 done
 endef
 
-# The derivative's crossbar and hold reports come from the layout that its sign-off reads. Release 1.3
-# is judged with its pending rows: a goal listed there leaves its verdict OPEN, which the summary shows.
+# The derivative's crossbar and hold reports come from the layout that its sign-off reads. Releases 1.3
+# and 1.4 are judged with their pending rows: a goal listed there leaves the verdict OPEN, which the
+# summary shows.
 signoff: all eco eco-handoff eco-cases s8 s8-cases s8-handoff s8-crossbar-report s8-hold-report \
-  s8-lp s8-lp-handoff s8-lp-crossbar-report
+  s8-lp s8-lp-handoff s8-lp-crossbar-report s8-cg s8-cg-handoff s8-cg-crossbar-report
 	@mkdir -p $(SIGNOFF_OUT)/checks
 	@status=0; summary=$(SIGNOFF_OUT)/summary.txt; start=$$(date +%s); \
 	printf 'sign-off of commit %s, %s\n' "$$(git rev-parse --short HEAD 2>/dev/null || echo unknown)" "$$(date -u '+%Y-%m-%d %H:%M UTC')" > $$summary; \
@@ -80,6 +81,7 @@ signoff: all eco eco-handoff eco-cases s8 s8-cases s8-handoff s8-crossbar-report
 	$(call signoff_release,$(SIGNOFF_ECO_CONFIG),eco1,$(ECO_CHECKS)); \
 	$(call signoff_release,$(S8_CONFIG),s8,$(S8_CHECKS)); \
 	$(call signoff_release,$(S8_LP_CONFIG),s8_lp,$(S8_LP_CHECKS) test-handoff-manifest-s8-lp,"SIGNOFF PASS"|"SIGNOFF OPEN"); \
+	$(call signoff_release,$(S8_CG_CONFIG),s8_cg,$(S8_CG_CHECKS) $(S8_CG_SIGNOFF_CHECKS),"SIGNOFF PASS"|"SIGNOFF OPEN"); \
 	printf 'checks took %d s\n' $$(( $$(date +%s) - start )) >> $$summary; \
 	echo; cat $$summary; exit $$status
 
@@ -137,7 +139,7 @@ test: model-test unit test-cell-list test-check-figure test-floorplan-check test
 
 ci: test synth pnr-final check-place-timing check-floorplan check-route equiv-final check-cell-list-saved \
   signoff-early scan-sim test-scan-sim four-state test-clock-report handoff handoff-check test-pin-checks test-handoff-checks \
-  ci-eco ci-s8 ci-s8-lp
+  ci-eco ci-s8 ci-s8-cg
 
 # Release 1.1: its bench, release 1.0's bench on its RTL (the axi run is a listed miss, see the release
 # notes), the sign-off command's function groups, and the ECO stage with its scan and cell-list checks.

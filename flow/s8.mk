@@ -159,8 +159,8 @@ endif
 s8-power-sources: s8-place
 	$(PYTHON) scripts/power_sources.py $(S8_PNR)/2_pdn.def --out signoff/power_sources_s8.toml
 
-# CI: the derivative's bench and function groups. Release 1.2's layout is rebuilt in make signoff, and
-# CI lays out release 1.3 (ci-s8-lp), which takes the same netlist.
+# CI: the derivative's bench and function groups. Releases 1.2 and 1.3 are laid out in make signoff
+# only, and CI lays out release 1.4 (ci-s8-cg).
 .PHONY: ci-s8
 ci-s8: bench-s8 signoff-s8-function
 

@@ -155,6 +155,9 @@ test-handoff-manifest-s8-cg:
 
 endif
 
+# release 1.4's checks that take other releases' sets or sources, run in make signoff
+S8_CG_SIGNOFF_CHECKS = test-handoff-manifest-s8-cg unit-s8-cg unit-s8-cg-bad
+
 S8_CG_HOLD_CELLS_MAX = 2800
 
 s8-cg-hold-report:
@@ -166,10 +169,16 @@ s8-cg-hold-check:
 	  > $(S8_CG_DIR)/hold_count.txt
 	$(CHECK_FIGURE) $(S8_CG_DIR)/hold_count.txt --field hold_cells --max $(S8_CG_HOLD_CELLS_MAX) --key s8_cg_hold_cells
 
+# the crossings of the routed layout, whose FIFO words stand behind gates of their own
+.PHONY: signoff-s8-cg-crossings
+signoff-s8-cg-crossings: s8-cg-route
+	signoff run $(S8_CG_CONFIG) --only crossings --out build/signoff/s8_cg_crossings
+
 # CI: release 1.4's bench and function groups, its layout through detailed routing with its stage
 # figures, and the early sign-off run
 ci-s8-cg: bench-s8-cg signoff-s8-cg-function s8-cg-check-place-timing s8-cg-check-route signoff-s8-cg-early \
-  s8-cg-check-floorplan s8-cg-check-cell-list-saved s8-cg-scan-sim s8-cg-hold-check
+  signoff-s8-cg-crossings s8-cg-check-floorplan s8-cg-check-cell-list-saved s8-cg-scan-sim s8-cg-hold-check \
+  unit-s8-cg unit-s8-cg-bad
 
 # unit benches of the seed FIFO and the fit engine on release 1.4's RTL, and the new FIFO bench on
 # release 1.2's too

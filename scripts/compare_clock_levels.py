@@ -43,8 +43,9 @@ def read_report(path):
             continue
         match = TITLE.match(line)
         if match and not line.startswith("total"):
-            section = line
-            sections[section] = {"levels": {}, "mean": None}
+            # the two layouts may reach a different number of pins, so sections pair by clock and kind
+            section = re.sub(r", \d+ ", ", ", line)
+            sections[section] = {"levels": {}, "mean": None, "title": line}
             continue
         if section is None:
             fail(f"{where}: '{line}' comes before any clock")
@@ -93,7 +94,7 @@ def main():
         one = first.get(title, {"levels": {}, "mean": None})
         other = second.get(title, {"levels": {}, "mean": None})
         print()
-        print(title)
+        print(" / ".join(dict.fromkeys(part["title"] for part in (first.get(title), second.get(title)) if part)))
         print(f"{'level':26s} {'cells':>8s} {'cells':>8s} {'share':>8s} {'share':>8s} {'change':>8s}")
         print(f"{'':26s} {first_name:>8s} {second_name:>8s} {first_name:>8s} {second_name:>8s}")
         for level in merged(one["levels"], other["levels"]):

@@ -84,6 +84,8 @@ def main():
     parser.add_argument("--mutations", default="tests/cases/unit/mutations.txt")
     parser.add_argument("--simulator", help="run four-state by this script instead of Verilator, as run_back.py does")
     options = parser.parse_args()
+    # the benches build from a copy of the sources, so the build folder must not be relative
+    options.build = os.path.abspath(options.build)
     os.makedirs(options.build, exist_ok=True)
     benches = options.bench or list(BENCHES)
     simulator = os.path.abspath(options.simulator) if options.simulator else None

@@ -61,7 +61,9 @@ report_wire_length -summary -global_route
 # repair on global-route wires
 estimate_parasitics -global_routing
 set before_repair [llength [$block getInsts]]
+if {$route_repair_scan_enable} { unset_case_analysis [get_ports $scan_enable] }
 repair_design {*}$route_repair_design_options
+if {$route_repair_scan_enable} { set_case_analysis $scan_enable_value [get_ports $scan_enable] }
 global_route -start_incremental
 detailed_placement
 route_globally -end_incremental

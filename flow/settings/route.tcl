@@ -14,8 +14,10 @@ set pin_keepout_outside 0.012
 set fill_cells {}
 foreach flavour {R L SL} { lappend fill_cells FILLER_ASAP7_75t_$flavour FILLERxp5_ASAP7_75t_$flavour }
 
-# options of the slew, load and fanout repair on the global routes
+# options of the slew, load and fanout repair on the global routes, and whether it lifts the scan
+# enable's case analysis, as placement does, so that the enable's nets are repaired on the routes too
 set route_repair_design_options {}
+set route_repair_scan_enable 0
 
 # hold repair on the global routes
 set route_hold_margin $hold_margin

@@ -10,8 +10,8 @@ set route_recover_margin 12
 # at SS to 0.03 ps.
 set final_signoff_extraction 1
 
-# Layout C2 left one scan enable pin at 321.7 ps of slew at SS in sign-off, against the limit of 320,
-# where repair on the global routes had seen it within the limit. Sign-off's extraction reads more
-# wire capacitance than the router's estimates (34.4 against 30.4 fF at the trunk's first buffer of
-# L4), so repair keeps 5% below the limits.
-set route_repair_design_options {-slew_margin 5 -cap_margin 5}
+# Layout C2 left one scan enable pin at 321.7 ps of slew at SS in sign-off, against the limit of 320.
+# Repair on the global routes runs under the functional constraints, whose case analysis holds the
+# scan enable constant, so it never saw that net once placement had buffered it. A 5% margin on the
+# slew (layout C3) left the pin at 326.3 ps. Repair now lifts the case analysis on the routes too.
+set route_repair_scan_enable 1

@@ -535,64 +535,64 @@ No file of the design, the plan, the flow or the configuration was changed, and 
      - fault
      - Name the words ``u_seed_link.memory_word[*].value``. With that change alone, made in a scratch copy of the configuration, the same run passes all five items of ``crossings``, the ``qualified`` entry included.
      - sign-off ``crossings``, which ``ci-s8-cg`` does not run today
-     - open
+     - closed: the entry names ``u_seed_link.memory_word[*].value`` (commit 8ea7ade); sign-off's crossings passed 5 of 5 on layouts C2 and C4, and ``ci-s8-cg`` runs it (``signoff-s8-cg-crossings``)
    * - P14-2
      - Hold cells. The routed layout of the review holds 3,507 hold cells, against 2,420 in release 1.3's layout L4 and the bound of 2,800 in ``make s8-cg-hold-check``. Following each chain of hold cells to its end, the added cells sit before inputs of logic (658), data pins of flops (226), macro pins (152) and scan inputs (47). At FF the gated registers' clocks arrive later than those of the free-running registers that feed them, by 40.7 ps on the worst path, ``macro_z0`` into ``read_z0`` of lane 1.
      - risk
      - The clock stage aims the gated registers' arrival at the mean of the registers that feed them, and the bound of ``ci-s8-cg`` is set from a layout of release 1.4 that was made.
      - ``make s8-cg-hold-check``
-     - open
+     - open, listed: without the lanes' gates (layout C2) the hold cells fell from 3,507 to 2,839, and the released layout C4 has 2,843, still over 2,800 (pending row ``s8_cg_hold_cells``); the track inputs and the track buffer's register files take 1,872 of them (record Release 1.4: clock gates in layout)
    * - P14-3
      - The savings estimate against sign-off's power check. The survey reads each enable's duty in the same window of the workload (8,700 to 13,300 ns) that the power check will read, from release 1.3's activity, so the window matches. The estimate counts 0.70 um2 and 0.9 uW for each gate and nothing for the trees behind the gates or for hold cells. In the routed layout of the review the trees behind the 60 new gates hold 519 buffers and inverters of 138.8 um2, the hold cells grow by 1,087 (P14-2), and the flow's design area after routing is 25,697 um2 against 25,578 um2 for L4. The area thus grows by 119 um2 where the plan expects 55.5 um2 less, and the goal of 16,500 um2 moves further away. The review did not run the power check, so the power saving is not measured.
      - fault
      - The plan takes the trees behind the gates and the hold cells from a layout of release 1.4, and the goals stay open until sign-off's power and area figures on that layout are known.
      - sign-off ``power`` and ``placement`` (``cell_area_um2``) on release 1.4
-     - open
+     - measured: sign-off's power check gave 112.29 mW on C1 and 112.65 mW on C2, against 116.0; cell area 16,889.4 um2 on C1 and 16,933.2 um2 on C2, so the area goal stays open and is listed
    * - P14-4
      - Four-state after reset. Every new enable is a register cleared by its reset or a function of such registers, so no gate has an unknown enable once its reset has acted. All 6,096 registers behind the new gates are plain flops without reset or enable in the placed netlist, so their values stay unknown until their first load. The project's four-state check runs 411 core cycles without track, seed or table traffic, so no gated register is ever loaded or read in it and a held unknown could not reach an output there. In the simulator's run from unknown (400,000 core cycles, 191 core, 149 seed and 167 AXI resets), no output bit of release 1.4 was unknown where release 1.2's was known, and none differed. The copy without the table access in the read gate's enable gave 11,200 such unknown bits.
      - low
      - The four-state check gets traffic that loads and reads the gated stages (events through the fit and a table read), or the side-by-side run of releases 1.2 and 1.4 becomes a check of release 1.4.
      - ``make s8-cg-four-state``
-     - open
+     - open, listed: the four-state check still runs without traffic; not changed
    * - P14-5
      - The fit engine, cycle by cycle. With ``round_start`` in cycle 0 and ``round_end`` in cycle 5, the entry stage loads at the ends of cycles 0 to 5, the square stage 1 to 6, ``weighted_a`` and ``weighted_b`` 2 to 7 and ``second_sum`` 3 to 8. Vertex stages 1 to 4 load at the ends of cycles 9 to 12 and the result registers at 13. Each stage is read after its last load and before its next, and a held value equals what release 1.2 holds, since its ungated stages add zero weights outside the window. A round may start in cycle 13, which ``sums_in_use`` allows, and the result registers then take vertex stage 4 and the leading tracks at the same edge at which the new round's first entry loads. ``entries_in_window`` holds for every input, since the crossbar's valid bits, ``round_start`` and ``round_end`` come from the same six read steps of a round through the same two registers, and ``rst_core_n`` clears all of them together.
      - none
      - None needed.
      - assertions ``entries_in_window`` and ``sums_in_use``; bench
-     - open
+     - no change needed
    * - P14-6
      - The lanes and the tables. A lookup in cycle L loads the read stage at the end of L+1, the product stage at L+2 and ``record`` at L+3, and the track buffer writes it at L+4 (``write_store[3]``). A table access performed in cycle t, never together with a lookup, loads the read stage at the end of t+1, and the loader's return register takes it at the end of t+2. A lookup in t+1 reloads the read stage only at that same edge. A table write loads the read stage as well, and nothing reads that value before the next lookup replaces it.
      - none
      - None needed.
      - bench runs ``axi`` and ``workload``
-     - open
+     - no longer applies: the lanes' gates were dropped after layout C1
    * - P14-7
      - Each reset alone in mid-traffic. No gated register has a reset, so none needs its gate open during a reset. ``rst_core_n`` clears the lookup and access delays, the entry window and its delays, ``end_delay`` and the crossbar's strobes at one edge, so a cut round or lookup leaves values that no later stage takes. The word gates follow ``in_valid`` and the write pointer, which either reset clears in ``clk_seed``, and the words carried no reset in release 1.2 either. After ``rst_axi_n`` the read gate may open once more for a cancelled access, and nothing reads that load. The side-by-side runs above cover single resets of each kind with accesses in the cycles after them. ``make s8-cg-equiv-rtl`` reports the RTL equivalent to release 1.2's after a common reset, which the review read and did not run.
      - none
      - None needed.
      - bench runs ``reset_core``, ``reset_seed`` and ``reset_axi``
-     - open
+     - corrected: ``make s8-cg-equiv-rtl`` did not prove the RTL equal. On the RTL with the lanes' gates it ended NOT-EQUIVALENT at a register file's write data pin, and on the released RTL INCONCLUSIVE after 3,388 s. Both are listed; the fit engines rest on their assertions and unit bench, the FIFO words on their unit bench
    * - P14-8
      - Scan. In mode ``shift``, ``scan_en`` opens all 60 gates, so the chains shift through the gated flops. In capture a gated flop takes its data only if its enable, computed from scan-loaded registers, is high, as behind the 147 gates that were there before. At FF the worst hold at the SI pins of gated flops is +7.6 ps (``deviation[17]`` of engine 1) and +7.8 ps at a FIFO word. The review did not simulate shift on release 1.4.
      - low
      - None in the design. The pattern generator models the gates as it models the existing ones.
      - ``make s8-cg-scan-sim``
-     - open
+     - ``make s8-cg-scan-sim`` passed on layout C4 (1,800 shift cycles through every chain)
    * - P14-9
      - Enable setup at SS across the strip. Every gate stands within 18 um of its enable registers, except the entry gates, whose enable includes ``round_start``. The four ``round_start`` registers lie together at about x = 240 um, 17 to 170 um from the entry gates (engine 2's at x = 368 um) in the placed database. On the routed database the entry gate of engine 0 takes its clock 119.8 ps before the launching register and needs 87.2 ps of setup, and still has +277.9 ps, the worst of the 60 enables. The lanes' read gates have +459.6 ps and the FIFO word gates +778.8 ps.
      - none
      - None needed.
      - sign-off ``slack`` (gating checks)
-     - open
+     - sign-off slack on C4 (run S13)
    * - P14-10
      - Hold at FF on the gated clocks and the enables. The worst enable has +59.3 ps (engine 0's second-sum gate), the worst data pin behind a new gate +11.9 ps (P14-2) and the FIFO words +36.1 ps from ``in_data``.
      - none
      - None needed beyond P14-2.
      - sign-off ``slack``
-     - open
+     - sign-off slack on C4 (run S13)
    * - P14-11
      - The FIFO crossing's exception. The pattern ``u_seed_link?memory*`` of the crossing constraints matches the 752 word registers under their new names. The word gates are enabled from ``clk_seed`` registers alone. The bounded path from the words into ``clk_core`` has +229.5 ps at SS, into ``complete[0]`` of the seed store.
      - none
      - None needed.
      - sign-off ``exceptions`` and ``slack``
-     - open
+     - sign-off crossings and slack on C4 (run S13)

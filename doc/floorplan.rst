@@ -534,3 +534,5 @@ Clock tree. The clock stage treats the 60 new gates as it treats the existing re
 Enable timing. Every enable comes from a register in the same unit as its gate: the entry window and stage delays beside the fit engine's stages, the lookup and table-access delays inside each lane, and the FIFO's ``in_valid`` and write pointer. ``round_start`` comes from the crossbar's output register and reaches the entry gates of all four engines, which stand in the centre, as the entries themselves do. The lanes' ``lookup`` already reaches all four lanes across the strip and now feeds only registers there. A gate's enable is checked against the gate's clock input, which arrives earlier than the registers' clock, so the enables lose the delay of the gate and its tree.
 
 Scan. Every new gate has ``scan_en`` as its test enable, so the chains shift through the gated flops. The chains are stitched and re-stitched after the clock stage as in release 1.3, so their order changes and release 1.3's scan patterns do not load release 1.4.
+
+As laid out. The record Release 1.4: clock gates in layout follows layouts C1 to C4. With all 60 gates (C1), sign-off's power fell to 112.29 mW, but the lanes' record registers behind their gates needed 1,125 hold cells into the track buffer's register files, and the lanes' three stages saved 0.36 mW of their estimated 1.49 mW. Release 1.4 therefore keeps the 48 gates of the fit engines and the seed FIFO and leaves the lanes free running. Its area is above release 1.3's, since the trees behind the gates (1,699 tree buffers in C1 against 1,431 in R20) and the hold cells grew by more than the seed FIFO's multiplexers saved. Repair on the routes lifts the scan enable's case analysis as placement does, which the first layouts lacked (``route_repair_scan_enable``).

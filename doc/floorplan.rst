@@ -535,4 +535,4 @@ Enable timing. Every enable comes from a register in the same unit as its gate: 
 
 Scan. Every new gate has ``scan_en`` as its test enable, so the chains shift through the gated flops. The chains are stitched and re-stitched after the clock stage as in release 1.3, so their order changes and release 1.3's scan patterns do not load release 1.4.
 
-As laid out. The record Release 1.4: clock gates in layout follows layouts C1 to C4. With all 60 gates (C1), sign-off's power fell to 112.29 mW, but the lanes' record registers behind their gates needed 1,125 hold cells into the track buffer's register files, and the lanes' three stages saved 0.36 mW of their estimated 1.49 mW. Release 1.4 therefore keeps the 48 gates of the fit engines and the seed FIFO and leaves the lanes free running. Its area is above release 1.3's, since the trees behind the gates (1,699 tree buffers in C1 against 1,431 in R20) and the hold cells grew by more than the seed FIFO's multiplexers saved. Repair on the routes lifts the scan enable's case analysis as placement does, which the first layouts lacked (``route_repair_scan_enable``).
+As laid out. The record Release 1.4: clock gates in layout follows layouts C1 to C4. With all 60 gates (C1), sign-off's power fell to 112.29 mW, but the lanes' record registers behind their gates needed most of the 1,188 hold cells in front of the track buffer's register files, and the lanes' three stages saved 0.36 mW of their estimated 1.49 mW. Release 1.4 therefore keeps the 48 gates of the fit engines and the seed FIFO and leaves the lanes free running. Its area is above release 1.3's, since the trees behind the gates (1,699 tree buffers in C1 against 1,431 in R20) and the hold cells grew by more than the seed FIFO's multiplexers saved. Repair on the routes lifts the scan enable's case analysis as placement does, which the first layouts lacked (``route_repair_scan_enable``).

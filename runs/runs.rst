@@ -468,6 +468,94 @@ One row for each run that decided something. Synthesis runs are named Y, placeme
      - 0
      - 0
      - signoff_s12
+   * - G1
+     - 0f2fbb5
+     - register survey of release 1.3's power window (S12) and the 60 planned gates of release 1.4
+     - 10,411 and 827 free-running registers
+     - estimate -55.5
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - s8_cg_gating_survey
+   * - Y4
+     - 7f3429f
+     - synthesis of the release 1.4 RTL with 60 new gates
+     - 98,581
+     - 14,307
+     - -313.2
+     - -98,703
+     - not run
+     - not run
+     - not run
+     - s8_cg_closure
+   * - C1
+     - 7f3429f
+     - routed layout of Y4 with release 1.3's settings; sign-off power 112.29 mW, 3,507 hold cells
+     - 110,053
+     - 16,889
+     - +15.3
+     - 0
+     - +2.7
+     - 0
+     - 0
+     - s8_cg_closure
+   * - Y5
+     - 8ea7ade
+     - synthesis of the release 1.4 RTL with 48 new gates, the lanes' dropped
+     - 98,765
+     - 14,341
+     - not read
+     - not read
+     - not run
+     - not run
+     - not run
+     - s8_cg_closure
+   * - C2
+     - 8ea7ade
+     - routed layout of Y5, final timing on sign-off's extraction; sign-off power 112.65 mW, electrical failed on one scan enable pin
+     - 110,103
+     - 16,933
+     - +4.5
+     - 0
+     - +2.8
+     - 0
+     - 0
+     - s8_cg_closure
+   * - C3
+     - db6c7b2
+     - C2's clock stage, routed with a 5% slew and load margin; the pin still failed
+     - 110,210
+     - not read
+     - +2.4 (flow)
+     - 0
+     - +0.8 (flow)
+     - 0
+     - 0
+     - s8_cg_closure
+   * - C4
+     - cafa31b
+     - C2's clock stage, routed with the scan enable repaired on the routes; the released layout of release 1.4
+     - 110,243
+     - 16,943
+     - +4.3 (flow)
+     - 0
+     - +2.2 (flow)
+     - 0
+     - 0
+     - s8_cg_closure
+   * - S13
+     - cafa31b
+     - whole sign-off of release 1.4 on C4 with ``--record``: SIGNOFF OPEN, 28 checks pass, only the cell-area goal open, its figures written to ``runs/signoff.csv``
+     - 110,243
+     - 16,943
+     - +4.2
+     - 0
+     - +2.0
+     - 0
+     - 0
+     - s8_cg_closure
 
 The verification runs V below were made on the release 1.0 sources, the F runs on the eight-slot derivative's. The Verification plan records them in its sections Scan shift and reset simulation and Not covered.
 

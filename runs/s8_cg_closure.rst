@@ -75,7 +75,7 @@ Flow figures are the stage reports (``6_place_timing.rpt`` to ``9_final_timing.r
      - 110,243
      - run S13: SIGNOFF OPEN, 28 checks pass and only the cell-area goal is open; power 112.65 mW, setup +4.2 ps, hold +2.0 ps, cell area 16,943.3 um2, drop 1.62%, 2,843 hold cells
 
-C1. The gates cut power by 6.4 mW against release 1.3, more than the 5.7 mW that G1 estimated, and sign-off's power check passed. Area grew by 120 um2, where G1 expected 55.5 um2 less. The 163 register clock gates take 114.1 um2 at the clock stage's common size, the 1,699 tree buffers 410.8 um2 against 317.9 um2 in release 1.2's layout R20, and the 3,507 hold cells 287.9 um2 against 169.8 um2 for the 1,977 of L4 in the same report. The hold report put 1,125 of the cells at the inputs of the track buffer's register files, whose write data come from the lanes' record registers (bank 3 alone 552 against 145 in L4), and the equivalence checker's comparison of the release 1.4 RTL with release 1.2's found the two different at exactly those pins (next section).
+C1. The gates cut power by 6.4 mW against release 1.3, more than the 5.7 mW that G1 estimated, and sign-off's power check passed. Area grew by 120 um2, where G1 expected 55.5 um2 less. The 163 register clock gates take 114.1 um2 at the clock stage's common size, the 1,699 tree buffers 410.8 um2 against 317.9 um2 in release 1.2's layout R20, and the 3,507 hold cells 287.9 um2, against 2,420 hold cells in L4. The hold report put 1,188 of the cells at the inputs of the track buffer's register files, whose write data come from the lanes' record registers (bank 3 alone 552), and the equivalence checker's comparison of the release 1.4 RTL with release 1.2's found the two different at exactly those pins (next section).
 
 C2. Without the lanes' gates, power rose by only 0.36 mW to 112.65 mW, so the lanes' three stages saved a quarter of the 1.49 mW that G1 had estimated for them. The hold cells fell to 2,839, still 39 over the bound of 2,800, with the track inputs (1,067), the track buffer's register files (802) and the gatherer (343) the largest groups. The clock balance check passed (SRAM pins within 7.5 ps at SS and 9.3 ps at FF of the ``clk_core`` mean, port registers within 17.9 and 13.6 ps). One pin failed sign-off's slew limit: ``u_pair_selector.result_half``'s scan enable, driven by a BUFx3 of the scan enable's tree with 22 loads.
 

@@ -2,9 +2,9 @@
 
 The vertex selector is the di-tau stage of a Level-1 track trigger. For each event it takes up to 256 tracks, four per cycle, and a list of tau seeds. It gathers the tracks in a cone around each seed, fits a common vertex for every pair of seeds with an exact-subtraction chi-square, cuts on chi-square, leading-track impact parameter and visible pair mass, and sends one 128-bit decision word. It is one flat block on ASAP7 at 1.15 GHz (869.5 ps), with its tables and buffers in fakeram and fakeregfile macros, built under a yield-approved cell list and signed off by the `signoff` command.
 
-![Release 1.3, routed](runs/s8_lp_routed.png)
+![Release 1.4, routed](runs/s8_cg_routed.png)
 
-Release 1.3 as routed (layout L4): the eight-slot derivative on its 399.816 x 101.520 um outline, lane tables at both ends, the track buffer along the north edge of the centre and eight bundle memories below it.
+Release 1.4 as routed (layout C4): the eight-slot derivative with clock gates in front of its fit engines' stages and seed FIFO words, on its 399.816 x 101.520 um outline, lane tables at both ends, the track buffer along the north edge of the centre and eight bundle memories below it.
 
 ## Status
 
@@ -14,30 +14,31 @@ Release 1.3 as routed (layout L4): the eight-slot derivative on its 399.816 x 10
 | 1.1 | the accept veto as an ECO on release 1.0 | `vertex_selector_eco1.toml` | signed off, SIGNOFF PASS with every project check |
 | 1.2 | the eight-slot derivative, `SEED_SLOTS` = 8, 28 macros | `vertex_selector_s8.toml` | signed off, SIGNOFF PASS with every project check |
 | 1.3 | release 1.2's netlist laid out again for power and area, a drop-in for release 1.2 | `vertex_selector_s8_lp.toml` | SIGNOFF OPEN: every check passes but the power and cell-area goals, which stay pending after three attempts; every project check passes |
+| 1.4 | clock gates in front of idle registers, a drop-in for releases 1.2 and 1.3 | `vertex_selector_s8_cg.toml` | SIGNOFF OPEN in run S13: every check passes but the cell-area goal, which stays pending; the power target is met; the hold-cell count (2,843 against 2,800) is listed |
 
-The figures below come from sign-off run S11 on release 1.3's layout L4 and from run S10 for releases 1.0 to 1.2. `make signoff` from a fresh clone (run S12, commit 53a9dd5) rebuilt all four in 8,034 s, releases 1.0 to 1.2 exactly as before, and gave SIGNOFF PASS for releases 1.0 to 1.2 and SIGNOFF OPEN for release 1.3, with every project check of each passing (record `runs/signoff_s12.rst`). CI (`.ci/run` on a fresh clone of 33d30b0, empty HOME) passed beside it in 2,573 s.
+The figures below come from sign-off run S13 on release 1.4's layout C4 (commit cafa31b, rows in `runs/signoff.csv` at deae15d), run S11 on release 1.3's layout L4 and run S10 for releases 1.0 to 1.2. `make signoff` from a fresh clone of deae15d (run S14), which rebuilds all five releases, was running when this README was written; its record `runs/signoff_s14.rst` gives its result. The last completed one, run S12 at commit 53a9dd5, gave SIGNOFF PASS for releases 1.0 to 1.2 and SIGNOFF OPEN for release 1.3, with every project check of each passing.
 
-| Target | Limit | Release 1.0 | Release 1.1 | Release 1.2 | Release 1.3 |
-|---|---|---|---|---|---|
-| sustained throughput | 112 cycles per event | 112.00 | 112.00 | 112.00 | 112.00 |
-| latency from the later of last seed and last track | 192 cycles | 152 | 152 | 180 | 180 |
-| setup slack at SS, both modes, 5% OCV, 26 ps | 0 ps or more | +24.7 ps | +22.7 ps | +19.7 ps | +0.6 ps |
-| hold slack at FF, 8 ps | 0 ps or more | +6.2 ps | +6.2 ps | +4.7 ps | +1.4 ps |
-| power at SS, sustained traffic (estimate) | release 1.3: 116.0 mW | 105.0 mW | 105.0 mW | 119.3 mW | 118.7 mW, open |
-| cell area | release 1.3: 16,500 um2 | 12,161 um2 | 12,205 um2 | 17,017 um2 | 16,770 um2, open |
-| hold cells | release 1.3: 2,800 | | | 5,577 | 2,420 |
-| static IR drop per rail, at SS (estimate) | 2.5% | 1.50% | 1.50% | 1.77% | 1.77% |
-| SLVT share | 25% or less | 0% | 0% | 0% | 0% |
-| off-list instances | 0 | 0 | 0 | 0 | 0 |
-| die area | 32,586 um2; derivative 40,590 um2 | 32,585.8 um2 | the same | 40,589.3 um2 | the same |
-| placed cells | | 80,168 | 80,526 | 112,626 | 109,130 |
-| line and branch coverage | 90% | 100%, 100% | 100%, 100% | 100%, 100% | 100%, 100% |
-| mutants caught, all and control | 85% and 70% | 96.7%, 100% | 96.7%, 100% | 100%, 100% | 100%, 100% |
-| DRC, LVS, routing | clean | clean | clean | clean | clean |
-| SRAM clock pins from the `clk_core` mean, SS and FF | release 1.0's 21.2 and 11.1 ps | 21.2, 11.1 ps | | 19.9, 8.4 ps | 20.8, 7.8 ps |
-| hand-off views against flat timing | 8 ps | 7.1 ps | 7.05 ps | 2.23 ps | 2.15 ps |
+| Target | Limit | Release 1.0 | Release 1.1 | Release 1.2 | Release 1.3 | Release 1.4 |
+|---|---|---|---|---|---|---|
+| sustained throughput | 112 cycles per event | 112.00 | 112.00 | 112.00 | 112.00 | 112.00 |
+| latency from the later of last seed and last track | 192 cycles | 152 | 152 | 180 | 180 | 180 |
+| setup slack at SS, both modes, 5% OCV, 26 ps | 0 ps or more | +24.7 ps | +22.7 ps | +19.7 ps | +0.6 ps | +4.2 ps |
+| hold slack at FF, 8 ps | 0 ps or more | +6.2 ps | +6.2 ps | +4.7 ps | +1.4 ps | +2.0 ps |
+| power at SS, sustained traffic (estimate) | releases 1.3 and 1.4: 116.0 mW | 105.0 mW | 105.0 mW | 119.3 mW | 118.7 mW, open | 112.65 mW |
+| cell area | releases 1.3 and 1.4: 16,500 um2 | 12,161 um2 | 12,205 um2 | 17,017 um2 | 16,770 um2, open | 16,943 um2, open |
+| hold cells | releases 1.3 and 1.4: 2,800 | | | 5,577 | 2,420 | 2,843, listed |
+| static IR drop per rail, at SS (estimate) | 2.5% | 1.50% | 1.50% | 1.77% | 1.77% | 1.62% |
+| SLVT share | 25% or less | 0% | 0% | 0% | 0% | 0% |
+| off-list instances | 0 | 0 | 0 | 0 | 0 | 0 |
+| die area | 32,586 um2; derivative 40,590 um2 | 32,585.8 um2 | the same | 40,589.3 um2 | the same | the same |
+| placed cells | | 80,168 | 80,526 | 112,626 | 109,130 | 110,243 |
+| line and branch coverage | 90% | 100%, 100% | 100%, 100% | 100%, 100% | 100%, 100% | 100%, 100% |
+| mutants caught, all and control | 85% and 70% | 96.7%, 100% | 96.7%, 100% | 100%, 100% | 100%, 100% | 96.7%, 100% |
+| DRC, LVS, routing | clean | clean | clean | clean | clean | clean |
+| SRAM clock pins from the `clk_core` mean, SS and FF | release 1.0's 21.2 and 11.1 ps | 21.2, 11.1 ps | | 19.9, 8.4 ps | 20.8, 7.8 ps | 8.2, 9.5 ps |
+| hand-off views against flat timing | 8 ps | 7.1 ps | 7.05 ps | 2.23 ps | 2.15 ps | see S14 |
 
-Open, none of them a failed sign-off check other than release 1.3's two goals: release 1.3 misses its power target (118.7 against 116.0 mW) and its cell-area target (16,770 against 16,500 um2), since most of the power outside the macros lies in the clock pins of registers that the frozen RTL clocks every cycle; its setup slack at SS is +0.6 ps, on the seed FIFO's crossing; release 1.0's bench fails its `axi` run on the release 1.1 RTL at the two addresses that release 1.1 maps; mutant survivor 23 is caught only at eight slots; every figure that touches the SRAMs is an estimate. The release notes (`doc/release_notes.rst`) list all open items, and the records in `runs/` tell each run.
+Open: release 1.4 misses its cell-area target (16,943 against 16,500 um2), since the trees behind the new clock gates and the hold cells grew by more than the multiplexers that the gates removed, and its hold-cell count (2,843 against 2,800) after two attempts; its RTL is not proved equal to release 1.2's (the equivalence check ended undecided), so the gated groups rest on RTL assertions and unit benches; sign-off's one mutant survivor in release 1.4 (a stuck bit of a FIFO word's gate enable) is caught by the unit bench `seed_fifo_tb`, not by the locked bench. Release 1.3 misses its power and cell-area targets; release 1.0's bench fails its `axi` run on the release 1.1 RTL at the two addresses that release 1.1 maps; mutant survivor 23 is caught only at eight slots; every figure that touches the SRAMs is an estimate. The release notes (`doc/release_notes.rst`) list all open items, and the records in `runs/` tell each run.
 
 ## Use
 
@@ -55,7 +56,7 @@ Open, none of them a failed sign-off check other than release 1.3's two goals: r
 | `make equiv-final` | equivalence of the routed netlist with the RTL |
 | `make equiv-rtl` | equivalence of changed copies of the RTL with the RTL, after a common reset |
 | `make scan-sim four-state` | scan shift through every chain, and the four-state reset check |
-| `make signoff` | rebuilds releases 1.0 to 1.3, runs the whole `signoff run` of each configuration and the project's checks on each, writes `build/signoff/summary.txt` |
+| `make signoff` | rebuilds releases 1.0 to 1.4, runs the whole `signoff run` of each configuration and the project's checks on each, writes `build/signoff/summary.txt` |
 | `make handoff-check` | loads the hand-off set in fresh sessions as the chip top would |
 | `make eco-source` | release 1.1 sources: a copy of the RTL, bench and model with the patches in `eco/` |
 | `make bench-eco` | the eleven bench runs of release 1.1 on its RTL |
@@ -76,8 +77,14 @@ Open, none of them a failed sign-off check other than release 1.3's two goals: r
 | `make test-handoff-manifest-s8-lp` | the manifest check on sets that mix releases 1.2 and 1.3, which must fail |
 | `make s8-lp-hold-check`, `make s8-lp-hold-report`, `make s8-lp-crossbar-report` | release 1.3's hold cells against the bound of 2,800, by endpoint group, and its crossbar timing |
 | `make s8-hold-wire-error` | hold on estimated against extracted wires of release 1.2's layout, which sets the hold repair's margin |
+| `make s8-cg-source`, `make bench-s8-cg`, `make bench-mutants-s8-cg` | release 1.4's sources (release 1.2's with `s8/cg/clock_enables.patch`), the locked bench on them, and the bench-mutant list |
+| `make s8-cg-synth`, `make s8-cg` | release 1.4's synthesis and layout in `build/s8_cg/` with `flow/settings_s8_cg` |
+| `make s8-cg-handoff`, `make s8-cg-handoff-check`, `make test-handoff-manifest-s8-cg` | release 1.4's hand-off set with its manifest, its acceptance check, and the sets mixed with release 1.3's that must fail |
+| `make s8-cg-clock-balance-check`, `make s8-cg-clock-levels`, `make s8-cg-hold-check` | SRAM and port-register clock balance, insertion by level, and hold cells against 2,800 |
+| `make unit-s8-cg`, `make unit-s8-cg-bad` | the seed FIFO and fit engine unit benches on release 1.4, and the broken copies that must fail |
+| `make s8-cg-equiv-rtl`, `make s8-cg-formal-fit` | release 1.4's RTL against release 1.2's, and the fit engine's unit proof; both undecided so far |
 
-The test command is `make ci`, which `.ci/run` calls after installing what it needs. It runs the model and unit tests, the tests of the project's own checks, `signoff run --only lock,design,bench,coverage,mutants`, release 1.0's flow at full size through detailed routing with its figures held to their bounds, equivalence of the routed netlist, the cell-list check on every saved database, `signoff run --early` on the placed DEF, the floorplan check, the scan and reset simulations, and the hand-off set with its acceptance check. For release 1.1 it runs the bench on the patched RTL, release 1.0's bench on it without the `axi` run (a listed miss), `signoff run --only lock,design,bench`, the ECO stage with its scan and cell-list checks, and the equivalence proof on a deliberately wrong ECO netlist. For the eight-slot derivative it runs its bench and `signoff run --only lock,design,bench`, and lays out release 1.3 through detailed routing with its figures held to their bounds, its `signoff run --early` and lock check, and its floorplan, cell-list, scan and hold-cell checks. Release 1.2's layout, both derivative hand-off sets and their mixed-set cases are rebuilt in `make signoff` only. `build/` is the output folder and may be a link to a cache.
+The test command is `make ci`, which `.ci/run` calls after installing what it needs. It runs the model and unit tests, the tests of the project's own checks, `signoff run --only lock,design,bench,coverage,mutants`, release 1.0's flow at full size through detailed routing with its figures held to their bounds, equivalence of the routed netlist, the cell-list check on every saved database, `signoff run --early` on the placed DEF, the floorplan check, the scan and reset simulations, and the hand-off set with its acceptance check. For release 1.1 it runs the bench on the patched RTL, release 1.0's bench on it without the `axi` run (a listed miss), `signoff run --only lock,design,bench`, the ECO stage with its scan and cell-list checks, and the equivalence proof on a deliberately wrong ECO netlist. For the eight-slot derivative it runs its bench and `signoff run --only lock,design,bench`, and lays out release 1.4 through detailed routing with its bench, unit benches, figures held to their bounds, its `signoff run --early`, lock and crossings checks, and its floorplan, cell-list, scan and hold-cell checks. Releases 1.2 and 1.3 are laid out in `make signoff` only, as are the derivative hand-off sets and their mixed-set cases. `build/` is the output folder and may be a link to a cache.
 
 ## Tools
 

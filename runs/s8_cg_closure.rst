@@ -100,8 +100,12 @@ C4. Repair on the routes lifts the scan enable's case analysis as placement does
      - 4 mixed sets of releases 1.3 and 1.4 each rejected, 0 wrong
    * - ``make unit-s8-cg``, ``make unit-s8-cg-bad``
      - passed, and all six broken copies caught
+   * - ``make s8-cg-check-floorplan``
+     - failed, 10 of 11 checks: ``trk_data[188]`` to ``[191]`` lie 0.16 to 1.17 um east of ``lanes_01`` (12.80 to 78.14 um)
 
 Against release 1.3, ``clk_core``'s mean insertion at SS grows by 2.9 ps to 328.3 ps on the clock levels report (``make s8-cg-clock-levels`` beside release 1.3's, with ``scripts/compare_clock_levels.py``). The tap pads fall from 25.8 to 15.9 ps of the mean, and the gates, the trees behind them and the leaves grow from 62.2 to 76.7 ps, with 135 register clock gates, 162 buffers behind them and 1,196 leaves against 103, 113 and 1,100. ``clk_seed`` grows from 91.3 to 145.4 ps through its 16 new gates and their trees.
+
+The floorplan check fails because the floorplan sizes its five regions from the synthesized units, and Y5's seed link has 104 um2 less cell area than Y3's (541.94 against 645.97 um2), so ``seed_end`` ends 1.73 um further west and ``lanes_01`` with it, while the pins keep release 1.2's places as the frozen check requires. The fix is to give release 1.4 release 1.2's region boxes in its floorplan settings, which moves cells and needs a new layout and sign-off run; it was not made in this round. CI leaves the check out, ``make signoff`` runs it, and the release notes list it.
 
 Where the targets stand:
 

@@ -73,7 +73,7 @@ Open items of release 1.4:
 - The release 1.4 RTL is not proved equal to release 1.2's at the block's pins. ``make s8-cg-equiv-rtl`` ended INCONCLUSIVE after 3,388 s, and with the lanes' gates it had ended NOT-EQUIVALENT at a register file's write data pin, which the checker compares in every cycle. The fit engines rest on their RTL assertions in the locked bench and on ``fit_engine_tb`` in the four-state simulator, the FIFO words on ``seed_fifo_tb``. The unit proof ``make s8-cg-formal-fit`` stays undecided and fails by its time limit.
 - ``fit_engine_tb`` fails on release 1.4 in Verilator, since it drives its inputs at the clock edge, which the registers behind the gates' latches see one step later. It passes in the four-state simulator.
 - The four-state check runs without traffic, so it never loads a gated register (P14-4).
-- The project's floorplan check fails on layout C4: ``trk_data[188]`` to ``trk_data[191]`` lie 0.2 to 1.2 um east of the lanes' region ``lanes_01`` (12.80 to 78.14 um). The pins keep release 1.2's places, as the drop-in requires, but the floorplan sizes its regions from the synthesized units, and the seed link's region narrowed by 1.73 um when its hold multiplexers went, which moved the lanes' region west. The pins still sit over the lanes' macros' channel and sign-off's checks all pass, but the check is a failure until release 1.4 keeps release 1.2's region boxes, which needs a new layout. CI leaves the check out and ``make signoff`` runs it.
+- The project's floorplan check fails on layout C4: ``trk_data[188]`` to ``trk_data[191]`` lie 0.2 to 1.2 um east of the lanes' region ``lanes_01`` (12.80 to 78.14 um). The pins keep release 1.2's places, as the drop-in requires, but the floorplan sizes its regions from the synthesized units, and the seed link's region narrowed by 1.73 um when its hold multiplexers went, which moved the lanes' region west. Sign-off's own checks pass on C4, but the project's check is a failure until release 1.4 keeps release 1.2's region boxes, which needs a new layout. CI leaves the check out and ``make signoff`` runs it.
 - Test patterns made for releases 1.2 or 1.3 do not load release 1.4, whose chains hold other flops in another order.
 - The open items of release 1.2 that the gates do not touch stand: SRAM figures are estimates, VR-10, VR-7 and survivor 23 at five slots.
 

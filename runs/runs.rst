@@ -556,6 +556,17 @@ One row for each run that decided something. Synthesis runs are named Y, placeme
      - 0
      - 0
      - s8_cg_closure
+   * - S14
+     - deae15d
+     - ``make signoff`` from a fresh clone, releases 1.0 to 1.4: all rebuilt byte for byte; SIGNOFF PASS for 1.0 to 1.2, SIGNOFF OPEN for 1.3 and 1.4 (goals pending); release 1.4's floorplan check failed
+     - 80,168, 80,526, 112,626, 109,130 and 110,243
+     - 12,161, 12,205, 17,017, 16,770 and 16,943
+     - +24.7, +22.7, +19.7, +0.6 and +4.2
+     - 0
+     - +6.2, +6.2, +4.7, +1.4 and +2.0
+     - 0
+     - 0
+     - signoff_s14
 
 The verification runs V below were made on the release 1.0 sources, the F runs on the eight-slot derivative's. The Verification plan records them in its sections Scan shift and reset simulation and Not covered.
 

@@ -16,7 +16,7 @@ Release 1.4 as routed (layout C4): the eight-slot derivative with clock gates in
 | 1.3 | release 1.2's netlist laid out again for power and area, a drop-in for release 1.2 | `vertex_selector_s8_lp.toml` | SIGNOFF OPEN: every check passes but the power and cell-area goals, which stay pending after three attempts; every project check passes |
 | 1.4 | clock gates in front of idle registers, a drop-in for releases 1.2 and 1.3 | `vertex_selector_s8_cg.toml` | SIGNOFF OPEN in run S13: every check passes but the cell-area goal, which stays pending; the power target is met; the hold-cell count (2,843 against 2,800) and the project's floorplan check fail and are listed |
 
-The figures below come from sign-off run S13 on release 1.4's layout C4 (commit cafa31b, rows in `runs/signoff.csv` at deae15d), run S11 on release 1.3's layout L4 and run S10 for releases 1.0 to 1.2. `make signoff` from a fresh clone of deae15d (run S14), which rebuilds all five releases, was running when this README was written; its record `runs/signoff_s14.rst` gives its result. The last completed one, run S12 at commit 53a9dd5, gave SIGNOFF PASS for releases 1.0 to 1.2 and SIGNOFF OPEN for release 1.3, with every project check of each passing.
+The figures below come from sign-off run S13 on release 1.4's layout C4 (commit cafa31b, rows in `runs/signoff.csv` at deae15d), run S11 on release 1.3's layout L4 and run S10 for releases 1.0 to 1.2. `make signoff` from a fresh clone of deae15d (run S14, record `runs/signoff_s14.rst`) rebuilt all five releases byte for byte and gave SIGNOFF PASS for releases 1.0 to 1.2 and SIGNOFF OPEN for releases 1.3 and 1.4 on their pending goals; every project check passed but release 1.4's floorplan check, so the run exited 2. CI (`.ci/run` on a fresh clone of 55f5762, empty HOME) passed beside it in 3,420 s.
 
 | Target | Limit | Release 1.0 | Release 1.1 | Release 1.2 | Release 1.3 | Release 1.4 |
 |---|---|---|---|---|---|---|
@@ -36,7 +36,7 @@ The figures below come from sign-off run S13 on release 1.4's layout C4 (commit 
 | mutants caught, all and control | 85% and 70% | 96.7%, 100% | 96.7%, 100% | 100%, 100% | 100%, 100% | 96.7%, 100% |
 | DRC, LVS, routing | clean | clean | clean | clean | clean | clean |
 | SRAM clock pins from the `clk_core` mean, SS and FF | release 1.0's 21.2 and 11.1 ps | 21.2, 11.1 ps | | 19.9, 8.4 ps | 20.8, 7.8 ps | 8.2, 9.5 ps |
-| hand-off views against flat timing | 8 ps | 7.1 ps | 7.05 ps | 2.23 ps | 2.15 ps | see S14 |
+| hand-off views against flat timing | 8 ps | 7.1 ps | 7.05 ps | 2.23 ps | 2.15 ps | within 8 ps (S14 hand-off check) |
 
 Open: release 1.4 misses its cell-area target (16,943 against 16,500 um2), since the trees behind the new clock gates and the hold cells grew by more than the multiplexers that the gates removed, and its hold-cell count (2,843 against 2,800) after two attempts; its RTL is not proved equal to release 1.2's (the equivalence check ended undecided), so the gated groups rest on RTL assertions and unit benches; release 1.4's floorplan check fails on four track pins up to 1.2 um past the lanes' region, which moved with the smaller seed link; sign-off's one mutant survivor in release 1.4 (a stuck bit of a FIFO word's gate enable) is caught by the unit bench `seed_fifo_tb`, not by the locked bench. Release 1.3 misses its power and cell-area targets; release 1.0's bench fails its `axi` run on the release 1.1 RTL at the two addresses that release 1.1 maps; mutant survivor 23 is caught only at eight slots; every figure that touches the SRAMs is an estimate. The release notes (`doc/release_notes.rst`) list all open items, and the records in `runs/` tell each run.
 

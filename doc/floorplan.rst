@@ -37,7 +37,7 @@ The core height was the square root of a quarter of the core area, rounded to a 
 Regions
 -------
 
-Each region takes a share of the fixed core width in proportion to the area of its own units, including their scan growth and macros. A region is never narrower than the row of its macros with their channels and keep-outs, and the other regions share what is left. The region boxes are written to ``build/pnr/regions.tsv`` with the area that sized each of them.
+Each region takes a share of the fixed core width in proportion to the area of its own units, including their scan growth and macros. A region is never narrower than the row of its macros with their channels and keep-outs, and the other regions share what is left. The region boxes are written to ``build/pnr/regions.tsv`` with the area that sized each of them. A drop-in release that must keep an earlier release's pins may fix the regions' east edges instead (setting ``region_ends``, empty by default; section Release 1.4: clock gates).
 
 .. list-table::
    :header-rows: 1
@@ -534,5 +534,7 @@ Clock tree. The clock stage treats the 60 new gates as it treats the existing re
 Enable timing. Every enable comes from a register in the same unit as its gate: the entry window and stage delays beside the fit engine's stages, the lookup and table-access delays inside each lane, and the FIFO's ``in_valid`` and write pointer. ``round_start`` comes from the crossbar's output register and reaches the entry gates of all four engines, which stand in the centre, as the entries themselves do. The lanes' ``lookup`` already reaches all four lanes across the strip and now feeds only registers there. A gate's enable is checked against the gate's clock input, which arrives earlier than the registers' clock, so the enables lose the delay of the gate and its tree.
 
 Scan. Every new gate has ``scan_en`` as its test enable, so the chains shift through the gated flops. The chains are stitched and re-stitched after the clock stage as in release 1.3, so their order changes and release 1.3's scan patterns do not load release 1.4.
+
+Regions. Release 1.4 keeps release 1.2's five region boxes (section Regions), set as fixed east edges in ``flow/settings_s8_cg/floorplan.tcl`` (``region_ends``: 14.526, 79.866, 325.134, 390.528 and 397.656 um), in place of sizing them from its own units. Sized from the units, the seed link's region would end 1.73 um further west, since the seed FIFO lost its hold multiplexers (541.9 against 646.0 um2 of cells), and the lanes' region would move west with it, while the pins keep release 1.2's places: four track pins would then lie up to 1.2 um outside the lanes' region, which the floorplan check refuses. The floorplan stage stops on fixed edges that name other regions, lie off the site grid, leave a lane region narrower than its macro row or end short of the core's east edge (``make test-region-ends``, four failing cases). Every other release sizes its regions as before.
 
 As laid out. The record Release 1.4: clock gates in layout follows layouts C1 to C4. With all 60 gates (C1), sign-off's power fell to 112.29 mW, but the lanes' record registers behind their gates needed most of the 1,188 hold cells in front of the track buffer's register files, and the lanes' three stages saved 0.36 mW of their estimated 1.49 mW. Release 1.4 therefore keeps the 48 gates of the fit engines and the seed FIFO and leaves the lanes free running. Its area is above release 1.3's, since the trees behind the gates (1,699 tree buffers in C1 against 1,431 in R20) and the hold cells grew by more than the seed FIFO's multiplexers saved. Repair on the routes lifts the scan enable's case analysis as placement does, which the first layouts lacked (``route_repair_scan_enable``).

@@ -129,6 +129,11 @@ foreach region $region_names {
     set free_area [expr {$free_area + [dict get $need $region]}]
   }
 }
+# A layout that must keep an earlier release's pin places (a drop-in) may fix its regions' east edges
+# (die coordinates, setting region_ends) in place of sizing them from its own units.
+if {[dict size $region_ends] > 0 && [lsort [dict keys $region_ends]] ne [lsort $region_names]} {
+  error "region_ends names [lsort [dict keys $region_ends]], the regions are [lsort $region_names]"
+}
 set x 0.0
 set region_boxes {}
 foreach region $region_names {
@@ -136,7 +141,23 @@ foreach region $region_names {
     dict set widths $region [expr {($core_width - $fixed_width) * [dict get $need $region] / $free_area}]
   }
   set x_end [snap [expr {$x + [dict get $widths $region]}] $site_width]
-  if {$region eq [lindex $region_names end]} { set x_end [snap_down $core_width $site_width] }
+  if {[dict size $region_ends] > 0} {
+    set x_end [expr {[dict get $region_ends $region] - $core_margin}]
+    if {abs($x_end - [snap $x_end $site_width]) > 1e-6} {
+      error "region $region ends at [format %.3f $x_end] um in the core, off the site grid of $site_width um"
+    }
+    if {[dict exists $minimum_width $region] && $x_end - $x < [dict get $minimum_width $region] - 1e-6} {
+      error "region $region is [format %.3f [expr {$x_end - $x}]] um wide, its macros need [format %.3f [dict get $minimum_width $region]] um"
+    }
+    puts "floorplan: region $region ends at [format %.3f [dict get $region_ends $region]] um by setting\
+      (sized from its units: [format %.3f [expr {$x + [dict get $widths $region] + $core_margin}]] um)"
+  }
+  if {$region eq [lindex $region_names end]} {
+    if {[dict size $region_ends] > 0 && abs($x_end - [snap_down $core_width $site_width]) > 1e-6} {
+      error "the last region must end at the core's east edge, [format %.3f [expr {[snap_down $core_width $site_width] + $core_margin}]] um"
+    }
+    set x_end [snap_down $core_width $site_width]
+  }
   dict set region_boxes $region [list $x 0.0 $x_end $core_height]
   set x $x_end
 }

@@ -156,7 +156,30 @@ test-handoff-manifest-s8-cg:
 endif
 
 # release 1.4's checks that take other releases' sets or sources, run in make signoff
-S8_CG_SIGNOFF_CHECKS = test-handoff-manifest-s8-cg unit-s8-cg unit-s8-cg-bad
+S8_CG_SIGNOFF_CHECKS = test-handoff-manifest-s8-cg unit-s8-cg unit-s8-cg-bad test-region-ends
+
+# The floorplan stage refuses fixed region edges that name other regions, lie off the site grid, leave
+# a lane region narrower than its macros or stop short of the core's east edge: each case in
+# tests/cases/region_ends overrides release 1.4's setting and must fail with its expected message.
+REGION_ENDS_CASES = $(sort $(wildcard tests/cases/region_ends/*/))
+REGION_ENDS_DIR = $(S8_CG_DIR)/region_ends
+
+.PHONY: test-region-ends
+test-region-ends: s8-cg-synth
+	@[ -n "$(REGION_ENDS_CASES)" ] || { echo "no region_ends cases"; exit 1; }
+	@passed=0; failed=0; \
+	for case in $(REGION_ENDS_CASES); do \
+	  name=$$(basename $$case); out=$(REGION_ENDS_DIR)/$$name; rm -rf $$out; mkdir -p $$out; \
+	  if env PNR_DIR=$$out PNR_NETLIST=$(S8_CG_SYNTH)/vertex_selector.v PNR_UNIT_REPORT=$(S8_CG_SYNTH)/summary.txt \
+	    PNR_SDC=$(PNR_SDC) PNR_SETTINGS=$${case%/} PNR_SETTINGS_BASE="$(S8_CG_SETTINGS) $(S8_CG_SETTINGS_BASE)" \
+	    PNR_APPROVED=$(PNR_CELL_LIST)/approved.txt PNR_DONT_USE=$(PNR_CELL_LIST)/dont_use.txt \
+	    $(PNR_RUN) flow/floorplan.tcl > $$out/floorplan.log 2>&1; then got=pass; else got=fail; fi; \
+	  if [ $$got = fail ] && ! grep -qF -f $$case/expect_fail $$out/floorplan.log; then got="fail for another reason"; fi; \
+	  if [ "$$got" = fail ]; then echo "ok    $$name (fail): $$(grep -F -f $$case/expect_fail $$out/floorplan.log | head -1)"; \
+	    passed=$$((passed + 1)); \
+	  else echo "WRONG $$name: expected fail, got $$got"; tail -5 $$out/floorplan.log; failed=$$((failed + 1)); fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; [ $$failed -eq 0 ]
 
 S8_CG_HOLD_CELLS_MAX = 2800
 
@@ -175,11 +198,10 @@ signoff-s8-cg-crossings: s8-cg-route
 	signoff run $(S8_CG_CONFIG) --only crossings --out build/signoff/s8_cg_crossings
 
 # CI: release 1.4's bench and function groups, its layout through detailed routing with its stage
-# figures, and the early sign-off run. The floorplan check fails on release 1.4 (four track pins lie
-# up to 1.2 um past the lanes' region, which moved when the seed link's region shrank) and runs in
-# make signoff only, where it is a listed miss.
+# figures and floorplan check, and the early sign-off run.
 ci-s8-cg: bench-s8-cg signoff-s8-cg-function s8-cg-check-place-timing s8-cg-check-route signoff-s8-cg-early \
-  signoff-s8-cg-crossings s8-cg-check-cell-list-saved s8-cg-scan-sim s8-cg-hold-check unit-s8-cg unit-s8-cg-bad
+  signoff-s8-cg-crossings s8-cg-check-cell-list-saved s8-cg-check-floorplan s8-cg-scan-sim s8-cg-hold-check \
+  unit-s8-cg unit-s8-cg-bad test-region-ends
 
 # unit benches of the seed FIFO and the fit engine on release 1.4's RTL, and the new FIFO bench on
 # release 1.2's too

@@ -17,6 +17,9 @@ set regions {
 }
 set default_region centre
 
+# east edges of the regions in die coordinates, or empty to size each region from its units
+set region_ends {}
+
 # units above the bundle row in the centre, the rest lie below it
 set centre_north_units {^u_(track_buffer|cone_gather)$}
 

@@ -50,19 +50,19 @@ vertex_selector_s8,wire_length_um,878209
 vertex_selector_s8-cg,bench_cycles_per_event,112
 vertex_selector_s8-cg,bench_latency_cycles,180
 vertex_selector_s8-cg,bench_latency_outside_cycles,270
-vertex_selector_s8-cg,cell_area_um2,16943.3
+vertex_selector_s8-cg,cell_area_um2,17040.1
 vertex_selector_s8-cg,core_area_um2,38442.2
 vertex_selector_s8-cg,die_area_um2,40589.3
 vertex_selector_s8-cg,excepted_endpoints,2772
 vertex_selector_s8-cg,exceptions,12
-vertex_selector_s8-cg,hold_slack_ns,0.002016
+vertex_selector_s8-cg,hold_slack_ns,0.00031
 vertex_selector_s8-cg,max_delays_ns,13.8885
 vertex_selector_s8-cg,period_ns,0.8695
-vertex_selector_s8-cg,power_mw,112.647
-vertex_selector_s8-cg,setup_slack_ns,0.004175
+vertex_selector_s8-cg,power_mw,112.86
+vertex_selector_s8-cg,setup_slack_ns,0.011839
 vertex_selector_s8-cg,synth_cells,98765
 vertex_selector_s8-cg,timed_endpoints,70398
-vertex_selector_s8-cg,wire_length_um,836914
+vertex_selector_s8-cg,wire_length_um,853061
 vertex_selector_s8-lp,bench_cycles_per_event,112
 vertex_selector_s8-lp,bench_latency_cycles,180
 vertex_selector_s8-lp,bench_latency_outside_cycles,270

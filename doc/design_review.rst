@@ -535,19 +535,19 @@ No file of the design, the plan, the flow or the configuration was changed, and 
      - fault
      - Name the words ``u_seed_link.memory_word[*].value``. With that change alone, made in a scratch copy of the configuration, the same run passes all five items of ``crossings``, the ``qualified`` entry included.
      - sign-off ``crossings``, which ``ci-s8-cg`` does not run today
-     - closed: the entry names ``u_seed_link.memory_word[*].value`` (commit 8ea7ade); sign-off's crossings passed 5 of 5 on layouts C2 and C4, and ``ci-s8-cg`` runs it (``signoff-s8-cg-crossings``)
+     - closed: the entry names ``u_seed_link.memory_word[*].value`` (commit 8ea7ade); sign-off's crossings passed 5 of 5 on layouts C2, C4 and C5, and ``ci-s8-cg`` runs it (``signoff-s8-cg-crossings``)
    * - P14-2
      - Hold cells. The routed layout of the review holds 3,507 hold cells, against 2,420 in release 1.3's layout L4 and the bound of 2,800 in ``make s8-cg-hold-check``. Following each chain of hold cells to its end, the added cells sit before inputs of logic (658), data pins of flops (226), macro pins (152) and scan inputs (47). At FF the gated registers' clocks arrive later than those of the free-running registers that feed them, by 40.7 ps on the worst path, ``macro_z0`` into ``read_z0`` of lane 1.
      - risk
      - The clock stage aims the gated registers' arrival at the mean of the registers that feed them, and the bound of ``ci-s8-cg`` is set from a layout of release 1.4 that was made.
      - ``make s8-cg-hold-check``
-     - open, listed: without the lanes' gates (layout C2) the hold cells fell from 3,507 to 2,839, and the released layout C4 has 2,843, still over 2,800 (pending row ``s8_cg_hold_cells``); the track inputs and the track buffer's register files take 1,872 of them (record Release 1.4: clock gates in layout)
+     - open, listed: without the lanes' gates (layout C2) the hold cells fell from 3,507 to 2,839, C4 had 2,843, and the released layout C5, with release 1.2's region boxes, has 3,387, still over 2,800 (pending row ``s8_cg_hold_cells``); the track inputs and the track buffer's register files take 1,872 of them (record Release 1.4: clock gates in layout)
    * - P14-3
      - The savings estimate against sign-off's power check. The survey reads each enable's duty in the same window of the workload (8,700 to 13,300 ns) that the power check will read, from release 1.3's activity, so the window matches. The estimate counts 0.70 um2 and 0.9 uW for each gate and nothing for the trees behind the gates or for hold cells. In the routed layout of the review the trees behind the 60 new gates hold 519 buffers and inverters of 138.8 um2, the hold cells grow by 1,087 (P14-2), and the flow's design area after routing is 25,697 um2 against 25,578 um2 for L4. The area thus grows by 119 um2 where the plan expects 55.5 um2 less, and the goal of 16,500 um2 moves further away. The review did not run the power check, so the power saving is not measured.
      - fault
      - The plan takes the trees behind the gates and the hold cells from a layout of release 1.4, and the goals stay open until sign-off's power and area figures on that layout are known.
      - sign-off ``power`` and ``placement`` (``cell_area_um2``) on release 1.4
-     - measured: sign-off's power check gave 112.29 mW on C1 and 112.65 mW on C2, against 116.0; cell area 16,889.4 um2 on C1 and 16,933.2 um2 on C2, so the area goal stays open and is listed
+     - measured: sign-off's power check gave 112.29 mW on C1 and 112.65 mW on C2, against 116.0; cell area 16,889.4 um2 on C1 and 16,933.2 um2 on C2, so the area goal stays open and is listed; on the released layout C5 (run S15) 112.86 mW and 17,040.1 um2
    * - P14-4
      - Four-state after reset. Every new enable is a register cleared by its reset or a function of such registers, so no gate has an unknown enable once its reset has acted. All 6,096 registers behind the new gates are plain flops without reset or enable in the placed netlist, so their values stay unknown until their first load. The project's four-state check runs 411 core cycles without track, seed or table traffic, so no gated register is ever loaded or read in it and a held unknown could not reach an output there. In the simulator's run from unknown (400,000 core cycles, 191 core, 149 seed and 167 AXI resets), no output bit of release 1.4 was unknown where release 1.2's was known, and none differed. The copy without the table access in the read gate's enable gave 11,200 such unknown bits.
      - low
@@ -577,22 +577,28 @@ No file of the design, the plan, the flow or the configuration was changed, and 
      - low
      - None in the design. The pattern generator models the gates as it models the existing ones.
      - ``make s8-cg-scan-sim``
-     - ``make s8-cg-scan-sim`` passed on layout C4 (1,800 shift cycles through every chain)
+     - ``make s8-cg-scan-sim`` passed on layouts C4 and C5 (1,800 shift cycles through every chain)
    * - P14-9
      - Enable setup at SS across the strip. Every gate stands within 18 um of its enable registers, except the entry gates, whose enable includes ``round_start``. The four ``round_start`` registers lie together at about x = 240 um, 17 to 170 um from the entry gates (engine 2's at x = 368 um) in the placed database. On the routed database the entry gate of engine 0 takes its clock 119.8 ps before the launching register and needs 87.2 ps of setup, and still has +277.9 ps, the worst of the 60 enables. The lanes' read gates have +459.6 ps and the FIFO word gates +778.8 ps.
      - none
      - None needed.
      - sign-off ``slack`` (gating checks)
-     - sign-off slack on C4 (run S13)
+     - sign-off slack on C4 (run S13) and C5 (run S15)
    * - P14-10
      - Hold at FF on the gated clocks and the enables. The worst enable has +59.3 ps (engine 0's second-sum gate), the worst data pin behind a new gate +11.9 ps (P14-2) and the FIFO words +36.1 ps from ``in_data``.
      - none
      - None needed beyond P14-2.
      - sign-off ``slack``
-     - sign-off slack on C4 (run S13)
+     - sign-off slack on C4 (run S13) and C5 (run S15)
    * - P14-11
      - The FIFO crossing's exception. The pattern ``u_seed_link?memory*`` of the crossing constraints matches the 752 word registers under their new names. The word gates are enabled from ``clk_seed`` registers alone. The bounded path from the words into ``clk_core`` has +229.5 ps at SS, into ``complete[0]`` of the seed store.
      - none
      - None needed.
      - sign-off ``exceptions`` and ``slack``
-     - sign-off crossings and slack on C4 (run S13)
+     - sign-off crossings and slack on C4 (run S13) and C5 (run S15)
+   * - P14-12
+     - Regions against pins. Found by ``make s8-cg-check-floorplan`` on layout C4, after this review: the floorplan sizes its regions from the synthesized units, and release 1.4's seed link lost 104 um2 of hold multiplexers, so ``seed_end`` ended 1.73 um further west and ``lanes_01`` with it, while the pins keep release 1.2's places. ``trk_data[188]`` to ``[191]`` lay 0.16 to 1.17 um east of ``lanes_01``.
+     - fault
+     - Release 1.4 keeps release 1.2's region boxes as fixed east edges (``region_ends``); the floorplan stage refuses fixed edges that do not fit the regions.
+     - ``make s8-cg-check-floorplan``, ``make test-region-ends``
+     - closed: layout C5 (commit b1e0b33) has release 1.2's five boxes, the floorplan check passes 11 of 11 and CI runs it again; sign-off run S15 on C5

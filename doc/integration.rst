@@ -624,37 +624,37 @@ The insertion delays are read from the routed trees with extracted wires (``buil
 Release 1.4
 -----------
 
-Release 1.4 is the eight-slot derivative with clock gates in front of the fit engines' sum and vertex stages and of the seed FIFO's words, and replaces release 1.2 or 1.3 at the chip top without a change of the top's netlist. It keeps the cell name ``vertex_selector_s8``, the outline, the ports, the pins and their order, the register map and the function at the pins, and sign-off's frozen check holds its ports, pins, pin order and outline against release 1.2's routed DEF. ``make s8-cg-handoff`` writes its set into ``build/s8_cg/handoff/`` with a manifest of release 1.4, and ``make s8-cg-handoff-check`` loads it as the chip top would. ``make test-handoff-manifest-s8-cg`` builds mixed sets from release 1.3's and release 1.4's real sets and sees each rejected. The figures below come from its released layout C4 (record Release 1.4: clock gates in layout).
+Release 1.4 is the eight-slot derivative with clock gates in front of the fit engines' sum and vertex stages and of the seed FIFO's words, and replaces release 1.2 or 1.3 at the chip top without a change of the top's netlist. It keeps the cell name ``vertex_selector_s8``, the outline, the ports, the pins and their order, the register map and the function at the pins, and sign-off's frozen check holds its ports, pins, pin order and outline against release 1.2's routed DEF. ``make s8-cg-handoff`` writes its set into ``build/s8_cg/handoff/`` with a manifest of release 1.4, and ``make s8-cg-handoff-check`` loads it as the chip top would. ``make test-handoff-manifest-s8-cg`` builds mixed sets from release 1.3's and release 1.4's real sets and sees each rejected. The figures below come from its released layout C5 (record Release 1.4: clock gates in layout).
 
 .. list-table::
    :header-rows: 1
 
    * - Item
      - Release 1.3 (L4)
-     - Release 1.4 (C4)
+     - Release 1.4 (C5)
    * - timing views, netlist, parasitics, GDS
      - their own
-     - new, from C4; load them together with the manifest
+     - new, from C5; load them together with the manifest
    * - ``clk_core`` insertion at SS, mean (range)
      - 325.4 ps (309.3 to 356.8 ps)
-     - 328.8 ps (314.6 to 357.4 ps)
+     - 351.0 ps (331.5 to 369.2 ps)
    * - ``clk_core`` insertion at FF, mean
      - 195.6 ps
-     - 199.4 ps
+     - 212.6 ps
    * - ``clk_core`` SRAM clock pins from the mean, SS and FF
      - 20.8 and 7.8 ps
-     - 8.2 and 9.5 ps
+     - 7.7 and 8.9 ps
    * - ``clk_core`` port registers from the mean, SS and FF
      - 18.4 and 6.8 ps
-     - 18.0 and 15.7 ps
+     - 18.2 and 14.7 ps
    * - ``clk_axi`` insertion at SS, mean
      - 333.7 ps
-     - 335.9 ps
+     - 363.2 ps
    * - ``clk_seed`` insertion at SS, mean
      - 91.3 ps
-     - 145.7 ps, through the seed FIFO's 16 word gates and their trees
+     - 156.1 ps, through the seed FIFO's 16 word gates and their trees
    * - scan chains
      - release 1.3's order
      - the same 20 chains and lengths with release 1.4's flops, in a new order; the set carries it as ``scan_chains.tsv``, and patterns made for releases 1.2 or 1.3 do not load release 1.4
 
-The ``clk_seed`` insertion grows by 54 ps. The seed link's port registers stay within 2.4 ps of that clock's mean, and the seed ports' budgets count from it as before, so the top's timing of ``seed_*`` follows the new views without a change of its constraints. The insertion delays are read from the routed trees with sign-off's extraction (``build/s8_cg/pnr/9_final_clock.rpt``). The SRAM figures rest on the kit's typical-only views and are estimates, and so do power and drop at full SRAM access, which the release notes give from sign-off run S13.
+The ``clk_core`` insertion grows by 25.6 ps and the ``clk_seed`` insertion by 65 ps. The port registers stay within 18.2 ps of their clock's mean (the seed link's within 1.7 ps), and the ports' budgets count from it as before, so the top's timing of the block's ports follows the new views without a change of its constraints. The insertion delays are read from the routed trees with sign-off's extraction (``build/s8_cg/pnr/9_final_clock.rpt``). The SRAM figures rest on the kit's typical-only views and are estimates, and so do power and drop at full SRAM access, which the release notes give from sign-off run S15.

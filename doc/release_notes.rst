@@ -4,7 +4,7 @@ Release notes
 Release 1.4
 -----------
 
-Release 1.4 gates the clocks of the eight-slot derivative's idle registers, and replaces release 1.2 or 1.3 at the chip top without a change of the top's netlist: the cell name ``vertex_selector_s8``, the outline, ports, pins, pin order, register map and function at the pins stay, and sign-off's frozen check holds the ports, pins, pin order and outline against release 1.2's routed DEF. Its RTL is release 1.2's with ``s8/cg/clock_enables.patch``, which puts 48 clock gates of the existing kind in front of the fit engines' sum and vertex stages (32) and the seed FIFO's words (16), with enables from registers of their own clock. ``flow/s8_cg.mk`` builds it in ``build/s8_cg`` (``make s8-cg``) with ``flow/settings_s8_cg`` on top of release 1.3's settings, and its sign-off configuration is ``signoff/vertex_selector_s8_cg.toml`` with the name ``vertex_selector_s8-cg`` and the derivative's locked limits. Its survey and plan are in the records Release 1.4: register groups and clock gates (run G1) and in the Vertex selector specification, section Clock gates of release 1.4, and the floorplan, section Release 1.4: clock gates. Its review is in the Design review, rows P14-1 to P14-11, and its layouts C1 to C4 in the record Release 1.4: clock gates in layout. The released layout is C4, and sign-off run S13 on it ended in SIGNOFF OPEN with only the cell-area goal open.
+Release 1.4 gates the clocks of the eight-slot derivative's idle registers, and replaces release 1.2 or 1.3 at the chip top without a change of the top's netlist: the cell name ``vertex_selector_s8``, the outline, ports, pins, pin order, register map and function at the pins stay, and sign-off's frozen check holds the ports, pins, pin order and outline against release 1.2's routed DEF. Its RTL is release 1.2's with ``s8/cg/clock_enables.patch``, which puts 48 clock gates of the existing kind in front of the fit engines' sum and vertex stages (32) and the seed FIFO's words (16), with enables from registers of their own clock. ``flow/s8_cg.mk`` builds it in ``build/s8_cg`` (``make s8-cg``) with ``flow/settings_s8_cg`` on top of release 1.3's settings, and its sign-off configuration is ``signoff/vertex_selector_s8_cg.toml`` with the name ``vertex_selector_s8-cg`` and the derivative's locked limits. Its survey and plan are in the records Release 1.4: register groups and clock gates (run G1) and in the Vertex selector specification, section Clock gates of release 1.4, and the floorplan, section Release 1.4: clock gates. Its review is in the Design review, rows P14-1 to P14-12, and its layouts C1 to C5 in the record Release 1.4: clock gates in layout. The released layout is C5, and sign-off run S15 on it ended in SIGNOFF OPEN with only the cell-area goal open. C4, the layout released before it, failed the project's floorplan check.
 
 What changed:
 
@@ -14,6 +14,7 @@ What changed:
 - Repair on the routes lifts the scan enable's case analysis as placement does, which left a scan enable pin over the slew limit in layouts C2 and C3.
 - The clock balance of the SRAM pins (21.2 ps at SS, 11.1 ps at FF) and port registers (30 ps) is a project check on releases 1.2 to 1.4 (``make s8-cg-clock-balance-check`` and the others).
 - The hand-off set carries a manifest of release 1.4, which the manifest check tells from release 1.3's.
+- The floorplan keeps release 1.2's five region boxes (setting ``region_ends``), where it sized them from the units before. Sized from release 1.4's smaller seed link, the lanes' region had moved 1.73 um west of four track pins that keep release 1.2's places, and the floorplan check failed on C4. The floorplan stage refuses fixed edges that do not fit the regions (``make test-region-ends``).
 
 Against releases 1.2 and 1.3
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -24,23 +25,23 @@ Against releases 1.2 and 1.3
    * - Figure
      - Release 1.2 (R20, S10)
      - Release 1.3 (L4, S11)
-     - Release 1.4 (C4, S13)
+     - Release 1.4 (C5, S15)
    * - power at SS, sustained traffic (estimate; release 1.4's target 116.0 mW)
      - 119.3 mW
      - 118.7 mW
-     - 112.65 mW
+     - 112.86 mW
    * - cell area (target 16,500 um2)
      - 17,017.3 um2
      - 16,769.7 um2
-     - 16,943.3 um2
+     - 17,040.1 um2
    * - hold cells (target 2,800)
      - 5,577
      - 2,420
-     - 2,843
+     - 3,387
    * - placed cells
      - 112,626
      - 109,130
-     - 110,243
+     - 111,129
    * - clock gates in synthesis
      - 147
      - 147
@@ -48,32 +49,32 @@ Against releases 1.2 and 1.3
    * - setup at SS, hold at FF
      - +19.7 ps, +4.7 ps
      - +0.6 ps, +1.4 ps
-     - +4.2 ps, +2.0 ps
+     - +11.8 ps, +0.3 ps
    * - static drop, worst rail (estimate)
      - 1.77%
      - 1.77%
-     - 1.62%
+     - 1.75%
    * - ``clk_core`` insertion at SS, mean
      - 325.4 ps
      - 325.4 ps
-     - 328.8 ps
+     - 351.0 ps
    * - SRAM clock pins from the ``clk_core`` mean, SS and FF
      - 19.9 and 8.4 ps
      - 20.8 and 7.8 ps
-     - 8.2 and 9.5 ps
+     - 7.7 and 8.9 ps
    * - ``clk_seed`` insertion at SS, mean
      - 91.5 ps
      - 91.3 ps
-     - 145.7 ps
+     - 156.1 ps
 
 Open items of release 1.4:
 
-- Cell area is 16,943.3 um2 against 16,500 um2, 174 um2 above release 1.3, and is pending. The gates removed the FIFO's hold multiplexers, but the trees behind the gates and the hold cells grew by more. The other 877 free-running bits with an RTL enable, with 114 um2 of hold multiplexers, were not gated.
-- Hold cells are 2,843 against 2,800 after two attempts (C1 3,507, C2 2,839), and are listed. Most stand at the track inputs and at the track buffer's register files, outside the new gates.
+- Cell area is 17,040.1 um2 against 16,500 um2, 270 um2 above release 1.3 (best 16,889.4 um2 on C1), and is pending. The gates removed the FIFO's hold multiplexers, but the trees behind the gates and the hold cells grew by more. The other 877 free-running bits with an RTL enable, with 114 um2 of hold multiplexers, were not gated.
+- Hold cells are 3,387 against 2,800 after two attempts (C1 3,507, C2 2,839, and C4 2,843 before the region boxes moved), and are listed. Most stand at the track inputs (1,309, about 25 ps of need each at FF against a minimum input delay of 0) and at the track buffer's register files (620), outside the new gates. C5's ``clk_core`` tree is 25.6 ps deeper than release 1.3's, where C4's was 2.9 ps deeper; the rise from C4 was not traced to one cause.
+- Hold at FF is +0.31 ps in sign-off run S15, on a gatherer entry into the write data of slot 0's bundle memory: met, with almost no margin.
 - The release 1.4 RTL is not proved equal to release 1.2's at the block's pins. ``make s8-cg-equiv-rtl`` ended INCONCLUSIVE after 3,388 s, and with the lanes' gates it had ended NOT-EQUIVALENT at a register file's write data pin, which the checker compares in every cycle. The fit engines rest on their RTL assertions in the locked bench and on ``fit_engine_tb`` in the four-state simulator, the FIFO words on ``seed_fifo_tb``. The unit proof ``make s8-cg-formal-fit`` stays undecided and fails by its time limit.
 - ``fit_engine_tb`` fails on release 1.4 in Verilator, since it drives its inputs at the clock edge, which the registers behind the gates' latches see one step later. It passes in the four-state simulator.
 - The four-state check runs without traffic, so it never loads a gated register (P14-4).
-- The project's floorplan check fails on layout C4: ``trk_data[188]`` to ``trk_data[191]`` lie 0.2 to 1.2 um east of the lanes' region ``lanes_01`` (12.80 to 78.14 um). The pins keep release 1.2's places, as the drop-in requires, but the floorplan sizes its regions from the synthesized units, and the seed link's region narrowed by 1.73 um when its hold multiplexers went, which moved the lanes' region west. Sign-off's own checks pass on C4, but the project's check is a failure until release 1.4 keeps release 1.2's region boxes, which needs a new layout. CI leaves the check out and ``make signoff`` runs it.
 - Test patterns made for releases 1.2 or 1.3 do not load release 1.4, whose chains hold other flops in another order.
 - The open items of release 1.2 that the gates do not touch stand: SRAM figures are estimates, VR-10, VR-7 and survivor 23 at five slots.
 

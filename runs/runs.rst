@@ -536,7 +536,7 @@ One row for each run that decided something. Synthesis runs are named Y, placeme
      - s8_cg_closure
    * - C4
      - cafa31b
-     - C2's clock stage, routed with the scan enable repaired on the routes; the released layout of release 1.4
+     - C2's clock stage, routed with the scan enable repaired on the routes; released until C5 (its floorplan check failed)
      - 110,243
      - 16,943
      - +4.3 (flow)
@@ -567,6 +567,28 @@ One row for each run that decided something. Synthesis runs are named Y, placeme
      - 0
      - 0
      - signoff_s14
+   * - C5
+     - b1e0b33
+     - C4's settings with release 1.2's region boxes; the floorplan check passes; the released layout of release 1.4
+     - 111,129
+     - 17,040
+     - +11.2 (flow)
+     - 0
+     - +0.9 (flow)
+     - 0
+     - 0
+     - s8_cg_closure
+   * - S15
+     - b1e0b33
+     - whole sign-off of release 1.4 on C5 with ``--record``: SIGNOFF OPEN, 28 checks pass, only the cell-area goal open, its figures written to ``runs/signoff.csv``
+     - 111,129
+     - 17,040
+     - +11.8
+     - 0
+     - +0.3
+     - 0
+     - 0
+     - s8_cg_closure
 
 The verification runs V below were made on the release 1.0 sources, the F runs on the eight-slot derivative's. The Verification plan records them in its sections Scan shift and reset simulation and Not covered.
 

@@ -1,7 +1,7 @@
 Release 1.4: clock gates in layout
 ==================================
 
-Release 1.4 puts clock gates in front of idle registers of the eight-slot derivative (specification, section Clock gates of release 1.4; floorplan, section Release 1.4: clock gates), as a drop-in for releases 1.2 and 1.3. Run G1 (record Release 1.4: register groups and clock gates) sized the gates before any layout. This record follows the release's synthesis runs and layouts C1 to C4, each made by ``make s8-cg-route`` in ``build/s8_cg`` at 8 threads, and judged by sign-off runs with ``--only`` on each layout. Release 1.3's figures are those of layout L4 and sign-off run S11.
+Release 1.4 puts clock gates in front of idle registers of the eight-slot derivative (specification, section Clock gates of release 1.4; floorplan, section Release 1.4: clock gates), as a drop-in for releases 1.2 and 1.3. Run G1 (record Release 1.4: register groups and clock gates) sized the gates before any layout. This record follows the release's synthesis runs and layouts C1 to C5, each made by ``make s8-cg-route`` in ``build/s8_cg`` at 8 threads, and judged by sign-off runs with ``--only`` on each layout. Release 1.3's figures are those of layout L4 and sign-off run S11.
 
 Synthesis
 ---------
@@ -69,11 +69,17 @@ Flow figures are the stage reports (``6_place_timing.rpt`` to ``9_final_timing.r
      - 110,210
      - power 112.63 mW, 2,842 hold cells; electrical fails on the same pin at 326.3 ps
    * - C4
-     - C2's clock stage, repair on the routes with the scan enable's case analysis lifted; the released layout
+     - C2's clock stage, repair on the routes with the scan enable's case analysis lifted; released until C5, whose floorplan check passes
      -
      - +4.3 / +2.2
      - 110,243
      - run S13: SIGNOFF OPEN, 28 checks pass and only the cell-area goal is open; power 112.65 mW, setup +4.2 ps, hold +2.0 ps, cell area 16,943.3 um2, drop 1.62%, 2,843 hold cells
+   * - C5
+     - C4's settings with release 1.2's region boxes (``region_ends``); the released layout
+     - +20.4
+     - +11.2 / +0.9
+     - 111,129
+     - run S15: SIGNOFF OPEN, 28 checks pass and only the cell-area goal is open; power 112.86 mW, setup +11.8 ps, hold +0.3 ps, cell area 17,040.1 um2, drop 1.75%, 3,387 hold cells
 
 C1. The gates cut power by 6.4 mW against release 1.3, more than the 5.7 mW that G1 estimated, and sign-off's power check passed. Area grew by 120 um2, where G1 expected 55.5 um2 less. The 163 register clock gates take 114.1 um2 at the clock stage's common size, the 1,699 tree buffers 410.8 um2 against 317.9 um2 in release 1.2's layout R20, and the 3,507 hold cells 287.9 um2, against 2,420 hold cells in L4. The hold report put 1,188 of the cells at the inputs of the track buffer's register files, whose write data come from the lanes' record registers (bank 3 alone 552), and the equivalence checker's comparison of the release 1.4 RTL with release 1.2's found the two different at exactly those pins (next section).
 
@@ -103,15 +109,35 @@ C4. Repair on the routes lifts the scan enable's case analysis as placement does
    * - ``make s8-cg-check-floorplan``
      - failed, 10 of 11 checks: ``trk_data[188]`` to ``[191]`` lie 0.16 to 1.17 um east of ``lanes_01`` (12.80 to 78.14 um)
 
-Against release 1.3, ``clk_core``'s mean insertion at SS grows by 2.9 ps to 328.3 ps on the clock levels report (``make s8-cg-clock-levels`` beside release 1.3's, with ``scripts/compare_clock_levels.py``). The tap pads fall from 25.8 to 15.9 ps of the mean, and the gates, the trees behind them and the leaves grow from 62.2 to 76.7 ps, with 135 register clock gates, 162 buffers behind them and 1,196 leaves against 103, 113 and 1,100. ``clk_seed`` grows from 91.3 to 145.4 ps through its 16 new gates and their trees.
+On C4, against release 1.3, ``clk_core``'s mean insertion at SS grew by 2.9 ps to 328.3 ps on the clock levels report (``make s8-cg-clock-levels`` beside release 1.3's, with ``scripts/compare_clock_levels.py``). The tap pads fall from 25.8 to 15.9 ps of the mean, and the gates, the trees behind them and the leaves grow from 62.2 to 76.7 ps, with 135 register clock gates, 162 buffers behind them and 1,196 leaves against 103, 113 and 1,100. ``clk_seed`` grows from 91.3 to 145.4 ps through its 16 new gates and their trees.
 
-The floorplan check fails because the floorplan sizes its five regions from the synthesized units, and Y5's seed link has 104 um2 less cell area than Y3's (541.94 against 645.97 um2), so ``seed_end`` ends 1.73 um further west and ``lanes_01`` with it, while the pins keep release 1.2's places as the frozen check requires. The fix is to give release 1.4 release 1.2's region boxes in its floorplan settings, which moves cells and needs a new layout and sign-off run; it was not made in this round. CI leaves the check out, ``make signoff`` runs it, and the release notes list it.
+The floorplan check failed on C4 because the floorplan sized its five regions from the synthesized units, and Y5's seed link has 104 um2 less cell area than Y3's (541.94 against 645.97 um2), so ``seed_end`` ended 1.73 um further west and ``lanes_01`` with it, while the pins keep release 1.2's places as the frozen check requires. CI left the check out, and ``make signoff`` (run S14) showed the failure.
+
+C5. Release 1.4 keeps release 1.2's region boxes, set as fixed east edges (``region_ends`` in ``flow/settings_s8_cg/floorplan.tcl``; floorplan document, section Release 1.4: clock gates); the netlist (Y5) and every other setting are C4's. The floorplan stage wrote the same five boxes as release 1.2's R20 (``regions.tsv``, compared in the working build), and the floorplan check passes all 11 of its checks. Cells moved with the regions, and the whole layout came out different from C4, not only at the seed link: placed WNS +20.4 ps, 111,129 cells against 110,243, flow setup +11.2 ps and hold +0.9 ps. Sign-off run S15 with ``--record`` (2,050 s) ended in SIGNOFF OPEN: 28 checks passed and only the cell-area goal is open, on the pending list. Setup at SS is +11.8 ps (``trk_last`` into the register of ``trk_ready``), hold at FF +0.31 ps (a gatherer entry into the write data of slot 0's bundle memory), power 112.86 mW, cell area 17,040.1 um2, drop 1.44% on VDD and 1.75% on VSS. Its 16 figures replaced S13's in ``runs/signoff.csv``. On C5 the project's checks run in the working build gave these results; ``make signoff`` runs all of them (run S16).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result on C5
+   * - ``make s8-cg-check-floorplan``
+     - passed, 11 of 11 checks
+   * - ``make test-region-ends``
+     - 4 bad settings each refused with its expected message, 0 wrong
+   * - ``make s8-cg-clock-balance-check``
+     - passed: SRAM pins within 7.7 ps at SS and 8.9 ps at FF of the ``clk_core`` mean, port registers within 18.2 and 14.7 ps
+   * - ``make s8-cg-hold-check``
+     - 3,387 hold cells against 2,800, missed and listed as ``s8_cg_hold_cells``
+   * - ``make s8-cg-scan-sim``, ``make s8-cg-check-cell-list-saved``
+     - passed, 1,800 shift cycles through every chain and a shift clock at every SRAM pin; every saved database on the approved list
+
+C5 was made for the floorplan check and changes nothing that a measurement named as a cause of hold cells or area, so it is not counted as an attempt at either, and both came out worse than on C4: 3,387 hold cells (C4 2,843) and 17,040.1 um2 (C4 16,943.3). The hold report puts 1,309 cells at the track inputs (C4 1,069), 620 at the track buffer's register files (C4 803) and 377 at the gatherer's registers fed by the seed link. Each of the 324 track inputs misses hold without its cells, by a median need of 24.8 ps at FF: the lane's port register is clocked a median 33.4 ps after the input's reference (the clock's mean arrival, taken early against the register's late arrival under the 5% derate; 31.6 and 46.8 ps on the report's two samples), the uncertainty adds 8 ps and the data take 12 to 14 ps from a minimum input delay of 0. On the clock levels report (``make s8-cg-clock-levels`` beside release 1.3's, with ``scripts/compare_clock_levels.py``), ``clk_core``'s mean insertion at SS is 351.0 ps, 25.6 ps above release 1.3's 325.4 ps (C4 328.3 ps): 15 tap pads take 39.0 ps of the mean (C4 15.9 ps), since they bring the shallow taps up to taps 3 and 7, whose trees take 213 and 211 ps from the tap's input to the registers; 135 register clock gates, 190 buffers behind them and 1,333 leaves against 103, 113 and 1,100 in release 1.3. ``clk_seed`` is 156.1 ps against 91.3 ps. The rise of the hold cells from C4 to C5 was not traced further to one cause.
 
 Where the targets stand:
 
-* Power, 112.65 mW against 116.0 mW: met, 6.0 mW below release 1.3.
-* Cell area, 16,943.3 um2 against 16,500 um2: missed, 174 um2 above release 1.3. The gates' cause was measured (the hold multiplexers and clock pins of the survey), but on layout the trees behind the gates and the hold cells outgrew the 98 um2 of multiplexers that went. It stays pending.
-* Hold cells, 2,843 against 2,800: missed by 43 after two attempts, C1 and C2. The largest groups are the track inputs into the lanes' port registers (1,069) and the track buffer's register files (803), neither of them behind a new gate in C4. It stays listed.
+* Power, 112.86 mW against 116.0 mW: met, 5.8 mW below release 1.3.
+* Cell area, 17,040.1 um2 against 16,500 um2: missed, 270 um2 above release 1.3 (best 16,889.4 um2 on C1). The gates' cause was measured (the hold multiplexers and clock pins of the survey), but on layout the trees behind the gates and the hold cells outgrew the 98 um2 of multiplexers that went. It stays pending.
+* Hold cells, 3,387 against 2,800 (best 2,839 on C2): missed after two attempts, C1 and C2. The largest groups are the track inputs into the lanes' port registers and the track buffer's register files, neither of them behind a new gate. It stays listed.
 
 Equivalence with release 1.2
 ----------------------------

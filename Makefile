@@ -135,7 +135,7 @@ test-gds-same:
 	  if $(PYTHON) scripts/gds_same.py build/gds_same/reference.gds build/gds_same/$$case.gds; then \
 	    echo "gds_same passed the bad input $$case"; exit 1; fi; done
 
-test: model-test unit test-cell-list test-check-figure test-floorplan-check test-gds-same test-clock-balance signoff-function
+test: model-test unit test-cell-list test-check-figure test-floorplan-check test-gds-same test-clock-balance signoff-function test-die-size
 
 ci: test synth pnr-final check-place-timing check-floorplan check-route equiv-final check-cell-list-saved \
   signoff-early scan-sim test-scan-sim four-state test-clock-report handoff handoff-check test-pin-checks test-handoff-checks \

@@ -19,7 +19,25 @@ pin_check_lef-views = $(PINS_PYTHON) scripts/check_lef_views.py $(1)/$(HANDOFF_C
   --liberty $(1)/$(HANDOFF_CELL_NAME)_SS.lib $(1)/$(HANDOFF_CELL_NAME)_FF.lib --supply $(HANDOFF_SUPPLIES)
 pin_check_scan-table = $(PINS_PYTHON) scripts/scan_table.py $(1)/scan_chains.tsv --shift $(1)/shift
 
-.PHONY: pin-order-doc check-pin-order check-gds-lef check-lef-views scan-table test-pin-checks
+.PHONY: pin-order-doc check-pin-order check-gds-lef check-lef-views scan-table test-pin-checks test-die-size
+
+# The pin table check reads the outline from floorplan settings that may take it from the settings they
+# source; each case's settings must give the derivative's outline to its table, or fail as expected.
+DIE_SIZE_CASES = $(sort $(wildcard tests/cases/die_size/*/))
+DIE_SIZE_TABLE = flow/settings_s8/pin_order.tsv
+
+test-die-size:
+	@[ -n "$(DIE_SIZE_CASES)" ] || { echo "no die size cases"; exit 1; }
+	@mkdir -p $(PINS_DIR); passed=0; failed=0; \
+	for case in $(DIE_SIZE_CASES); do \
+	  expect=fail; [ -f $$case/expect_pass ] && expect=pass; \
+	  if $(PINS_PYTHON) scripts/pin_order.py $(DIE_SIZE_TABLE) --settings $$case/floorplan.tcl > $(PINS_DIR)/die_case.out 2>&1; \
+	  then got=pass; else got=fail; fi; \
+	  if [ $$got = fail ] && ! grep -qF -f $$case/expect_fail $(PINS_DIR)/die_case.out; then got="fail for another reason"; fi; \
+	  if [ "$$got" = $$expect ]; then echo "ok    $$case ($$got): $$(tail -1 $(PINS_DIR)/die_case.out)"; passed=$$((passed + 1)); \
+	  else echo "WRONG $$case: expected $$expect, got $$got"; cat $(PINS_DIR)/die_case.out; failed=$$((failed + 1)); fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; [ $$failed -eq 0 ]
 
 pin-order-doc:
 	$(PINS_PYTHON) scripts/pin_order.py $(PIN_ORDER) --rst $(INTEGRATION_DOC)

@@ -100,11 +100,29 @@ def read_tracks(path=TRACKS):
     return tracks
 
 
-def read_die(path):
-    match = re.search(r"^set\s+die_size\s+\{\s*([0-9.]+)\s+([0-9.]+)\s*\}", Path(path).read_text(), re.M)
-    if not match:
+def read_die(path, depth=0):
+    """The die size that a floorplan settings file leaves set: its own die_size line, or the last one that the
+    settings it sources (paths from the project's folder) set before it."""
+    if depth > 8:
+        raise PinOrderError(f"{path}: settings source each other more than 8 deep")
+    die = None
+    for line in Path(path).read_text().splitlines():
+        match = re.match(r"^set\s+die_size\s+\{\s*([0-9.]+)\s+([0-9.]+)\s*\}", line)
+        if match:
+            die = float(match.group(1)), float(match.group(2))
+            continue
+        match = re.match(r"^source\s+(\S+)\s*$", line)
+        if match:
+            if not Path(match.group(1)).is_file():
+                raise PinOrderError(f"{path}: sources {match.group(1)}, which is not a file")
+            try:
+                die = read_die(match.group(1), depth + 1)
+            except PinOrderError as error:
+                if "no die_size" not in str(error):
+                    raise
+    if die is None:
         raise PinOrderError(f"{path}: no die_size")
-    return float(match.group(1)), float(match.group(2))
+    return die
 
 
 def on_grid(value, offset, pitch):

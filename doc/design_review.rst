@@ -571,7 +571,7 @@ No file of the design, the plan, the flow or the configuration was changed, and 
      - none
      - None needed.
      - bench runs ``reset_core``, ``reset_seed`` and ``reset_axi``
-     - corrected: ``make s8-cg-equiv-rtl`` did not prove the RTL equal. On the RTL with the lanes' gates it ended NOT-EQUIVALENT at a register file's write data pin, and on the released RTL INCONCLUSIVE after 3,388 s. Both are listed; the fit engines rest on their assertions and unit bench, the FIFO words on their unit bench
+     - corrected: ``make s8-cg-equiv-rtl`` did not prove the RTL equal. On the RTL with the lanes' gates it ended NOT-EQUIVALENT at a register file's write data pin, and on the released RTL INCONCLUSIVE after 3,388 s, and again after 5,625 s with twice the budget. Both are listed; the fit engines rest on their assertions and unit bench, the FIFO words on their unit bench
    * - P14-8
      - Scan. In mode ``shift``, ``scan_en`` opens all 60 gates, so the chains shift through the gated flops. In capture a gated flop takes its data only if its enable, computed from scan-loaded registers, is high, as behind the 147 gates that were there before. At FF the worst hold at the SI pins of gated flops is +7.6 ps (``deviation[17]`` of engine 1) and +7.8 ps at a FIFO word. The review did not simulate shift on release 1.4.
      - low

@@ -4,7 +4,7 @@ Release notes
 Release 1.4
 -----------
 
-Release 1.4 gates the clocks of the eight-slot derivative's idle registers, and replaces release 1.2 or 1.3 at the chip top without a change of the top's netlist: the cell name ``vertex_selector_s8``, the outline, ports, pins, pin order, register map and function at the pins stay, and sign-off's frozen check holds the ports, pins, pin order and outline against release 1.2's routed DEF. Its RTL is release 1.2's with ``s8/cg/clock_enables.patch``, which puts 48 clock gates of the existing kind in front of the fit engines' sum and vertex stages (32) and the seed FIFO's words (16), with enables from registers of their own clock. ``flow/s8_cg.mk`` builds it in ``build/s8_cg`` (``make s8-cg``) with ``flow/settings_s8_cg`` on top of release 1.3's settings, and its sign-off configuration is ``signoff/vertex_selector_s8_cg.toml`` with the name ``vertex_selector_s8-cg`` and the derivative's locked limits. Its survey and plan are in the records Release 1.4: register groups and clock gates (run G1) and in the Vertex selector specification, section Clock gates of release 1.4, and the floorplan, section Release 1.4: clock gates. Its review is in the Design review, rows P14-1 to P14-12, and its layouts C1 to C5 in the record Release 1.4: clock gates in layout. The released layout is C5, and sign-off run S15 on it ended in SIGNOFF OPEN with only the cell-area goal open. C4, the layout released before it, failed the project's floorplan check.
+Release 1.4 gates the clocks of the eight-slot derivative's idle registers, and replaces release 1.2 or 1.3 at the chip top without a change of the top's netlist: the cell name ``vertex_selector_s8``, the outline, ports, pins, pin order, register map and function at the pins stay, and sign-off's frozen check holds the ports, pins, pin order and outline against release 1.2's routed DEF. Its RTL is release 1.2's with ``s8/cg/clock_enables.patch``, which puts 48 clock gates of the existing kind in front of the fit engines' sum and vertex stages (32) and the seed FIFO's words (16), with enables from registers of their own clock. ``flow/s8_cg.mk`` builds it in ``build/s8_cg`` (``make s8-cg``) with ``flow/settings_s8_cg`` on top of release 1.3's settings, and its sign-off configuration is ``signoff/vertex_selector_s8_cg.toml`` with the name ``vertex_selector_s8-cg`` and the derivative's locked limits. Its survey and plan are in the records Release 1.4: register groups and clock gates (run G1) and in the Vertex selector specification, section Clock gates of release 1.4, and the floorplan, section Release 1.4: clock gates. Its review is in the Design review, rows P14-1 to P14-12, and its layouts C1 to C5 in the record Release 1.4: clock gates in layout. The released layout is C5, and sign-off run S15 on it ended in SIGNOFF OPEN with only the cell-area goal open. C4, the layout released before it, failed the project's floorplan check. Sign-off run S16, ``make signoff`` from a fresh clone of commit a524eb7 on a new machine, rebuilt releases 1.0 to 1.4 with their recorded figures and gave SIGNOFF PASS for releases 1.0 to 1.2 and SIGNOFF OPEN for releases 1.3 and 1.4 on their pending goals, with every project check passing but release 1.4's hand-off check, whose pin table check could not read the outline through release 1.4's new floorplan settings; mended in commit 786b50f, that check passed on S16's build (views within 2.7 ps of flat timing), and the other checks were not run again on that commit (record Sign-off run S16).
 
 What changed:
 
@@ -72,7 +72,7 @@ Open items of release 1.4:
 - Cell area is 17,040.1 um2 against 16,500 um2, 270 um2 above release 1.3 (best 16,889.4 um2 on C1), and is pending. The gates removed the FIFO's hold multiplexers, but the trees behind the gates and the hold cells grew by more. The other 877 free-running bits with an RTL enable, with 114 um2 of hold multiplexers, were not gated.
 - Hold cells are 3,387 against 2,800 after two attempts (C1 3,507, C2 2,839, and C4 2,843 before the region boxes moved), and are listed. Most stand at the track inputs (1,309, about 25 ps of need each at FF against a minimum input delay of 0) and at the track buffer's register files (620), outside the new gates. C5's ``clk_core`` tree is 25.6 ps deeper than release 1.3's, where C4's was 2.9 ps deeper; the rise from C4 was not traced to one cause.
 - Hold at FF is +0.31 ps in sign-off run S15, on a gatherer entry into the write data of slot 0's bundle memory: met, with almost no margin.
-- The release 1.4 RTL is not proved equal to release 1.2's at the block's pins. ``make s8-cg-equiv-rtl`` ended INCONCLUSIVE after 3,388 s, and with the lanes' gates it had ended NOT-EQUIVALENT at a register file's write data pin, which the checker compares in every cycle. The fit engines rest on their RTL assertions in the locked bench and on ``fit_engine_tb`` in the four-state simulator, the FIFO words on ``seed_fifo_tb``. The unit proof ``make s8-cg-formal-fit`` stays undecided and fails by its time limit.
+- The release 1.4 RTL is not proved equal to release 1.2's at the block's pins. ``make s8-cg-equiv-rtl`` ended INCONCLUSIVE after 3,388 s, and again after 5,625 s with twice the budget, and with the lanes' gates it had ended NOT-EQUIVALENT at a register file's write data pin, which the checker compares in every cycle. The fit engines rest on their RTL assertions in the locked bench and on ``fit_engine_tb`` in the four-state simulator, the FIFO words on ``seed_fifo_tb``. The unit proof ``make s8-cg-formal-fit`` stays undecided and fails by its time limit.
 - ``fit_engine_tb`` fails on release 1.4 in Verilator, since it drives its inputs at the clock edge, which the registers behind the gates' latches see one step later. It passes in the four-state simulator.
 - The four-state check runs without traffic, so it never loads a gated register (P14-4).
 - Test patterns made for releases 1.2 or 1.3 do not load release 1.4, whose chains hold other flops in another order.

@@ -4,7 +4,7 @@ The vertex selector is the di-tau stage of a Level-1 track trigger. For each eve
 
 ![Release 1.4, routed](runs/s8_cg_routed.png)
 
-Release 1.4 as routed (layout C4): the eight-slot derivative with clock gates in front of its fit engines' stages and seed FIFO words, on its 399.816 x 101.520 um outline, lane tables at both ends, the track buffer along the north edge of the centre and eight bundle memories below it.
+Release 1.4 as routed (layout C5): the eight-slot derivative with clock gates in front of its fit engines' stages and seed FIFO words, on its 399.816 x 101.520 um outline, lane tables at both ends, the track buffer along the north edge of the centre and eight bundle memories below it.
 
 ## Status
 
@@ -14,31 +14,31 @@ Release 1.4 as routed (layout C4): the eight-slot derivative with clock gates in
 | 1.1 | the accept veto as an ECO on release 1.0 | `vertex_selector_eco1.toml` | signed off, SIGNOFF PASS with every project check |
 | 1.2 | the eight-slot derivative, `SEED_SLOTS` = 8, 28 macros | `vertex_selector_s8.toml` | signed off, SIGNOFF PASS with every project check |
 | 1.3 | release 1.2's netlist laid out again for power and area, a drop-in for release 1.2 | `vertex_selector_s8_lp.toml` | SIGNOFF OPEN: every check passes but the power and cell-area goals, which stay pending after three attempts; every project check passes |
-| 1.4 | clock gates in front of idle registers, a drop-in for releases 1.2 and 1.3 | `vertex_selector_s8_cg.toml` | SIGNOFF OPEN in run S13: every check passes but the cell-area goal, which stays pending; the power target is met; the hold-cell count (2,843 against 2,800) and the project's floorplan check fail and are listed |
+| 1.4 | clock gates in front of idle registers, a drop-in for releases 1.2 and 1.3 | `vertex_selector_s8_cg.toml` | SIGNOFF OPEN in run S15: every check passes but the cell-area goal, which stays pending; the power target is met; the hold-cell count (3,387 against 2,800) is missed and listed |
 
-The figures below come from sign-off run S13 on release 1.4's layout C4 (commit cafa31b, rows in `runs/signoff.csv` at deae15d), run S11 on release 1.3's layout L4 and run S10 for releases 1.0 to 1.2. `make signoff` from a fresh clone of deae15d (run S14, record `runs/signoff_s14.rst`) rebuilt all five releases byte for byte and gave SIGNOFF PASS for releases 1.0 to 1.2 and SIGNOFF OPEN for releases 1.3 and 1.4 on their pending goals; every project check passed but release 1.4's floorplan check, so the run exited 2. CI (`.ci/run` on a fresh clone of 55f5762, empty HOME) passed beside it in 3,420 s.
+The figures below come from sign-off run S15 on release 1.4's layout C5 (commit b1e0b33, rows in `runs/signoff.csv` at a524eb7), run S11 on release 1.3's layout L4 and run S10 for releases 1.0 to 1.2. `make signoff` from a fresh clone of a524eb7 on a new machine (run S16, record `runs/signoff_s16.rst`) rebuilt all five releases with their recorded figures and gave SIGNOFF PASS for releases 1.0 to 1.2 and SIGNOFF OPEN for releases 1.3 and 1.4 on their pending goals; every project check passed but release 1.4's hand-off check, which could not read the outline through its new floorplan settings, so the run exited 2; with that read mended (commit 786b50f) the hand-off check passed on S16's build, and the other checks were not run again. CI (`.ci/run` on a fresh clone of a524eb7, empty HOME) passed beside it in 2,978 s.
 
 | Target | Limit | Release 1.0 | Release 1.1 | Release 1.2 | Release 1.3 | Release 1.4 |
 |---|---|---|---|---|---|---|
 | sustained throughput | 112 cycles per event | 112.00 | 112.00 | 112.00 | 112.00 | 112.00 |
 | latency from the later of last seed and last track | 192 cycles | 152 | 152 | 180 | 180 | 180 |
-| setup slack at SS, both modes, 5% OCV, 26 ps | 0 ps or more | +24.7 ps | +22.7 ps | +19.7 ps | +0.6 ps | +4.2 ps |
-| hold slack at FF, 8 ps | 0 ps or more | +6.2 ps | +6.2 ps | +4.7 ps | +1.4 ps | +2.0 ps |
-| power at SS, sustained traffic (estimate) | releases 1.3 and 1.4: 116.0 mW | 105.0 mW | 105.0 mW | 119.3 mW | 118.7 mW, open | 112.65 mW |
-| cell area | releases 1.3 and 1.4: 16,500 um2 | 12,161 um2 | 12,205 um2 | 17,017 um2 | 16,770 um2, open | 16,943 um2, open |
-| hold cells | releases 1.3 and 1.4: 2,800 | | | 5,577 | 2,420 | 2,843, listed |
-| static IR drop per rail, at SS (estimate) | 2.5% | 1.50% | 1.50% | 1.77% | 1.77% | 1.62% |
+| setup slack at SS, both modes, 5% OCV, 26 ps | 0 ps or more | +24.7 ps | +22.7 ps | +19.7 ps | +0.6 ps | +11.8 ps |
+| hold slack at FF, 8 ps | 0 ps or more | +6.2 ps | +6.2 ps | +4.7 ps | +1.4 ps | +0.3 ps |
+| power at SS, sustained traffic (estimate) | releases 1.3 and 1.4: 116.0 mW | 105.0 mW | 105.0 mW | 119.3 mW | 118.7 mW, open | 112.86 mW |
+| cell area | releases 1.3 and 1.4: 16,500 um2 | 12,161 um2 | 12,205 um2 | 17,017 um2 | 16,770 um2, open | 17,040 um2, open |
+| hold cells | releases 1.3 and 1.4: 2,800 | | | 5,577 | 2,420 | 3,387, listed |
+| static IR drop per rail, at SS (estimate) | 2.5% | 1.50% | 1.50% | 1.77% | 1.77% | 1.75% |
 | SLVT share | 25% or less | 0% | 0% | 0% | 0% | 0% |
 | off-list instances | 0 | 0 | 0 | 0 | 0 | 0 |
 | die area | 32,586 um2; derivative 40,590 um2 | 32,585.8 um2 | the same | 40,589.3 um2 | the same | the same |
-| placed cells | | 80,168 | 80,526 | 112,626 | 109,130 | 110,243 |
+| placed cells | | 80,168 | 80,526 | 112,626 | 109,130 | 111,129 |
 | line and branch coverage | 90% | 100%, 100% | 100%, 100% | 100%, 100% | 100%, 100% | 100%, 100% |
 | mutants caught, all and control | 85% and 70% | 96.7%, 100% | 96.7%, 100% | 100%, 100% | 100%, 100% | 96.7%, 100% |
 | DRC, LVS, routing | clean | clean | clean | clean | clean | clean |
-| SRAM clock pins from the `clk_core` mean, SS and FF | release 1.0's 21.2 and 11.1 ps | 21.2, 11.1 ps | | 19.9, 8.4 ps | 20.8, 7.8 ps | 8.2, 9.5 ps |
-| hand-off views against flat timing | 8 ps | 7.1 ps | 7.05 ps | 2.23 ps | 2.15 ps | within 8 ps (S14 hand-off check) |
+| SRAM clock pins from the `clk_core` mean, SS and FF | release 1.0's 21.2 and 11.1 ps | 21.2, 11.1 ps | | 19.9, 8.4 ps | 20.8, 7.8 ps | 7.7, 8.9 ps |
+| hand-off views against flat timing | 8 ps | 7.1 ps | 7.05 ps | 2.23 ps | 2.15 ps | 2.7 ps (S16's build, on 786b50f) |
 
-Open: release 1.4 misses its cell-area target (16,943 against 16,500 um2), since the trees behind the new clock gates and the hold cells grew by more than the multiplexers that the gates removed, and its hold-cell count (2,843 against 2,800) after two attempts; its RTL is not proved equal to release 1.2's (the equivalence check ended undecided), so the gated groups rest on RTL assertions and unit benches; release 1.4's floorplan check fails on four track pins up to 1.2 um past the lanes' region, which moved with the smaller seed link; sign-off's one mutant survivor in release 1.4 (a stuck bit of a FIFO word's gate enable) is caught by the unit bench `seed_fifo_tb`, not by the locked bench. Release 1.3 misses its power and cell-area targets; release 1.0's bench fails its `axi` run on the release 1.1 RTL at the two addresses that release 1.1 maps; mutant survivor 23 is caught only at eight slots; every figure that touches the SRAMs is an estimate. The release notes (`doc/release_notes.rst`) list all open items, and the records in `runs/` tell each run.
+Open: release 1.4 misses its cell-area target (17,040 against 16,500 um2), since the trees behind the new clock gates and the hold cells grew by more than the multiplexers that the gates removed, and its hold-cell count (3,387 against 2,800; 2,839 at best) after two attempts; its hold at FF is met by only 0.3 ps; its RTL is not proved equal to release 1.2's (the equivalence check ended undecided), so the gated groups rest on RTL assertions and unit benches; sign-off's one mutant survivor in release 1.4 (a stuck bit of a FIFO word's gate enable) is caught by the unit bench `seed_fifo_tb`, not by the locked bench. Release 1.3 misses its power and cell-area targets; release 1.0's bench fails its `axi` run on the release 1.1 RTL at the two addresses that release 1.1 maps; mutant survivor 23 is caught only at eight slots; every figure that touches the SRAMs is an estimate. The release notes (`doc/release_notes.rst`) list all open items, and the records in `runs/` tell each run.
 
 ## Use
 
@@ -84,7 +84,7 @@ Open: release 1.4 misses its cell-area target (16,943 against 16,500 um2), since
 | `make unit-s8-cg`, `make unit-s8-cg-bad` | the seed FIFO and fit engine unit benches on release 1.4, and the broken copies that must fail |
 | `make s8-cg-equiv-rtl`, `make s8-cg-formal-fit` | release 1.4's RTL against release 1.2's, and the fit engine's unit proof; both undecided so far |
 
-The test command is `make ci`, which `.ci/run` calls after installing what it needs. It runs the model and unit tests, the tests of the project's own checks, `signoff run --only lock,design,bench,coverage,mutants`, release 1.0's flow at full size through detailed routing with its figures held to their bounds, equivalence of the routed netlist, the cell-list check on every saved database, `signoff run --early` on the placed DEF, the floorplan check, the scan and reset simulations, and the hand-off set with its acceptance check. For release 1.1 it runs the bench on the patched RTL, release 1.0's bench on it without the `axi` run (a listed miss), `signoff run --only lock,design,bench`, the ECO stage with its scan and cell-list checks, and the equivalence proof on a deliberately wrong ECO netlist. For the eight-slot derivative it runs its bench and `signoff run --only lock,design,bench`, and lays out release 1.4 through detailed routing with its bench, unit benches, figures held to their bounds, its `signoff run --early`, lock and crossings checks, and its floorplan, cell-list, scan and hold-cell checks. Releases 1.2 and 1.3 are laid out in `make signoff` only, as are the derivative hand-off sets and their mixed-set cases. `build/` is the output folder and may be a link to a cache.
+The test command is `make ci`, which `.ci/run` calls after installing what it needs. It runs the model and unit tests, the tests of the project's own checks (the pin table's outline cases among them), `signoff run --only lock,design,bench,coverage,mutants`, release 1.0's flow at full size through detailed routing with its figures held to their bounds, equivalence of the routed netlist, the cell-list check on every saved database, `signoff run --early` on the placed DEF, the floorplan check, the scan and reset simulations, and the hand-off set with its acceptance check. For release 1.1 it runs the bench on the patched RTL, release 1.0's bench on it without the `axi` run (a listed miss), `signoff run --only lock,design,bench`, the ECO stage with its scan and cell-list checks, and the equivalence proof on a deliberately wrong ECO netlist. For the eight-slot derivative it runs its bench and `signoff run --only lock,design,bench`, and lays out release 1.4 through detailed routing with its bench, unit benches, figures held to their bounds, its `signoff run --early`, lock and crossings checks, and its floorplan, cell-list, scan and hold-cell checks with the cases of its fixed region edges. Releases 1.2 and 1.3 are laid out in `make signoff` only, as are the derivative hand-off sets and their mixed-set cases. `build/` is the output folder and may be a link to a cache.
 
 ## Tools
 

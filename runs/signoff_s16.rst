@@ -1,7 +1,7 @@
 Sign-off run S16
 ================
 
-Sign-off run S16 is ``make signoff`` from a fresh clone of commit a524eb7 with an empty ``build/`` (a link to an empty folder) and an empty HOME, on 2026-12-24 from 03:35 UTC, on a machine that held none of the earlier sessions' builds. It rebuilt releases 1.0 to 1.4 from the committed files, release 1.4 as layout C5, and ran the command's full run and the project's checks on each. It took 12,086 s, 8,947 s of them in the five sign-off runs and the checks, and exited 2, because one project check of release 1.4 failed: ``s8-cg-handoff-check`` stopped at its pin table check with ``no die_size``.
+Sign-off run S16 is ``make signoff`` from a fresh clone of commit a524eb7 with an empty ``build/`` (a link to an empty folder) and an empty HOME, on 2026-12-24 from 03:35 UTC, on a new machine that held no earlier build. It rebuilt releases 1.0 to 1.4 from the committed files, release 1.4 as layout C5, and ran the command's full run and the project's checks on each. It took 12,086 s, 8,947 s of them in the five sign-off runs and the checks, and exited 2, because one project check of release 1.4 failed: ``s8-cg-handoff-check`` stopped at its pin table check with ``no die_size``.
 
 Cause and repair. Release 1.4's new ``flow/settings_s8_cg/floorplan.tcl`` (commit b1e0b33) takes the derivative's outline from the settings it sources, and the pin table checks read the outline from the nearest ``floorplan.tcl`` of a configuration without following its ``source`` line. Commit 786b50f makes them follow it (``scripts/pin_order.py``) and adds ``make test-die-size`` to ``make test``: the derivative's case passes, and a file that sources no outline and one that sources a missing file fail. The layout and every other check are untouched by that commit. In S16's clone, fast-forwarded to 786b50f with S16's build and HOME, ``make s8-cg-handoff-check`` then passed in 52 s: the timing views lie within 2.7 ps of flat timing (tolerance 8 ps), the netlist matches the layout (111,157 instances), the views agree on name, outline and pins, and the manifest check accepts release 1.4's set. The other project checks were not run again.
 
@@ -17,7 +17,7 @@ The record check of each configuration passed 18 of 18 items against the rows in
 
 Project checks (``build/signoff/summary.txt``): all checks of releases 1.0 to 1.3 passed, the hand-off checks, the mixed-set cases (``test-handoff-identity``, ``test-handoff-manifest-s8-lp``) and release 1.3's hold-cell check (2,420) included. Of release 1.4's 14, all passed but ``s8-cg-handoff-check`` (above): scan shift, four-state, cell list, utilization, floorplan (11 of 11), clock report, clock balance, equivalence of the routed netlist, the hold-cell check (3,387, missed and listed as ``s8_cg_hold_cells``), the manifest cases against release 1.3, the unit benches with their broken copies, and the region cases (4 of 4 refused).
 
-Rebuilt as in the working build: the synthesized netlists and routed DEFs below were byte-identical between S16's build and the working build of the same session, whose release 1.2 and 1.3 layouts gave R20's and L4's cell counts and flow slacks. The GDS files of all five were equal but for their date records (``scripts/gds_same.py``: 208, 209, 213, 215 and 214). The SHA-256 sums, for comparison by later builds::
+Rebuilt as in the working build: the synthesized netlists and routed DEFs below were byte-identical between S16's build and the working build on the same machine, whose release 1.2 and 1.3 layouts gave R20's and L4's cell counts and flow slacks. The GDS files of all five were equal but for their date records (``scripts/gds_same.py``: 208, 209, 213, 215 and 214). The SHA-256 sums, for comparison by later builds::
 
    a2c7e6c165d367743765b53190eaee88e042998efbff5329a5a548e167d37ec9  synth/vertex_selector.v (release 1.0)
    fd1fb56def47b90a70cef752ed76403959704781f4b00a17e8dbe15a85d24475  s8/synth/vertex_selector.v (Y3)

@@ -113,7 +113,7 @@ On C4, against release 1.3, ``clk_core``'s mean insertion at SS grew by 2.9 ps t
 
 The floorplan check failed on C4 because the floorplan sized its five regions from the synthesized units, and Y5's seed link has 104 um2 less cell area than Y3's (541.94 against 645.97 um2), so ``seed_end`` ended 1.73 um further west and ``lanes_01`` with it, while the pins keep release 1.2's places as the frozen check requires. CI left the check out, and ``make signoff`` (run S14) showed the failure.
 
-C5. Release 1.4 keeps release 1.2's region boxes, set as fixed east edges (``region_ends`` in ``flow/settings_s8_cg/floorplan.tcl``; floorplan document, section Release 1.4: clock gates); the netlist (Y5) and every other setting are C4's. The floorplan stage wrote the same five boxes as release 1.2's R20 (``regions.tsv``, compared in the working build), and the floorplan check passes all 11 of its checks. Cells moved with the regions, and the whole layout came out different from C4, not only at the seed link: placed WNS +20.4 ps, 111,129 cells against 110,243, flow setup +11.2 ps and hold +0.9 ps. Sign-off run S15 with ``--record`` (2,050 s) ended in SIGNOFF OPEN: 28 checks passed and only the cell-area goal is open, on the pending list. Setup at SS is +11.8 ps (``trk_last`` into the register of ``trk_ready``), hold at FF +0.31 ps (a gatherer entry into the write data of slot 0's bundle memory), power 112.86 mW, cell area 17,040.1 um2, drop 1.44% on VDD and 1.75% on VSS. Its 16 figures replaced S13's in ``runs/signoff.csv``. On C5 the project's checks run in the working build gave these results. ``make signoff`` (run S16, record Sign-off run S16) ran all of them: all passed but the hand-off check, which failed on reading the outline through the new floorplan settings and passed once that read was mended (commit 786b50f).
+C5. Release 1.4 keeps release 1.2's region boxes, set as fixed east edges (``region_ends`` in ``flow/settings_s8_cg/floorplan.tcl``; floorplan document, section Release 1.4: clock gates); the netlist (Y5) and every other setting are C4's. The floorplan stage wrote the same five boxes as release 1.2's R20 (``regions.tsv``, compared in the working build), and the floorplan check passes all 11 of its checks. Cells moved with the regions, and the whole layout came out different from C4, not only at the seed link: placed WNS +20.4 ps, 111,129 cells against 110,243, flow setup +11.2 ps and hold +0.9 ps. Sign-off run S15 with ``--record`` (2,050 s) ended in SIGNOFF OPEN: 28 checks passed and only the cell-area goal is open, on the pending list. Setup at SS is +11.8 ps (``trk_last`` into the register of ``trk_ready``), hold at FF +0.31 ps (a gatherer entry into the write data of slot 0's bundle memory), power 112.86 mW, cell area 17,040.1 um2, drop 1.44% on VDD and 1.75% on VSS. Its 16 figures replaced S13's in ``runs/signoff.csv``. On C5 the project's checks run in the working build gave these results. ``make signoff`` (run S16, record Sign-off run S16) ran all of them: all passed but the hand-off check, which failed on reading the outline through the new floorplan settings and passed once that read was mended (commit 786b50f), with all the others again.
 
 .. list-table::
    :header-rows: 1

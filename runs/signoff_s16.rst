@@ -3,7 +3,7 @@ Sign-off run S16
 
 Sign-off run S16 is ``make signoff`` from a fresh clone of commit a524eb7 with an empty ``build/`` (a link to an empty folder) and an empty HOME, on 2026-12-24 from 03:35 UTC, on a new machine that held no earlier build. It rebuilt releases 1.0 to 1.4 from the committed files, release 1.4 as layout C5, and ran the command's full run and the project's checks on each. It took 12,086 s, 8,947 s of them in the five sign-off runs and the checks, and exited 2, because one project check of release 1.4 failed: ``s8-cg-handoff-check`` stopped at its pin table check with ``no die_size``.
 
-Cause and repair. Release 1.4's new ``flow/settings_s8_cg/floorplan.tcl`` (commit b1e0b33) takes the derivative's outline from the settings it sources, and the pin table checks read the outline from the nearest ``floorplan.tcl`` of a configuration without following its ``source`` line. Commit 786b50f makes them follow it (``scripts/pin_order.py``) and adds ``make test-die-size`` to ``make test``: the derivative's case passes, and a file that sources no outline and one that sources a missing file fail. The layout and every other check are untouched by that commit. In S16's clone, fast-forwarded to 786b50f with S16's build and HOME, ``make s8-cg-handoff-check`` then passed in 52 s: the timing views lie within 2.7 ps of flat timing (tolerance 8 ps), the netlist matches the layout (111,157 instances), the views agree on name, outline and pins, and the manifest check accepts release 1.4's set. The other project checks were not run again.
+Cause and repair. Release 1.4's new ``flow/settings_s8_cg/floorplan.tcl`` (commit b1e0b33) takes the derivative's outline from the settings it sources, and the pin table checks read the outline from the nearest ``floorplan.tcl`` of a configuration without following its ``source`` line. Commit 786b50f makes them follow it (``scripts/pin_order.py``) and adds ``make test-die-size`` to ``make test``: the derivative's case passes, and a file that sources no outline and one that sources a missing file fail. The layout and every other check are untouched by that commit. In S16's clone, fast-forwarded to 786b50f with S16's build and HOME, ``make s8-cg-handoff-check`` then passed in 52 s: the timing views lie within 2.7 ps of flat timing (tolerance 8 ps), the netlist matches the layout (111,157 instances), the views agree on name, outline and pins, and the manifest check accepts release 1.4's set. All 51 project checks of the five releases, as ``make signoff`` lists them, then ran again on S16's build at commit adcd882 (786b50f with records only on top), without its five sign-off runs, whose inputs those commits do not change: all 51 passed, in 858 s, and no layout stage ran again (the five routed DEFs unchanged).
 
 The verdicts of the command::
 

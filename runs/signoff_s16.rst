@@ -30,4 +30,4 @@ Rebuilt as in the working build: the synthesized netlists and routed DEFs below 
 
 Earlier builds kept no sums, so the byte-for-byte comparison with the builds of earlier machines rests on the figures: the record checks above and the cell counts and slacks of R20 and L4.
 
-A ``.ci/run`` on a fresh clone of a524eb7, with an empty HOME, ran beside S16 and the equivalence run of the closure record, and passed in 2,978 s, over the 2,900 s aimed at. Its release 1.4 netlist and DEF were byte-identical to the working build's.
+A ``.ci/run`` on a fresh clone of a524eb7, with an empty HOME, ran beside S16 and the equivalence run of the closure record, and passed in 2,978 s, over the 2,900 s aimed at. Its release 1.4 netlist and DEF were byte-identical to the working build's. A second ``.ci/run`` on a fresh clone of 786b50f, with an empty HOME and only the rerun of the project checks beside it for its first 15 minutes, passed in 2,901 s, one second over that aim; it ran ``make test-die-size`` (3 cases as expected) and release 1.4's floorplan check and region cases.

@@ -318,6 +318,80 @@ if {$port_leaf_limit > 0} {
   estimate_parasitics -placement
 }
 
+# Registers of the trunk's clock that capture the inputs named by port_advance_ports and start no
+# output path, with setup slack at SS beyond port_advance_setup_floor on every path from those inputs,
+# may be clocked port_input_advance ps before the clock's mean at SS (less at FF, in the
+# ratio of the two means): the inputs' hold counts from a reference at the mean, taken early, against
+# the register's late arrival. Those on one leaf leave it for a buffer of their own, placed among
+# them, which takes the input and size that come closest to that target.
+if {$port_input_advance > 0} {
+  if {!($macro_gate_target eq "clock" || $port_leaf_limit > 0)} { error "port_input_advance needs the clock's mean" }
+  set output_starts {}
+  foreach end [find_timing_paths -to [all_outputs] -group_path_count 100000 -endpoint_path_count 1] {
+    set pin [get_property $end startpoint]
+    if {[$pin is_top_level_port]} continue
+    dict set output_starts [get_full_name [$pin instance]] 1
+  }
+  set input_slack {}
+  set clock_iterms {}
+  foreach end [find_timing_paths -from [get_ports $port_advance_ports] -path_delay max -scene ss -group_path_count 100000 \
+                 -endpoint_path_count 1] {
+    if {[get_property $end startpoint_clock] eq "" || [get_name [get_property $end endpoint_clock]] ne $trunk_clock} continue
+    set pin [get_property $end endpoint_clock_pin]
+    if {$pin eq "" || [$pin is_top_level_port]} continue
+    set name [get_full_name [$pin instance]]
+    set slack [get_property $end slack]
+    if {![dict exists $input_slack $name] || $slack < [dict get $input_slack $name]} { dict set input_slack $name $slack }
+    dict set clock_iterms $name [sta::sta_to_db_pin $pin]
+  }
+  set advanced_leaves {}
+  dict for {name slack} $input_slack {
+    if {$slack <= $port_advance_setup_floor || [dict exists $output_starts $name]} continue
+    set clock_pin [dict get $clock_iterms $name]
+    set leaf [$clock_pin getNet]
+    set driver [$leaf getFirstOutput]
+    if {$driver eq "NULL" || ![tree_cell [$driver getInst]]} continue
+    dict lappend advanced_leaves [$leaf getName] $clock_pin
+  }
+  if {![dict size $advanced_leaves]} { error "port_input_advance: no register of $port_advance_ports on a leaf of the tree" }
+  set ratio [expr {[dict get $clock_means ff] / [dict get $clock_means ss]}]
+  set advance_targets [dict create ss [expr {[dict get $clock_means ss] - $port_input_advance}] \
+                                   ff [expr {[dict get $clock_means ff] - $port_input_advance * $ratio}]]
+  set split 0
+  set advanced 0
+  dict for {leaf_name pins} $advanced_leaves {
+    if {[llength $pins] < $port_advance_min_registers} continue
+    set leaf [$block findNet $leaf_name]
+    set leaf_cell [[$leaf getFirstOutput] getInst]
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach pin $pins {
+      lassign [[$pin getInst] getLocation] x y
+      set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + $y}]
+    }
+    set x [expr {int($sum_x / [llength $pins])}]
+    set y [expr {int($sum_y / [llength $pins])}]
+    set upper_net [[$leaf_cell findITerm A] getNet]
+    set cell [clock_buffer port_advance_$split [[$leaf_cell getMaster] getName] $x $y $upper_net]
+    set output [[$cell findITerm Y] getNet]
+    foreach pin $pins {
+      $pin disconnect
+      $pin connect $output
+    }
+    estimate_parasitics -placement
+    set inputs [concat [upper_inputs $upper_net] [near_inputs $x $y $free_nets [list $output]]]
+    lassign [place_clock_input $cell [$cell findITerm A] $pins $clock_buffers $inputs $advance_targets] input master gap
+    puts [format "cts: %s (%d input registers of %s) %s from %s, %.1f ps from the target" [$cell getName] \
+      [llength $pins] $leaf_name $master [$input getName] $gap]
+    incr split
+    incr advanced [llength $pins]
+  }
+  puts "cts: $advanced input registers on $split leaves of their own, $port_input_advance ps before the mean at SS"
+  detailed_placement
+  estimate_parasitics -placement
+}
+
 # Each SRAM gate then takes the clock's mean as its target, with any net between its input and its tap
 # as the input. One still farther than macro_gate_close from it tries the nearest free nets of the
 # tree, and then a pad buffer in front of it from each of those inputs. A second sweep repeats this for

@@ -26,14 +26,6 @@ set macro_gate_reach 40
 # (0: none move).
 set port_leaf_limit 0
 
-# Registers of the trunk's clock that capture the inputs named here and start no output path, with
-# more setup slack at SS than the floor on every path from them, clocked this many ps before the
-# clock's mean at SS, on leaves of their own of at least the given number of registers (0: none).
-set port_advance_ports {}
-set port_input_advance 0
-set port_advance_setup_floor 150
-set port_advance_min_registers 3
-
 # Clock wires are estimated on M5, which the tree mostly uses, in place of the platform's mean of all layers.
 set clock_wire_layer M5
 

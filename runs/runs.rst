@@ -578,6 +578,17 @@ One row for each run that decided something. Synthesis runs are named Y, placeme
      - 0
      - 0
      - s8_cg_closure
+   * - C6
+     - 260a5c0
+     - C5 with the track inputs' port registers on leaves of their own, aimed 15 ps before the clock's mean at SS: 2,917 hold cells, but the clock balance check fails (port registers 39.5 ps from the mean at SS, bound 30 ps); not adopted, taken back in 0768c7d
+     - 111,939
+     - 17,142
+     - +9.1 (flow)
+     - 0
+     - +2.4 (flow)
+     - 0
+     - 0
+     - s8_cg_closure
    * - S15
      - b1e0b33
      - whole sign-off of release 1.4 on C5 with ``--record``: SIGNOFF OPEN, 28 checks pass, only the cell-area goal open, its figures written to ``runs/signoff.csv``

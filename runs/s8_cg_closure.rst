@@ -133,11 +133,15 @@ C5. Release 1.4 keeps release 1.2's region boxes, set as fixed east edges (``reg
 
 C5 was made for the floorplan check and changes nothing that a measurement named as a cause of hold cells or area, so it is not counted as an attempt at either, and both came out worse than on C4: 3,387 hold cells (C4 2,843) and 17,040.1 um2 (C4 16,943.3). The hold report puts 1,309 cells at the track inputs (C4 1,069), 620 at the track buffer's register files (C4 803) and 377 at the gatherer's registers fed by the seed link. Each of the 324 track inputs misses hold without its cells, by a median need of 24.8 ps at FF: the lane's port register is clocked a median 33.4 ps after the input's reference (the clock's mean arrival, taken early against the register's late arrival under the 5% derate; 31.6 and 46.8 ps on the report's two samples), the uncertainty adds 8 ps and the data take 12 to 14 ps from a minimum input delay of 0. On the clock levels report (``make s8-cg-clock-levels`` beside release 1.3's, with ``scripts/compare_clock_levels.py``), ``clk_core``'s mean insertion at SS is 351.0 ps, 25.6 ps above release 1.3's 325.4 ps (C4 328.3 ps): 15 tap pads take 39.0 ps of the mean (C4 15.9 ps), since they bring the shallow taps up to taps 3 and 7, whose trees take 213 and 211 ps from the tap's input to the registers; 135 register clock gates, 190 buffers behind them and 1,333 leaves against 103, 113 and 1,100 in release 1.3. ``clk_seed`` is 156.1 ps against 91.3 ps. The rise of the hold cells from C4 to C5 was not traced further to one cause.
 
+C6 (commit 260a5c0, taken back in 0768c7d) is the third attempt at the hold cells, at the cause that C5 measured. On C5's routed layout at FF, ``trk_data[11]`` reaches its port register through five hold cells and its input buffer, 69 ps; the register hangs on a leaf below tap 3_0, four pads deep, and is clocked at 237.2 ps (late) against 196.0 ps (early) at the inputs' reference register below tap 3_2. The 342 registers that capture track inputs keep over 220 ps of setup slack at SS, except four of the track buffer (``trk_ready`` 19.0 ps, ``fill_slot`` 89.4 ps and the two ``busy`` bits 123 ps), and they share their leaves with other registers of the lanes. C6 gave the clock stage a new step (``port_input_advance`` in ``flow/clock_balance.tcl``, off by default): registers of ``clk_core`` that capture the named inputs (the track inputs), start no output path and keep more than 150 ps of setup slack from those inputs leave their leaf, in groups of at least three, for a buffer of their own placed among them, which takes the input and size that bring the group closest to 15 ps before the clock's mean at SS (less at FF, in the ratio of the two means). Placement is C5's. The clock stage moved 322 registers onto 38 such leaves, 0.6 to 28.6 ps from their targets by its own estimate.
+
+On the routed layout C6 gave 2,917 hold cells (C5 3,387): 923 at the track inputs (C5 1,309), whose median skew fell from 33.4 to 27.7 ps, and more elsewhere (the gatherer 424, against 377; the scan shift-in 420, against 387). Flow setup at SS +9.1 ps, hold at FF +2.4 ps, 111,939 cells and a cell area of 17,141.9 um2, 102 um2 above C5. The clock balance check failed: the port registers of ``clk_core`` lie within 39.5 ps of the clock's mean at SS, beyond the bound of 30 ps, and within 24.7 ps at FF. On the routed wires the 38 groups came out between 314.6 and 374.1 ps at SS, about the mean of 354.1 ps and the target of 339.1 ps: a group of four track buffer registers below tap 3_3 took a net of the tree 39.5 ps before the mean, since the step takes the closest input with no bound on its distance, and four groups below tap 3_0 found no earlier net and stayed 10 to 20 ps after the mean. C6 was not adopted, since it fails a check that each layout of the derivative must pass and grew the area; release 1.4 stays C5. Three attempts at the hold cells (C1, C2, C6) have now been made.
+
 Where the targets stand:
 
 * Power, 112.86 mW against 116.0 mW: met, 5.8 mW below release 1.3.
-* Cell area, 17,040.1 um2 against 16,500 um2: missed, 270 um2 above release 1.3 (best 16,889.4 um2 on C1). The gates' cause was measured (the hold multiplexers and clock pins of the survey), but on layout the trees behind the gates and the hold cells outgrew the 98 um2 of multiplexers that went. It stays pending.
-* Hold cells, 3,387 against 2,800 (best 2,839 on C2): missed after two attempts, C1 and C2. The largest groups are the track inputs into the lanes' port registers and the track buffer's register files, neither of them behind a new gate. It stays listed.
+* Cell area, 17,040.1 um2 against 16,500 um2: missed, 270 um2 above release 1.3 (best 16,889.4 um2 on C1; C6 17,141.9 um2). The gates' cause was measured (the hold multiplexers and clock pins of the survey), but on layout the trees behind the gates and the hold cells outgrew the 98 um2 of multiplexers that went. It stays pending.
+* Hold cells, 3,387 against 2,800 (best 2,839 on C2): missed after three attempts, C1, C2 and C6. The largest groups are the track inputs into the lanes' port registers and the track buffer's register files, neither of them behind a new gate. C6 showed that clocking the lanes' port registers earlier cuts the first group, but only within the 30 ps that the port budgets allow, which its clock step did not hold. It stays listed.
 
 Equivalence with release 1.2
 ----------------------------

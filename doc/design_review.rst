@@ -541,7 +541,7 @@ No file of the design, the plan, the flow or the configuration was changed, and 
      - risk
      - The clock stage aims the gated registers' arrival at the mean of the registers that feed them, and the bound of ``ci-s8-cg`` is set from a layout of release 1.4 that was made.
      - ``make s8-cg-hold-check``
-     - open, listed: without the lanes' gates (layout C2) the hold cells fell from 3,507 to 2,839, C4 had 2,843, and the released layout C5, with release 1.2's region boxes, has 3,387, still over 2,800 (pending row ``s8_cg_hold_cells``); the track inputs and the track buffer's register files take 1,872 of them (record Release 1.4: clock gates in layout)
+     - open, listed: without the lanes' gates (layout C2) the hold cells fell from 3,507 to 2,839, C4 had 2,843, and the released layout C5, with release 1.2's region boxes, has 3,387, still over 2,800 (pending row ``s8_cg_hold_cells``); the track inputs and the track buffer's register files take 1,872 of them. The third attempt, C6, put the track inputs' registers on earlier leaves: 2,917 cells, but a port register group 39.5 ps from the clock's mean at SS against the bound of 30 ps, so it was not adopted (record Release 1.4: clock gates in layout)
    * - P14-3
      - The savings estimate against sign-off's power check. The survey reads each enable's duty in the same window of the workload (8,700 to 13,300 ns) that the power check will read, from release 1.3's activity, so the window matches. The estimate counts 0.70 um2 and 0.9 uW for each gate and nothing for the trees behind the gates or for hold cells. In the routed layout of the review the trees behind the 60 new gates hold 519 buffers and inverters of 138.8 um2, the hold cells grow by 1,087 (P14-2), and the flow's design area after routing is 25,697 um2 against 25,578 um2 for L4. The area thus grows by 119 um2 where the plan expects 55.5 um2 less, and the goal of 16,500 um2 moves further away. The review did not run the power check, so the power saving is not measured.
      - fault

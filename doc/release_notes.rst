@@ -70,7 +70,7 @@ Against releases 1.2 and 1.3
 Open items of release 1.4:
 
 - Cell area is 17,040.1 um2 against 16,500 um2, 270 um2 above release 1.3 (best 16,889.4 um2 on C1), and is pending. The gates removed the FIFO's hold multiplexers, but the trees behind the gates and the hold cells grew by more. The other 877 free-running bits with an RTL enable, with 114 um2 of hold multiplexers, were not gated.
-- Hold cells are 3,387 against 2,800 after two attempts (C1 3,507, C2 2,839, and C4 2,843 before the region boxes moved), and are listed. Most stand at the track inputs (1,309, about 25 ps of need each at FF against a minimum input delay of 0) and at the track buffer's register files (620), outside the new gates. C5's ``clk_core`` tree is 25.6 ps deeper than release 1.3's, where C4's was 2.9 ps deeper; the rise from C4 was not traced to one cause.
+- Hold cells are 3,387 against 2,800 after three attempts (C1 3,507, C2 2,839, C6 2,917, and C4 2,843 before the region boxes moved), and are listed. C6 clocked the track inputs' port registers on leaves of their own, aimed 15 ps before the clock's mean, and cut their cells from 1,309 to 923, but one group landed 39.5 ps from the mean at SS, beyond the 30 ps that the port budgets allow, and the area grew by 102 um2, so it was not adopted. Most stand at the track inputs (1,309, about 25 ps of need each at FF against a minimum input delay of 0) and at the track buffer's register files (620), outside the new gates. C5's ``clk_core`` tree is 25.6 ps deeper than release 1.3's, where C4's was 2.9 ps deeper; the rise from C4 was not traced to one cause.
 - Hold at FF is +0.31 ps in sign-off run S15, on a gatherer entry into the write data of slot 0's bundle memory: met, with almost no margin.
 - The release 1.4 RTL is not proved equal to release 1.2's at the block's pins. ``make s8-cg-equiv-rtl`` ended INCONCLUSIVE after 3,388 s, and again after 5,625 s with twice the budget, and with the lanes' gates it had ended NOT-EQUIVALENT at a register file's write data pin, which the checker compares in every cycle. The fit engines rest on their RTL assertions in the locked bench and on ``fit_engine_tb`` in the four-state simulator, the FIFO words on ``seed_fifo_tb``. The unit proof ``make s8-cg-formal-fit`` stays undecided and fails by its time limit.
 - ``fit_engine_tb`` fails on release 1.4 in Verilator, since it drives its inputs at the clock edge, which the registers behind the gates' latches see one step later. It passes in the four-state simulator.

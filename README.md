@@ -38,7 +38,7 @@ The figures below come from sign-off run S15 on release 1.4's layout C5 (commit 
 | SRAM clock pins from the `clk_core` mean, SS and FF | release 1.0's 21.2 and 11.1 ps | 21.2, 11.1 ps | | 19.9, 8.4 ps | 20.8, 7.8 ps | 7.7, 8.9 ps |
 | hand-off views against flat timing | 8 ps | 7.1 ps | 7.05 ps | 2.23 ps | 2.15 ps | 2.7 ps (S16's build, on 786b50f) |
 
-Open: release 1.4 misses its cell-area target (17,040 against 16,500 um2), since the trees behind the new clock gates and the hold cells grew by more than the multiplexers that the gates removed, and its hold-cell count (3,387 against 2,800; 2,839 at best) after two attempts; its hold at FF is met by only 0.3 ps; its RTL is not proved equal to release 1.2's (the equivalence check ended undecided), so the gated groups rest on RTL assertions and unit benches; sign-off's one mutant survivor in release 1.4 (a stuck bit of a FIFO word's gate enable) is caught by the unit bench `seed_fifo_tb`, not by the locked bench. Release 1.3 misses its power and cell-area targets; release 1.0's bench fails its `axi` run on the release 1.1 RTL at the two addresses that release 1.1 maps; mutant survivor 23 is caught only at eight slots; every figure that touches the SRAMs is an estimate. The release notes (`doc/release_notes.rst`) list all open items, and the records in `runs/` tell each run.
+Open: release 1.4 misses its cell-area target (17,040 against 16,500 um2), since the trees behind the new clock gates and the hold cells grew by more than the multiplexers that the gates removed, and its hold-cell count (3,387 against 2,800; 2,839 at best) after three attempts, the third of which (layout C6, track inputs' registers clocked earlier) cut it to 2,917 but broke the 30 ps port bound and was not adopted; its hold at FF is met by only 0.3 ps; its RTL is not proved equal to release 1.2's (the equivalence check ended undecided), so the gated groups rest on RTL assertions and unit benches; sign-off's one mutant survivor in release 1.4 (a stuck bit of a FIFO word's gate enable) is caught by the unit bench `seed_fifo_tb`, not by the locked bench. Release 1.3 misses its power and cell-area targets; release 1.0's bench fails its `axi` run on the release 1.1 RTL at the two addresses that release 1.1 maps; mutant survivor 23 is caught only at eight slots; every figure that touches the SRAMs is an estimate. The release notes (`doc/release_notes.rst`) list all open items, and the records in `runs/` tell each run.
 
 ## Use
 

@@ -4,7 +4,7 @@ Release notes
 Release 1.4
 -----------
 
-Release 1.4 gates the clocks of the eight-slot derivative's idle registers, and replaces release 1.2 or 1.3 at the chip top without a change of the top's netlist: the cell name ``vertex_selector_s8``, the outline, ports, pins, pin order, register map and function at the pins stay, and sign-off's frozen check holds the ports, pins, pin order and outline against release 1.2's routed DEF. Its RTL is release 1.2's with ``s8/cg/clock_enables.patch``, which puts 48 clock gates of the existing kind in front of the fit engines' sum and vertex stages (32) and the seed FIFO's words (16), with enables from registers of their own clock. ``flow/s8_cg.mk`` builds it in ``build/s8_cg`` (``make s8-cg``) with ``flow/settings_s8_cg`` on top of release 1.3's settings, and its sign-off configuration is ``signoff/vertex_selector_s8_cg.toml`` with the name ``vertex_selector_s8-cg`` and the derivative's locked limits. Its survey and plan are in the records Release 1.4: register groups and clock gates (run G1) and in the Vertex selector specification, section Clock gates of release 1.4, and the floorplan, section Release 1.4: clock gates. Its review is in the Design review, rows P14-1 to P14-12, and its layouts C1 to C5 in the record Release 1.4: clock gates in layout. The released layout is C5, and sign-off run S15 on it ended in SIGNOFF OPEN with only the cell-area goal open. C4, the layout released before it, failed the project's floorplan check. Sign-off run S16, ``make signoff`` from a fresh clone of commit a524eb7 on a new machine, rebuilt releases 1.0 to 1.4 with their recorded figures and gave SIGNOFF PASS for releases 1.0 to 1.2 and SIGNOFF OPEN for releases 1.3 and 1.4 on their pending goals, with every project check passing but release 1.4's hand-off check, whose pin table check could not read the outline through release 1.4's new floorplan settings; mended in commit 786b50f, that check passed on S16's build (views within 2.7 ps of flat timing), and all 51 project checks of the five releases passed there again at commit adcd882, without the sign-off runs (record Sign-off run S16).
+Release 1.4 gates the clocks of the eight-slot derivative's idle registers, and replaces release 1.2 or 1.3 at the chip top without a change of the top's netlist: the cell name ``vertex_selector_s8``, the outline, ports, pins, pin order, register map and function at the pins stay, and sign-off's frozen check holds the ports, pins, pin order and outline against release 1.2's routed DEF. Its RTL is release 1.2's with ``s8/cg/clock_enables.patch``, which puts 48 clock gates of the existing kind in front of the fit engines' sum and vertex stages (32) and the seed FIFO's words (16), with enables from registers of their own clock. ``flow/s8_cg.mk`` builds it in ``build/s8_cg`` (``make s8-cg``) with ``flow/settings_s8_cg`` on top of release 1.3's settings, and its sign-off configuration is ``signoff/vertex_selector_s8_cg.toml`` with the name ``vertex_selector_s8-cg`` and the derivative's locked limits. Its survey and plan are in the records Release 1.4: register groups and clock gates (run G1) and in the Vertex selector specification, section Clock gates of release 1.4, and the floorplan, section Release 1.4: clock gates. Its review is in the Design review, rows P14-1 to P14-12, and its layouts C1 to C5 in the record Release 1.4: clock gates in layout. The released layout is C5, and sign-off run S15 on it ended in SIGNOFF OPEN with only the cell-area goal open. C4, the layout released before it, failed the project's floorplan check. Sign-off run S17, ``make signoff`` from a fresh clone of commit 66f156d, rebuilt releases 1.0 to 1.4 byte for byte against the sums of run S16 and gave SIGNOFF PASS for releases 1.0 to 1.2 and SIGNOFF OPEN for releases 1.3 and 1.4 on their pending goals, with all 51 project checks passing (record Sign-off run S17). Sign-off run S16, ``make signoff`` from a fresh clone of commit a524eb7 on a new machine, rebuilt releases 1.0 to 1.4 with their recorded figures and gave SIGNOFF PASS for releases 1.0 to 1.2 and SIGNOFF OPEN for releases 1.3 and 1.4 on their pending goals, with every project check passing but release 1.4's hand-off check, whose pin table check could not read the outline through release 1.4's new floorplan settings; mended in commit 786b50f, that check passed on S16's build (views within 2.7 ps of flat timing), and all 51 project checks of the five releases passed there again at commit adcd882, without the sign-off runs (record Sign-off run S16).
 
 What changed:
 

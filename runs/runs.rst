@@ -611,6 +611,17 @@ One row for each run that decided something. Synthesis runs are named Y, placeme
      - 0
      - 0
      - signoff_s16
+   * - S17
+     - 66f156d
+     - ``make signoff`` from a fresh clone, releases 1.0 to 1.4: all rebuilt byte for byte against S16's sums; SIGNOFF PASS for 1.0 to 1.2, SIGNOFF OPEN for 1.3 and 1.4 (goals pending); all 51 project checks pass, exit 0
+     - 80,168, 80,526, 112,626, 109,130 and 111,129
+     - 12,161, 12,205, 17,017, 16,770 and 17,040
+     - +24.7, +22.7, +19.7, +0.6 and +11.8
+     - 0
+     - +6.2, +6.2, +4.7, +1.4 and +0.3
+     - 0
+     - 0
+     - signoff_s17
 
 The verification runs V below were made on the release 1.0 sources, the F runs on the eight-slot derivative's. The Verification plan records them in its sections Scan shift and reset simulation and Not covered.
 

@@ -16,7 +16,7 @@ Release 1.4 as routed (layout C5): the eight-slot derivative with clock gates in
 | 1.3 | release 1.2's netlist laid out again for power and area, a drop-in for release 1.2 | `vertex_selector_s8_lp.toml` | SIGNOFF OPEN: every check passes but the power and cell-area goals, which stay pending after three attempts; every project check passes |
 | 1.4 | clock gates in front of idle registers, a drop-in for releases 1.2 and 1.3 | `vertex_selector_s8_cg.toml` | SIGNOFF OPEN in run S15: every check passes but the cell-area goal, which stays pending; the power target is met; the hold-cell count (3,387 against 2,800) is missed and listed |
 
-The figures below come from sign-off run S15 on release 1.4's layout C5 (commit b1e0b33, rows in `runs/signoff.csv` at a524eb7), run S11 on release 1.3's layout L4 and run S10 for releases 1.0 to 1.2. `make signoff` from a fresh clone of a524eb7 on a new machine (run S16, record `runs/signoff_s16.rst`) rebuilt all five releases with their recorded figures and gave SIGNOFF PASS for releases 1.0 to 1.2 and SIGNOFF OPEN for releases 1.3 and 1.4 on their pending goals; every project check passed but release 1.4's hand-off check, which could not read the outline through its new floorplan settings, so the run exited 2; with that read mended (commit 786b50f), all 51 project checks of the five releases passed on S16's build at adcd882. CI (`.ci/run` on a fresh clone of a524eb7, empty HOME) passed beside it in 2,978 s, and on a fresh clone of 786b50f, with only the check rerun beside it at first, in 2,901 s, one second over the 2,900 s aimed at.
+The figures below come from sign-off run S15 on release 1.4's layout C5 (commit b1e0b33, rows in `runs/signoff.csv` at a524eb7), run S11 on release 1.3's layout L4 and run S10 for releases 1.0 to 1.2. `make signoff` from a fresh clone of 66f156d (run S17, record `runs/signoff_s17.rst`; later commits change records only) rebuilt all five releases byte for byte against run S16's sums, gave SIGNOFF PASS for releases 1.0 to 1.2 and SIGNOFF OPEN for releases 1.3 and 1.4 on their pending goals, and every one of the 51 project checks passed (exit 0). CI (`.ci/run` on a fresh clone of aa5aa20, empty HOME) passed beside it in 2,786 s.
 
 | Target | Limit | Release 1.0 | Release 1.1 | Release 1.2 | Release 1.3 | Release 1.4 |
 |---|---|---|---|---|---|---|

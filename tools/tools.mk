@@ -2,7 +2,10 @@
 SYNTH_TOOL := gatesyn
 SYNTH_SCRIPT := tools/synth.tcl
 SYNTH_THREADS := 8
-SYNTH_RUN = $(SYNTH_TOOL) --run-record $(SYNTH_DIR)/run.json $(SYNTH_SCRIPT)
+# An SDC file reads only below its own folder and SYNTH_SDC_DIR; SYNTH_SDC_HOME, where set, opens one more
+# (the folder of the shared constraint files, for a top file in a folder of its own).
+SYNTH_SDC_HOME ?=
+SYNTH_RUN = $(if $(SYNTH_SDC_HOME),env DESIGN_HOME=$(SYNTH_SDC_HOME) )$(SYNTH_TOOL) --run-record $(SYNTH_DIR)/run.json $(SYNTH_SCRIPT)
 SYNTH_VERSION = $(SYNTH_TOOL) --version
 SYNTH_UNMATCHED_MESSAGE := SDC-002
 

@@ -18,6 +18,7 @@ include flow/eco_bench.mk
 include flow/s8.mk
 include flow/s8_lp.mk
 include flow/s8_cg.mk
+include flow/s8_1250.mk
 
 .PHONY: all test unit model-test ci ci-eco signoff-eco-function signoff signoff-early signoff-function lock check-place-timing \
   utilization-final clock-report-final handoff-check \

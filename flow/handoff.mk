@@ -9,6 +9,9 @@ HANDOFF_NETLIST = $(HANDOFF_DIR)/$(HANDOFF_CELL_NAME).v
 HANDOFF_SPEF = $(HANDOFF_DIR)/$(HANDOFF_CELL_NAME).spef
 HANDOFF_CASES = tests/cases/handoff
 HANDOFF_MAKE = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
+# each mode's constraints as the layout read them; a speed grade names its own functional file
+HANDOFF_SOURCE_SDC_func ?= constraints/vertex_selector_func.sdc
+HANDOFF_SOURCE_SDC_shift ?= constraints/vertex_selector_shift.sdc
 
 .PHONY: handoff-sdc check-handoff-sdc check-timing-views check-handoff-netlist test-handoff-checks
 
@@ -25,7 +28,7 @@ $(HANDOFF_DIR)/constraints/$(HANDOFF_CELL_NAME)_%.sdc $(HANDOFF_CHECK_DIR)/refer
 	@mkdir -p $(HANDOFF_DIR)/constraints $(HANDOFF_CHECK_DIR)
 	@test -f $(PNR_DIR)/9_final.odb || { echo "handoff-sdc: no routed database $(PNR_DIR)/9_final.odb"; exit 1; }
 	@start=$$(date +%s); \
-	env $(PNR_ENV) HANDOFF_MODE=$* HANDOFF_SOURCE_SDC=constraints/vertex_selector_$*.sdc \
+	env $(PNR_ENV) HANDOFF_MODE=$* HANDOFF_SOURCE_SDC=$(HANDOFF_SOURCE_SDC_$*) \
 	  HANDOFF_SDC=$(HANDOFF_DIR)/constraints/$(HANDOFF_CELL_NAME)_$*.sdc HANDOFF_REFERENCE=$(HANDOFF_CHECK_DIR)/reference_$*.txt \
 	  HANDOFF_RUN="$(HANDOFF_RUN)" $(PNR_RUN) flow/handoff_sdc.tcl > $(HANDOFF_CHECK_DIR)/sdc_$*.log 2>&1 || \
 	  { tail -20 $(HANDOFF_CHECK_DIR)/sdc_$*.log; echo "handoff-sdc: $* failed"; exit 1; }; \

@@ -14,7 +14,7 @@ read_spef $pnr_dir/final.spef
 
 # The constraints of func without the driving cells, which the chip top sets for itself.
 set ::clock_tree_built 1
-source constraints/clocks_func.sdc
+source $::env(HANDOFF_CLOCKS_SDC)
 set_case_analysis 0 [get_ports scan_en]
 set_load 10 [all_outputs]
 source constraints/derates.sdc

@@ -243,6 +243,8 @@ HANDOFF_DIR ?= build/handoff
 # derivative's set names its own cell in every view. The flow's files name the routed design, and the
 # set's copies of them are renamed where the two differ.
 HANDOFF_CELL_NAME ?= vertex_selector
+# the functional clocks that the timing views are written at
+HANDOFF_CLOCKS_SDC ?= constraints/clocks_func.sdc
 # the chain order, in the set of a release whose chains differ from those the netlist was first stitched with
 HANDOFF_SCAN_CHAINS ?=
 HANDOFF_ROUTED_NAME = vertex_selector
@@ -256,7 +258,7 @@ handoff: $(PNR_DIR)/final.def $(PNR_DIR)/final.gds flow/handoff.tcl $(if $(hando
 	mkdir -p $(HANDOFF_DIR)
 	for corner in SS FF; do \
 	  env $(PNR_ENV) HANDOFF_CORNER=$$corner HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_CELL_NAME=$(HANDOFF_CELL_NAME) \
-	    $(PNR_RUN) flow/handoff.tcl > $(HANDOFF_DIR)/views_$$corner.log 2>&1 || { tail -20 $(HANDOFF_DIR)/views_$$corner.log; exit 1; }; \
+	    HANDOFF_CLOCKS_SDC=$(HANDOFF_CLOCKS_SDC) $(PNR_RUN) flow/handoff.tcl > $(HANDOFF_DIR)/views_$$corner.log 2>&1 || { tail -20 $(HANDOFF_DIR)/views_$$corner.log; exit 1; }; \
 	done
 	$(if $(handoff_renamed),$(call handoff_copy,$(HANDOFF_DIR)/$(HANDOFF_CELL_NAME).lef,$(HANDOFF_DIR)/$(HANDOFF_CELL_NAME).lef))
 	$(call handoff_copy,$(PNR_DIR)/final.gds,$(HANDOFF_DIR)/$(HANDOFF_CELL_NAME).gds)

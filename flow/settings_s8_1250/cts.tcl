@@ -1,0 +1,1 @@
+source flow/settings_s8_cg/cts.tcl

@@ -1,0 +1,52 @@
+source flow/settings/common.tcl
+source [settings_file corners.tcl]
+
+set layout $::env(SCREEN_LAYOUT)
+set parasitics $::env(SCREEN_SPEF)
+set output $::env(SCREEN_OUT)
+set slack_max $::env(SCREEN_SLACK_MAX)
+set corner ss
+
+# one corner a session, as sign-off times it
+foreach path [concat $layout $parasitics $sdc_file] {
+  if {![file exists $path]} { error "period screen: no file $path" }
+}
+read_lef $tech_lef
+foreach lef [concat $cell_lefs $macro_lefs] { read_lef $lef }
+foreach liberty [corner_liberty [dict get $corners $corner]] { read_liberty $liberty }
+read_db $layout
+set ::clock_tree_built 1
+read_sdc $sdc_file
+
+# A placed layout, given no parasitics, is timed on estimated wires and its clocks stay ideal.
+if {$parasitics eq ""} {
+  source $platform/setRC.tcl
+  estimate_parasitics -placement
+} else {
+  read_spef $parasitics
+}
+
+# every setup end below the slack limit, with its path's start, clocks and logic depth
+proc clock_name {clock} {
+  if {$clock eq "NULL" || $clock eq ""} { return "none" }
+  return [get_name $clock]
+}
+
+set handle [open $output w]
+puts $handle [join {end start source_clock target_clock slack_ps arrival_ps levels} \t]
+set count 0
+foreach path_end [find_timing_paths -path_delay max -group_path_count 1000000 -endpoint_path_count 1 \
+    -slack_max $slack_max -sort_by_slack] {
+  set levels 0
+  foreach pin [[$path_end path] pins] {
+    if {[$pin is_top_level_port] || [get_property $pin direction] ne "output"} continue
+    if {[get_property [$pin instance] is_sequential] || [get_property [$pin instance] is_memory]} continue
+    incr levels
+  }
+  puts $handle [join [list [get_full_name [$path_end pin]] [get_full_name [$path_end startpoint]] \
+    [clock_name [$path_end source_clk]] [clock_name [$path_end target_clk]] \
+    [format %.1f [expr {[$path_end slack] * 1e12}]] [format %.1f [expr {[$path_end data_arrival_time] * 1e12}]] $levels] \t]
+  incr count
+}
+close $handle
+puts "period screen: $count ends below $slack_max ps at SS in $output, worst [sta::format_time [sta::worst_slack_cmd max] 1]"

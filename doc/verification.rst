@@ -1043,3 +1043,185 @@ Not run
 ~~~~~~~
 
 Run F8 left out gate-level simulation, equivalence and every check of a layout, and with them the scan shift simulation and the four-state run of a netlist. The bench was not run in the four-state simulator at eight slots, and ``make bench-wrong`` was not repeated on the derivative's cases. The four-state cases of ``tests/cases/four_state`` were not run on the derivative. Run F9 repeated only the bench, sign-off's function groups and the list of ``make bench-mutants``, so the four-state reset run and the repetition of every run with mutant 23 are F8's alone. Run F10 repeated the same and added the derivative's list. The ``ACCEPT_VETO`` cases were not run in the four-state simulator, and they are not in the benches of release 1.0 or 1.1. ``four_state.py --replace`` compares a source's resolved path with the unresolved paths of the design description, so it cannot replace a file under ``build/``, which is a link.
+
+1.25 GHz speed grade
+--------------------
+
+Release 1.5 is the eight-slot derivative with ``clk_core`` at 800 ps and ``clk_axi`` at 1,600 ps. Its RTL is release 1.4's patched copy, which ``make s8-1250-source`` copies to ``build/s8_1250/src`` with the patches of ``s8/s8_1250`` on top. There are none yet, so its RTL and testbench are byte for byte release 1.4's (``build/s8_1250/rtl.sha256`` equals ``build/s8_cg/rtl.sha256``). It is verified with release 1.2's locked testbench, cases and bench-mutant list, unchanged, at the speed grade's clocks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Testbench runs
+     - Unit benches of the seed link and FIFO
+   * - ``clk_core``
+     - 0.8 ns (``+period_ns=0.8``)
+     - 800 ps (``--core-period-ps 800``)
+   * - ``clk_axi``
+     - 1.6 ns, ``clk_core``/2 in phase
+     - not used
+   * - ``clk_seed``
+     - 1.28 ns, fixed in the testbench
+     - 1,280 ps in the nominal phases, other periods where the bench sweeps them
+
+Run F11 was made at commit 4a84f91 with the period option of the unit runner added. Release 1.4's bench was run beside it at 0.8695 ns for comparison.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Command
+     - Checks
+     - Result
+     - Time
+   * - ``make bench-s8-1250``
+     - the eleven runs on the release 1.5 RTL at 0.8 ns
+     - 11 of 11 pass
+     - 31 s with the build, 7.1 s for the runs
+   * - ``make bench-s8-cg``
+     - the eleven runs on the release 1.4 RTL at 0.8695 ns
+     - 11 of 11 pass
+     - 31 s with the build
+   * - ``make bench-mutants-s8-1250``
+     - every line of ``s8/bench_mutants.txt`` applied to the release 1.5 RTL, at 0.8 ns
+     - 3 of 3 caught
+     - 79 s
+   * - ``make signoff-s8-1250-function``
+     - sign-off's lock, design and bench groups on release 1.5
+     - SIGNOFF PARTIAL, lock 3 of 3, design 14 of 14 and bench 16 of 16 items passed
+     - 31 s
+   * - ``signoff run signoff/vertex_selector_s8_1250.toml --only coverage,mutants --out build/signoff/s8_1250_cov -j 4``
+     - coverage and mutants on release 1.5
+     - SIGNOFF PARTIAL, both groups passed
+     - 547 s
+   * - ``make unit-s8-1250``
+     - ``seed_link_tb`` (three seeds) and ``seed_fifo_tb`` (two seeds) at 800 ps in Verilator, ``fit_engine_tb`` (two seeds) in the four-state simulator
+     - all pass
+     - 12 s
+   * - ``make unit-s8-1250-bad``
+     - the six broken copies of ``tests/cases/unit/mutations_s8_cg.txt`` on the release 1.5 RTL, the seed FIFO's at 800 ps
+     - 6 of 6 caught
+     - 23 s
+   * - ``make unit-s8-cg``, ``make unit-s8-cg-bad`` and ``run_unit.py`` as ``make unit`` runs it
+     - release 1.4's and release 1.0's unit runs after the option was added
+     - all pass and 6 of 6 caught, with output identical to that of the runner before the change
+     - 16 s and 22 s for release 1.4's
+
+Bench
+~~~~~
+
+Sign-off's bench check confirmed that the runs applied 0.8, 1.6 and 1.28 ns, and its figures are ``bench_latency_cycles`` 180 (``bench_min_latency_cycles`` 178, ``bench_max_latency_cycles`` 180), ``bench_cycles_per_event`` 112 and ``bench_latency_outside_cycles`` 270.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Release 1.4 at 0.8695 ns
+     - Release 1.5 at 0.8 ns
+   * - ``workload``
+     - 15,813 cycles, latency 178 to 180, ``cycles_per_event`` 112.00, ``latency_cycles`` 180
+     - the same
+   * - ``random``
+     - 58,577 cycles, latency 178 to 180
+     - the same
+   * - ``reset_core``
+     - 13,667 cycles
+     - the same
+   * - ``reset_seed``
+     - 13,119 cycles
+     - 13,123 cycles
+   * - ``reset_axi``
+     - 13,377 cycles
+     - the same
+   * - ``axi``
+     - 31,237 cycles, latency 178 to 180
+     - 31,239 cycles, latency 178 to 180
+   * - ``worst_latency``
+     - 11,373 cycles, latency 178 to 179, ``latency_cycles`` 179
+     - 11,375 cycles, latency 178, ``latency_cycles`` 178
+   * - ``far_vertex``
+     - 13,981 cycles, latency 180
+     - the same
+   * - ``outside``
+     - 14,669 cycles, ``latency_outside_cycles`` 270
+     - the same
+   * - ``pairing``
+     - 16,291 cycles
+     - 16,299 cycles
+   * - ``keep_format``
+     - 16,769 cycles, latency 180
+     - the same
+
+Both bounds still hold at 0.8 ns. The worst latency inside the condition is 180 cycles, 12 below the bound of 192 as in release 1.4, and ``workload`` decides its 48 events at 112.00 cycles per event, the rate at which it offers them. In time, 180 cycles are 144.0 ns against a bound of 153.6 ns, and 112 cycles are 89.6 ns of the slice's 100 ns. The smallest spacing of successive L in ``workload`` stays 102 cycles.
+
+Only the runs that depend on the phase of ``clk_seed`` changed. The testbench keeps ``clk_seed`` at 1.28 ns, and at 0.8 ns the two clocks stand in the exact ratio 8 to 5. A rising edge of ``clk_seed`` then comes only 74, 234, 394, 554 or 714 ps after a core edge, where at 0.8695 ns (870 ps at Verilator's 1 ps resolution) it steps through 87 phases 10 ps apart. The crossing of an event's last seed into the core depends on that phase, and in ``worst_latency`` the events that took 179 cycles took 178. ``reset_seed`` and ``pairing`` reach their resets 2 to 4 cycles later, and one more of the sixteen ``LATENCY_MAX`` clears of ``axi`` met a decision (10 against 9). Every decision word and every AXI4-Lite response was checked as before.
+
+Each line of ``s8/bench_mutants.txt`` still applies to the release 1.5 RTL, and each fails its run at 0.8 ns with the report that run F10 gave.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Line
+     - Run
+     - First report in F11
+   * - decision loaded at the edge of a mask write takes the new mask (``register_file.sv``)
+     - ``axi``
+     - ``op 522 (0x23 at 0x0000): decision 70 came 2 cycles after the handshake of the mask write with the new mask``
+   * - ``dec_vetoed`` takes the mask of the first round (``pair_selector.sv``)
+     - ``axi``
+     - ``op 423 (0x0b at 0x0040) read 0x00000004, expected 0x00000005 under mask 0xffffffff``
+   * - a write response waiting for ``axi_bready`` outlives ``rst_axi_n`` (``axi_lite_slave.sv``)
+     - ``reset_axi``
+     - ``B response 0x0 with no write open``
+
+Unit benches at 800 ps
+~~~~~~~~~~~~~~~~~~~~~~
+
+``seed_link_tb`` and ``seed_fifo_tb`` take their core half period from the parameter ``CORE_HALF`` (0.43475 ns by default, a period of 870 ps at the 1 ps resolution) and their seed half period from the variable ``seed_half`` of ``seed_link_harness.svh`` (0.64 ns, changed by the benches in their swept phases). ``run_unit.py --core-period-ps P`` builds them with ``CORE_HALF`` at P/2. It refuses any other bench and the four-state simulator, and a bench without the parameter fails its build. Without the option the Verilator command and every line of output are those of the runner before the change. A probe outside the repository, built with the runner's Verilator command, counted 1,250 core edges of ``seed_link_tb`` in 1,000 ns with ``CORE_HALF`` at 0.4 ns and 1,149 with its default.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bench
+     - Release 1.4, 869.5 ps
+     - Release 1.5, 800 ps
+   * - ``seed_link_tb``, seeds 1, 2 and 3
+     - pass, 1,084, 1,077 and 1,081 lists checked
+     - pass, 1,095, 1,081 and 1,095 lists checked
+   * - ``seed_link_tb``, crossing from the last beat to the store in the nominal phase
+     - 3 to 4 core cycles
+     - 3 to 4 core cycles
+   * - ``seed_fifo_tb``, seeds 1 and 2
+     - pass, 1,583 words read and 192 lists checked
+     - the same
+   * - ``fit_engine_tb`` four-state, seeds 1 and 2
+     - pass, 400 rounds
+     - the same, at the bench's own clock
+
+The four broken copies of the seed FIFO fail at 800 ps at the same words as at 869.5 ps, word 151 for the survivor of sign-off's mutant check and words 12, 16 and 9 for the other three, and the two copies of the fit engine fail at both seeds (295 and 304 errors, and 9 at each seed). The fit engine has one clock, so its period only scales time in a simulation without delays, and it keeps its own.
+
+Coverage and mutants
+~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - F11
+   * - lines
+     - 100% (889 of 889)
+   * - branches
+     - 100% (339 of 339)
+   * - mutants over all modules
+     - 29 of 30 caught, one more set aside as an address bit of a curvature table
+   * - mutants in control logic
+     - 20 of 20 caught, one more proved equivalent
+
+The survivor is release 1.4's, ``u_seed_link.write_pointer[2]`` stuck at 1 in the enable of word 7's clock gate (``seed_link.sv``, line 75). The locked bench lets it through, and ``seed_fifo_tb`` catches it at 800 ps as the first line of ``make unit-s8-1250-bad``.
+
+Not run
+~~~~~~~
+
+Release 1.5 has no RTL change, so its RTL was not proved equivalent to release 1.4's. Run F11 left out gate-level simulation, the netlist and layout checks (equivalence of the netlist, the four-state reset run, the scan shift simulation), ``make bench-wrong``, the bench in the four-state simulator and release 1.0's list of ``make bench-mutants``, which ``make bench-mutants-s8-1250`` does not run. ``fit_engine_tb`` was not run in Verilator by the targets. Run once by hand on the release 1.5 RTL (``run_unit.py --rtl build/s8_1250/src/rtl --bench fit_engine_tb``), it fails as on release 1.4, at the assertion ``entries_in_window`` of ``fit_engine.sv`` after 11 ns, since it drives its inputs at the clock edge. Its four-state runs stand for it.
+
+The misses of F11 are the mutant survivor named above, which the locked bench does not catch, and ``fit_engine_tb`` in Verilator. Every other run passed.

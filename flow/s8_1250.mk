@@ -163,9 +163,30 @@ test-handoff-manifest-s8-1250:
 endif
 
 # release 1.5's checks that take other releases' sets, run in make signoff
-S8_1250_SIGNOFF_CHECKS = test-handoff-manifest-s8-1250
+S8_1250_SIGNOFF_CHECKS = test-handoff-manifest-s8-1250 unit-s8-1250 unit-s8-1250-bad
 
 # CI: release 1.5's bench and function groups, its layout through detailed routing with its stage
 # figures, and the early sign-off run.
 ci-s8-1250: bench-s8-1250 signoff-s8-1250-function s8-1250-check-place-timing s8-1250-check-route signoff-s8-1250-early \
-  signoff-s8-1250-crossings s8-1250-check-cell-list-saved s8-1250-check-floorplan s8-1250-scan-sim
+  signoff-s8-1250-crossings s8-1250-check-cell-list-saved s8-1250-check-floorplan s8-1250-scan-sim unit-s8-1250 \
+  unit-s8-1250-bad
+
+# unit benches of the seed link and FIFO on release 1.5's RTL with clk_core at 800 ps against the seed
+# link's 1,280 ps, and the fit engine four-state as release 1.4 runs it
+S8_1250_UNIT_DIR = $(S8_1250_DIR)/unit
+S8_1250_UNIT = $(PYTHON) tests/unit/run_unit.py --threads 3
+S8_1250_UNIT_PERIOD = --core-period-ps 800
+
+.PHONY: unit-s8-1250 unit-s8-1250-bad
+
+unit-s8-1250: $(S8_1250_SOURCE)/.applied
+	$(S8_1250_UNIT) --rtl $(S8_1250_SOURCE)/rtl --bench seed_link_tb --bench seed_fifo_tb $(S8_1250_UNIT_PERIOD) \
+	  --build $(S8_1250_UNIT_DIR)/release_1.5
+	$(S8_1250_UNIT) --rtl $(S8_1250_SOURCE)/rtl --bench fit_engine_tb --simulator $(SIM_UNIT) --build $(S8_1250_UNIT_DIR)/fit
+
+# each of release 1.4's broken copies, applied to release 1.5's RTL, must fail its bench
+unit-s8-1250-bad: $(S8_1250_SOURCE)/.applied
+	$(S8_1250_UNIT) --bad --rtl $(S8_1250_SOURCE)/rtl --mutations $(S8_CG_UNIT_MUTATIONS) --bench seed_fifo_tb \
+	  $(S8_1250_UNIT_PERIOD) --build $(S8_1250_UNIT_DIR)/bad
+	$(S8_1250_UNIT) --bad --rtl $(S8_1250_SOURCE)/rtl --mutations $(S8_CG_UNIT_MUTATIONS) --bench fit_engine_tb \
+	  --simulator $(SIM_UNIT) --build $(S8_1250_UNIT_DIR)/bad_fit

@@ -22,13 +22,18 @@ NAMED_BENCHES = {
     "fit_engine_tb": [1, 2],
 }
 
+# benches whose clk_core period can be set; their seed clock stays at the harness's 1,280 ps
+PERIOD_BENCHES = {"seed_link_tb", "seed_fifo_tb"}
 
-def build(root, bench, folder, threads):
+
+def build(root, bench, folder, threads, core_period_ps=None):
     objects = os.path.join(folder, "obj_" + bench)
     command = ["verilator", "--binary", "--timing", "-Wno-fatal", "-j", str(threads),
                "--timescale", "1ns/1ps", "--Mdir", objects,
                "-f", "tests/unit/%s.f" % bench, "-f", "rtl/sim_models.f",
                "--top-module", bench, "-o", "sim"]
+    if core_period_ps is not None:
+        command.append("-GCORE_HALF=%s" % (core_period_ps / 2000.0))
     log = os.path.join(folder, bench + "_build.log")
     with open(log, "w") as handle:
         result = subprocess.run(command, cwd=root, stdout=handle, stderr=subprocess.STDOUT)
@@ -47,11 +52,11 @@ def run(root, binary, seed):
     return passed, lines[-1] if lines else "no output"
 
 
-def run_bench(root, bench, folder, threads, simulator=None):
+def run_bench(root, bench, folder, threads, simulator=None, core_period_ps=None):
     seeds = dict(BENCHES, **NAMED_BENCHES)[bench]
     if simulator:
         return run_back.run_simulator(root, bench, {}, seeds, threads, simulator)
-    binary = build(root, bench, folder, threads)
+    binary = build(root, bench, folder, threads, core_period_ps)
     if binary is None:
         return False
     verdict = True
@@ -83,12 +88,26 @@ def main():
                         help="run only this bench; may be given more than once")
     parser.add_argument("--mutations", default="tests/cases/unit/mutations.txt")
     parser.add_argument("--simulator", help="run four-state by this script instead of Verilator, as run_back.py does")
+    parser.add_argument("--core-period-ps", type=float,
+                        help="clk_core period of %s in Verilator; without it, the benches' own 869.5 ps"
+                        % " and ".join(sorted(PERIOD_BENCHES)))
     options = parser.parse_args()
     # the benches build from a copy of the sources, so the build folder must not be relative
     options.build = os.path.abspath(options.build)
     os.makedirs(options.build, exist_ok=True)
     benches = options.bench or list(BENCHES)
     simulator = os.path.abspath(options.simulator) if options.simulator else None
+    period = options.core_period_ps
+
+    # a period that a bench would not take is refused rather than left out
+    if period is not None:
+        others = sorted(set(benches) - PERIOD_BENCHES)
+        if period <= 0:
+            raise SystemExit("--core-period-ps must be positive")
+        if simulator or others:
+            raise SystemExit("--core-period-ps sets only %s in Verilator, not %s"
+                             % (" and ".join(sorted(PERIOD_BENCHES)), ", ".join(others) or "the simulator"))
+        print("clk_core period %g ps" % period)
 
     # another RTL folder is read through a root of its own beside the benches
     root = os.getcwd()
@@ -102,7 +121,7 @@ def main():
         os.symlink(os.path.abspath("tests/unit"), os.path.join(root, "tests", "unit"))
 
     if not options.bad:
-        results = [run_bench(root, bench, options.build, options.threads, simulator) for bench in benches]
+        results = [run_bench(root, bench, options.build, options.threads, simulator, period) for bench in benches]
         print("unit benches: %s" % ("pass" if all(results) else "FAIL"))
         return 0 if all(results) else 1
 
@@ -123,7 +142,7 @@ def main():
             continue
         with open(source, "w") as handle:
             handle.write(content.replace(text, replacement))
-        caught = not run_bench(copy, bench, copy, options.threads, simulator)
+        caught = not run_bench(copy, bench, copy, options.threads, simulator, period)
         print("mutation %d in %s: %s" % (number, name, "caught" if caught else "NOT CAUGHT"))
         failures += 0 if caught else 1
     print("broken copies: %s" % ("all caught" if failures == 0 else "%d not caught" % failures))

@@ -3,7 +3,7 @@ module seed_fifo_tb;
   localparam int SLOTS = 8;
   localparam int WORDS = 16;
   localparam int ROUNDS = 48;
-  localparam real CORE_HALF = 0.43475;
+  parameter real CORE_HALF = 0.43475;
 
   `include "seed_link_harness.svh"
 

@@ -1,7 +1,7 @@
 module seed_link_tb;
 
   localparam int SLOTS = 8;
-  localparam real CORE_HALF = 0.43475;
+  parameter real CORE_HALF = 0.43475;
 
   `include "seed_link_harness.svh"
 

@@ -211,8 +211,12 @@ that ``PNR_CELL_LIST`` names, by default ``build/celllist``.
        and pad named in the settings must be on ``approved.txt``
    * - setup and hold repair after the tree and after routing
      - ``dont_use.txt`` as do-not-use
+   * - spare cells
+     - every master of a spare group and its tie cell must be on
+       ``approved.txt`` and none may be SLVT, or the step stops
    * - SLVT swap
-     - a cell moves only to an SL twin on ``approved.txt``
+     - a cell moves only to an SL twin on ``approved.txt``, and never a spare
+       cell
    * - taps and fill
      - the masters of the settings, all in ``physical.txt``
    * - routed netlist
@@ -317,3 +321,10 @@ without Liberty files.
    * - ``bad_component.def``
      - FAIL
      - a component line without a master
+   * - ``spares.v``
+     - PASS
+     - a spare group as the layout writes it, inputs on its tie cell and
+       outputs open
+   * - ``spare_off_list.def``
+     - FAIL
+     - a spare group whose NAND is NAND2xp5_ASAP7_75t_R

@@ -538,3 +538,64 @@ Scan. Every new gate has ``scan_en`` as its test enable, so the chains shift thr
 Regions. Release 1.4 keeps release 1.2's five region boxes (section Regions), set as fixed east edges in ``flow/settings_s8_cg/floorplan.tcl`` (``region_ends``: 14.526, 79.866, 325.134, 390.528 and 397.656 um), in place of sizing them from its own units. Sized from the units, the seed link's region would end 1.73 um further west, since the seed FIFO lost its hold multiplexers (541.9 against 646.0 um2 of cells), and the lanes' region would move west with it, while the pins keep release 1.2's places: four track pins would then lie up to 1.2 um outside the lanes' region, which the floorplan check refuses. The floorplan stage stops on fixed edges that name other regions, lie off the site grid, leave a lane region narrower than its macro row or end short of the core's east edge (``make test-region-ends``, four failing cases). Every other release sizes its regions as before.
 
 As laid out. The record Release 1.4: clock gates in layout follows layouts C1 to C4. With all 60 gates (C1), sign-off's power fell to 112.29 mW, but the lanes' record registers behind their gates needed most of the 1,188 hold cells in front of the track buffer's register files, and the lanes' three stages saved 0.36 mW of their estimated 1.49 mW. Release 1.4 therefore keeps the 48 gates of the fit engines and the seed FIFO and leaves the lanes free running. Its area is above release 1.3's, since the trees behind the gates (1,699 tree buffers in C1 against 1,431 in R20) and the hold cells grew by more than the seed FIFO's multiplexers saved. Repair on the routes lifts the scan enable's case analysis as placement does, which the first layouts lacked (``route_repair_scan_enable``).
+
+Release 1.5: spare cells
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.5, the derivative's 1.25 GHz speed grade, is laid out with ``flow/settings_s8_1250`` on top of release 1.4's settings, and its layout carries spare cells. A functional change after release can then be made in the metal layers alone, by connecting spare cells in place of new ones, while the base layers of the released layout stay as they are.
+
+The spares come in groups. Each group holds one cell of each kind below and a tie cell. Every master is RVT and on the approved cell list, and the step stops on a master that is off the list or SLVT.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell
+     - Master
+     - Use in a change
+   * - ``flop``
+     - DFFHQNx1_ASAP7_75t_R
+     - a register, clocked from the nearest leaf of its tree
+   * - ``nand``, ``nor``
+     - NAND2x1_ASAP7_75t_R, NOR2x1_ASAP7_75t_R
+     - two-input logic
+   * - ``inverter``
+     - INVx1_ASAP7_75t_R
+     - an inversion, or the complement of a multiplexer's select
+   * - ``buffer``
+     - BUFx2_ASAP7_75t_R
+     - a repeater or a delay
+   * - ``xor``
+     - XOR2x1_ASAP7_75t_R
+     - comparison and parity
+   * - ``and_or``
+     - AO22x1_ASAP7_75t_R
+     - with the group's inverter on the select, a two-input multiplexer, since the kit has no multiplexer master
+   * - ``tie``
+     - TIELOx1_ASAP7_75t_R
+     - holds every input of the group low
+
+A group is 3.456 um wide (64 sites) and covers 0.933 um2. Its cells are named ``spare_N_`` and the cell's name in the table, with N counted from 0, and its tie net ``spare_N_low``. Every input of the group, the flop's clock and data included, is on the tie net, and every output is left open. No other instance or net of the layout starts with ``spare_``.
+
+Placement. The groups are inserted at the start of detailed placement (``flow/spare_cells.tcl``), after global placement and after the scan stitch, so no spare flop is ever swapped for a scan flop or stitched into a chain. They lie on a lattice of 27.0 um (500 sites) by 10.8 um (40 rows), whose first point is half a pitch inside the core's south-west corner. A group takes the row at its lattice point and is moved east past any tap in its way. A point whose group would overlap a macro, its 0.54 um keep-out or the 8.64 um pin channel beside it, or run past the end of its row piece, is left empty. The groups are locked where they are placed and legalisation moves the other cells around them, because a group placed next to a channel was pushed into it when it was left free, and a metal-only change needs every spare where the layout shows it. The default of ``spare_pitch`` is 0, which inserts no spare, so releases 1.0 to 1.4 build as before.
+
+Protection. The gates, the tie cells and the tie nets are dont_touch, so repair never buffers a tie net or resizes a spare, and reports the 80 tie nets as left alone. The flops stay free, because the clock tree builder stops on a dont_touch flop, and with their clock on a tie net they are no sink of any tree. The supplies are connected before dont_touch is set, since the global connection skips dont_touch cells. No timing path passes through a spare, so setup and hold repair never meet one, and the SLVT swap and the threshold recovery after routing skip every name that starts with ``spare_``. Fill goes around the groups.
+
+Checks. The cell list check reads the spares in every saved layout and netlist. The scan shift check fails when the chain table lists a cell whose name starts with ``spare_``, or when the netlist stitches one (case ``tests/cases/scan/spare_in_chain``). The four-state check watches the block's outputs only, which no spare drives. Equivalence needs no declaration of the spares, because a spare flop is a register that nothing reads and a spare gate reaches no output.
+
+.. list-table:: Spare cells in a trial on release 1.4's database after the scan stitch, with the settings of release 1.5, at 869.5 ps
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - lattice points
+     - 135, of which 55 fall on a macro, a keep-out or a channel
+   * - groups
+     - 80
+   * - spare cells
+     - 560 (80 of each kind) and 80 tie cells
+   * - area
+     - 74.65 um2, of which 3.50 um2 are tie cells
+   * - share of the standard cells
+     - 0.53% of 105,324 at placement, 0.50% of 111,158 after routing
+
+The trial ran the stages from detailed placement to the final database on a copy. Every spare ended where it was placed, on its own master, with every input on its tie net, every output open and its supplies connected, and none lay in a keep-out or a channel. Routing ended with no overflow and no DRC violation. The cell list, scan shift, four-state and equivalence checks passed on its routed netlist, the last against release 1.4's RTL with the scan outputs taken off as for every routed netlist. Its timing at the final stage read -8.0 ps of setup at SS and -12.2 ps of hold at FF (the track inputs' port registers), where release 1.4's own layout reads +11.2 and +0.9 ps. The locked groups displace the cells around them, and the trial did not separate that effect from the layout's ordinary variation between runs. Release 1.5's layout is judged at 800 ps on its own.

@@ -65,6 +65,7 @@ if {$step eq "global"} {
   }
   save_stage 4_place_global
 } else {
+  if {$spare_pitch > 0} { source flow/spare_cells.tcl }
   estimate_parasitics -placement
 
   # Case analysis would hide the scan enable's loads from repair, so it is lifted while the nets are buffered.

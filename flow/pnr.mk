@@ -29,9 +29,9 @@ pnr_inputs_3_scan_swap = $(PNR_DIR)/2_pdn.odb flow/scan_swap.tcl $(PNR_COMMON) $
 pnr_inputs_4_place_global = $(PNR_DIR)/3_scan_swap.odb flow/place.tcl $(PNR_COMMON) $(call pnr_setting,place.tcl) \
   $(PNR_CONSTRAINTS) $(PNR_CELL_LIST)/dont_use.txt
 pnr_inputs_5_scan_stitch = $(PNR_DIR)/4_place_global.odb flow/scan_stitch.tcl $(PNR_COMMON) $(call pnr_setting,scan.tcl)
-pnr_inputs_6_place = $(PNR_DIR)/5_scan_stitch.odb flow/place.tcl flow/slvt_swap.tcl $(PNR_COMMON) \
-  $(call pnr_setting,place.tcl) $(PNR_CONSTRAINTS) $(PNR_CELL_LIST)/dont_use.txt $(PNR_CELL_LIST)/approved.txt \
-  $(PNR_CELL_LIST)/physical.txt
+pnr_inputs_6_place = $(PNR_DIR)/5_scan_stitch.odb flow/place.tcl flow/spare_cells.tcl flow/slvt_swap.tcl $(PNR_COMMON) \
+  $(call pnr_setting,place.tcl) $(call pnr_setting,floorplan.tcl) $(PNR_CONSTRAINTS) $(PNR_CELL_LIST)/dont_use.txt \
+  $(PNR_CELL_LIST)/approved.txt $(PNR_CELL_LIST)/physical.txt
 
 pnr_inputs_7_cts = $(PNR_DIR)/6_place.odb flow/cts.tcl flow/clock_trunk.tcl flow/clock_balance.tcl flow/scan_restitch.tcl flow/slvt_swap.tcl \
   flow/report.tcl $(PNR_COMMON) $(call pnr_setting,corners.tcl) $(call pnr_setting,place.tcl) $(call pnr_setting,scan.tcl) \

@@ -25,6 +25,18 @@ foreach inst [$block getInsts] {
 set budget [expr {int(floor($slvt_limit * $counted)) - $slvt}]
 puts "slvt swap: $slvt of $counted cells are SLVT, room for $budget more"
 
+# After the tree, failing paths run through the clock network, whose cells stay as built.
+set kept {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} continue
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { dict set kept [[$iterm getInst] getName] 1 }
+  }
+}
+foreach inst [$block getInsts] {
+  if {[$inst isDoNotTouch]} { dict set kept [$inst getName] 1 }
+}
+
 # Cells on failing paths move to SLVT, those on the most and worst paths first.
 set original {}
 set passes 0
@@ -36,10 +48,12 @@ while {$budget > 0} {
     set weight [expr {-[$path_end slack]}]
     foreach pin [[$path_end path] pins] {
       set inst [$pin instance]
-      if {$inst eq "NULL" || [get_full_name $inst] eq ""} continue
+      if {$inst eq "NULL"} continue
+      set name [get_full_name $inst]
+      if {$name eq "" || [dict exists $kept $name] || [string match $spare_prefix* $name]} continue
       set master [get_property $inst ref_name]
       if {[flavour_of $master] ni {R L} || [twin $master SL] ni $approved} continue
-      dict incr scores [get_full_name $inst] [expr {max(1, round($weight * 1e12))}]
+      dict incr scores $name [expr {max(1, round($weight * 1e12))}]
     }
   }
   if {![dict size $scores]} break

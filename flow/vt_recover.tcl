@@ -55,7 +55,7 @@ foreach level $route_recover_levels {
   foreach inst [$block getInsts] {
     set name [$inst getName]
     set master [[$inst getMaster] getName]
-    if {![string match *_ASAP7_75t_L $master] || [dict exists $clock_cells $name]} continue
+    if {![string match *_ASAP7_75t_L $master] || [dict exists $clock_cells $name] || [string match $spare_prefix* $name]} continue
     if {[vt_twin $master] ni $approved} continue
     if {[vt_slack [get_cells $name]] >= $level} { lappend names $name }
   }

@@ -303,6 +303,20 @@ def compare_structure(netlist, listed, chain_count):
     return results, problems
 
 
+def spares_in_chains(listed, traced, prefix):
+    """Spare cells wait for a metal-only change, so none may stand in a chain, listed or wired."""
+    problems = []
+    for chain, members in sorted(listed.items()):
+        for position, name in enumerate(members):
+            if name.startswith(prefix):
+                problems.append(f"chain {chain} position {position}: {name} is a spare cell")
+    for chain, (members, _, _) in sorted(traced.items()):
+        for position, name in enumerate(members):
+            if name.startswith(prefix) and name not in listed.get(chain, []):
+                problems.append(f"chain {chain} position {position}: the netlist stitches the spare cell {name}")
+    return problems
+
+
 def polarity_table(members, links):
     """Polarity of each flop's stored value and of the scan output against the scan input bit."""
     table = []
@@ -361,7 +375,10 @@ def main():
     parser.add_argument("--margin", type=int, default=64, help="shift cycles beyond twice the longest chain")
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--time-limit", type=int, default=180, help="seconds")
+    parser.add_argument("--spare-prefix", default="spare_", help="name prefix of the layout's spare cells")
     arguments = parser.parse_args()
+    if not arguments.spare_prefix:
+        raise ScanError("the spare prefix is empty")
 
     started = time.monotonic()
     out = arguments.out
@@ -378,6 +395,7 @@ def main():
     netlist = read_netlist(arguments.netlist, read_outputs(models))
     listed, domains = read_chains(arguments.chains)
     traced, problems = compare_structure(netlist, listed, arguments.chain_count)
+    problems += spares_in_chains(listed, traced, arguments.spare_prefix)
     macro_pins, macro_problems = macro_clock_pins(netlist, read_clock_pins(sorted(MACRO_MODELS.glob("*.v"))))
     problems += macro_problems
     parsed = time.monotonic()

@@ -26,6 +26,12 @@ def swap_scan_inputs(text, first, second):
     return "".join(pieces)
 
 
+def rename_instance(text, old, new):
+    start, _ = instance_span(text, old)
+    name = re.compile(r"\\?" + re.escape(old) + r"\s").search(text, start)
+    return text[:name.start()] + new + " " + text[name.end():]
+
+
 def cut_output(text, chain):
     port = re.escape(f"scan_out[{chain}]")
     text, count = re.subn(r"^\s*assign\s+" + port + r"\s*=[^;]*;", f" assign scan_out[{chain}] = 1'b0;", text,
@@ -110,6 +116,17 @@ def main():
                 fields[2] = str(int(fields[2]) - 1)
             kept.append("\t".join(fields))
         rows = kept
+    elif edit[0] == "rename":
+        chain, position = map(int, edit[1:3])
+        old, new = members[(chain, position)], edit[3]
+        text = rename_instance(text, old, new)
+        renamed = []
+        for row in rows:
+            fields = row.split("\t")
+            if fields[3] == old:
+                fields[3] = new
+            renamed.append("\t".join(fields))
+        rows = renamed
     elif edit[0] == "cut_output":
         text = cut_output(text, int(edit[1]))
     elif edit[0] == "tie_test_enable":

@@ -190,3 +190,24 @@ unit-s8-1250-bad: $(S8_1250_SOURCE)/.applied
 	  $(S8_1250_UNIT_PERIOD) --build $(S8_1250_UNIT_DIR)/bad
 	$(S8_1250_UNIT) --bad --rtl $(S8_1250_SOURCE)/rtl --mutations $(S8_CG_UNIT_MUTATIONS) --bench fit_engine_tb \
 	  --simulator $(SIM_UNIT) --build $(S8_1250_UNIT_DIR)/bad_fit
+
+# Release 1.4's routed layout timed at SS at its own periods and at release 1.5's: the ends that the
+# shorter periods fail, by clock and path group, with the budget of each group's worst path.
+S8_1250_SCREEN_DIR = $(S8_1250_DIR)/screen
+S8_1250_SCREEN_LIMIT = 150
+s8_1250_screen = env $(PNR_ENV) PNR_DIR=$(S8_CG_PNR) PNR_SDC=$(1) PNR_SETTINGS=$(S8_CG_SETTINGS) \
+  PNR_SETTINGS_BASE="$(S8_CG_SETTINGS_BASE)" PNR_THREADS=2 SCREEN_LAYOUT=$(S8_CG_PNR)/9_final.odb \
+  SCREEN_SPEF=$(S8_CG_PNR)/final.spef SCREEN_OUT=$(S8_1250_SCREEN_DIR)/$(2).tsv SCREEN_SLACK_MAX=$(S8_1250_SCREEN_LIMIT) \
+  SCREEN_ENDS=$(3) SCREEN_REPORT=$(S8_1250_SCREEN_DIR)/$(2)_paths.rpt $(PNR_RUN) scripts/period_screen.tcl \
+  > $(S8_1250_SCREEN_DIR)/$(2).log 2>&1 || { tail -5 $(S8_1250_SCREEN_DIR)/$(2).log; exit 1; }
+
+.PHONY: s8-1250-period-screen
+s8-1250-period-screen: s8-cg-route
+	mkdir -p $(S8_1250_SCREEN_DIR)
+	$(call s8_1250_screen,constraints/vertex_selector_func.sdc,release_1.4,)
+	$(call s8_1250_screen,$(S8_1250_SDC),release_1.5,)
+	$(PYTHON) scripts/period_screen.py $(S8_1250_SCREEN_DIR)/release_1.4.tsv $(S8_1250_SCREEN_DIR)/release_1.5.tsv \
+	  --slack-limit $(S8_1250_SCREEN_LIMIT) --ends-out $(S8_1250_SCREEN_DIR)/worst_ends.txt > /dev/null
+	$(call s8_1250_screen,$(S8_1250_SDC),release_1.5,$(S8_1250_SCREEN_DIR)/worst_ends.txt)
+	$(PYTHON) scripts/period_screen.py $(S8_1250_SCREEN_DIR)/release_1.4.tsv $(S8_1250_SCREEN_DIR)/release_1.5.tsv \
+	  --slack-limit $(S8_1250_SCREEN_LIMIT) --budget $(S8_1250_SCREEN_DIR)/release_1.5_paths.rpt

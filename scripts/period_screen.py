@@ -58,12 +58,88 @@ def read(path):
     return table
 
 
+OUTPUT_PINS = re.compile(r"/(Y|Q|QN|CON|SN|GCLK|rd_out\[\d+\]|rdata\[\d+\]|\w*out\w*(\[\d+\])?)$")
+LINE = re.compile(r"^\s*(-?[\d.]+)\s+(-?[\d.]+)\s+[\^v]\s+(\S+)")
+
+
+def budgets(path):
+    """Each path of a full_clock_expanded report with input pins, split into its parts in ps."""
+    with open(path) as handle:
+        text = handle.read()
+    for block in text.split("Startpoint: ")[1:]:
+        start = block.split()[0]
+        end = re.search(r"Endpoint: (\S+)", block).group(1)
+        launch, capture = block.split("data arrival time", 1)
+        parts = {"launch": 0.0, "clock_to_q": 0.0, "cells": 0.0, "wires": 0.0, "levels": 0}
+        state = "clock"
+        for line in launch.splitlines():
+            external = re.match(r"^\s*(-?[\d.]+)\s+(-?[\d.]+)\s+[\^v]?\s*input external delay", line)
+            if external:
+                parts["input_delay"] = float(external.group(1))
+                parts["launch"] = float(external.group(2)) - parts["input_delay"]
+                state = "data"
+                continue
+            match = LINE.match(line)
+            if not match:
+                continue
+            increment, time, pin = float(match.group(1)), float(match.group(2)), match.group(3)
+            if state == "clock":
+                if pin.startswith(start + "/"):
+                    parts["launch"] = time
+                    state = "start"
+                continue
+            if state == "start":
+                parts["clock_to_q"] = increment
+                state = "data"
+                continue
+            if OUTPUT_PINS.search(pin):
+                parts["cells"] += increment
+                parts["levels"] += 1
+            else:
+                parts["wires"] += increment
+        capture_times = [LINE.match(line) for line in capture.splitlines()]
+        capture_pins = [match for match in capture_times if match]
+        parts["period"] = float(re.search(r"^\s*([\d.]+)\s+([\d.]+)\s+clock \S+ \((rise|fall) edge\)", capture,
+                                          re.M).group(2))
+        parts["capture"] = parts["period"]
+        for match in capture_pins:
+            if match.group(3).startswith(end.split("/")[0] + "/") or match.group(3) == end:
+                parts["capture"] = float(match.group(2))
+        def figure(label):
+            found = re.search(r"^\s*(-?[\d.]+)\s+(-?[\d.]+)\s+" + label, capture, re.M)
+            return float(found.group(1)) if found else 0.0
+        parts["uncertainty"] = -figure("clock uncertainty")
+        parts["crpr"] = figure("clock reconvergence pessimism")
+        parts["setup"] = -figure("library setup time") - figure("output external delay")
+        slack = re.search(r"^\s*(-?[\d.]+)\s+slack", block, re.M)
+        parts["slack"] = float(slack.group(1)) if slack else float("nan")
+        parts["start"], parts["end"] = start, end
+        yield parts
+
+
+def print_budgets(path, table):
+    print("worst path of each failing group at SS, in ps (OCV is the derates' share, estimated as 5% of the")
+    print("launch and data delays and of the capture clock, less the reconvergence credit)")
+    print(f"{'group':<34} {'period':>6} {'launch':>6} {'capture':>7} {'clk-q':>6} {'logic':>6} {'wire':>6} "
+          f"{'setup':>6} {'unc':>4} {'OCV':>5} {'levels':>6} {'slack':>6}")
+    for parts in budgets(path):
+        row = table.get(parts["end"]) or next((row for key, row in table.items() if key.startswith(parts["end"] + "/")), None)
+        name = group_of(row) if row else "?"
+        data = parts["launch"] + parts["clock_to_q"] + parts["cells"] + parts["wires"] + parts.get("input_delay", 0.0)
+        ocv = data * 0.05 / 1.05 + (parts["capture"] - parts["period"]) * 0.05 / 0.95 - parts["crpr"]
+        print(f"{name:<34} {parts['period']:>6.1f} {parts['launch']:>6.1f} {parts['capture'] - parts['period']:>7.1f} "
+              f"{parts['clock_to_q']:>6.1f} {parts['cells']:>6.1f} {parts['wires']:>6.1f} {parts['setup']:>6.1f} "
+              f"{parts['uncertainty']:>4.0f} {ocv:>5.1f} {parts['levels']:>6} {parts['slack']:>6.1f}")
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("reference", help="table at the reference periods")
     parser.add_argument("new", help="table at the new periods")
     parser.add_argument("--slack-limit", type=float, required=True,
                         help="the slack below which the tables list every end, in ps")
+    parser.add_argument("--ends-out", help="write the worst end of each failing group here")
+    parser.add_argument("--budget", help="full path reports of those ends, to split into a budget")
     args = parser.parse_args()
 
     reference = read(args.reference)
@@ -91,12 +167,20 @@ def main():
             failing[group_of(row)].append(row)
     print()
     print(f"failing ends at the new periods: {sum(len(rows) for rows in failing.values())}")
-    print(f"{'group':<34} {'ends':>6} {'worst ps':>9} {'levels':>7}  worst path")
+    print(f"{'group':<34} {'ends':>6} {'worst ps':>9}  worst path")
     for name in sorted(failing, key=lambda key: min(row['slack'] for row in failing[key])):
         rows = sorted(failing[name], key=lambda row: row["slack"])
         worst = rows[0]
-        print(f"{name:<34} {len(rows):>6} {worst['slack']:>9.1f} {worst['levels']:>7}  "
+        print(f"{name:<34} {len(rows):>6} {worst['slack']:>9.1f}  "
               f"{worst['start']} -> {worst['end']} ({worst['source_clock']} to {worst['target_clock']})")
+    if args.ends_out:
+        with open(args.ends_out, "w") as handle:
+            for name in sorted(failing):
+                worst = min(failing[name], key=lambda row: row["slack"])
+                handle.write(f"{worst['start']} {worst['end']}\n")
+    if args.budget:
+        print()
+        print_budgets(args.budget, new)
     near = defaultdict(int)
     for row in new.values():
         if 0 <= row["slack"] < 20:

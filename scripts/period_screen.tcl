@@ -38,7 +38,13 @@ set count 0
 foreach path_end [find_timing_paths -path_delay max -group_path_count 1000000 -endpoint_path_count 1 \
     -slack_max $slack_max -sort_by_slack] {
   set levels 0
+  set start [get_full_name [$path_end startpoint]]
+  set launched 0
   foreach pin [[$path_end path] pins] {
+    if {!$launched} {
+      set launched [expr {[get_full_name $pin] eq $start}]
+      continue
+    }
     if {[$pin is_top_level_port] || [get_property $pin direction] ne "output"} continue
     if {[get_property [$pin instance] is_sequential] || [get_property [$pin instance] is_memory]} continue
     incr levels
@@ -50,3 +56,26 @@ foreach path_end [find_timing_paths -path_delay max -group_path_count 1000000 -e
 }
 close $handle
 puts "period screen: $count ends below $slack_max ps at SS in $output, worst [sta::format_time [sta::worst_slack_cmd max] 1]"
+
+# full reports of chosen ends, for their budgets
+if {[info exists ::env(SCREEN_ENDS)] && $::env(SCREEN_ENDS) ne ""} {
+  set report $::env(SCREEN_REPORT)
+  file delete $report
+  set handle [open $::env(SCREEN_ENDS)]
+  set ends [split [string trim [read $handle]] \n]
+  close $handle
+  proc path_point {name} {
+    set point [get_ports -quiet $name]
+    if {![llength $point]} { set point [get_cells -quiet [file dirname $name]] }
+    if {![llength $point]} { error "period screen: no port or cell for $name" }
+    return $point
+  }
+  foreach line $ends {
+    lassign $line start end
+    set to [get_pins -quiet $end]
+    if {![llength $to]} { set to [path_point $end] }
+    report_checks -path_delay max -from [path_point $start] -to $to -format full_clock_expanded -fields {input_pins} \
+      -digits 1 >> $report
+  }
+  puts "period screen: [llength $ends] paths reported in $report"
+}

@@ -74,7 +74,8 @@ endef
 # and 1.4 are judged with their pending rows: a goal listed there leaves the verdict OPEN, which the
 # summary shows.
 signoff: all eco eco-handoff eco-cases s8 s8-cases s8-handoff s8-crossbar-report s8-hold-report \
-  s8-lp s8-lp-handoff s8-lp-crossbar-report s8-cg s8-cg-handoff s8-cg-crossbar-report
+  s8-lp s8-lp-handoff s8-lp-crossbar-report s8-cg s8-cg-handoff s8-cg-crossbar-report s8-1250 s8-1250-handoff \
+  s8-1250-crossbar-report
 	@mkdir -p $(SIGNOFF_OUT)/checks
 	@status=0; summary=$(SIGNOFF_OUT)/summary.txt; start=$$(date +%s); \
 	printf 'sign-off of commit %s, %s\n' "$$(git rev-parse --short HEAD 2>/dev/null || echo unknown)" "$$(date -u '+%Y-%m-%d %H:%M UTC')" > $$summary; \
@@ -83,6 +84,7 @@ signoff: all eco eco-handoff eco-cases s8 s8-cases s8-handoff s8-crossbar-report
 	$(call signoff_release,$(S8_CONFIG),s8,$(S8_CHECKS)); \
 	$(call signoff_release,$(S8_LP_CONFIG),s8_lp,$(S8_LP_CHECKS) test-handoff-manifest-s8-lp,"SIGNOFF PASS"|"SIGNOFF OPEN"); \
 	$(call signoff_release,$(S8_CG_CONFIG),s8_cg,$(S8_CG_CHECKS) $(S8_CG_SIGNOFF_CHECKS),"SIGNOFF PASS"|"SIGNOFF OPEN"); \
+	$(call signoff_release,$(S8_1250_CONFIG),s8_1250,$(S8_1250_CHECKS) $(S8_1250_SIGNOFF_CHECKS)); \
 	printf 'checks took %d s\n' $$(( $$(date +%s) - start )) >> $$summary; \
 	echo; cat $$summary; exit $$status
 
@@ -140,7 +142,7 @@ test: model-test unit test-cell-list test-check-figure test-floorplan-check test
 
 ci: test synth pnr-final check-place-timing check-floorplan check-route equiv-final check-cell-list-saved \
   signoff-early scan-sim test-scan-sim four-state test-clock-report handoff handoff-check test-pin-checks test-handoff-checks \
-  ci-eco ci-s8 ci-s8-cg
+  ci-eco ci-s8 ci-s8-cg-function ci-s8-1250
 
 # Release 1.1: its bench, release 1.0's bench on its RTL (the axi run is a listed miss, see the release
 # notes), the sign-off command's function groups, and the ECO stage with its scan and cell-list checks.

@@ -197,8 +197,13 @@ s8-cg-hold-check:
 signoff-s8-cg-crossings: s8-cg-route
 	signoff run $(S8_CG_CONFIG) --only crossings --out build/signoff/s8_cg_crossings
 
-# CI: release 1.4's bench and function groups, its layout through detailed routing with its stage
-# figures and floorplan check, and the early sign-off run.
+# Release 1.4's bench, function groups, unit benches and floorplan cases, which CI runs. Its layout is
+# built in make signoff, and ci-s8-cg adds it to these.
+.PHONY: ci-s8-cg-function
+ci-s8-cg-function: bench-s8-cg signoff-s8-cg-function unit-s8-cg unit-s8-cg-bad test-region-ends
+
+# release 1.4's layout through detailed routing with its stage figures and floorplan check, and the
+# early sign-off run
 ci-s8-cg: bench-s8-cg signoff-s8-cg-function s8-cg-check-place-timing s8-cg-check-route signoff-s8-cg-early \
   signoff-s8-cg-crossings s8-cg-check-cell-list-saved s8-cg-check-floorplan s8-cg-scan-sim s8-cg-hold-check \
   unit-s8-cg unit-s8-cg-bad test-region-ends

@@ -326,8 +326,12 @@ def clock_domain(layout, masters, nets_of, instance):
     return None
 
 
-def reach(layout, nets_of, net, depth=8):
-    """Pins that a net reaches directly or through buffers and inverters."""
+def reach(layout, nets_of, net, depth=16):
+    """Pins that a net reaches directly or through buffers and inverters.
+
+    At 800 ps, repair put nine buffers and inverters between a gatherer register with a wide fanout
+    and the next flop's scan input, so the search goes twice as deep as that.
+    """
     found = set()
     pending = [(net, 0)]
     while pending:

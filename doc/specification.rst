@@ -644,3 +644,77 @@ The latency table of section Latency and throughput is written for eight seeds a
 The engines are busy Tf = 100 of the 112 cycles per event that the block must sustain. Round 1 of an event starts at the later of L + 77 and the end of the previous event's fit, so when successive L are at least Tf = 100 cycles apart a wait only moves round 1 toward L + 77, and no decision comes later than 185 cycles after L, 7 inside the bound of 192. Spacings below Tf add their shortfall to each following event. The derivative's bench measured 112.00 cycles per event and a worst latency of 180 cycles in ``workload``, 179 in ``worst_latency`` and 270 in ``outside``, whose input leaves the condition (runs F8 and F9, Vertex selector verification, section Eight-slot derivative).
 
 The floorplan, power grid, clock and scan plans of the derivative are given in the Vertex selector floorplan, section Eight-slot derivative.
+
+1.25 GHz speed grade
+~~~~~~~~~~~~~~~~~~~~
+
+Release 1.5 is the eight-slot derivative of release 1.4 closed at a shorter core period, for trigger systems whose latency budget is tighter in time: the bound of 192 cycles is 153.6 ns at 800 ps against 167 ns at 869.5 ps. Its RTL is release 1.4's, clock gates included. It keeps release 1.2's cell name ``vertex_selector_s8``, outline, ports, pins and pin order, so it replaces releases 1.2 to 1.4 at the chip top without a change of the chip floorplan, and its sign-off name is ``vertex_selector_s8_1250``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period in ``func``
+     - Source
+   * - ``clk_core``
+     - 800 ps (1.25 GHz)
+     - chip clock
+   * - ``clk_axi``
+     - 1,600 ps
+     - the chip divider's ``clk_core``/2, in phase at the block's pins
+   * - ``clk_seed``
+     - 1,280 ps
+     - seed link, asynchronous to both, unchanged
+
+Every other figure is the specification's as before: the 26 ps setup and 8 ps hold uncertainty, 5% OCV, the port budgets in ps, the readies and scan ports at half their clock's period, 112 cycles per event and at most 192 cycles of latency, both in ``clk_core`` cycles, at most 25% SLVT, no off-list instance, a static drop of at most 2.5% per rail, and the modes ``func`` and ``shift`` (every clock at 10 ns). The constraint files of release 1.5 set the three periods and derive the rest from them (Vertex selector constraints, section 1.25 GHz speed grade).
+
+Time inside the block at SS is the period less the budget and the setup uncertainty, before the clock spread at the port register.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - 869.5 ps
+     - 800 ps
+   * - track input to its register (period less 350 ps and 26 ps)
+     - 493.5 ps
+     - 424 ps
+   * - register to decision output (period less 390 ps and 26 ps)
+     - 453.5 ps
+     - 384 ps
+   * - register to register
+     - 843.5 ps
+     - 774 ps
+   * - ``clk_core`` to ``clk_axi`` and back (46 ps of uncertainty)
+     - 823.5 ps
+     - 754 ps
+
+The clock spread between the inputs' reference register and a port register takes about 35 ps more from each port row at SS (5% OCV on about 350 ps of insertion, within the 30 ps port-register bound), so the track input and decision output rows are nearer 389 and 349 ps. Each path loses its own clock's share of the shorter period: ``clk_core`` paths 69.5 ps, ``clk_axi`` paths and the AXI4-Lite ports 139 ps, the readies at half a period 34.75 ps, and ``clk_seed`` paths nothing. The seed FIFO and the reset pins keep their bounds of one period of the clock they enter, so the FIFO's words and the write pointer get 800 ps in place of 869.5 ps.
+
+Ports, register map and the cycle behaviour of every port are release 1.4's. A pipeline stage that the layout could not do without would be allowed only before round 1 (lanes, track buffer, gatherer, seed store) or after the sums (vertex and chi-square, mass, cuts, decision), at most 7 cycles in all, and would move only ``dec_valid`` and the decision's latency field. No stage may lengthen the 14-cycle fit round: with 15-cycle rounds Tf would be 107, and the workload's closest event spacing of 102 cycles (a seeds-last event, a = 75, then a tracks-last one, a = 77) would make the second event wait 3 cycles, so that its decision came 195 cycles after L. Release 1.5 needs no stage (Vertex selector floorplan, section Release 1.5: timing at 800 ps), and its latency account is that of section Latency and throughput at eight slots.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage, from L
+     - Cycles in release 1.4
+     - Added in release 1.5
+     - Cycles in release 1.5
+   * - gather, up to the start of round 1 (a_max)
+     - 77
+     - 0
+     - 77
+   * - fit, seven rounds of 14 cycles and the last round's vertex and chi-square
+     - 105
+     - 0
+     - 105
+   * - selection, cuts, best pair and output registers
+     - 3
+     - 0
+     - 3
+   * - total, against the bound of 192
+     - 185
+     - 0
+     - 185
+
+The engines stay busy Tf = 100 of the 112 cycles per event. At 800 ps the locked testbench measured a worst latency of 180 cycles in ``workload`` (144.0 ns) and 178 in ``worst_latency``, and 112.00 cycles per event (run F11, Vertex selector verification, section 1.25 GHz speed grade).

@@ -96,6 +96,28 @@ if {$route_hold_eco} {
   close $handle
 }
 
+# Hold is mended once more on extracted wires, for ends that the repair on global routes left within
+# the gap between the flow's timing and sign-off's. Only the few new cells are placed and routed.
+if {$route_hold_mend > 0} {
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  write_spef $pnr_dir/8_route_mend.spef
+  foreach corner [dict keys $corners] { read_spef -corner $corner $pnr_dir/8_route_mend.spef }
+  set before_mend [llength [$block getInsts]]
+  repair_timing -hold -hold_margin $route_hold_mend
+  set mended [expr {[llength [$block getInsts]] - $before_mend}]
+  puts "hold mend: $mended cells for ends within $route_hold_mend ps at FF on extracted wires"
+  if {$mended > 0} {
+    global_route -start_incremental
+    detailed_placement
+    global_route -end_incremental
+    detailed_route -output_drc $pnr_dir/8_route_mend_drc.rpt -verbose 1
+    set handle [open $pnr_dir/8_route_mend_drc.rpt]
+    set drc [regexp -all -line {^\s*violation type} [read $handle]]
+    close $handle
+    incr repair_cells $mended
+  }
+}
+
 filler_placement $fill_cells
 global_connect
 check_placement

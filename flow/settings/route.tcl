@@ -36,3 +36,6 @@ set hold_eco_margin 5
 set hold_eco_mend_margin 2
 set hold_eco_batch 128
 set hold_eco_smallest_batch 8
+
+# hold margin of a last repair on extracted wires after detailed routing (0: none)
+set route_hold_mend 0

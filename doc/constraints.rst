@@ -181,3 +181,38 @@ In ``shift`` the same exceptions hold, with the tester period in place of each b
 unrelated clocks has no meaning, and the reset synchronisers sample the pins like data, so these paths
 have no hold check. The register names are matched with either ``.`` or ``/`` between the instance and
 the register, because the flat netlist and hierarchical views spell them differently.
+
+1.25 GHz speed grade
+--------------------
+
+Release 1.5 is timed in ``func`` from ``constraints/s8_1250/vertex_selector_func.sdc``, which sources its own clock file ``constraints/s8_1250/clocks_func.sdc`` and then the shared drive, derate, port and crossing files above. The clock file differs from ``clocks_func.sdc`` only in the core period, so ``clk_axi`` follows at twice it. Its ``shift`` mode is the shared ``vertex_selector_shift.sdc``, at the 10 ns tester period. The files sit in a folder of their own because every other release's layout stages depend on the files of ``constraints/``, which therefore stay byte for byte as they were.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure in ``func``
+     - Releases 1.0 to 1.4
+     - Release 1.5
+   * - ``clk_core``, ``clk_axi``, ``clk_seed`` periods
+     - 869.5, 1739, 1280
+     - 800, 1600, 1280
+   * - ``trk_ready`` output delay, half the ``clk_core`` period
+     - 434.75
+     - 400
+   * - ``scan_en`` and the ``clk_core`` chains' scan ports, half the period
+     - 434.75
+     - 400
+   * - last chain's scan ports, half the ``clk_axi`` period
+     - 869.5
+     - 800
+   * - seed FIFO pointers and words, shorter of the two periods
+     - 869.5
+     - 800
+   * - ``rst_core_n``, ``rst_seed_n`` to ``clk_core``
+     - 869.5
+     - 800
+   * - ``rst_axi_n`` to ``clk_axi``
+     - 1739
+     - 1600
+
+The port budgets in ps (track input 350, decision output 390, seed input 640, AXI4-Lite 955), the uncertainties, the 20 ps between ``clk_core`` and ``clk_axi`` and the derates are unchanged. The reasons for the exceptions are those of section Exceptions, at the new bounds. At 800 ps the seed FIFO's synchroniser still sees one change of a pointer a period, because a bit that arrives within the shorter period of the two clocks is sampled by at most one edge of the other.

@@ -37,7 +37,8 @@ pnr_inputs_7_cts = $(PNR_DIR)/6_place.odb flow/cts.tcl flow/clock_trunk.tcl flow
   flow/report.tcl $(PNR_COMMON) $(call pnr_setting,corners.tcl) $(call pnr_setting,place.tcl) $(call pnr_setting,scan.tcl) \
   $(call pnr_setting,cts.tcl) $(PNR_HOOKS) $(PNR_CONSTRAINTS) $(PNR_CELL_LIST)/dont_use.txt $(PNR_CELL_LIST)/approved.txt \
   $(PNR_CELL_LIST)/physical.txt
-pnr_inputs_8_route = $(PNR_DIR)/7_cts.odb flow/route.tcl flow/vt_recover.tcl flow/hold_eco.tcl flow/report.tcl $(PNR_COMMON) $(call pnr_setting,corners.tcl) \
+pnr_inputs_8_route = $(PNR_DIR)/7_cts.odb flow/route.tcl flow/vt_recover.tcl flow/hold_eco.tcl flow/report.tcl \
+  scripts/extract_parasitics.tcl $(PNR_COMMON) $(call pnr_setting,corners.tcl) \
   $(call pnr_setting,place.tcl) $(call pnr_setting,cts.tcl) $(call pnr_setting,route.tcl) $(PNR_CONSTRAINTS) \
   $(PNR_CELL_LIST)/dont_use.txt $(PNR_CELL_LIST)/physical.txt
 pnr_inputs_9_final = $(PNR_DIR)/8_route.odb flow/final.tcl flow/report.tcl scripts/extract_parasitics.tcl $(PNR_COMMON) \

@@ -96,11 +96,15 @@ if {$route_hold_eco} {
   close $handle
 }
 
-# Hold is mended once more on extracted wires, for ends that the repair on global routes left within
-# the gap between the flow's timing and sign-off's. Only the few new cells are placed and routed.
+# Hold is mended once more, for ends that the repair on global routes left within the gap between the
+# flow's timing and sign-off's. The wires are extracted as the final stage extracts them, with the
+# cuts' resistance. Mended on the router's own extraction, release 1.5 took 1,550 cells for a margin
+# of 3 ps and ended at +9.6 ps of hold at the final stage. Only the new cells are placed and routed.
 if {$route_hold_mend > 0} {
-  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-  write_spef $pnr_dir/8_route_mend.spef
+  write_def $pnr_dir/8_route_mend.def
+  set ::env(EXTRACT_DEF) $pnr_dir/8_route_mend.def
+  set ::env(EXTRACT_SPEF) $pnr_dir/8_route_mend.spef
+  exec openroad -no_splash -no_init -threads 1 -exit scripts/extract_parasitics.tcl >& $pnr_dir/8_route_mend_extraction.log
   foreach corner [dict keys $corners] { read_spef -corner $corner $pnr_dir/8_route_mend.spef }
   set before_mend [llength [$block getInsts]]
   repair_timing -hold -hold_margin $route_hold_mend

@@ -539,6 +539,211 @@ Regions. Release 1.4 keeps release 1.2's five region boxes (section Regions), se
 
 As laid out. The record Release 1.4: clock gates in layout follows layouts C1 to C4. With all 60 gates (C1), sign-off's power fell to 112.29 mW, but the lanes' record registers behind their gates needed most of the 1,188 hold cells in front of the track buffer's register files, and the lanes' three stages saved 0.36 mW of their estimated 1.49 mW. Release 1.4 therefore keeps the 48 gates of the fit engines and the seed FIFO and leaves the lanes free running. Its area is above release 1.3's, since the trees behind the gates (1,699 tree buffers in C1 against 1,431 in R20) and the hold cells grew by more than the seed FIFO's multiplexers saved. Repair on the routes lifts the scan enable's case analysis as placement does, which the first layouts lacked (``route_repair_scan_enable``).
 
+Release 1.5: timing at 800 ps
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.5 is release 1.4's RTL laid out at ``clk_core`` 800 ps (Vertex selector specification, section 1.25 GHz speed grade) on release 1.2's outline, pins and region boxes, with ``flow/settings_s8_1250`` on top of release 1.4's settings. The levers are taken in order: SLVT on failing paths within the 25% cap, then sizing and placement, and an RTL change only for a path group that a trial layout shows beyond them.
+
+Screen of release 1.4. Release 1.4's routed layout C5, timed at SS with its extracted wires at release 1.5's clocks (``make s8-1250-period-screen``), fails 4,210 setup ends, where it meets every end at 869.5 ps (+11.2 ps on that timing). Every end loses exactly its own clock's share: 69.5 ps on the ``clk_core`` paths and 34.7 ps on those that end at a half-period port, so the figures of the plan hold. The worst path of each group splits as below, in ps, with the capture clock counted from the edge and the OCV part estimated as 5% of the launch clock and data delays and of the capture clock, less the reconvergence credit.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Failing ends
+     - Launch clock
+     - Capture clock
+     - Clock to Q
+     - Logic
+     - Wire
+     - Setup or budget
+     - OCV
+     - Levels
+     - Slack
+   * - gatherer comparators and queues
+     - 2,041
+     - 375.5
+     - 330.8
+     - 75.9
+     - 669.8
+     - 31.1
+     - 24.5
+     - 58.3
+     - 16
+     - -58.3
+   * - fit multipliers
+     - 627
+     - 374.4
+     - 320.0
+     - 123.2
+     - 608.7
+     - 22.4
+     - 35.8
+     - 56.9
+     - 15
+     - -56.8
+   * - selector
+     - 256
+     - 370.7
+     - 322.6
+     - 102.8
+     - 651.7
+     - 10.9
+     - 30.9
+     - 57.4
+     - 17
+     - -56.8
+   * - lanes
+     - 466
+     - 370.7
+     - 321.1
+     - 87.2
+     - 708.4
+     - 3.5
+     - 19.7
+     - 33.8
+     - 19
+     - -55.8
+   * - bundle memories (SRAM write data)
+     - 85
+     - 375.8
+     - 326.5
+     - 100.8
+     - 638.1
+     - 26.6
+     - 50.0
+     - 35.3
+     - 10
+     - -54.7
+   * - AXI slave, registers, table loader
+     - 84
+     - 382.0
+     - 320.6
+     - 78.6
+     - 587.1
+     - 99.5
+     - 29.9
+     - 43.6
+     - 10
+     - -54.6
+   * - vertex and chi-square
+     - 458
+     - 372.8
+     - 324.5
+     - 61.4
+     - 720.5
+     - 5.1
+     - 32.9
+     - 32.0
+     - 17
+     - -53.6
+   * - track buffer
+     - 15
+     - 369.0
+     - 320.9
+     - 136.4
+     - 605.6
+     - 18.7
+     - 36.1
+     - 52.4
+     - 14
+     - -52.6
+   * - track input ports (``trk_last`` to the register of ``trk_ready``)
+     - 1
+     - 372.1
+     - 316.2
+     - 350 (input delay)
+     - 366.4
+     - 15.6
+     - 36.3
+     - 69.2
+     - 7
+     - -50.5
+   * - seed FIFO (read side)
+     - 172
+     - 383.2
+     - 320.8
+     - 125.5
+     - 582.6
+     - 33.2
+     - 34.0
+     - 56.4
+     - 11
+     - -49.7
+   * - crossbar
+     - 2
+     - 377.0
+     - 312.8
+     - 64.5
+     - 584.6
+     - 46.6
+     - 53.9
+     - 53.8
+     - 10
+     - -26.3
+   * - decision outputs
+     - 2
+     - 372.6
+     - 0
+     - 103.5
+     - 227.9
+     - 25.9
+     - 390 (budget)
+     - 27.6
+     - 3
+     - -16.5
+   * - ``trk_ready``
+     - 1
+     - 370.9
+     - 0
+     - 115.0
+     - 225.2
+     - 12.5
+     - 400 (half period)
+     - 16.2
+     - 3
+     - -9.1
+
+Every group fails by about the 69.5 ps it loses less the 10 to 20 ps that C5 kept, so the screen names no group as beyond the others. The register-to-register groups carry 600 to 720 ps of logic in 10 to 19 levels and 55 to 60 ps of clock spread between launch and capture (OCV and the real skew of the gated branches), against 774 ps. The port groups are short paths behind 350, 390 or 400 ps of budget, which the clock spread at the port register (56 ps on ``trk_last``) takes most from. Of the failing ends, 50 run from ``clk_axi`` registers into ``clk_core`` and lose one core period's 69.5 ps like the rest. No AXI4-Lite port, no seed input and no ``clk_seed`` path is among them. C5 was repaired for 869.5 ps with RVT and LVT alone and no SLVT, so each group has the threshold and sizing levers left.
+
+Trial. Synthesis at 800 ps with release 1.4's script, libraries and threshold flavours (run Y6) gave 100,178 cells and 14,483.5 um2 of standard cells, 1.4% and 1.0% above release 1.4's Y5 at 869.5 ps, and its estimate of the layout misses 800 ps by 4 ps. The floorplan starts at 63.4% of the frozen core (flow report; the floorplan check reads 63.5%), against release 1.4's 63.0% and the 63% that sized the outline, and the placed layout stands at 65.2% with cells and macros. Placed without spares and before the tree (trial G0), the layout met 800 ps at SS with +22.3 ps and no SLVT: repair resized 70,461 instances, 50,189 of them to another threshold flavour. The placement milestone (WNS at SS within 40 ps) is met.
+
+Layout G1 (the same, with the spare cells) reached +17.6 ps at placement. After the clock tree, timed on placement wires with the real clocks, repair left 73 ends at -11.7 ps, and the capped swap put 672 cells on SLVT to close them: 546 in the gatherer, 37 in the fit engines, 19 in the selector and 70 repair cells. Routed, G1 met setup at SS with +5.3 ps in the flow and +5.5 ps at sign-off, with 422 SLVT cells left after the threshold recovery (0.37% of 113,349), and missed hold at FF by 0.68 ps on one end at sign-off (record Release 1.5 closure).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Closed by
+     - SLVT budget (instances)
+     - SLVT in G1 after the tree
+   * - gatherer comparators and queues
+     - SLVT on the worst paths, sizing
+     - 9,900 (25% of its 39,759 cells)
+     - 546
+   * - fit multipliers, vertex and chi-square
+     - sizing, SLVT
+     - 1,800 an engine
+     - 37 in all
+   * - selector
+     - sizing, SLVT
+     - 1,700
+     - 19
+   * - lanes, track buffer, seed FIFO, crossbar, bundle memories, AXI
+     - sizing and placement
+     - 25% of each unit's cells
+     - 0
+   * - track input and decision ports, ``trk_ready``
+     - port buffers and placement, clock balance within 30 ps
+     - none needed
+     - 0
+   * - repair cells
+     - as placed by repair
+     - within the block's cap
+     - 70
+
+The budget of each unit is a quarter of its own cells, so that the block's 25% holds whatever the mix. No group needs an RTL change, and release 1.5 keeps release 1.4's RTL and latency.
+
 Release 1.5: spare cells
 ~~~~~~~~~~~~~~~~~~~~~~~~
 

@@ -98,19 +98,33 @@ if {$route_hold_eco} {
 
 # Hold is mended once more, for ends that the repair on global routes left within the gap between the
 # flow's timing and sign-off's. The wires are extracted as the final stage extracts them, with the
-# cuts' resistance. Mended on the router's own extraction, release 1.5 took 1,550 cells for a margin
-# of 3 ps and ended at +9.6 ps of hold at the final stage. Only the new cells are placed and routed.
+# cuts' resistance, and each such end gets one buffer in front of its pin. Hold repair itself took 1,776
+# cells on release 1.5 for 5 ends within a margin of 3 ps, since it aims past the margin on routed wires.
 if {$route_hold_mend > 0} {
   write_def $pnr_dir/8_route_mend.def
   set ::env(EXTRACT_DEF) $pnr_dir/8_route_mend.def
   set ::env(EXTRACT_SPEF) $pnr_dir/8_route_mend.spef
   exec openroad -no_splash -no_init -threads 1 -exit scripts/extract_parasitics.tcl >& $pnr_dir/8_route_mend_extraction.log
   foreach corner [dict keys $corners] { read_spef -corner $corner $pnr_dir/8_route_mend.spef }
-  set before_mend [llength [$block getInsts]]
-  repair_timing -hold -hold_margin $route_hold_mend
-  set mended [expr {[llength [$block getInsts]] - $before_mend}]
-  puts "hold mend: $mended cells for ends within $route_hold_mend ps at FF on extracted wires"
-  if {$mended > 0} {
+
+  set units [$block getDbUnitsPerMicron]
+  set mended {}
+  foreach path_end [find_timing_paths -path_delay min -slack_max $route_hold_mend -group_path_count 1000 -endpoint_path_count 1] {
+    set pin [$path_end pin]
+    if {[$pin is_top_level_port]} continue
+    set name [get_full_name $pin]
+    set setup [get_property $pin slack_max]
+    if {$setup < $route_hold_mend_setup} {
+      puts [format "hold mend: %s left, %.1f ps of hold and %.1f ps of setup" $name [expr {[$path_end slack] * 1e12}] $setup]
+      continue
+    }
+    lassign [[sta::sta_to_db_pin $pin] getAvgXY] - x y
+    insert_buffer -buffer_cell $route_hold_mend_buffer -load_pins [get_pins $name] \
+      -location [list [expr {double($x) / $units}] [expr {double($y) / $units}]] -buffer_name hold_mend -net_name hold_mend
+    lappend mended $name
+  }
+  puts "hold mend: [llength $mended] ends within $route_hold_mend ps at FF buffered: [join $mended {, }]"
+  if {[llength $mended]} {
     global_route -start_incremental
     detailed_placement
     global_route -end_incremental
@@ -118,7 +132,7 @@ if {$route_hold_mend > 0} {
     set handle [open $pnr_dir/8_route_mend_drc.rpt]
     set drc [regexp -all -line {^\s*violation type} [read $handle]]
     close $handle
-    incr repair_cells $mended
+    incr repair_cells [llength $mended]
   }
 }
 

@@ -37,5 +37,8 @@ set hold_eco_mend_margin 2
 set hold_eco_batch 128
 set hold_eco_smallest_batch 8
 
-# hold margin of a last repair on extracted wires after detailed routing (0: none)
+# hold margin of a last mend on extracted wires after detailed routing (0: none), the buffer it puts
+# in front of each end within it, and the setup slack that an end must have to take one
 set route_hold_mend 0
+set route_hold_mend_buffer BUFx2_ASAP7_75t_R
+set route_hold_mend_setup 40

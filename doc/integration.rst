@@ -658,3 +658,68 @@ Release 1.4 is the eight-slot derivative with clock gates in front of the fit en
      - the same 20 chains and lengths with release 1.4's flops, in a new order; the set carries it as ``scan_chains.tsv``, and patterns made for releases 1.2 or 1.3 do not load release 1.4
 
 The ``clk_core`` insertion grows by 25.6 ps and the ``clk_seed`` insertion by 65 ps. The port registers stay within 18.2 ps of their clock's mean (the seed link's within 1.7 ps), and the ports' budgets count from it as before, so the top's timing of the block's ports follows the new views without a change of its constraints. The insertion delays are read from the routed trees with sign-off's extraction (``build/s8_cg/pnr/9_final_clock.rpt``). The SRAM figures rest on the kit's typical-only views and are estimates, and so do power and drop at full SRAM access, which the release notes give from sign-off run S15.
+
+Release 1.5
+-----------
+
+Release 1.5 is release 1.4 closed at the 1.25 GHz speed grade, and replaces releases 1.2 to 1.4 at the chip top without a change of the top's netlist or floorplan. It keeps the cell name ``vertex_selector_s8``, the outline, the ports, the pins and their order, the register map and the cycle behaviour at every port, and sign-off's frozen check holds its ports, pins, pin order and outline against release 1.2's routed DEF. ``make s8-1250-handoff`` writes its set into ``build/s8_1250/handoff/`` with a manifest of release 1.5 and timing views at its own clocks, ``make s8-1250-handoff-check`` loads it as the chip top would, and ``make test-handoff-manifest-s8-1250`` builds mixed sets from release 1.4's and release 1.5's real sets and sees each rejected. The figures below come from its released layout H4 (record Release 1.5: closure at 800 ps).
+
+The chip must supply the clocks below. The divider that makes ``clk_axi`` must keep it in phase with ``clk_core`` at the pins within 20 ps, as before.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Releases 1.2 to 1.4
+     - Release 1.5
+   * - ``clk_core``
+     - 869.5 ps (1.15 GHz)
+     - 800 ps (1.25 GHz)
+   * - ``clk_axi``
+     - 1,739 ps, ``clk_core``/2
+     - 1,600 ps (625 MHz), ``clk_core``/2
+   * - ``clk_seed``
+     - 1,280 ps
+     - 1,280 ps
+   * - every clock in ``shift``
+     - 10 ns
+     - 10 ns
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Release 1.4 (C5)
+     - Release 1.5 (H4)
+   * - timing views, netlist, parasitics, GDS
+     - their own, at 869.5 ps
+     - new, from H4, views at 800 ps; load them together with the manifest
+   * - port budgets in ps
+     - track input 350, decision output 390, seed input 640, AXI4-Lite 955
+     - the same; the readies and scan ports at half their clock's new period
+   * - ``clk_core`` insertion at SS, mean (range)
+     - 351.0 ps (331.5 to 369.2 ps)
+     - 337.1 ps (321.8 to 361.3 ps)
+   * - ``clk_core`` insertion at FF, mean
+     - 212.6 ps
+     - 204.3 ps
+   * - ``clk_core`` SRAM clock pins from the mean, SS and FF
+     - 7.7 and 8.9 ps
+     - 7.3 and 7.9 ps
+   * - ``clk_core`` port registers from the mean, SS and FF
+     - 18.2 and 14.7 ps
+     - 15.5 and 11.7 ps
+   * - ``clk_axi`` insertion at SS, mean
+     - 363.2 ps
+     - 342.3 ps
+   * - ``clk_seed`` insertion at SS, mean
+     - 156.1 ps
+     - 161.4 ps
+   * - scan chains
+     - release 1.4's order
+     - the same 20 chains with release 1.5's order, carried as ``scan_chains.tsv``; patterns of earlier releases do not load release 1.5
+   * - spare cells
+     - none
+     - 80 groups on a 27.0 x 10.8 um lattice, named ``spare_N_`` and the role (floorplan, section Release 1.5: spare cells), in the set's netlist and layout
+
+The insertion delays are read from the routed trees with sign-off's extraction (``build/s8_1250/pnr/9_final_clock.rpt``). Power, leakage and drop rise with the clock and with the SLVT cells, and the release notes give them from the sign-off run. The SRAM figures rest on the kit's typical-only views and are estimates, and so do power and drop at full SRAM access.

@@ -622,6 +622,83 @@ One row for each run that decided something. Synthesis runs are named Y, placeme
      - 0
      - 0
      - signoff_s17
+   * - Y6
+     - 4a84f91
+     - synthesis of the release 1.4 RTL at ``clk_core`` 800 ps with release 1.4's script, for release 1.5; the estimate misses 800 ps by 4 ps
+     - 100,178
+     - 14,484
+     - not read
+     - not read
+     - not read
+     -
+     -
+     - s8_1250_closure
+   * - H0
+     - 4a84f91
+     - Y6 placed at 800 ps without spares, starting utilization 63.4%; the clock stage stopped (ODB-0368: the SLVT swap reached a dont_touch trunk buffer)
+     - 107,187
+     - 16,370
+     - +22.3 (placement)
+     - 0
+     - not read
+     -
+     -
+     - s8_1250_closure
+   * - H1
+     - d06ab3c
+     - release 1.5 with spare cells routed at 800 ps; 672 SLVT cells after the tree, 422 after recovery; sign-off failed one hold end at FF by 0.68 ps
+     - 113,349
+     - 17,307
+     - +5.3 (flow), +5.5 (sign-off)
+     - 0
+     - +0.1 (flow), -0.7 (sign-off)
+     - 0
+     - 0
+     - s8_1250_closure
+   * - H2
+     - 9b5a800
+     - H1 with hold repair on the router's extraction after routing, margin 3 ps: 1,550 cells more, not kept
+     - 114,899
+     - not read
+     - +6.2 (flow)
+     - 0
+     - +9.6 (flow)
+     - 0
+     - 0
+     - s8_1250_closure
+   * - H3
+     - 3eb929c
+     - the same on sign-off's extraction: 1,776 cells more, not kept
+     - 115,125
+     - not read
+     - +7.0 (flow)
+     - 0
+     - +9.6 (flow)
+     - 0
+     - 0
+     - s8_1250_closure
+   * - H4
+     - c1f436d
+     - H1 with one buffer in front of each of the 5 ends within 3 ps of hold at FF; the released layout of release 1.5
+     - 113,354
+     - 17,307
+     - +5.3 (flow)
+     - 0
+     - +3.3 (flow)
+     - 0
+     - 0
+     - s8_1250_closure
+   * - S18
+     - 0b1a600
+     - whole sign-off of release 1.5 on H4 with ``--record``: SIGNOFF PASS, 29 checks pass, figures written to ``runs/signoff.csv``
+     - 113,354
+     - 17,307
+     - +5.5
+     - 0
+     - +3.2
+     - 0
+     - 0
+     - s8_1250_closure
 
 The verification runs V below were made on the release 1.0 sources, the F runs on the eight-slot derivative's. The Verification plan records them in its sections Scan shift and reset simulation and Not covered.
 

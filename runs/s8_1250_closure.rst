@@ -1,0 +1,145 @@
+Release 1.5: closure at 800 ps
+==============================
+
+Release 1.5 lays release 1.4's RTL out at ``clk_core`` 800 ps with spare cells (specification, section 1.25 GHz speed grade; floorplan, sections Release 1.5: timing at 800 ps and Release 1.5: spare cells). Each layout was made by ``make s8-1250-route`` in ``build/s8_1250`` at 8 threads. Release 1.4's figures are those of layout C5 and sign-off run S15.
+
+Screen and trial
+----------------
+
+``make s8-1250-period-screen`` timed C5 at SS on its extracted wires at both sets of periods. At 869.5 ps it meets every end (+11.2 ps), and at 800 ps 4,210 ends fail, at -58.3 ps at worst, in every path group of the plan. Each end loses its own clock's share of the period, which confirms the budgets::
+
+   launch     capture      ends   min ps   max ps
+   clk_axi    clk_axi         1    114.6    114.6
+   clk_axi    clk_core       88     69.5     69.5
+   clk_core   clk_core     8002     34.7     69.5
+
+The one ``clk_axi`` end listed at both periods (``axi_wvalid`` into the register of ``axi_arready``) loses 114.6 ps, not the 139 ps of its clock. It was not traced further, since it keeps +20.6 ps at 800 ps. The worst path of each group is split in the floorplan document. Synthesis run Y6 (commit 4a84f91) maps release 1.4's RTL at 800 ps with the same script, and trial H0 placed it without spares.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Y5 and C5 at 869.5 ps
+     - Y6 and H0 at 800 ps
+   * - synthesized cells
+     - 98,765
+     - 100,178
+   * - synthesized standard-cell area (um2)
+     - 14,341.2
+     - 14,483.5
+   * - synthesis estimate of the layout
+     - met by 2 ps
+     - missed by 4 ps
+   * - starting utilization of the frozen core
+     - 63.0%
+     - 63.4%
+   * - WNS at SS after placement (ideal clocks)
+     - +20.4 ps
+     - +22.3 ps
+   * - SLVT cells after placement
+     - 0
+     - 0
+
+H0's clock stage stopped with ODB-0368: the capped SLVT swap, given failing paths that run through the clock network once the tree is built, tried to swap a dont_touch trunk buffer. At 869.5 ps no path failed there, so the swap had never picked one. The swap now leaves every cell that drives a clock net and every dont_touch cell as it is (commit d06ab3c).
+
+Layouts
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layout
+     - Commit
+     - Change
+     - Cells
+     - Setup SS (ps)
+     - Hold FF (ps)
+     - Result
+   * - H1
+     - d06ab3c
+     - spare cells, the swap outside the clock network
+     - 113,349
+     - +5.3 (flow), +5.5 (sign-off)
+     - +0.1 (flow), -0.68 (sign-off)
+     - sign-off failed one hold end at FF
+   * - H2
+     - 9b5a800
+     - hold mended by repair on the router's own extraction, margin 3 ps
+     - 114,899
+     - +6.2 (flow)
+     - +9.6 (flow)
+     - 1,550 cells more, not kept
+   * - H3
+     - 3eb929c
+     - the same repair on sign-off's extraction
+     - 115,125
+     - +7.0 (flow)
+     - +9.6 (flow)
+     - 1,776 cells more, not kept
+   * - H4
+     - c1f436d
+     - one buffer in front of each end within 3 ps
+     - 113,354
+     - +5.3 (flow)
+     - +3.3 (flow)
+     - released layout
+
+H1 routed without overflow or DRC violation and passed every sign-off check but ``slack``, where one end missed hold at FF by 0.68 ps in both modes (``g_lane[1].u_track_lane.record[48]`` into the write data of a track buffer register file, ``wdata_in[48]``). The flow's final timing read that end at +0.1 ps, and seven ends lay within 3 ps. After the tree, repair left 73 ends at -11.7 ps on placement wires, and the capped swap put 672 cells on SLVT to close them, 546 of them in the gatherer. The recovery after routing took all but 422 back to RVT or LVT.
+
+Hold repair is the wrong tool for a handful of ends on a routed layout. In H2 it ran on the router's extraction, which leaves out the cuts' resistance, and in H3 on sign-off's extraction. Both times it found five ends within the margin and inserted about 1,600 buffers, ending at +9.6 ps of hold at FF, because it aims past the margin on routed wires. H4 puts one buffer (BUFx2_ASAP7_75t_R) in front of each end that lies within 3 ps at FF on sign-off's extraction and has 40 ps of setup, places and routes only those, and keeps the rest of the layout as it was::
+
+   hold mend: 5 ends within 3 ps at FF buffered: u_track_buffer.g_bank[1].u_low.u_macro/wdata_in[48],
+     g_engine[2].u_fit_engine.end_delay[6]$_DFF_P_/SI, u_track_buffer.g_bank[1].u_low.u_macro/wdata_in[0],
+     g_engine[0].u_fit_engine.lead_d0_b[2]$_DFF_P_/D, g_engine[0].u_fit_engine.lead_d0_b[3]$_DFF_P_/D
+
+The flow's setup at SS was +5.3 ps in H1 and +5.5 ps at sign-off, so the flow reads setup 0.2 ps pessimistic at 800 ps. The threshold recovery keeps its guard of 12 ps (``route_recover_margin``) from release 1.4, which covers that difference many times, and H4 was not laid out with a smaller one.
+
+Sign-off
+--------
+
+Sign-off run S18 (``signoff run signoff/vertex_selector_s8_1250.toml --record``, commit 0b1a600, whose layout inputs equal c1f436d's) read H4 and ended in SIGNOFF PASS, with 29 checks passed and the rest not applicable (antenna, rebuilt, levels, faults, and record, since the configuration had no rows before). Its figures went into ``runs/signoff.csv``. The power and drop rest on the SRAMs' stated power and are estimates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.4 (C5, S15 and S17)
+     - Release 1.5 (H4, S18)
+   * - clock periods, ``clk_core`` and ``clk_axi``
+     - 869.5 and 1,739 ps
+     - 800 and 1,600 ps
+   * - setup at SS, hold at FF
+     - +11.8 ps, +0.3 ps
+     - +5.5 ps, +3.2 ps
+   * - power at SS, sustained traffic (estimate)
+     - 112.86 mW
+     - 121.72 mW
+   * - of which leakage, clock tree, macros
+     - 4.23, 6.98 and 82.97 mW
+     - 4.37, 7.96 and 88.06 mW
+   * - static drop, worst rail (estimate)
+     - 1.75%
+     - 1.86%
+   * - placed cells
+     - 111,129
+     - 113,354
+   * - cell area
+     - 17,040.1 um2
+     - 17,307.0 um2
+   * - SLVT cells
+     - 0
+     - 422 (0.37%)
+   * - hold cells (``hold\d+``), and mend buffers
+     - 3,387
+     - 3,181 in H1, and 5 mend buffers in H4
+   * - spare cells
+     - none
+     - 560 and 80 tie cells, 74.65 um2
+   * - ``clk_core`` insertion at SS, mean
+     - 351.0 ps
+     - 337.1 ps
+   * - latency and throughput (bench)
+     - 180 cycles, 112 cycles per event
+     - 180 cycles, 112 cycles per event
+
+Power rises by 8.9 mW (7.9%), a little less than the clock rate (8.7%), and leakage by only 0.14 mW, since 422 cells stay SLVT. The clock tree is 14 ps shallower than C5's at SS.

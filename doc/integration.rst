@@ -718,8 +718,14 @@ The chip must supply the clocks below. The divider that makes ``clk_axi`` must k
    * - scan chains
      - release 1.4's order
      - the same 20 chains with release 1.5's order, carried as ``scan_chains.tsv``; patterns of earlier releases do not load release 1.5
+   * - power at SS, sustained traffic, and leakage (estimates)
+     - 112.86 and 4.23 mW
+     - 121.72 and 4.37 mW
+   * - static drop, worst rail, at the chip's bump points (estimate)
+     - 1.75%
+     - 1.86%
    * - spare cells
      - none
      - 80 groups on a 27.0 x 10.8 um lattice, named ``spare_N_`` and the role (floorplan, section Release 1.5: spare cells), in the set's netlist and layout
 
-The insertion delays are read from the routed trees with sign-off's extraction (``build/s8_1250/pnr/9_final_clock.rpt``). Power, leakage and drop rise with the clock and with the SLVT cells, and the release notes give them from the sign-off run. The SRAM figures rest on the kit's typical-only views and are estimates, and so do power and drop at full SRAM access.
+The insertion delays are read from the routed trees with sign-off's extraction (``build/s8_1250/pnr/9_final_clock.rpt``), and power, leakage and drop come from sign-off run S18. The ``clk_core`` tree is 14 ps shallower than release 1.4's, so a top balanced to release 1.4's views must take the new ones. The SRAM figures rest on the kit's typical-only views and are estimates, and so do power and drop at full SRAM access.

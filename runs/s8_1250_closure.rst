@@ -143,3 +143,19 @@ Sign-off run S18 (``signoff run signoff/vertex_selector_s8_1250.toml --record``,
      - 180 cycles, 112 cycles per event
 
 Power rises by 8.9 mW (7.9%), a little less than the clock rate (8.7%), and leakage by only 0.14 mW, since 422 cells stay SLVT. The clock tree is 14 ps shallower than C5's at SS.
+
+Project checks
+--------------
+
+Every project check of release 1.5 ran on H4 in the working build at commit 4cfd828 and passed: the stage figures (no overflow, no DRC violation, setup and hold not negative), the clock report and clock balance (SRAM pins 7.3 and 7.9 ps from the ``clk_core`` mean at SS and FF, port registers 15.5 and 11.7 ps), the cell list on every saved database, the floorplan check, the scan shift simulation, equivalence of the routed netlist with the RTL (EQUIVALENT), the four-state check, the hand-off set with its acceptance check (views within 2.45 ps of flat timing, ``axi_arready`` setup at SS) and the manifest cases (a netlist, a constraint file and a GDS byte from release 1.4, and a missing manifest, each rejected), and the unit benches at 800 ps (run F11). Stages 8 and 9, rerun after a comment of their settings changed, gave H4's DEF byte for byte. The hold report counts 3,181 cells named ``hold`` and the crossbar keeps +93.1 ps of setup at SS on its read nets.
+
+The ``clk_core`` tree is 13.9 ps shallower at SS than C5's, mostly because 8 pads ahead of the taps took 23.0 ps where C5's 15 took 39.0 ps (``scripts/compare_clock_levels.py`` on the two level reports)::
+
+   level                         cells    cells    share    share   change
+                                1.4 C5   1.5 H4   1.4 C5   1.5 H4
+   tap pads                         15        8     39.0     23.0    -16.0
+   tree level 2                     44       52     25.2     19.0     -6.2
+   leaf buffers                   1333     1261     48.4     53.9     +5.5
+   mean arrival                                    351.0    337.1    -13.9
+
+Not run: ``make signoff`` from a fresh clone with release 1.5 beside the other five releases, and CI on the final commit (a CI run on a fresh clone of 0b1a600, whose layout inputs equal H4's, was under way when this record was written).

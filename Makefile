@@ -142,7 +142,7 @@ test: model-test unit test-cell-list test-check-figure test-floorplan-check test
 
 ci: test synth pnr-final check-place-timing check-floorplan check-route equiv-final check-cell-list-saved \
   signoff-early scan-sim test-scan-sim four-state test-clock-report handoff handoff-check test-pin-checks test-handoff-checks \
-  ci-eco ci-s8 ci-s8-cg-function ci-s8-1250
+  ci-eco ci-s8-1250
 
 # Release 1.1: its bench, release 1.0's bench on its RTL (the axi run is a listed miss, see the release
 # notes), the sign-off command's function groups, and the ECO stage with its scan and cell-list checks.

@@ -166,10 +166,10 @@ endif
 S8_1250_SIGNOFF_CHECKS = test-handoff-manifest-s8-1250 unit-s8-1250 unit-s8-1250-bad
 
 # CI: release 1.5's bench and function groups, its layout through detailed routing with its stage
-# figures, and the early sign-off run.
+# figures, the early sign-off run, its floorplan, cell-list and scan checks and its unit benches. The
+# crossings check, which takes about eight minutes, runs in make signoff with the rest of sign-off.
 ci-s8-1250: bench-s8-1250 signoff-s8-1250-function s8-1250-check-place-timing s8-1250-check-route signoff-s8-1250-early \
-  signoff-s8-1250-crossings s8-1250-check-cell-list-saved s8-1250-check-floorplan s8-1250-scan-sim unit-s8-1250 \
-  unit-s8-1250-bad
+  s8-1250-check-cell-list-saved s8-1250-check-floorplan s8-1250-scan-sim unit-s8-1250 unit-s8-1250-bad
 
 # unit benches of the seed link and FIFO on release 1.5's RTL with clk_core at 800 ps against the seed
 # link's 1,280 ps, and the fit engine four-state as release 1.4 runs it

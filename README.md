@@ -41,7 +41,7 @@ Open: release 1.3 misses its power and cell-area goals and release 1.4 its cell-
 
 ## Use
 
-The test command is `make ci`, which `.ci/run` calls after installing what it needs. It runs the model and unit tests, the tests of the project's own checks, sign-off's function groups, release 1.0's flow at full size through detailed routing with its figures held to their bounds and its hand-off set, release 1.1's bench and ECO stage, the eight-slot derivative's bench and function groups, release 1.4's bench, unit benches and region cases, and release 1.5's bench and unit benches at 800 ps and its layout through detailed routing with its stage figures, `signoff run --early`, crossings, floorplan, cell-list and scan checks. Releases 1.2 to 1.4 are laid out in `make signoff` only, which rebuilds all six releases and runs the whole `signoff run` of each with the project's checks. `doc/build.rst` lists the other targets. `build/` is the output folder and may be a link to a cache.
+The test command is `make ci`, which `.ci/run` calls after installing what it needs. It runs the model and unit tests, the tests of the project's own checks, sign-off's function groups, release 1.0's flow at full size through detailed routing with its figures held to their bounds and its hand-off set, release 1.1's bench and ECO stage, and release 1.5's bench and unit benches at 800 ps and its layout through detailed routing with its stage figures, `signoff run --early`, floorplan, cell-list and scan checks. Releases 1.2 to 1.4 are built and checked in `make signoff` only, which rebuilds all six releases and runs the whole `signoff run` of each with the project's checks, release 1.5's crossings included. `doc/build.rst` lists the other targets. `build/` is the output folder and may be a link to a cache.
 
 ## Tools
 

@@ -163,7 +163,7 @@ test-handoff-manifest-s8-1250:
 endif
 
 # release 1.5's checks that take other releases' sets, run in make signoff
-S8_1250_SIGNOFF_CHECKS = test-handoff-manifest-s8-1250 unit-s8-1250 unit-s8-1250-bad
+S8_1250_SIGNOFF_CHECKS = test-handoff-manifest-s8-1250 unit-s8-1250 unit-s8-1250-bad bench-mutants-s8-1250
 
 # CI: release 1.5's bench and function groups, its layout through detailed routing with its stage
 # figures, the early sign-off run, its floorplan, cell-list and scan checks and its unit benches. The

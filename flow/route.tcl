@@ -115,7 +115,9 @@ if {$route_hold_mend > 0} {
     set name [get_full_name $pin]
     set setup [get_property $pin slack_max]
     if {$setup < $route_hold_mend_setup} {
-      puts [format "hold mend: %s left, %.1f ps of hold and %.1f ps of setup" $name [expr {[$path_end slack] * 1e12}] $setup]
+      set hold [expr {[$path_end slack] * 1e12}]
+      if {$hold < 0} { error [format "hold mend: %s misses hold by %.1f ps and has only %.1f ps of setup" $name [expr {-$hold}] $setup] }
+      puts [format "hold mend: %s left, %.1f ps of hold and %.1f ps of setup" $name $hold $setup]
       continue
     }
     lassign [[sta::sta_to_db_pin $pin] getAvgXY] - x y

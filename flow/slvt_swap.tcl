@@ -25,7 +25,8 @@ foreach inst [$block getInsts] {
 set budget [expr {int(floor($slvt_limit * $counted)) - $slvt}]
 puts "slvt swap: $slvt of $counted cells are SLVT, room for $budget more"
 
-# After the tree, failing paths run through the clock network, whose cells stay as built.
+# After the tree, failing paths run through the clock network, whose cells stay as built. A clock
+# gate's output net is not marked as a clock, so the gates are kept by their master.
 set kept {}
 foreach net [$block getNets] {
   if {[$net getSigType] ne "CLOCK"} continue
@@ -34,7 +35,7 @@ foreach net [$block getNets] {
   }
 }
 foreach inst [$block getInsts] {
-  if {[$inst isDoNotTouch]} { dict set kept [$inst getName] 1 }
+  if {[$inst isDoNotTouch] || [string match ICG* [[$inst getMaster] getName]]} { dict set kept [$inst getName] 1 }
 }
 
 # Cells on failing paths move to SLVT, those on the most and worst paths first.

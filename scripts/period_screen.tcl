@@ -15,16 +15,16 @@ read_lef $tech_lef
 foreach lef [concat $cell_lefs $macro_lefs] { read_lef $lef }
 foreach liberty [corner_liberty [dict get $corners $corner]] { read_liberty $liberty }
 read_db $layout
-set ::clock_tree_built 1
-read_sdc $sdc_file
 
-# A placed layout, given no parasitics, is timed on estimated wires and its clocks stay ideal.
+# The wires come before the constraints, whose port delays count from the registers' mean clock arrival.
 if {$parasitics eq ""} {
   source $platform/setRC.tcl
   estimate_parasitics -placement
 } else {
   read_spef $parasitics
 }
+set ::clock_tree_built 1
+read_sdc $sdc_file
 
 # every setup end below the slack limit, with its path's start, clocks and logic depth
 proc clock_name {clock} {

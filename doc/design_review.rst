@@ -602,3 +602,166 @@ No file of the design, the plan, the flow or the configuration was changed, and 
      - Release 1.4 keeps release 1.2's region boxes as fixed east edges (``region_ends``); the floorplan stage refuses fixed edges that do not fit the regions.
      - ``make s8-cg-check-floorplan``, ``make test-region-ends``
      - closed: layout C5 (commit b1e0b33) has release 1.2's five boxes, the floorplan check passes 11 of 11 and CI runs it again; sign-off run S15 on C5
+
+Release 1.5: 1.25 GHz speed grade
+---------------------------------
+
+Release 1.5 is release 1.4's RTL closed at ``clk_core`` 800 ps, ``clk_axi`` 1,600 ps and ``clk_seed`` 1,280 ps, with spare cells, under the cell name ``vertex_selector_s8``. Its plan and its released layout H4 were reviewed by someone who had no part in them. The review read the Vertex selector specification (section 1.25 GHz speed grade), the Vertex selector constraints (section 1.25 GHz speed grade, with ``constraints/s8_1250``), the Vertex selector floorplan (sections Release 1.5: timing at 800 ps and Release 1.5: spare cells) and the verification plan (section 1.25 GHz speed grade), all as of commit 0b1a600. It read ``flow/s8_1250.mk``, ``flow/settings_s8_1250``, ``flow/spare_cells.tcl``, ``flow/slvt_swap.tcl``, ``flow/vt_recover.tcl``, the hold mend of ``flow/route.tcl`` (commit c1f436d), ``signoff/vertex_selector_s8_1250.toml`` with its locked limits and ``s8/design_1250.json``. It read release 1.4's records (Release 1.4: clock gates in layout, sign-off runs S15 and S17, the integration notes and the release notes), the period screen's tables in ``build/s8_1250/screen``, sign-off's reports on H1 and on H4 (run S18, SIGNOFF PASS) and the record Release 1.5: closure at 800 ps as of commit de606c8. Sign-off was not run by the review.
+
+The review worked the port budgets, the fit engines and running sums, the crossbar, AXI4-Lite and the paths between ``clk_core`` and ``clk_axi``, the seed FIFO at the new clock ratio, release 1.4's clock gates, hold at FF after the SLVT swaps, power and drop, the spare cells against scan, the clock tree, ties, the cell list and equivalence, and the resets. It ran these checks, each in a folder of its own.
+
+* The router's timing engine on a copy of H4's final database with its extracted wires (``final.spef``) and release 1.5's functional constraints, one corner a session, at SS for setup and at FF for hold. The wires were read before the constraints, as the final stage reads them. The port paths were timed again with the constraints read first, as the period screen reads them (P15-13).
+* The same engine on release 1.4's layout C5 at both sets of functional constraints, for the AXI4-Lite path of P15-5.
+* A power report at SS on H4 with its 422 SLVT cells, and again with each of them replaced by its LVT twin in the session alone.
+* A query of H4's database for every instance and net named ``spare_``, with its master, placement status, dont_touch flag and connections.
+* The cell list check on H4's netlist and DEF, the floorplan check on its placement, and the scan shift simulation and four-state run of its netlist in the simulator, on copies outside the build.
+* The locked testbench's eleven runs at ``+period_ns=0.8``, built in Verilator with the bench's own command from a copy of ``build/s8_1250/src``.
+* A comparison of ``build/s8_1250/rtl.sha256`` with ``build/s8_cg/rtl.sha256`` and of both source trees, RTL and testbench.
+
+No file of the design, the plan, the flow or the configuration was changed, and a fix below is a proposal.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 22 14 16
+
+   * - ID
+     - Case
+     - Severity
+     - Fix or answer
+     - Covered by
+     - Status
+   * - P15-1
+     - ``trk_last`` into the register of ``trk_ready``. The budget table gives 424 ps before the clock spread and about 389 ps with it, taking the spread as 5% OCV on about 350 ps of insertion. On H4 at SS the inputs' reference register is clocked at 363.6 ps with the late derate and the ``trk_ready`` register at 306.9 ps with the early one, a spread of 56.7 ps, so the row leaves about 367 ps (C5 in the screen: 55.9 ps). The 35 ps counts OCV alone. The register's own offset from the clock's mean, up to the 30 ps port-register bound, comes on top, so the spread can reach about 65 ps and the row 359 ps. The path holds on H4 with +92.2 ps, and ``trk_ready`` at its half-period budget with +150.7 ps.
+     - fault
+     - The specification gives the spread as OCV plus the port register's offset from the mean, so the track input row is 359 to 389 ps.
+     - sign-off ``slack`` and port skew; the review's timing of H4
+     - open: text not changed; path met on H4 and in run S18
+   * - P15-2
+     - The fit multipliers and the running sums at 774 ps. On H4 at SS the worst fit engine end has +11.6 ps (``moment_square_cross[20]`` of engine 1), the product registers +12.8 ps and the chi-square partials +11.8 ps. The sums S0, S1 and S2 take their worst paths from the entry stage, with +13.5, +12.1 and +13.9 ps, and their own loops from sum to sum keep +182.4, +32.4 and +31.5 ps. The gatherer's four-momentum banks have +12.2 ps, their loop +77.3 ps. Each sum closes in one cycle.
+     - none
+     - None needed.
+     - sign-off ``slack``
+     - holds on H4
+   * - P15-3
+     - The crossbar across the centre. On H4 at SS the bundle memories' read nets reach the engines' entry registers with +93.1 ps, on read nets of up to 158.2 um. The worst entry register end is +25.6 ps, from the schedule's ``fit_round[1]`` through the select, where C5 read -26.3 ps at 800 ps.
+     - none
+     - None needed.
+     - ``make s8-1250-crossbar-report``, sign-off ``slack``
+     - holds on H4
+   * - P15-4
+     - The decision outputs, 384 ps before the spread and about 349 ps with it. On H4 the worst output (``dec_data[33]``) is launched at 354.5 ps and the reference is clocked at 310.7 ps, less 7.5 ps of reconvergence credit, which leaves 348 ps as planned. Setup at SS is +13.6 ps and hold at FF +37.1 ps.
+     - none
+     - None needed.
+     - sign-off ``slack``
+     - holds on H4
+   * - P15-5
+     - AXI4-Lite at 1,600 ps and the paths between ``clk_core`` and ``clk_axi``, which keep 754 ps with 46 ps of uncertainty. On H4 at SS the worst ``clk_axi`` end has +42.8 ps (``axi_arvalid`` into ``axi_rdata[27]``), the AXI4-Lite outputs +258.6 ps, ``clk_core`` into ``clk_axi`` +79.0 ps and ``clk_axi`` into ``clk_core`` +13.6 ps (``write_address[4]`` into the loader's ``response_data[18]``). The screen lists the end at ``axi_arready`` with +135.2 ps at 869.5 ps and +20.6 ps at 800 ps, a loss of 114.6 ps where 139 ps is due. The two figures belong to different paths. Timed path by path on C5, ``axi_wvalid`` into ``axi_arready`` goes from +159.6 to +20.6 ps, a loss of 139.0 ps, and the worst path at 869.5 ps comes from the core reset register and loses one core period's 69.5 ps.
+     - none
+     - The screen compares ends, not paths. The closure record can say why this end lost less.
+     - the review's timing of C5 at both sets of constraints
+     - explained; record not changed
+   * - P15-6
+     - The seed FIFO at 800 against 1,280 ps. The pointers and the words are bounded by the shorter period, 800 ps, the reset pins by the period of the domain they enter. On H4 at SS the write pointer reaches its synchroniser in 113.4 ps (+650.8 ps), the read pointer in 159.4 ps (+600.3 ps), and the words reach the seed store with +200.5 ps. The worst reset pin has +623.5 ps and the seed inputs +465.3 ps. The read pointer can change every 800 ps, so ``clk_seed`` may see it move by two between its edges, which the Gray code and the full count allow, since every bit of one value arrives inside the 800 ps of the clock that launches it. In latency, the write pointer leaves one ``clk_seed`` cycle after the last seed is accepted, 1.6 core cycles at 800 ps against 1.47, and reaches the synchroniser at one of two core edges as before. The list therefore still reaches the store 4 or 5 cycles after L, and a stays at 75 or 76 against a_max = 77.
+     - none
+     - None needed.
+     - sign-off ``crossings``, ``exceptions`` and ``slack``; ``make unit-s8-1250``
+     - holds on H4 and in run S18
+   * - P15-7
+     - Release 1.4's clock-gate enables at 800 ps. On H4 the 36 gates of the fit engines keep +299.1 ps of setup at SS at worst (engine 0's entry gate), the 16 gates of the FIFO words +781.3 ps. The worst of all 195 gates is a gatherer bank gate with +15.4 ps. Hold at FF is +62.5 ps at worst (engine 1's second-sum gate).
+     - none
+     - None needed.
+     - sign-off ``slack`` (gating checks)
+     - holds on H4
+   * - P15-8
+     - The SLVT swap after the clock tree is meant to leave the clock network alone, but it skips only cells that drive a net marked as a clock, and a clock gate's output net is not marked. On H4 two clock gates of release 1.4 are SLVT (``ICGx8DC_ASAP7_75t_SL``), engine 1's entry gate and engine 3's square gate, picked as pins on the launch clock of failing paths. Their branches had already been balanced. Engine 1's gated registers are now clocked 4.3 ps before engine 0's at SS and 0.3 ps at FF, and engine 3's within 0.9 ps of engine 2's. The threshold recovery after routing excludes every ICG master by name.
+     - fault
+     - ``flow/slvt_swap.tcl`` skips ICG masters as ``flow/vt_recover.tcl`` does, or scores only the pins after a path's startpoint.
+     - a count of SLVT cells in the clock network, which no check makes today; the clock balance check
+     - open: effect on H4 under 5 ps and inside every bound; script not changed
+   * - P15-9
+     - Hold at FF after the SLVT swaps. On H4 at FF the worst hold is +3.3 ps (``lead_d0_b[1]`` of engine 0), 15 ends lie within 5 ps and none within 3 ps, and none of those 15 paths passes through an SLVT cell. Of 191 ends within 30 ps whose path holds an SLVT cell, the worst has +10.9 ps. The five ends that the mend buffered now have +8.6 to +15.2 ps, H1's failing end (``wdata_in[48]`` of bank 1's register file) +8.6 ps. The mend leaves any end with less than 40 ps of setup and only prints it, and the route check holds the flow's hold to 0 ps, not to the 0.78 ps by which sign-off read H1 below the flow. H4 left no such end.
+     - risk
+     - The route stage fails, or lists its end as pending, when the mend leaves an end within its margin.
+     - sign-off ``slack``; ``make s8-1250-check-route``
+     - holds on H4 (run S18: +3.2 ps); stage not changed
+   * - P15-10
+     - Leakage and drop with SLVT. Sign-off gives 121.72 mW, 4.37 mW of leakage and 1.86% of drop on H1 and H4, against 112.86 mW, 4.23 mW and 1.75% for release 1.4. Release 1.4's power less its leakage, scaled by 869.5/800, gives 122.4 mW, close to the measured figure. In a power report at SS on H4, the 422 SLVT cells leak 0.02 mW more than their LVT twins would, and the twins leave setup at -41.5 ps. The rise in leakage therefore comes mostly from the 2,225 more cells. The drop leaves the chip 0.64% (4.0 mV) of a 2.5% rail budget on the worst rail, 0.11 points less than release 1.4 does.
+     - none
+     - None in the design. The integration notes give release 1.5's drop.
+     - sign-off ``power`` and ``ir``
+     - measured in run S18 on H4 and on H1
+   * - P15-11
+     - Spare cells against scan, the clock tree, ties, the cell list and equivalence. H4 holds 80 groups, 560 spares and 80 tie cells, every one RVT and locked. The gates and ties are dont_touch and the flops free. Every input, the flops' clock and data included, is on its group's own tie net, every output is open, the supplies are connected, and no other net is named ``spare_``. The flops are no sink of any tree, since their clock is tied, and the chain table names no spare. The scan shift simulation passes on H4's netlist (1,800 shift cycles, 16,558 listed flops), and so do the four-state run and the cell list check on its netlist and DEF (no off-list instance, 422 SLVT of 113,354 cells, 0.4%). Equivalence passed in run S18 and in the closure record, which the review read. A spare flop used in a later change is outside every chain and takes its clock from a leaf balanced without it.
+     - none
+     - None needed. A metal-only change that uses a spare flop reports the lost scan coverage and times the leaf it joins.
+     - scan shift, four-state and cell list checks; sign-off ``equiv`` and ``rtl``
+     - holds on H4
+   * - P15-12
+     - Starting utilization. The plan keeps release 1.4's mapping unless the trial names a group that needs more. The screen named none beyond the others, but release 1.5 takes synthesis run Y6 at 800 ps, whose floorplan starts at 63.4% (63.5% by the floorplan check) against 63.0% for release 1.4's Y5 and the 63% target. The floorplan check bounds utilization only from below (61.5%). Y5 was not laid out at 800 ps, so the gain from Y6 is not shown.
+     - risk
+     - Lay out Y5 at 800 ps and keep Y6 only if Y5 misses, or give the reason for Y6 in the floorplan document. The floorplan check bounds the starting utilization from above as well.
+     - the floorplan check
+     - open: 63.5% on H4's placement, floorplan check passes 11 of 11
+   * - P15-13
+     - The period screen reads the constraints before the extracted wires. The port delays then count from a reference register chosen on clocks without wires. On H4 the port figures move by up to 6.4 ps between the two orders: hold at FF on ``trk_data[105]`` is +0.4 ps with the screen's order and +6.8 ps with the final stage's, and the worst decision output +17.0 against +13.6 ps. Sign-off agrees with the final stage's order (hold +3.2 ps). The screen's port groups on C5 carry an error of this size. Its conclusion does not change.
+     - risk
+     - ``scripts/period_screen.tcl`` reads the wires first, as ``flow/final.tcl`` does.
+     - ``make s8-1250-period-screen``
+     - open: script not changed
+   * - P15-14
+     - Resets in mid-traffic and accesses right after a reset. The RTL and testbench of release 1.5 are byte for byte release 1.4's, so no RTL change touches reset logic and no new case arises. The reset bounds hold at the new periods (P15-6), and the bench's ``reset_core``, ``reset_seed`` and ``reset_axi`` pass at 0.8 ns.
+     - none
+     - None needed.
+     - bench runs ``reset_core``, ``reset_seed`` and ``reset_axi`` (run F11)
+     - holds; rerun by the review
+
+The cases found when the speed grade was planned stand as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 22 14 16
+
+   * - ID
+     - Case
+     - Severity
+     - Fix or answer
+     - Covered by
+     - Status
+   * - SG-1
+     - A pipeline stage that lengthens the 14-cycle fit round makes Tf 107 cycles. At the workload's closest spacing of 102 cycles (a seeds-last event with a = 75, then a tracks-last one with a = 77) the second event waits 3 cycles, and its decision comes 195 cycles after L, while the bench would measure about 190.
+     - fault
+     - No stage may lengthen the round, and Tf stays 100. Stages go only before round 1 or after the sums, at most 7 cycles in all.
+     - the latency account of the specification; bench runs ``workload`` and ``worst_latency`` on the release 1.5 RTL (run F11)
+     - closed: release 1.5 adds no stage, the account gives 185 cycles, and F11 measured 180 and 178 at 0.8 ns; the review's rerun gave the same
+   * - SG-2
+     - The spare group named a multiplexer, and the kit has no multiplexer master in any flavour.
+     - fault
+     - An AO22 with the group's inverter on the select serves as one.
+     - the cell list check on the saved databases
+     - closed: H4 holds 80 ``AO22x1_ASAP7_75t_R`` with their inverters, and the check passes (P15-11)
+   * - SG-3
+     - A loss of 69.5 ps holds only for ``clk_core`` paths. ``clk_axi`` paths and the AXI4-Lite ports lose 139 ps, the readies 34.75 ps and ``clk_seed`` paths nothing, and paths between ``clk_core`` and ``clk_axi`` keep 754 ps with 46 ps of uncertainty.
+     - fault
+     - Each path is screened by its own clock's loss.
+     - the period screen by clock and group
+     - closed: the screen gives 69.5 and 34.7 ps, and the one exception is two different paths (P15-5)
+   * - SG-4
+     - The budget table left out the clock spread at the port register, so 424 and 384 ps are nearer 389 and 349 ps, and the placement milestone stood at 43 ps.
+     - fault
+     - The table is given before the spread and the text gives the spread. The milestone is 40 ps.
+     - the port paths at SS; ``make s8-1250-check-place-timing``
+     - open: the decision outputs match, but the track inputs lose 56.7 ps on H4 (P15-1)
+   * - SG-5
+     - Release 1.4's netlist already fills the frozen outline to 63.03% at the floorplan, and synthesis at 800 ps would raise the starting utilization further.
+     - risk
+     - Synthesis keeps release 1.4's mapping unless the trial names a group that needs more, and both utilizations are reported against 63%.
+     - the floorplan check and utilization report
+     - open: Y6 was taken without such a group, 63.4% at the floorplan (P15-12)
+   * - SG-6
+     - Keeping every port's cycle behaviour contradicted the stages allowed on the latency path, each of which moves ``dec_valid`` by a cycle.
+     - fault
+     - ``dec_valid`` and the latency field may move within 192 cycles, and every other port keeps release 1.4's cycle behaviour.
+     - the locked testbench on the release 1.5 RTL
+     - closed: no stage was added, and the bench passes 11 of 11 at 0.8 ns (run F11 and the review's rerun)
+
+Not run by the review: sign-off (runs S18 and H1's were read), the period screen, any layout stage, equivalence of H4's netlist, the unit benches, the bench mutants, coverage, and a simulation of a spare cell used in a metal-only change. The timing figures above come from the router's timing engine on H4's extraction, which came within 0.2 ps of run S18's worst setup at SS and worst hold at FF. Figures that touch an SRAM rest on its typical-only view and are estimates.

@@ -650,15 +650,15 @@ Screen of release 1.4. Release 1.4's routed layout C5, timed at SS with its extr
      - -52.6
    * - track input ports (``trk_last`` to the register of ``trk_ready``)
      - 1
-     - 372.1
+     - 378.1
      - 316.2
      - 350 (input delay)
      - 366.4
      - 15.6
      - 36.3
-     - 69.2
+     - 69.5
      - 7
-     - -50.5
+     - -56.5
    * - seed FIFO (read side)
      - 172
      - 383.2
@@ -685,13 +685,13 @@ Screen of release 1.4. Release 1.4's routed layout C5, timed at SS with its extr
      - 2
      - 372.6
      - 0
-     - 103.5
-     - 227.9
-     - 25.9
+     - 96.9
+     - 233.3
+     - 26.9
      - 390 (budget)
-     - 27.6
+     - 27.5
      - 3
-     - -16.5
+     - -14.6
    * - ``trk_ready``
      - 1
      - 370.9
@@ -700,13 +700,13 @@ Screen of release 1.4. Release 1.4's routed layout C5, timed at SS with its extr
      - 225.2
      - 12.5
      - 400 (half period)
-     - 16.2
+     - 27.3
      - 3
-     - -9.1
+     - -18.4
 
-Every group fails by about the 69.5 ps it loses less the 10 to 20 ps that C5 kept, so the screen names no group as beyond the others. The register-to-register groups carry 600 to 720 ps of logic in 10 to 19 levels and 55 to 60 ps of clock spread between launch and capture (OCV and the real skew of the gated branches), against 774 ps. The port groups are short paths behind 350, 390 or 400 ps of budget, which the clock spread at the port register (56 ps on ``trk_last``) takes most from. Of the failing ends, 50 run from ``clk_axi`` registers into ``clk_core`` and lose one core period's 69.5 ps like the rest. No AXI4-Lite port, no seed input and no ``clk_seed`` path is among them. C5 was repaired for 869.5 ps with RVT and LVT alone and no SLVT, so each group has the threshold and sizing levers left.
+Every group fails by about the 69.5 ps it loses less the 10 to 20 ps that C5 kept, so the screen names no group as beyond the others. The register-to-register groups carry 600 to 720 ps of logic in 10 to 19 levels and 55 to 60 ps of clock spread between launch and capture (OCV and the real skew of the gated branches), against 774 ps. The port groups are short paths behind 350, 390 or 400 ps of budget, which the clock spread at the port register (62 ps on ``trk_last`` in C5) takes most from. The screen reads the wires before the constraints, since the port delays count from the clock's mean arrival on those wires (review row P15-13). Of the failing ends, 50 run from ``clk_axi`` registers into ``clk_core`` and lose one core period's 69.5 ps like the rest. No AXI4-Lite port, no seed input and no ``clk_seed`` path is among them. C5 was repaired for 869.5 ps with RVT and LVT alone and no SLVT, so each group has the threshold and sizing levers left.
 
-Trial. Synthesis at 800 ps with release 1.4's script, libraries and threshold flavours (run Y6) gave 100,178 cells and 14,483.5 um2 of standard cells, 1.4% and 1.0% above release 1.4's Y5 at 869.5 ps, and its estimate of the layout misses 800 ps by 4 ps. The floorplan starts at 63.4% of the frozen core (flow report; the floorplan check reads 63.5%), against release 1.4's 63.0% and the 63% that sized the outline, and the placed layout stands at 65.2% with cells and macros. Placed without spares and before the tree (trial H0), the layout met 800 ps at SS with +22.3 ps and no SLVT: repair resized 70,461 instances, 50,189 of them to another threshold flavour. The placement milestone (WNS at SS within 40 ps) is met.
+Trial. Synthesis at 800 ps with release 1.4's script, libraries and threshold flavours (run Y6), the trial synthesis that the plan names, gave 100,178 cells and 14,483.5 um2 of standard cells, 1.4% and 1.0% above release 1.4's Y5 at 869.5 ps, and its estimate of the layout misses 800 ps by 4 ps. The floorplan starts at 63.4% of the frozen core (flow report; the floorplan check reads 63.5%), against release 1.4's 63.0% and the 63% that sized the outline, and the placed layout stands at 65.2% with cells and macros. Release 1.4's own netlist was not laid out at 800 ps, so the 0.4 points that the timing-driven synthesis added were not shown to be needed (review row P15-12). Placed without spares and before the tree (trial H0), the layout met 800 ps at SS with +22.3 ps and no SLVT: repair resized 70,461 instances, 50,189 of them to another threshold flavour. The placement milestone (WNS at SS within 40 ps) is met.
 
 Layout H1 (the same, with the spare cells) reached +17.6 ps at placement. After the clock tree, timed on placement wires with the real clocks, repair left 73 ends at -11.7 ps, and the capped swap put 672 cells on SLVT to close them: 546 in the gatherer, 37 in the fit engines, 19 in the selector and 70 repair cells. Routed, H1 met setup at SS with +5.3 ps in the flow and +5.5 ps at sign-off, with 422 SLVT cells left after the threshold recovery (0.37% of 113,349), and missed hold at FF by 0.68 ps on one end at sign-off (record Release 1.5 closure).
 

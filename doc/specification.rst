@@ -689,7 +689,7 @@ Time inside the block at SS is the period less the budget and the setup uncertai
      - 823.5 ps
      - 754 ps
 
-The clock spread between the inputs' reference register and a port register takes about 35 ps more from each port row at SS (5% OCV on about 350 ps of insertion, within the 30 ps port-register bound), so the track input and decision output rows are nearer 389 and 349 ps. Each path loses its own clock's share of the shorter period: ``clk_core`` paths 69.5 ps, ``clk_axi`` paths and the AXI4-Lite ports 139 ps, the readies at half a period 34.75 ps, and ``clk_seed`` paths nothing. The seed FIFO and the reset pins keep their bounds of one period of the clock they enter, so the FIFO's words and the write pointer get 800 ps in place of 869.5 ps.
+The clock spread between the inputs' reference register and a port register takes more from each port row at SS: 5% OCV on about 350 ps of insertion (about 35 ps), and the port register's own offset from the clock's mean, up to the 30 ps port-register bound. The track input row is therefore 359 to 389 ps (367 ps on layout H4, whose spread at ``trk_last`` is 56.7 ps), and the decision output row about 349 ps (348 ps on H4). Each path loses its own clock's share of the shorter period: ``clk_core`` paths 69.5 ps, ``clk_axi`` paths and the AXI4-Lite ports 139 ps, the readies at half a period 34.75 ps, and ``clk_seed`` paths nothing. The seed FIFO and the reset pins keep their bounds of one period of the clock they enter, so the FIFO's words and the write pointer get 800 ps in place of 869.5 ps.
 
 Ports, register map and the cycle behaviour of every port are release 1.4's. A pipeline stage that the layout could not do without would be allowed only before round 1 (lanes, track buffer, gatherer, seed store) or after the sums (vertex and chi-square, mass, cuts, decision), at most 7 cycles in all, and would move only ``dec_valid`` and the decision's latency field. No stage may lengthen the 14-cycle fit round: with 15-cycle rounds Tf would be 107, and the workload's closest event spacing of 102 cycles (a seeds-last event, a = 75, then a tracks-last one, a = 77) would make the second event wait 3 cycles, so that its decision came 195 cycles after L. Release 1.5 needs no stage (Vertex selector floorplan, section Release 1.5: timing at 800 ps), and its latency account is that of section Latency and throughput at eight slots.
 

@@ -13,7 +13,7 @@ Screen and trial
    clk_axi    clk_core       88     69.5     69.5
    clk_core   clk_core     8002     34.7     69.5
 
-The one ``clk_axi`` end listed at both periods (``axi_wvalid`` into the register of ``axi_arready``) loses 114.6 ps, not the 139 ps of its clock. It was not traced further, since it keeps +20.6 ps at 800 ps. The worst path of each group is split in the floorplan document. Synthesis run Y6 (commit 4a84f91) maps release 1.4's RTL at 800 ps with the same script, and trial H0 placed it without spares.
+The one ``clk_axi`` end listed at both periods (the register of ``axi_arready``) shows 114.6 ps because its worst path at 869.5 ps is not its worst at 800 ps. Path by path, ``axi_wvalid`` into that register loses 139.0 ps (review row P15-5). The worst path of each group is split in the floorplan document. Synthesis run Y6 (commit 4a84f91) maps release 1.4's RTL at 800 ps with the same script, and trial H0 placed it without spares.
 
 .. list-table::
    :header-rows: 1

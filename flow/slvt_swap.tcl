@@ -51,7 +51,7 @@ while {$budget > 0} {
       set inst [$pin instance]
       if {$inst eq "NULL"} continue
       set name [get_full_name $inst]
-      if {$name eq "" || [dict exists $kept $name] || [string match $spare_prefix* $name]} continue
+      if {$name eq "" || [dict exists $kept [[sta::sta_to_db_inst $inst] getName]] || [string match $spare_prefix* $name]} continue
       set master [get_property $inst ref_name]
       if {[flavour_of $master] ni {R L} || [twin $master SL] ni $approved} continue
       dict incr scores $name [expr {max(1, round($weight * 1e12))}]

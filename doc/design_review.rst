@@ -635,7 +635,7 @@ No file of the design, the plan, the flow or the configuration was changed, and 
      - fault
      - The specification gives the spread as OCV plus the port register's offset from the mean, so the track input row is 359 to 389 ps.
      - sign-off ``slack`` and port skew; the review's timing of H4
-     - open: text not changed; path met on H4 and in run S18
+     - closed in the plan: the specification gives the spread as OCV and the port register's offset, 359 to 389 ps, 367 ps on H4 (commit 49eb518); the path keeps +92.2 ps on H4
    * - P15-2
      - The fit multipliers and the running sums at 774 ps. On H4 at SS the worst fit engine end has +11.6 ps (``moment_square_cross[20]`` of engine 1), the product registers +12.8 ps and the chi-square partials +11.8 ps. The sums S0, S1 and S2 take their worst paths from the entry stage, with +13.5, +12.1 and +13.9 ps, and their own loops from sum to sum keep +182.4, +32.4 and +31.5 ps. The gatherer's four-momentum banks have +12.2 ps, their loop +77.3 ps. Each sum closes in one cycle.
      - none
@@ -659,7 +659,7 @@ No file of the design, the plan, the flow or the configuration was changed, and 
      - none
      - The screen compares ends, not paths. The closure record can say why this end lost less.
      - the review's timing of C5 at both sets of constraints
-     - explained; record not changed
+     - closed: the closure record says the 114.6 ps compares two paths, and gives 139.0 ps path by path
    * - P15-6
      - The seed FIFO at 800 against 1,280 ps. The pointers and the words are bounded by the shorter period, 800 ps, the reset pins by the period of the domain they enter. On H4 at SS the write pointer reaches its synchroniser in 113.4 ps (+650.8 ps), the read pointer in 159.4 ps (+600.3 ps), and the words reach the seed store with +200.5 ps. The worst reset pin has +623.5 ps and the seed inputs +465.3 ps. The read pointer can change every 800 ps, so ``clk_seed`` may see it move by two between its edges, which the Gray code and the full count allow, since every bit of one value arrives inside the 800 ps of the clock that launches it. In latency, the write pointer leaves one ``clk_seed`` cycle after the last seed is accepted, 1.6 core cycles at 800 ps against 1.47, and reaches the synchroniser at one of two core edges as before. The list therefore still reaches the store 4 or 5 cycles after L, and a stays at 75 or 76 against a_max = 77.
      - none
@@ -677,13 +677,13 @@ No file of the design, the plan, the flow or the configuration was changed, and 
      - fault
      - ``flow/slvt_swap.tcl`` skips ICG masters as ``flow/vt_recover.tcl`` does, or scores only the pins after a path's startpoint.
      - a count of SLVT cells in the clock network, which no check makes today; the clock balance check
-     - open: effect on H4 under 5 ps and inside every bound; script not changed
+     - closed: the swap keeps every clock gate by its master and looks kept cells up by their database names (commits 32d51e5 and c0f7736); H5, the released layout, has no SLVT clock gate and signed off in run S19
    * - P15-9
      - Hold at FF after the SLVT swaps. On H4 at FF the worst hold is +3.3 ps (``lead_d0_b[1]`` of engine 0), 15 ends lie within 5 ps and none within 3 ps, and none of those 15 paths passes through an SLVT cell. Of 191 ends within 30 ps whose path holds an SLVT cell, the worst has +10.9 ps. The five ends that the mend buffered now have +8.6 to +15.2 ps, H1's failing end (``wdata_in[48]`` of bank 1's register file) +8.6 ps. The mend leaves any end with less than 40 ps of setup and only prints it, and the route check holds the flow's hold to 0 ps, not to the 0.78 ps by which sign-off read H1 below the flow. H4 left no such end.
      - risk
      - The route stage fails, or lists its end as pending, when the mend leaves an end within its margin.
      - sign-off ``slack``; ``make s8-1250-check-route``
-     - holds on H4 (run S18: +3.2 ps); stage not changed
+     - closed in the flow: the mend stops the routing stage on an end that misses hold and lacks the setup for a buffer (commit 32d51e5)
    * - P15-10
      - Leakage and drop with SLVT. Sign-off gives 121.72 mW, 4.37 mW of leakage and 1.86% of drop on H1 and H4, against 112.86 mW, 4.23 mW and 1.75% for release 1.4. Release 1.4's power less its leakage, scaled by 869.5/800, gives 122.4 mW, close to the measured figure. In a power report at SS on H4, the 422 SLVT cells leak 0.02 mW more than their LVT twins would, and the twins leave setup at -41.5 ps. The rise in leakage therefore comes mostly from the 2,225 more cells. The drop leaves the chip 0.64% (4.0 mV) of a 2.5% rail budget on the worst rail, 0.11 points less than release 1.4 does.
      - none
@@ -701,13 +701,13 @@ No file of the design, the plan, the flow or the configuration was changed, and 
      - risk
      - Lay out Y5 at 800 ps and keep Y6 only if Y5 misses, or give the reason for Y6 in the floorplan document. The floorplan check bounds the starting utilization from above as well.
      - the floorplan check
-     - open: 63.5% on H4's placement, floorplan check passes 11 of 11
+     - open, listed: the floorplan document says that release 1.4's netlist was not laid out at 800 ps, so Y6's 0.4 points were not shown to be needed; the floorplan check keeps its lower bound only
    * - P15-13
      - The period screen reads the constraints before the extracted wires. The port delays then count from a reference register chosen on clocks without wires. On H4 the port figures move by up to 6.4 ps between the two orders: hold at FF on ``trk_data[105]`` is +0.4 ps with the screen's order and +6.8 ps with the final stage's, and the worst decision output +17.0 against +13.6 ps. Sign-off agrees with the final stage's order (hold +3.2 ps). The screen's port groups on C5 carry an error of this size. Its conclusion does not change.
      - risk
      - ``scripts/period_screen.tcl`` reads the wires first, as ``flow/final.tcl`` does.
      - ``make s8-1250-period-screen``
-     - open: script not changed
+     - closed: the screen reads the wires first (commit 32d51e5); on C5 the port rows moved to -56.5 ps (``trk_last``), -14.6 ps (decision outputs) and -18.4 ps (``trk_ready``), and the floorplan document gives these
    * - P15-14
      - Resets in mid-traffic and accesses right after a reset. The RTL and testbench of release 1.5 are byte for byte release 1.4's, so no RTL change touches reset logic and no new case arises. The reset bounds hold at the new periods (P15-6), and the bench's ``reset_core``, ``reset_seed`` and ``reset_axi`` pass at 0.8 ns.
      - none
@@ -750,7 +750,7 @@ The cases found when the speed grade was planned stand as follows.
      - fault
      - The table is given before the spread and the text gives the spread. The milestone is 40 ps.
      - the port paths at SS; ``make s8-1250-check-place-timing``
-     - open: the decision outputs match, but the track inputs lose 56.7 ps on H4 (P15-1)
+     - closed in the plan: the specification states the spread with the port register's offset and the rows as 359 to 389 and about 349 ps (P15-1)
    * - SG-5
      - Release 1.4's netlist already fills the frozen outline to 63.03% at the floorplan, and synthesis at 800 ps would raise the starting utilization further.
      - risk

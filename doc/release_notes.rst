@@ -4,14 +4,14 @@ Release notes
 Release 1.5
 -----------
 
-Release 1.5 is release 1.4 closed at the 1.25 GHz speed grade: ``clk_core`` at 800 ps and ``clk_axi`` at 1,600 ps from the chip's divider, with ``clk_seed`` at 1,280 ps as before. It replaces releases 1.2 to 1.4 at the chip top without a change of the top's netlist or floorplan: the cell name ``vertex_selector_s8``, the outline, ports, pins, pin order, register map and the cycle behaviour of every port stay, and sign-off's frozen check holds the ports, pins, pin order and outline against release 1.2's routed DEF. Its RTL is release 1.4's, unchanged, since no path group needed an RTL change (floorplan, section Release 1.5: timing at 800 ps), and its layout carries spare cells for later metal-only changes. ``flow/s8_1250.mk`` builds it in ``build/s8_1250`` (``make s8-1250``) with ``flow/settings_s8_1250`` on top of release 1.4's settings, and its sign-off configuration is ``signoff/vertex_selector_s8_1250.toml`` with its own locked limits. The released layout is H4, and sign-off run S18 on it ended in SIGNOFF PASS (record Release 1.5: closure at 800 ps).
+Release 1.5 is release 1.4 closed at the 1.25 GHz speed grade: ``clk_core`` at 800 ps and ``clk_axi`` at 1,600 ps from the chip's divider, with ``clk_seed`` at 1,280 ps as before. It replaces releases 1.2 to 1.4 at the chip top without a change of the top's netlist or floorplan: the cell name ``vertex_selector_s8``, the outline, ports, pins, pin order, register map and the cycle behaviour of every port stay, and sign-off's frozen check holds the ports, pins, pin order and outline against release 1.2's routed DEF. Its RTL is release 1.4's, unchanged, since no path group needed an RTL change (floorplan, section Release 1.5: timing at 800 ps), and its layout carries spare cells for later metal-only changes. ``flow/s8_1250.mk`` builds it in ``build/s8_1250`` (``make s8-1250``) with ``flow/settings_s8_1250`` on top of release 1.4's settings, and its sign-off configuration is ``signoff/vertex_selector_s8_1250.toml`` with its own locked limits. The released layout is H5, and sign-off run S19 on it ended in SIGNOFF PASS (record Release 1.5: closure at 800 ps).
 
 What changed:
 
 - Functional constraints at the new periods in ``constraints/s8_1250/``, with every bound that derives from a period derived again (the readies, scan ports, seed FIFO and reset bounds). Releases 1.0 to 1.4 read the same files as before.
 - 80 spare-cell groups (a flop, NAND2, NOR2, inverter, buffer, XOR2 and an AO22 that serves as a multiplexer, each group with one tie cell) on a 27.0 x 10.8 um lattice, locked in place, with checks that no spare stands in a scan chain or on an off-list master.
-- 422 cells stay SLVT after the capped swap and the recovery (0.37%), 546 of the 672 swapped after the tree being in the gatherer. The swap leaves the clock network alone.
-- A hold mend after detailed routing buffers each end within 3 ps of hold at FF on sign-off's extraction (5 ends in H4), where layout H1 had missed sign-off by 0.68 ps on one end.
+- 408 cells stay SLVT after the capped swap and the recovery (0.36%), 546 of the 670 swapped after the tree being in the gatherer. The swap leaves the clock network and the clock gates alone.
+- A hold mend after detailed routing buffers each end within 3 ps of hold at FF on sign-off's extraction (4 ends in H5), where layout H1 had missed sign-off by 0.68 ps on one end.
 - The hand-off set's timing views are written at the speed grade's clocks, and its manifest names release 1.5.
 
 Against release 1.4
@@ -22,7 +22,7 @@ Against release 1.4
 
    * - Figure
      - Release 1.4 (C5, S15)
-     - Release 1.5 (H4, S18)
+     - Release 1.5 (H5, S19)
    * - ``clk_core``, ``clk_axi``
      - 869.5 ps, 1,739 ps
      - 800 ps, 1,600 ps
@@ -34,40 +34,40 @@ Against release 1.4
      - 180 (144.0 ns), 112.00
    * - setup at SS, hold at FF
      - +11.8 ps, +0.3 ps
-     - +5.5 ps, +3.2 ps
+     - +8.5 ps, +3.8 ps
    * - power at SS, sustained traffic (estimate)
      - 112.86 mW
-     - 121.72 mW
+     - 121.82 mW
    * - leakage at SS (estimate)
      - 4.23 mW
      - 4.37 mW
    * - static drop, worst rail (estimate)
      - 1.75%
-     - 1.86%
+     - 1.85%
    * - SLVT share
      - 0%
-     - 0.37%
+     - 0.36%
    * - cell area
      - 17,040.1 um2
-     - 17,307.0 um2
+     - 17,336.2 um2
    * - placed cells
      - 111,129
-     - 113,354
+     - 113,292
    * - hold cells
      - 3,387
-     - 3,181, and 5 mend buffers
+     - 3,098, and 4 mend buffers
    * - spare cells
      - none
      - 560 and 80 tie cells
    * - ``clk_core`` insertion at SS, mean
      - 351.0 ps
-     - 337.1 ps
+     - 338.1 ps
 
 Open items of release 1.5:
 
-- Release 1.5 has not yet been rebuilt by ``make signoff`` from a fresh clone beside releases 1.0 to 1.4. S18 read the layout of the working build, and its project checks ran there.
-- Its cell area, power and hold cells have no targets of their own. Cell area is 267 um2 above release 1.4's, whose goal of 16,500 um2 it also misses.
-- Hold at FF is +3.2 ps at sign-off, on the AXI read address inputs (``axi_araddr[7]`` into its register), which the mend did not touch.
+- Release 1.5 has not yet been rebuilt by ``make signoff`` from a fresh clone beside releases 1.0 to 1.4. S19 read the layout of the working build, and its project checks ran there.
+- Its cell area, power and hold cells have no targets of their own. Cell area is 296 um2 above release 1.4's, whose goal of 16,500 um2 it also misses.
+- Hold at FF is +3.8 ps at sign-off, on the AXI read address inputs (``axi_araddr[7]`` into its register), which the mend did not touch.
 - The RTL is release 1.4's, so release 1.4's RTL items stand: it is not proved equal to release 1.2's, ``fit_engine_tb`` fails in Verilator, the four-state check runs without traffic, and sign-off's one mutant survivor (a stuck bit of a FIFO word's gate enable) is caught only by ``seed_fifo_tb``.
 - At 800 against 1,280 ps the seed clock's edges land at five phases of the core clock instead of sweeping it, so the locked bench exercises fewer phases of the FIFO crossing. The unit benches sweep the seed phase.
 - Test patterns of earlier releases do not load release 1.5, whose chains hold the same flops in another order.

@@ -679,7 +679,7 @@ One row for each run that decided something. Synthesis runs are named Y, placeme
      - s8_1250_closure
    * - H4
      - c1f436d
-     - H1 with one buffer in front of each of the 5 ends within 3 ps of hold at FF; the released layout of release 1.5
+     - H1 with one buffer in front of each of the 5 ends within 3 ps of hold at FF; two clock gates on SLVT (review row P15-8)
      - 113,354
      - 17,307
      - +5.3 (flow)
@@ -690,12 +690,34 @@ One row for each run that decided something. Synthesis runs are named Y, placeme
      - s8_1250_closure
    * - S18
      - 0b1a600
-     - whole sign-off of release 1.5 on H4 with ``--record``: SIGNOFF PASS, 29 checks pass, figures written to ``runs/signoff.csv``
+     - whole sign-off of release 1.5 on H4 with ``--record``: SIGNOFF PASS, 29 checks pass; its rows in ``runs/signoff.csv`` were replaced by S19's
      - 113,354
      - 17,307
      - +5.5
      - 0
      - +3.2
+     - 0
+     - 0
+     - s8_1250_closure
+   * - H5
+     - c0f7736
+     - H4's flow with the SLVT swap keeping every clock gate (review row P15-8): 670 SLVT cells after the tree and no gate, 408 after recovery, 4 mend buffers; the released layout of release 1.5
+     - 113,292
+     - 17,336.2
+     - +8.5 (flow)
+     - 0
+     - +3.8 (flow)
+     - 0
+     - 0
+     - s8_1250_closure
+   * - S19
+     - c0f7736
+     - whole sign-off of release 1.5 on H5 with ``--record``, in place of S18's rows: SIGNOFF PASS, 29 checks pass
+     - 113,292
+     - 17,336.2
+     - +8.5
+     - 0
+     - +3.8
      - 0
      - 0
      - s8_1250_closure

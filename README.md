@@ -4,7 +4,7 @@ The vertex selector is the di-tau stage of a Level-1 track trigger. For each eve
 
 ![Release 1.5, routed](runs/s8_1250_routed.png)
 
-Release 1.5 as routed (layout H4): the eight-slot derivative with clock gates at ``clk_core`` 800 ps, on release 1.2's 399.816 x 101.520 um outline, with 80 spare-cell groups over the rows.
+Release 1.5 as routed (layout H5): the eight-slot derivative with clock gates at ``clk_core`` 800 ps, on release 1.2's 399.816 x 101.520 um outline, with 80 spare-cell groups over the rows.
 
 ## Status
 
@@ -15,24 +15,24 @@ Release 1.5 as routed (layout H4): the eight-slot derivative with clock gates at
 | 1.2 | the eight-slot derivative, 28 macros | `vertex_selector_s8.toml` | SIGNOFF PASS with every project check |
 | 1.3 | release 1.2 laid out again for power and area | `vertex_selector_s8_lp.toml` | SIGNOFF OPEN: power and cell-area goals pending after three attempts |
 | 1.4 | clock gates in front of idle registers | `vertex_selector_s8_cg.toml` | SIGNOFF OPEN: cell-area goal pending; hold cells 3,387 against 2,800, listed |
-| 1.5 | release 1.4 at 1.25 GHz with spare cells, same pins and outline | `vertex_selector_s8_1250.toml` | SIGNOFF PASS in run S18 on layout H4; its project checks pass in the working build; not yet in a `make signoff` from a fresh clone |
+| 1.5 | release 1.4 at 1.25 GHz with spare cells, same pins and outline | `vertex_selector_s8_1250.toml` | SIGNOFF PASS in run S19 on layout H5; its project checks pass in the working build; not yet in a `make signoff` from a fresh clone |
 
-Figures of releases 1.0 to 1.4 come from `make signoff` on a fresh clone of 66f156d (run S17: SIGNOFF PASS for 1.0 to 1.2, OPEN for 1.3 and 1.4 on their pending goals, all 51 project checks passing, releases rebuilt byte for byte), with release 1.4's from run S15 on its layout C5. Release 1.5's come from run S18, `signoff run --record` on layout H4 in the working build at commit 0b1a600 (record `runs/s8_1250_closure.rst`), and the bench run F11.
+Figures of releases 1.0 to 1.4 come from `make signoff` on a fresh clone of 66f156d (run S17: SIGNOFF PASS for 1.0 to 1.2, OPEN for 1.3 and 1.4 on their pending goals, all 51 project checks passing, releases rebuilt byte for byte), with release 1.4's from run S15 on its layout C5. Release 1.5's come from run S19, `signoff run --record` on layout H5 in the working build at commit c0f7736 (record `runs/s8_1250_closure.rst`), and the bench run F11.
 
 | Target | Limit | 1.0 | 1.2 | 1.3 | 1.4 | 1.5 |
 |---|---|---|---|---|---|---|
 | core clock | | 869.5 ps | 869.5 ps | 869.5 ps | 869.5 ps | 800 ps |
 | sustained throughput | 112 cycles per event | 112.00 | 112.00 | 112.00 | 112.00 | 112.00 |
 | latency from the later of last seed and last track | 192 cycles | 152 | 180 | 180 | 180 | 180 (144 ns) |
-| setup slack at SS, both modes, 5% OCV, 26 ps | 0 ps or more | +24.7 ps | +19.7 ps | +0.6 ps | +11.8 ps | +5.5 ps |
-| hold slack at FF, 8 ps | 0 ps or more | +6.2 ps | +4.7 ps | +1.4 ps | +0.3 ps | +3.2 ps |
-| power at SS, sustained traffic (estimate) | 1.3 and 1.4: 116.0 mW | 105.0 mW | 119.3 mW | 118.7 mW, open | 112.86 mW | 121.72 mW |
-| cell area | 1.3 and 1.4: 16,500 um2 | 12,161 um2 | 17,017 um2 | 16,770 um2, open | 17,040 um2, open | 17,307 um2 |
-| static IR drop per rail, at SS (estimate) | 2.5% | 1.50% | 1.77% | 1.77% | 1.75% | 1.86% |
-| SLVT share | 25% or less | 0% | 0% | 0% | 0% | 0.37% |
+| setup slack at SS, both modes, 5% OCV, 26 ps | 0 ps or more | +24.7 ps | +19.7 ps | +0.6 ps | +11.8 ps | +8.5 ps |
+| hold slack at FF, 8 ps | 0 ps or more | +6.2 ps | +4.7 ps | +1.4 ps | +0.3 ps | +3.8 ps |
+| power at SS, sustained traffic (estimate) | 1.3 and 1.4: 116.0 mW | 105.0 mW | 119.3 mW | 118.7 mW, open | 112.86 mW | 121.82 mW |
+| cell area | 1.3 and 1.4: 16,500 um2 | 12,161 um2 | 17,017 um2 | 16,770 um2, open | 17,040 um2, open | 17,336 um2 |
+| static IR drop per rail, at SS (estimate) | 2.5% | 1.50% | 1.77% | 1.77% | 1.75% | 1.85% |
+| SLVT share | 25% or less | 0% | 0% | 0% | 0% | 0.36% |
 | off-list instances | 0 | 0 | 0 | 0 | 0 | 0 |
 | die area | 32,586 um2; derivative 40,590 um2 | 32,585.8 um2 | 40,589.3 um2 | the same | the same | the same |
-| placed cells | derivative 226,000; 1.5 232,000 | 80,168 | 112,626 | 109,130 | 111,129 | 113,354 |
+| placed cells | derivative 226,000; 1.5 232,000 | 80,168 | 112,626 | 109,130 | 111,129 | 113,292 |
 | DRC, LVS, routing | clean | clean | clean | clean | clean | clean |
 
 Release 1.1 has release 1.0's figures but for its 80,526 cells and +22.7 ps of setup.

@@ -20,7 +20,7 @@ Ports
      - 1
      -
      - south
-     - core clock, 869.5 ps
+     - core clock, 869.5 ps (release 1.5: 800 ps)
    * - ``rst_core_n``
      - in
      - 1
@@ -162,33 +162,33 @@ Ports
 
 The AXI4-Lite signals are ``axi_awvalid``, ``axi_awready``, ``axi_awaddr[15:0]``, ``axi_awprot[2:0]``, ``axi_wvalid``, ``axi_wready``, ``axi_wdata[31:0]``, ``axi_wstrb[3:0]``, ``axi_bvalid``, ``axi_bready``, ``axi_bresp[1:0]``, ``axi_arvalid``, ``axi_arready``, ``axi_araddr[15:0]``, ``axi_arprot[2:0]``, ``axi_rvalid``, ``axi_rready``, ``axi_rdata[31:0]`` and ``axi_rresp[1:0]``. The protection inputs are taken and ignored. K is 20.
 
-Every input and output is registered next to its pin, and every ready is a register output.
+Every input and output is registered next to its pin, and every ready is a register output. The readies fall within three cycles of their clock after a reset pin asserts, and a transfer accepted before they fall is handled as traffic in flight.
 
 Track stream
 ------------
 
-A beat is transferred at a rising edge of ``clk_core`` where ``trk_valid`` and ``trk_ready`` are both high. The sender must hold a beat until it is transferred. ``trk_ready`` is low while ``rst_core_n`` is active and until the core has left reset, while no track-buffer slot is free for the next beat, and for one cycle when a table access has waited 16 cycles (section Tables). The beat rules, the treatment of extra tracks and the flags are given in the Vertex selector specification, section Track lanes.
+A beat is transferred at a rising edge of ``clk_core`` where ``trk_valid`` and ``trk_ready`` are both high. The sender must hold a beat until it is transferred. ``trk_ready`` is low from its fall after ``rst_core_n`` asserts (section Ports) until the core has left reset, while no track-buffer slot is free for the next beat, and for one cycle when a table access has waited 16 cycles (section Tables). The beat rules, the treatment of extra tracks and the flags are given in the Vertex selector specification, section Track lanes.
 
 Seed stream
 -----------
 
-A beat is transferred at a rising edge of ``clk_seed`` where ``seed_valid`` and ``seed_ready`` are both high. ``seed_ready`` is low while either ``rst_seed_n`` or ``rst_core_n`` is active and until the seed link has left both, and while the seed FIFO is full.
+A beat is transferred at a rising edge of ``clk_seed`` where ``seed_valid`` and ``seed_ready`` are both high. ``seed_ready`` is low from its fall after ``rst_seed_n`` or ``rst_core_n`` asserts (section Ports) until the seed link has left both, and while the seed FIFO is full.
 
 Decision output
 ---------------
 
 ``dec_valid`` is high for one ``clk_core`` cycle for each decided event, with the decision word on ``dec_data``. There is no ready. Decisions leave in the order in which their track events arrived. ``dec_data`` holds its last value while ``dec_valid`` is low. Seed lists without tracks produce no decision.
 
-Pairing of seed lists and track events by number is given in the Vertex selector specification, section Pairing by event number. Both streams must carry increasing event numbers, modulo 256.
+Pairing of seed lists and track events by number is given in the Vertex selector specification, section Pairing by event number. Each event number must be 1 to 127 later, modulo 256, than the one before it in its stream as the block receives it. That step spans the track events and seed lists that are not sent and the seed lists that ``rst_seed_n`` loses, and one assertion of ``rst_seed_n`` loses at most 16 seed lists, one for each word of the seed FIFO. After ``rst_core_n``, power-up included, the first track event and the first seed list must lie within 127 of each other.
 
 AXI4-Lite port
 --------------
 
-The slave serves one write and one read at a time. ``axi_awready``, ``axi_wready`` and ``axi_arready`` are high while the slave is idle. The address and data of a write may arrive in either order or together. A write is performed once both have arrived, and answered on the B channel. A read is answered on the R channel. When a write and a read are accepted in the same cycle, the write is performed first. No new access is accepted until the responses of the accepted ones have been taken.
+The slave serves one write and one read at a time. ``axi_awready``, ``axi_wready`` and ``axi_arready`` are high while the slave is idle. The address and data of a write may arrive in either order or together. A write is performed once both have arrived, and answered on the B channel. A read is answered on the R channel. A write counts as accepted in the cycle in which the later of its address and data is accepted. When a write and a read are accepted in the same cycle, the write is performed first. No new access is accepted until the responses of the accepted ones have been taken.
 
-All three readies are low while ``rst_axi_n`` or ``rst_core_n`` is active, and until both have ended. An access accepted before ``rst_core_n`` asserts completes with SLVERR and read data 0. An access accepted before ``rst_axi_n`` asserts gets no response, and the core-side loader cancels it, so no later access sees its data.
+All three readies are low from their fall after ``rst_axi_n`` or ``rst_core_n`` asserts (section Ports) until both have ended. An access in flight when ``rst_core_n`` asserts completes with SLVERR and read data 0, or with OKAY if it is answered before the reset takes effect. A table write answered with SLVERR for ``rst_core_n`` may or may not have been performed. An access in flight when ``rst_axi_n`` asserts gets no response, and the core-side loader cancels it, so no later access sees its data.
 
-Responses are OKAY (00) or SLVERR (10). SLVERR is returned, with nothing written, for an unmapped address, a write to a read-only register, and a table write with ``axi_wstrb`` other than 1111. Register writes honour ``axi_wstrb`` byte by byte. Address bits 1 and 0 are ignored.
+Responses are OKAY (00) or SLVERR (10). SLVERR is returned, with nothing written, for an unmapped address, a write to a read-only register, and a table write with ``axi_wstrb`` other than 1111. Register writes other than to ``LATENCY_MAX`` honour ``axi_wstrb`` byte by byte. Address bits 1 and 0 are ignored.
 
 Registers
 ---------
@@ -272,12 +272,12 @@ A read returns the register value of the core cycle in which the loader performs
      - ``LATENCY_MAX``
      - RW
      - 0
-     - largest ``latency`` field sent. A write of any value clears it, and a decision sent in the cycle of the clear is the first value counted after it.
+     - largest ``latency`` field sent. A write clears it, whatever its data and strobes, and a decision sent in the cycle of the clear is the first value counted after it.
    * - 0x0038
      - ``STATUS``
      - RO
      - 0
-     - bits 1:0 track slots full, bits 3:2 seed store halves complete, bit 4 gatherer busy, bit 5 fit busy
+     - bit i set while track slot i holds a complete event and bit 2 + j while seed store half j holds a complete list (i and j 0 or 1), bit 4 gatherer busy, bit 5 fit busy
    * - 0x003C
      - ``ACCEPT_VETO``
      - RW
@@ -289,11 +289,11 @@ A read returns the register value of the core cycle in which the loader performs
      - 0
      - decisions whose ``accept`` was cleared by ``ACCEPT_VETO``, wrapping at 2^32. From release 1.1.
 
-Unused register bits read 0 and ignore writes. A register write takes effect for the events whose gathering starts after the write has been answered. The order between a register write and an event already being gathered is free.
+Unused register bits read 0 and ignore writes. A write to any register but ``QUALITY`` takes effect for the events whose gathering starts after the write has been answered, and the order between such a write and an event already being gathered is free. ``QUALITY`` takes effect for the track beats accepted after the write has been answered, and the order between its write and a beat accepted before the response is free.
 
 Registers are reset by ``rst_core_n`` alone. ``rst_axi_n`` and ``rst_seed_n`` leave every register, ``ACCEPT_VETO`` and ``VETOES`` included.
 
-A decision in which at least one pair passes is sent with ``accept`` unless one of its error flags is set together with its mask bit in ``ACCEPT_VETO``. It then counts in ``VETOES`` and not in ``ACCEPTS``, so the two together count the decisions in which a pair passes. ``ERRORS`` counts every decision with an error flag, vetoed or not. The mask is read as the decision word is loaded into the output register, so it also reaches an event already in gathering or in the fit. The order between a write to ``ACCEPT_VETO`` and any event not yet decided is therefore free, where that of the other registers is free only for an event in gathering. Mask bit 6 never clears ``accept``, because an event with ``missing_seeds`` has no seeds and so no passing pair. It keeps the mask in the order of the flags. With ``ACCEPT_VETO`` at 0 every decision word and every register read equals that of release 1.0, apart from accesses to the two new addresses.
+A decision in which at least one pair passes is sent with ``accept`` unless one of its error flags is set together with its mask bit in ``ACCEPT_VETO``. It then counts in ``VETOES`` and not in ``ACCEPTS``, so the two together count the decisions in which a pair passes. ``ERRORS`` counts every decision with an error flag, vetoed or not. The mask is read as the decision word is loaded into the output register, so it also reaches an event already in gathering or in the fit. The order between a write to ``ACCEPT_VETO`` and any event not yet decided is therefore free, where that of the other registers is free only as given above. Mask bit 6 never clears ``accept``, because an event with ``missing_seeds`` has no seeds and so no passing pair. It keeps the mask in the order of the flags. With ``ACCEPT_VETO`` at 0 every decision word and every register read equals that of release 1.0, apart from accesses to the two new addresses.
 
 ``rst_core_n`` clears ``ACCEPT_VETO``, and the first track event and seed list after the same reset are the ones marked with ``reset_error``. Bit 4 vetoes that first event only if the control system writes ``ACCEPT_VETO`` again before the event is decided, about 150 cycles after the later of its last track and its last seed. A register write whose response is lost to ``rst_axi_n`` may or may not have been performed, so the control system reads ``ACCEPT_VETO`` back after that reset.
 
@@ -318,7 +318,7 @@ Tables
    * - 0x8000 to 0x8FFF
      - all four lanes at once, in the layout of one lane. Writes go to every lane, and reads return lane 0.
 
-A write to the low word of a polar-slope entry is held in a staging register, and a write to the high word writes the whole entry from both. A read of either word reads the entry and returns that word.
+A write to the low word of a polar-slope entry is held in a staging register, and a write to the high word writes the whole entry from both. One staging register serves every lane, entry and the broadcast range, and keeps its value through every reset. A read of either word reads the entry and returns that word.
 
 Each table has one port, shared by the lane's lookups and the loader. A lookup always wins. A pending table access takes the next cycle in which no beat is in the lanes' lookup stage, and all four lanes' tables are accessed in that same cycle for a broadcast write. When an access has waited 16 cycles, ``trk_ready`` is held low for one cycle, so that a gap reaches the lookup stage and the access completes within 20 cycles of being issued. A beat looked up in the cycle of a table write uses the entry's old contents, and a beat looked up after it the new ones. Because the slave serves one access at a time, two accesses to one table are performed in the order in which the slave accepted them.
 
@@ -336,8 +336,8 @@ Collisions and orders
      - the lookup is performed, and the access waits as in section Tables
    * - two AXI accesses to one table or register
      - performed in the order accepted; a write and a read accepted together are performed write first
-   * - a register write and an event in gathering
-     - the event uses the old or new value, which one is free
+   * - a register write and an event in gathering, or a ``QUALITY`` write and a track beat accepted before its response
+     - the event or beat uses the old or new value, which one is free
    * - a ``LATENCY_MAX`` clear and a decision in one cycle
      - the decision's latency is the register's new value
    * - a write to ``ACCEPT_VETO`` and a decision in one cycle
@@ -345,7 +345,7 @@ Collisions and orders
    * - seed list and track event with different numbers
      - as in the Vertex selector specification, section Pairing by event number
    * - an access and ``rst_core_n``
-     - SLVERR for every accepted access, readies low in reset
+     - SLVERR for every access in flight unless answered before the reset takes effect, readies low in reset
    * - an access and ``rst_axi_n``
      - no response, pending table access cancelled
    * - tracks beyond 256, seeds beyond ``SEED_SLOTS``, matches beyond six

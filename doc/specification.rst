@@ -30,7 +30,7 @@ Clocks and modes
      - seed link, asynchronous to both
      - ``rst_seed_n``
 
-``clk_axi`` is synchronous to ``clk_core``. Paths between them are ordinary timed paths of one ``clk_core`` period. The chip must deliver the two clock pins within 20 ps of each other at every corner, and that skew is added to the setup and hold uncertainty of the paths between them. The seed link is asynchronous and crosses into the core only through the seed FIFO.
+``clk_axi`` is synchronous to ``clk_core``. Paths between them are ordinary timed paths of one ``clk_core`` period. The chip must deliver the two clock pins within 20 ps of each other at every corner, and that skew is added to the setup and hold uncertainty of the paths between them. The seed link is asynchronous and crosses into the core only through the seed FIFO. ``clk_seed`` may stop and restart between any two of its edges without loss, provided that every reset that reaches it still spans three of its cycles (Integration notes, section Resets). A beat accepted at the last edge before a stop enters the seed FIFO at the next edge, so its list reaches the seed store when the clock runs again.
 
 There are two modes. In ``func`` the clocks run as above and ``scan_en`` is 0. In ``shift`` every clock pin is an independent 100 MHz tester clock and ``scan_en`` is 1.
 
@@ -316,7 +316,7 @@ Decision word
      - squared visible mass of the best pair, LSB 16 GeV^2
    * - 112:103
      - ``latency``
-     - measured latency in core cycles, saturating at 1023
+     - measured latency in core cycles, counted as in section Latency and throughput, saturating at 1023
    * - 113
      - ``track_overflow``
      - a kept lane arrived in beat 64 or later and was dropped
@@ -388,7 +388,7 @@ Complete track events and complete seed lists are each kept in arrival order. Wh
    * - T is older than S
      - T is gathered with no seeds and decided with ``missing_seeds``, since its list can no longer arrive
 
-A track event without any later seed list waits. Because both streams arrive in increasing order, the outcome does not depend on timing. A reset of one side can then never pair a list with another event's tracks, and a lost half of an event is retired as soon as the other stream moves on.
+A track event without any later seed list waits. The numbering rule of the Vertex selector interface, section Decision output, keeps the two numbers of every comparison less than 128 apart, so the outcome does not depend on timing. A reset of one side can then never pair a list with another event's tracks, and a lost half of an event is retired as soon as the other stream moves on.
 
 Cone gathering
 ~~~~~~~~~~~~~~
@@ -436,7 +436,7 @@ A pair passes when it is valid, ``chi2 <= CHI2_MAX``, the absolute ``d0`` of bot
 Latency and throughput
 ----------------------
 
-Let L be the later of the cycle in which the last track beat is accepted and the cycle in which the last seed beat is accepted, both at the pins. The block sends the decision at most 192 cycles after L when the condition below holds. The worst case has the last seed after the last track, eight seeds and six matches per seed in the last beats.
+Let L be the later of the cycle in which the last track beat is accepted and the cycle in which the last seed beat is accepted, both at the pins. The latency of a decision is counted from L to the cycle in which ``dec_valid`` is high, so when the last beat is a track beat, a decision loaded k edges after the edge that accepts it is sent k + 1 cycles after L. The block sends the decision at most 192 cycles after L when the condition below holds. The worst case has the last seed after the last track, eight seeds and six matches per seed in the last beats.
 
 .. list-table::
    :header-rows: 1
@@ -468,9 +468,9 @@ The fit engines are busy Tf = 100 cycles per event. Let a(n) be the cycles from 
 
 ``w(n+1) = max(0, a(n) + w(n) + Tf - (L(n+1) - L(n)) - a(n+1))``
 
-and the latency of event n is its unwaited latency plus w(n). No event waits when every spacing L(n+1) - L(n) is at least Tf + a_max - a_min, where a_max and a_min are the largest and smallest a (seeds last and tracks last). A wait carries over from event to event, so a spacing below that figure is only safe when the wait it causes fits in the slack between the event's unwaited latency and 192. With the tracks last, the event is complete in the track buffer 6 cycles after L, and round 1 starts 71 cycles after pairing, so a_max = 77. With the seeds last, the list reaches the store 4 or 5 cycles after L, depending on the phase of ``clk_seed``, so a_min = 75. Tf is 14 cycles per round plus 2, which is 100 at 7 or 8 slots, 72 at 5 and 44 at 4. No event waits when successive L are at least Tf + 2 cycles apart, that is 102 cycles at 8 slots and 74 at the design's 5. These figures were measured on the RTL by the unit latency bench and by the top-level bench (workload at 8 slots: worst latency 180 cycles, at 5 slots: 152). The decision word carries the measured latency, so a late decision is seen downstream.
+and the latency of event n is its unwaited latency plus w(n). No event waits for the engines when every spacing L(n+1) - L(n) is at least Tf + a_max - a_min, where a_max and a_min are the largest and smallest a (tracks last and seeds last). A wait carries over from event to event, so a spacing below that figure is only safe when the wait it causes fits in the slack between the event's unwaited latency and 192. With the tracks last, the event is complete in the track buffer 6 cycles after L, and round 1 starts 71 cycles after pairing, so a_max = 77. With the seeds last, the list reaches the store 4 or 5 cycles after L, depending on the phase of ``clk_seed``, so a_min = 75. Tf is 14 cycles per round plus 2, which is 100 at 7 or 8 slots, 72 at 5 and 44 at 4. These figures were measured on the RTL by the unit latency bench and by the top-level bench (workload at 8 slots: worst latency 180 cycles, at 5 slots: 152). Like the engines, the gatherer holds the next event, for at most G = 75 cycles from the cycle in which it starts one: that cycle, 64 reads, 6 cycles of pipeline and up to 4 cycles in which the queues drain the last matches. No event waits when successive L are at least max(Tf, G) + 2 cycles apart, that is 102 cycles at 8 slots and 77 at 4 and 5. The decision word carries the measured latency, so a late decision is seen downstream.
 
-Throughput is set by the fit at 100 cycles per event. The lanes take 64 beats, and the gatherer 64 reads plus about 12 cycles of pipeline and queue drain, per event.
+Throughput is set by the fit where Tf exceeds G, at 100 cycles per event at 8 slots. At 4 and 5 slots the gatherer sets it, and the block sustains one event every G = 75 cycles, with ``trk_ready`` holding back a faster sender. The lanes take 64 beats per event.
 
 Resets
 ------
@@ -487,7 +487,9 @@ Resets
    * - ``rst_seed_n``
      - ``seed_ready`` is low while it lasts. Both FIFO pointers are cleared, and the partial seed list in the store is dropped. The first event decided after the reset whose number is later than every seed list completed before the reset carries ``seed_error``. That is the event whose list was cut, or, if its list was lost whole, the next one. Registers are not touched, and ``ACCEPT_VETO`` and ``VETOES`` keep their values.
 
-A reset ends at the pins with the rising edge of its signal, and the logic behind it leaves reset two or three cycles of its own clock later. A transfer offered in the first cycle after a reset ends waits for its ready and then completes normally.
+Resets that overlap, power-up included, each act as alone, except that an accepted access gets no response when ``rst_axi_n`` is among them, and whether the first event after an overlap of ``rst_core_n`` and ``rst_seed_n`` carries ``seed_error`` is free.
+
+The readies that a reset holds low fall as given in the Vertex selector interface, section Ports. A reset ends at the pins with the rising edge of its signal, and the logic behind it leaves reset two or three cycles of its own clock later. A transfer offered in the first cycle after a reset ends waits for its ready and then completes normally.
 
 Test
 ----
@@ -641,7 +643,7 @@ The latency table of section Latency and throughput is written for eight seeds a
    * - total, against the bound of 192
      - 185
 
-The engines are busy Tf = 100 of the 112 cycles per event that the block must sustain. Round 1 of an event starts at the later of L + 77 and the end of the previous event's fit, so when successive L are at least Tf = 100 cycles apart a wait only moves round 1 toward L + 77, and no decision comes later than 185 cycles after L, 7 inside the bound of 192. Spacings below Tf add their shortfall to each following event. The derivative's bench measured 112.00 cycles per event and a worst latency of 180 cycles in ``workload``, 179 in ``worst_latency`` and 270 in ``outside``, whose input leaves the condition (runs F8 and F9, Vertex selector verification, section Eight-slot derivative).
+The engines are busy Tf = 100 of the 112 cycles per event that the block must sustain. When successive L are at least Tf = 100 cycles apart, which is more than the gatherer's G + 2 = 77 (section Latency and throughput), round 1 of an event starts at the later of L + 77 and the end of the previous event's fit. A wait then only moves round 1 toward L + 77, and no decision comes later than 185 cycles after L, 7 inside the bound of 192. Spacings below Tf add their shortfall to each following event. The derivative's bench measured 112.00 cycles per event and a worst latency of 180 cycles in ``workload``, 179 in ``worst_latency`` and 270 in ``outside``, whose input leaves the condition (runs F8 and F9, Vertex selector verification, section Eight-slot derivative).
 
 The floorplan, power grid, clock and scan plans of the derivative are given in the Vertex selector floorplan, section Eight-slot derivative.
 

@@ -19,6 +19,7 @@ include flow/s8.mk
 include flow/s8_lp.mk
 include flow/s8_cg.mk
 include flow/s8_1250.mk
+include flow/port_tests.mk
 
 .PHONY: all test unit model-test ci ci-eco signoff-eco-function signoff signoff-early signoff-function lock check-place-timing \
   utilization-final clock-report-final handoff-check \

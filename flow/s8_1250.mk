@@ -1,7 +1,8 @@
 # Release 1.5: the eight-slot derivative as a 1.25 GHz speed grade of release 1.4, with release 1.2's cell
 # name, outline, ports and pins, and spare cells for later metal-only changes. Its RTL is release 1.4's
-# patched copy with the patches in s8/s8_1250/ on top (none while the layout's levers close the period),
-# in a folder of its own, so that releases 1.0 to 1.4 build as before. Its functional constraints are
+# patched copy with the patches in s8/s8_1250/ on top (the decision word held through rst_core_n, the
+# latency field after long waits, and the macro models' idle-clock check in shift), in a folder of its
+# own, so that releases 1.0 to 1.4 build as before. Its functional constraints are
 # constraints/s8_1250/, outside the folder whose files every other release's stages depend on; scan
 # shift keeps the shared file. It is laid out with flow/settings_s8_1250 on top of release 1.4's settings.
 S8_1250_DIR ?= build/s8_1250
@@ -163,13 +164,15 @@ test-handoff-manifest-s8-1250:
 endif
 
 # release 1.5's checks that take other releases' sets, run in make signoff
-S8_1250_SIGNOFF_CHECKS = test-handoff-manifest-s8-1250 unit-s8-1250 unit-s8-1250-bad bench-mutants-s8-1250
+S8_1250_SIGNOFF_CHECKS = test-handoff-manifest-s8-1250 unit-s8-1250 unit-s8-1250-bad bench-mutants-s8-1250 \
+  port-tests-s8-1250 port-tests-s8-1250-unmended port-tests-s8-1250-bad
 
 # CI: release 1.5's bench and function groups, its layout through detailed routing with its stage
 # figures, the early sign-off run, its floorplan, cell-list and scan checks and its unit benches. The
 # crossings check, which takes about eight minutes, runs in make signoff with the rest of sign-off.
 ci-s8-1250: bench-s8-1250 signoff-s8-1250-function s8-1250-check-place-timing s8-1250-check-route signoff-s8-1250-early \
-  s8-1250-check-cell-list-saved s8-1250-check-floorplan s8-1250-scan-sim unit-s8-1250 unit-s8-1250-bad
+  s8-1250-check-cell-list-saved s8-1250-check-floorplan s8-1250-scan-sim unit-s8-1250 unit-s8-1250-bad \
+  port-tests-s8-1250 port-tests-s8-1250-unmended port-tests-s8-1250-bad
 
 # unit benches of the seed link and FIFO on release 1.5's RTL with clk_core at 800 ps against the seed
 # link's 1,280 ps, and the fit engine four-state as release 1.4 runs it

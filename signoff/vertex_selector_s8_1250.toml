@@ -27,19 +27,19 @@ sdc = ["constraints/vertex_selector_shift.sdc"]
 
 [[macro]]
 name = "fakeram7_256x32"
-model = ["rtl/macro_models/fakeram7_256x32.v"]
+model = ["build/s8_1250/src/rtl/macro_models/fakeram7_256x32.v"]
 
 [[macro]]
 name = "fakeram_256x64"
-model = ["rtl/macro_models/fakeram_256x64.v"]
+model = ["build/s8_1250/src/rtl/macro_models/fakeram_256x64.v"]
 
 [[macro]]
 name = "fakeregfile_128x64"
-model = ["rtl/macro_models/fakeregfile_128x64.v"]
+model = ["build/s8_1250/src/rtl/macro_models/fakeregfile_128x64.v"]
 
 [[macro]]
 name = "fakeregfile_32x46"
-model = ["rtl/macro_models/fakeregfile_32x46.v"]
+model = ["build/s8_1250/src/rtl/macro_models/fakeregfile_32x46.v"]
 
 [[crossing]]
 scheme = "synchroniser"

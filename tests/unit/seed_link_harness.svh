@@ -38,6 +38,7 @@
   logic                list_seed_overflow;
   logic                list_reset_error;
   logic [11:0]         list_time;
+  logic                list_aged;
   logic [SLOTS*37-1:0] list_seeds;
   logic                list_release = 1'b0;
   logic                seed_cut;

@@ -98,3 +98,5 @@ Every result of the project is made by ``make`` from the committed files, in ``b
      - SRAM and port-register clock balance, insertion by level, and hold cells by endpoint group
    * - ``make unit-s8-1250``, ``make unit-s8-1250-bad``
      - the seed link and FIFO unit benches at 800 against 1,280 ps and the fit engine bench on release 1.5, and the broken copies that must fail
+   * - ``make port-tests-s8-1250``, ``make port-tests-s8-1250-unmended``, ``make port-tests-s8-1250-bad``
+     - the port benches on release 1.5 (the decision word under ``rst_core_n``, shift clocks, the latency field after long waits), the same on release 1.4's RTL where each must fail, and a macro clock gate held open in ``func`` that must be caught

@@ -677,7 +677,7 @@ No file of the design, the plan, the flow or the configuration was changed, and 
      - fault
      - ``flow/slvt_swap.tcl`` skips ICG masters as ``flow/vt_recover.tcl`` does, or scores only the pins after a path's startpoint.
      - a count of SLVT cells in the clock network, which no check makes today; the clock balance check
-     - closed: the swap keeps every clock gate by its master and looks kept cells up by their database names (commits 32d51e5 and c0f7736); H5, the released layout, has no SLVT clock gate and signed off in run S19
+     - closed: the swap keeps every clock gate by its master and looks kept cells up by their database names (commits 32d51e5 and c0f7736); H5 had no SLVT clock gate and signed off in run S19, and H7, the released layout with the port mends, has none of its 195 gates on SLVT and signed off in run S20
    * - P15-9
      - Hold at FF after the SLVT swaps. On H4 at FF the worst hold is +3.3 ps (``lead_d0_b[1]`` of engine 0), 15 ends lie within 5 ps and none within 3 ps, and none of those 15 paths passes through an SLVT cell. Of 191 ends within 30 ps whose path holds an SLVT cell, the worst has +10.9 ps. The five ends that the mend buffered now have +8.6 to +15.2 ps, H1's failing end (``wdata_in[48]`` of bank 1's register file) +8.6 ps. The mend leaves any end with less than 40 ps of setup and only prints it, and the route check holds the flow's hold to 0 ps, not to the 0.78 ps by which sign-off read H1 below the flow. H4 left no such end.
      - risk

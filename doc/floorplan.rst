@@ -708,7 +708,7 @@ Every group fails by about the 69.5 ps it loses less the 10 to 20 ps that C5 kep
 
 Trial. Synthesis at 800 ps with release 1.4's script, libraries and threshold flavours (run Y6), the trial synthesis that the plan names, gave 100,178 cells and 14,483.5 um2 of standard cells, 1.4% and 1.0% above release 1.4's Y5 at 869.5 ps, and its estimate of the layout misses 800 ps by 4 ps. The floorplan starts at 63.4% of the frozen core (flow report; the floorplan check reads 63.5%), against release 1.4's 63.0% and the 63% that sized the outline, and the placed layout stands at 65.2% with cells and macros. Release 1.4's own netlist was not laid out at 800 ps, so the 0.4 points that the timing-driven synthesis added were not shown to be needed (review row P15-12). Placed without spares and before the tree (trial H0), the layout met 800 ps at SS with +22.3 ps and no SLVT: repair resized 70,461 instances, 50,189 of them to another threshold flavour. The placement milestone (WNS at SS within 40 ps) is met.
 
-Layout H1 (the same, with the spare cells) reached +17.6 ps at placement. After the clock tree, timed on placement wires with the real clocks, repair left 73 ends at -11.7 ps, and the capped swap put 672 cells on SLVT to close them: 546 in the gatherer, 37 in the fit engines, 19 in the selector and 70 repair cells. Routed, H1 met setup at SS with +5.3 ps in the flow and +5.5 ps at sign-off, with 422 SLVT cells left after the threshold recovery (0.37% of 113,349), and missed hold at FF by 0.68 ps on one end at sign-off. H4 mended that end, and H5, the released layout, also keeps the clock gates off SLVT (review row P15-8): after the tree its swap took 670 cells, 546 of them in the gatherer, and 408 stayed SLVT after the recovery (record Release 1.5: closure at 800 ps).
+Layout H1 (the same, with the spare cells) reached +17.6 ps at placement. After the clock tree, timed on placement wires with the real clocks, repair left 73 ends at -11.7 ps, and the capped swap put 672 cells on SLVT to close them: 546 in the gatherer, 37 in the fit engines, 19 in the selector and 70 repair cells. Routed, H1 met setup at SS with +5.3 ps in the flow and +5.5 ps at sign-off, with 422 SLVT cells left after the threshold recovery (0.37% of 113,349), and missed hold at FF by 0.68 ps on one end at sign-off. H4 mended that end, and H5 also kept the clock gates off SLVT (review row P15-8): after the tree its swap took 670 cells, 546 of them in the gatherer, and 408 stayed SLVT after the recovery. H7, the released layout with the port mends, started at 63.9% and placed at +3.7 ps against H1's +17.6 ps with the same spares, on a gatherer path. Its swap after the tree took 2,086 cells, gave 400 back, and 1,130 stayed SLVT after the recovery, 0.98% of 115,154 cells (record Release 1.5: closure at 800 ps).
 
 .. list-table::
    :header-rows: 1
@@ -742,7 +742,7 @@ Layout H1 (the same, with the spare cells) reached +17.6 ps at placement. After 
      - within the block's cap
      - 70
 
-The budget of each unit is a quarter of its own cells, so that the block's 25% holds whatever the mix. No group needs an RTL change, and release 1.5 keeps release 1.4's RTL and latency.
+The budget of each unit is a quarter of its own cells, so that the block's 25% holds whatever the mix. No group needs an RTL change, and release 1.5 keeps release 1.4's latency. Its RTL differs from release 1.4's only by the mends at the ports (Vertex selector verification, section Port mends of release 1.5).
 
 Release 1.5: spare cells
 ~~~~~~~~~~~~~~~~~~~~~~~~

@@ -662,7 +662,7 @@ The ``clk_core`` insertion grows by 25.6 ps and the ``clk_seed`` insertion by 65
 Release 1.5
 -----------
 
-Release 1.5 is release 1.4 closed at the 1.25 GHz speed grade, and replaces releases 1.2 to 1.4 at the chip top without a change of the top's netlist or floorplan. It keeps the cell name ``vertex_selector_s8``, the outline, the ports, the pins and their order, the register map and the cycle behaviour at every port, and sign-off's frozen check holds its ports, pins, pin order and outline against release 1.2's routed DEF. ``make s8-1250-handoff`` writes its set into ``build/s8_1250/handoff/`` with a manifest of release 1.5 and timing views at its own clocks, ``make s8-1250-handoff-check`` loads it as the chip top would, and ``make test-handoff-manifest-s8-1250`` builds mixed sets from release 1.4's and release 1.5's real sets and sees each rejected. The figures below come from its released layout H5 (record Release 1.5: closure at 800 ps).
+Release 1.5 is release 1.4 closed at the 1.25 GHz speed grade, and replaces releases 1.2 to 1.4 at the chip top without a change of the top's netlist or floorplan. It keeps the cell name ``vertex_selector_s8``, the outline, the ports, the pins and their order, the register map and the cycle behaviour at every port, except that ``dec_data`` holds through a ``rst_core_n`` that acts at a decision and the ``latency`` field stays right after long waits (release notes, release 1.5), and sign-off's frozen check holds its ports, pins, pin order and outline against release 1.2's routed DEF. ``make s8-1250-handoff`` writes its set into ``build/s8_1250/handoff/`` with a manifest of release 1.5 and timing views at its own clocks, ``make s8-1250-handoff-check`` loads it as the chip top would, and ``make test-handoff-manifest-s8-1250`` builds mixed sets from release 1.4's and release 1.5's real sets and sees each rejected. The figures below come from its released layout H7 (record Release 1.5: closure at 800 ps).
 
 The chip must supply the clocks below. The divider that makes ``clk_axi`` must keep it in phase with ``clk_core`` at the pins within 20 ps, as before.
 
@@ -690,42 +690,42 @@ The chip must supply the clocks below. The divider that makes ``clk_axi`` must k
 
    * - Item
      - Release 1.4 (C5)
-     - Release 1.5 (H5)
+     - Release 1.5 (H7)
    * - timing views, netlist, parasitics, GDS
      - their own, at 869.5 ps
-     - new, from H5, views at 800 ps; load them together with the manifest
+     - new, from H7, views at 800 ps; load them together with the manifest
    * - port budgets in ps
      - track input 350, decision output 390, seed input 640, AXI4-Lite 955
      - the same; the readies and scan ports at half their clock's new period
    * - ``clk_core`` insertion at SS, mean (range)
      - 351.0 ps (331.5 to 369.2 ps)
-     - 338.1 ps (321.9 to 363.2 ps)
+     - 325.7 ps (309.8 to 349.0 ps)
    * - ``clk_core`` insertion at FF, mean
      - 212.6 ps
-     - 204.7 ps
+     - 197.3 ps
    * - ``clk_core`` SRAM clock pins from the mean, SS and FF
      - 7.7 and 8.9 ps
-     - 9.4 and 8.9 ps
+     - 12.4 and 6.9 ps
    * - ``clk_core`` port registers from the mean, SS and FF
      - 18.2 and 14.7 ps
-     - 17.3 and 12.3 ps
+     - 20.1 and 11.6 ps
    * - ``clk_axi`` insertion at SS, mean
      - 363.2 ps
-     - 340.1 ps
+     - 337.3 ps
    * - ``clk_seed`` insertion at SS, mean
      - 156.1 ps
-     - 161.5 ps
+     - 167.8 ps
    * - scan chains
      - release 1.4's order
-     - the same 20 chains with release 1.5's order, carried as ``scan_chains.tsv``; patterns of earlier releases do not load release 1.5
+     - the same 20 chains with release 1.5's order, carried as ``scan_chains.tsv``; patterns of earlier releases and of layout H5 do not load release 1.5
    * - power at SS, sustained traffic, and leakage (estimates)
      - 112.86 and 4.23 mW
-     - 121.82 and 4.37 mW
+     - 121.82 and 4.42 mW
    * - static drop, worst rail, at the chip's bump points (estimate)
      - 1.75%
-     - 1.85%
+     - 1.64%
    * - spare cells
      - none
      - 80 groups on a 27.0 x 10.8 um lattice, named ``spare_N_`` and the role (floorplan, section Release 1.5: spare cells), in the set's netlist and layout
 
-The insertion delays are read from the routed trees with sign-off's extraction (``build/s8_1250/pnr/9_final_clock.rpt``), and power, leakage and drop come from sign-off run S19. The ``clk_core`` tree is 13 ps shallower than release 1.4's, so a top balanced to release 1.4's views must take the new ones. The SRAM figures rest on the kit's typical-only views and are estimates, and so do power and drop at full SRAM access.
+The insertion delays are read from the routed trees with sign-off's extraction (``build/s8_1250/pnr/9_final_clock.rpt``), and power, leakage and drop come from sign-off run S20. The ``clk_core`` tree is 25 ps shallower than release 1.4's, so a top balanced to release 1.4's views must take the new ones. The SRAM figures rest on the kit's typical-only views and are estimates, and so do power and drop at full SRAM access.

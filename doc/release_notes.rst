@@ -4,14 +4,18 @@ Release notes
 Release 1.5
 -----------
 
-Release 1.5 is release 1.4 closed at the 1.25 GHz speed grade: ``clk_core`` at 800 ps and ``clk_axi`` at 1,600 ps from the chip's divider, with ``clk_seed`` at 1,280 ps as before. It replaces releases 1.2 to 1.4 at the chip top without a change of the top's netlist or floorplan: the cell name ``vertex_selector_s8``, the outline, ports, pins, pin order, register map and the cycle behaviour of every port stay, and sign-off's frozen check holds the ports, pins, pin order and outline against release 1.2's routed DEF. Its RTL is release 1.4's, unchanged, since no path group needed an RTL change (floorplan, section Release 1.5: timing at 800 ps), and its layout carries spare cells for later metal-only changes. ``flow/s8_1250.mk`` builds it in ``build/s8_1250`` (``make s8-1250``) with ``flow/settings_s8_1250`` on top of release 1.4's settings, and its sign-off configuration is ``signoff/vertex_selector_s8_1250.toml`` with its own locked limits. The released layout is H5, and sign-off run S19 on it ended in SIGNOFF PASS (record Release 1.5: closure at 800 ps).
+Release 1.5 is release 1.4 closed at the 1.25 GHz speed grade: ``clk_core`` at 800 ps and ``clk_axi`` at 1,600 ps from the chip's divider, with ``clk_seed`` at 1,280 ps as before. It replaces releases 1.2 to 1.4 at the chip top without a change of the top's netlist or floorplan: the cell name ``vertex_selector_s8``, the outline, ports, pins, pin order and register map stay, and sign-off's frozen check holds the ports, pins, pin order and outline against release 1.2's routed DEF. Its RTL is release 1.4's with three patches in ``s8/s8_1250`` that mend release 1.4's departures from the specification at the ports. No path group needed an RTL change for the period (floorplan, section Release 1.5: timing at 800 ps), and the layout carries spare cells for later metal-only changes. ``flow/s8_1250.mk`` builds it in ``build/s8_1250`` (``make s8-1250``) with ``flow/settings_s8_1250`` on top of release 1.4's settings, and its sign-off configuration is ``signoff/vertex_selector_s8_1250.toml`` with its own locked limits. The released layout is H7, and sign-off run S20 on it ended in SIGNOFF PASS (record Release 1.5: closure at 800 ps).
 
 What changed:
 
+- ``dec_data`` holds its last word when ``rst_core_n`` first acts at the edge that would load a decision, where release 1.4 loaded the dropped event's word (``decision_hold.patch``).
+- The ``latency`` field is right after a wait of any length between an event's two halves and saturates at 1023. Each stamp of a track slot or seed store half is marked aged at 1,024 cycles, and an aged stamp counts as the earlier one (``latency_wait.patch``).
+- The macro models pass the edges that a clock gate's test enable lets through, so an RTL simulation in ``shift`` runs without ``+macro_idle_clocks``, and they still stop a ``func`` run at an edge without an access (``macro_gate_mode.patch``).
+- Three port benches (``make port-tests-s8-1250``) hold these rules, and each fails on release 1.4's RTL (``make port-tests-s8-1250-unmended``).
 - Functional constraints at the new periods in ``constraints/s8_1250/``, with every bound that derives from a period derived again (the readies, scan ports, seed FIFO and reset bounds). Releases 1.0 to 1.4 read the same files as before.
 - 80 spare-cell groups (a flop, NAND2, NOR2, inverter, buffer, XOR2 and an AO22 that serves as a multiplexer, each group with one tie cell) on a 27.0 x 10.8 um lattice, locked in place, with checks that no spare stands in a scan chain or on an off-list master.
-- 408 cells stay SLVT after the capped swap and the recovery (0.36%), 546 of the 670 swapped after the tree being in the gatherer. The swap leaves the clock network and the clock gates alone.
-- A hold mend after detailed routing buffers each end within 3 ps of hold at FF on sign-off's extraction (4 ends in H5), where layout H1 had missed sign-off by 0.68 ps on one end.
+- 1,130 cells stay SLVT after the capped swap and the recovery (0.98%). The swap leaves the clock network and the clock gates alone.
+- A hold mend after detailed routing buffers each end within 3 ps of hold at FF on sign-off's extraction (3 ends in H7).
 - The hand-off set's timing views are written at the speed grade's clocks, and its manifest names release 1.5.
 
 Against release 1.4
@@ -22,7 +26,7 @@ Against release 1.4
 
    * - Figure
      - Release 1.4 (C5, S15)
-     - Release 1.5 (H5, S19)
+     - Release 1.5 (H7, S20)
    * - ``clk_core``, ``clk_axi``
      - 869.5 ps, 1,739 ps
      - 800 ps, 1,600 ps
@@ -34,43 +38,44 @@ Against release 1.4
      - 180 (144.0 ns), 112.00
    * - setup at SS, hold at FF
      - +11.8 ps, +0.3 ps
-     - +8.5 ps, +3.8 ps
+     - +14.8 ps, +1.3 ps
    * - power at SS, sustained traffic (estimate)
      - 112.86 mW
      - 121.82 mW
    * - leakage at SS (estimate)
      - 4.23 mW
-     - 4.37 mW
+     - 4.42 mW
    * - static drop, worst rail (estimate)
      - 1.75%
-     - 1.85%
+     - 1.64%
    * - SLVT share
      - 0%
-     - 0.36%
+     - 0.98%
    * - cell area
      - 17,040.1 um2
-     - 17,336.2 um2
+     - 17,457.1 um2
    * - placed cells
      - 111,129
-     - 113,292
+     - 115,154
    * - hold cells
      - 3,387
-     - 3,098, and 4 mend buffers
+     - 2,929, and 3 mend buffers
    * - spare cells
      - none
      - 560 and 80 tie cells
    * - ``clk_core`` insertion at SS, mean
      - 351.0 ps
-     - 338.1 ps
+     - 325.7 ps
 
 Open items of release 1.5:
 
-- Release 1.5 has not yet been rebuilt by ``make signoff`` from a fresh clone beside releases 1.0 to 1.4. S19 read the layout of the working build, and its project checks ran there.
-- Its cell area, power and hold cells have no targets of their own. Cell area is 296 um2 above release 1.4's, whose goal of 16,500 um2 it also misses.
-- Hold at FF is +3.8 ps at sign-off, on the AXI read address inputs (``axi_araddr[7]`` into its register), which the mend did not touch.
-- The RTL is release 1.4's, so release 1.4's RTL items stand: it is not proved equal to release 1.2's, ``fit_engine_tb`` fails in Verilator, the four-state check runs without traffic, and sign-off's one mutant survivor (a stuck bit of a FIFO word's gate enable) is caught only by ``seed_fifo_tb``.
+- Release 1.5 has not been rebuilt by ``make signoff`` from a fresh clone beside releases 1.0 to 1.4. S20 read the layout of the working build, where its project checks also ran.
+- Hold at FF is +1.3 ps at sign-off, from ``u_cone_gather.fit_step[0]`` into the read address of slot 2's bundle register file, which the mend did not take.
+- Its cell area, power and hold cells have no targets of their own. Cell area is 417 um2 above release 1.4's, whose goal of 16,500 um2 it also misses. Synthesis moves the gatherer by a few percent for small edits elsewhere, and that, not the mends' own logic, is most of the growth over the layout before them (H5, 17,336.2 um2).
+- The RTL is not proved equivalent to release 1.4's, from which it differs by design at ``dec_data`` under ``rst_core_n`` and in the ``latency`` field after long waits, nor to release 1.2's. Release 1.4's other RTL items stand: ``fit_engine_tb`` fails in Verilator, the four-state check runs without traffic, and sign-off's one mutant survivor (a stuck bit of a FIFO word's gate enable) is caught only by ``seed_fifo_tb``.
+- The netlist's scan shift simulation still turns the models' idle-clock check off with ``+macro_idle_clocks``, since a netlist has no wrapper to hand the models the gates' test enable.
 - At 800 against 1,280 ps the seed clock's edges land at five phases of the core clock instead of sweeping it, so the locked bench exercises fewer phases of the FIFO crossing. The unit benches sweep the seed phase.
-- Test patterns of earlier releases do not load release 1.5, whose chains hold the same flops in another order.
+- Test patterns of earlier releases, and those of layout H5 before the mends, do not load release 1.5, whose chains hold the same flops in another order.
 - The SRAM figures are estimates, as in every release.
 
 Release 1.4
@@ -149,6 +154,7 @@ Open items of release 1.4:
 - The four-state check runs without traffic, so it never loads a gated register (P14-4).
 - Test patterns made for releases 1.2 or 1.3 do not load release 1.4, whose chains hold other flops in another order.
 - The open items of release 1.2 that the gates do not touch stand: SRAM figures are estimates, VR-10, VR-7 and survivor 23 at five slots.
+- Three defects at the ports, mended in release 1.5 and not here: ``dec_data`` takes the dropped event's word when ``rst_core_n`` first acts at the edge that would load a decision; the ``latency`` field takes the wrong half's stamp when an event's two halves arrive 2,048 cycles or more apart and wraps once 4,096 cycles have passed, reading 1023 with ``late`` or a small count without it; and the macro models stop an RTL simulation in ``shift`` unless it is given ``+macro_idle_clocks``.
 
 Release 1.3
 -----------
@@ -210,6 +216,7 @@ Open items of release 1.3:
 - Setup at SS is +0.6 ps, on the path from engine 2's ``chi2[2]`` into the pair selector's ``compared_ahead[0][2]``, which the threshold swaps slowed while the flow read its own worst setup at +10.3 ps on the router's extraction. Release 1.2 had +19.7 ps. An earlier version of these notes named the seed FIFO's crossing, which sign-off times at +203.9 ps.
 - The hold-cell ECO after routing (``route_hold_eco``) stays switched off: in L3 its merged nets broke the slew limit and left 7 ends 1.4 ps short of hold in sign-off. 537 hold cells still stand at ends that meet the margin without them.
 - The SRAM clock pins lie 20.8 ps from the mean at SS, inside release 1.0's 21.2 ps, but no check holds that bound.
+- Three defects at the ports, mended in release 1.5 and not here: ``dec_data`` takes the dropped event's word when ``rst_core_n`` first acts at the edge that would load a decision; the ``latency`` field takes the wrong half's stamp when an event's two halves arrive 2,048 cycles or more apart and wraps once 4,096 cycles have passed, reading 1023 with ``late`` or a small count without it; and the macro models stop an RTL simulation in ``shift`` unless it is given ``+macro_idle_clocks``.
 - Test patterns made for release 1.2 do not load release 1.3, whose chains hold the same flops in another order.
 - The open items of release 1.2 that the layout does not touch stand: SRAM figures are estimates, VR-10, VR-7 and survivor 23 at five slots.
 
@@ -308,6 +315,7 @@ Open items
 - The SRAM views are typical only and their power is the kit's placeholder, so every figure that touches the SRAMs is an estimate.
 - Release 1.0's bench on the release 1.1 RTL still fails its ``axi`` run at the two addresses that release 1.1 maps (VR-10), and the mask still resets with ``rst_core_n`` (VR-7). The three ``ACCEPT_VETO`` cases run in the derivative's bench, not in release 1.1's.
 - Survivor 23 stays unproved at five slots; the derivative's bench catches it.
+- Three defects at the ports, mended in release 1.5 and not here: ``dec_data`` takes the dropped event's word when ``rst_core_n`` first acts at the edge that would load a decision; the ``latency`` field takes the wrong half's stamp when an event's two halves arrive 2,048 cycles or more apart and wraps once 4,096 cycles have passed, reading 1023 with ``late`` or a small count without it; and the macro models stop an RTL simulation in ``shift`` unless it is given ``+macro_idle_clocks``.
 
 Release 1.1
 -----------
@@ -374,6 +382,7 @@ Open items
 - The veto logic was written by hand against the release 1.0 netlist and mapped by synthesis on its own. It is proved equal to the patched RTL by the sign-off command's ``equiv`` and ``rtl`` checks, and by ``make eco-equiv-final`` in two steps (the patched RTL's netlist against that RTL, and the routed ECO netlist against that netlist). A direct proof of the routed ECO netlist against the patched RTL by the equivalence checker found no relation between the registers within an hour and is not part of the checks.
 - Release 1.0 has no spare cells, so the ECO changes the base layers (record ECO run E1, section Base layers).
 - The open items of release 1.0 below stand for release 1.1 too, except that a clock gate's test enable stuck at 0 is now seen by the scan shift simulation, and survivor 23 has had a second undecided proof (Verification plan).
+- Three defects at the ports, mended in release 1.5 and not here: ``dec_data`` takes the dropped event's word when ``rst_core_n`` first acts at the edge that would load a decision; the ``latency`` field takes the wrong half's stamp when an event's two halves arrive 2,048 cycles or more apart and wraps once 4,096 cycles have passed, reading 1023 with ``late`` or a small count without it; and the macro models stop an RTL simulation in ``shift`` unless it is given ``+macro_idle_clocks``.
 
 Release 1.0
 -----------
@@ -456,3 +465,4 @@ Open items
 - The tests of the pin checks (``make test-pin-checks``) edit copies of the scan shift results, so they need ``make scan-sim`` to have run first, as ``make ci`` orders it.
 - A ``LATENCY_MAX`` clear in the cycle of a decision is driven by the bench, but the pins cannot tell whether that decision was counted (Verification plan, section Not covered).
 - The abstract view obstructs every layer over the whole block, so the chip does not route over it as delivered (Integration notes).
+- Three defects at the ports, mended in release 1.5 and not here: ``dec_data`` takes the dropped event's word when ``rst_core_n`` first acts at the edge that would load a decision; the ``latency`` field takes the wrong half's stamp when an event's two halves arrive 2,048 cycles or more apart and wraps once 4,096 cycles have passed, reading 1023 with ``late`` or a small count without it; and the macro models stop an RTL simulation in ``shift`` unless it is given ``+macro_idle_clocks``.

@@ -650,7 +650,7 @@ The floorplan, power grid, clock and scan plans of the derivative are given in t
 1.25 GHz speed grade
 ~~~~~~~~~~~~~~~~~~~~
 
-Release 1.5 is the eight-slot derivative of release 1.4 closed at a shorter core period, for trigger systems whose latency budget is tighter in time: the bound of 192 cycles is 153.6 ns at 800 ps against 167 ns at 869.5 ps. Its RTL is release 1.4's, clock gates included. It keeps release 1.2's cell name ``vertex_selector_s8``, outline, ports, pins and pin order, so it replaces releases 1.2 to 1.4 at the chip top without a change of the chip floorplan, and its sign-off name is ``vertex_selector_s8_1250``.
+Release 1.5 is the eight-slot derivative of release 1.4 closed at a shorter core period, for trigger systems whose latency budget is tighter in time: the bound of 192 cycles is 153.6 ns at 800 ps against 167 ns at 869.5 ps. Its RTL is release 1.4's, clock gates included, with two mends at the ports: ``dec_data`` holds when ``rst_core_n`` acts at a decision, and the ``latency`` field is right and saturates after a wait of any length between an event's two halves. Its macro models pass the edges that a clock gate's test enable lets through in ``shift``. It keeps release 1.2's cell name ``vertex_selector_s8``, outline, ports, pins and pin order, so it replaces releases 1.2 to 1.4 at the chip top without a change of the chip floorplan, and its sign-off name is ``vertex_selector_s8_1250``.
 
 .. list-table::
    :header-rows: 1
@@ -693,7 +693,7 @@ Time inside the block at SS is the period less the budget and the setup uncertai
 
 The clock spread between the inputs' reference register and a port register takes more from each port row at SS: 5% OCV on about 350 ps of insertion (about 35 ps), and the port register's own offset from the clock's mean, up to the 30 ps port-register bound. The track input row is therefore 359 to 389 ps (367 ps on layout H4, whose spread at ``trk_last`` is 56.7 ps), and the decision output row about 349 ps (348 ps on H4). Each path loses its own clock's share of the shorter period: ``clk_core`` paths 69.5 ps, ``clk_axi`` paths and the AXI4-Lite ports 139 ps, the readies at half a period 34.75 ps, and ``clk_seed`` paths nothing. The seed FIFO and the reset pins keep their bounds of one period of the clock they enter, so the FIFO's words and the write pointer get 800 ps in place of 869.5 ps.
 
-Ports, register map and the cycle behaviour of every port are release 1.4's. A pipeline stage that the layout could not do without would be allowed only before round 1 (lanes, track buffer, gatherer, seed store) or after the sums (vertex and chi-square, mass, cuts, decision), at most 7 cycles in all, and would move only ``dec_valid`` and the decision's latency field. No stage may lengthen the 14-cycle fit round: with 15-cycle rounds Tf would be 107, and the workload's closest event spacing of 102 cycles (a seeds-last event, a = 75, then a tracks-last one, a = 77) would make the second event wait 3 cycles, so that its decision came 195 cycles after L. Release 1.5 needs no stage (Vertex selector floorplan, section Release 1.5: timing at 800 ps), and its latency account is that of section Latency and throughput at eight slots.
+Ports, register map and the cycle behaviour of every port are release 1.4's, except where release 1.4 departs from this specification: ``dec_data`` at the first edge of ``rst_core_n`` and the ``latency`` field after a wait of 2,048 cycles or more. A pipeline stage that the layout could not do without would be allowed only before round 1 (lanes, track buffer, gatherer, seed store) or after the sums (vertex and chi-square, mass, cuts, decision), at most 7 cycles in all, and would move only ``dec_valid`` and the decision's latency field. No stage may lengthen the 14-cycle fit round: with 15-cycle rounds Tf would be 107, and the workload's closest event spacing of 102 cycles (a seeds-last event, a = 75, then a tracks-last one, a = 77) would make the second event wait 3 cycles, so that its decision came 195 cycles after L. Release 1.5 needs no stage (Vertex selector floorplan, section Release 1.5: timing at 800 ps), and its latency account is that of section Latency and throughput at eight slots.
 
 .. list-table::
    :header-rows: 1

@@ -113,6 +113,8 @@ A failure prints ``BENCH FAIL`` with the reason and calls ``$error`` at the end 
 
 The SRAM models in ``rtl/macro_models`` call ``$error``, which fails the run, at the first clean rising edge of a clock pin whose enable (``ce_in``, ``ren_in`` or ``wen_in``) is 0. The kit's views charge clock energy on every edge, so a macro clock gate must pass only edges with an access. An enable stuck at 1 changes no pin of the block, and sign-off's mutant benches compile the wrappers' assertions out, so only this check sees it there. It runs wherever the models do, on the RTL and on netlists alike. An unknown enable, as before reset, does not trip it. The scan shift simulation clocks every SRAM with its enables idle and turns the check off with ``+macro_idle_clocks``. There it requires instead that every shift edge reaches every SRAM clock pin, which is where a gate's test enable stuck at 0 shows (section Scan shift). ``make bench-mutants`` holds every write gate of ``regfile_32x46`` open and requires ``workload`` to fail.
 
+Release 1.5's copies of the models (``s8/s8_1250/macro_gate_mode.patch``) skip an edge that the wrapper's clock gate passes through its test enable. A ``bind`` into each wrapper hands the model that enable, so an RTL simulation in ``shift`` runs without the plusarg, while a gate enable stuck at 1 still stops a run in ``func`` (``make port-tests-s8-1250-bad``). A netlist has no wrapper, and sign-off's mutant benches flatten the design, so there the enable keeps its declared 0 and the check holds in ``func`` as above. The models of releases 1.0 to 1.4 stop an RTL simulation in ``shift`` unless it is given ``+macro_idle_clocks``.
+
 Runs
 ----
 
@@ -1047,7 +1049,7 @@ Run F8 left out gate-level simulation, equivalence and every check of a layout, 
 1.25 GHz speed grade
 --------------------
 
-Release 1.5 is the eight-slot derivative with ``clk_core`` at 800 ps and ``clk_axi`` at 1,600 ps. Its RTL is release 1.4's patched copy, which ``make s8-1250-source`` copies to ``build/s8_1250/src`` with the patches of ``s8/s8_1250`` on top. There are none yet, so its RTL and testbench are byte for byte release 1.4's (``build/s8_1250/rtl.sha256`` equals ``build/s8_cg/rtl.sha256``). It is verified with release 1.2's locked testbench, cases and bench-mutant list, unchanged, at the speed grade's clocks.
+Release 1.5 is the eight-slot derivative with ``clk_core`` at 800 ps and ``clk_axi`` at 1,600 ps. Its RTL is release 1.4's patched copy, which ``make s8-1250-source`` copies to ``build/s8_1250/src`` with the patches of ``s8/s8_1250`` on top. The three patches mend release 1.4's departures from the specification at the ports (section Port mends of release 1.5), and the testbench is release 1.4's. It is verified with release 1.2's locked testbench, cases and bench-mutant list, unchanged, at the speed grade's clocks, and with the port benches of ``tests/unit``.
 
 .. list-table::
    :header-rows: 1
@@ -1222,6 +1224,57 @@ The survivor is release 1.4's, ``u_seed_link.write_pointer[2]`` stuck at 1 in th
 Not run
 ~~~~~~~
 
-Release 1.5 has no RTL change, so its RTL was not proved equivalent to release 1.4's. Run F11 left out gate-level simulation, the netlist and layout checks (equivalence of the netlist, the four-state reset run, the scan shift simulation), ``make bench-wrong``, the bench in the four-state simulator and release 1.0's list of ``make bench-mutants``, which ``make bench-mutants-s8-1250`` does not run. ``fit_engine_tb`` was not run in Verilator by the targets. Run once by hand on the release 1.5 RTL (``run_unit.py --rtl build/s8_1250/src/rtl --bench fit_engine_tb``), it fails as on release 1.4, at the assertion ``entries_in_window`` of ``fit_engine.sv`` after 11 ns, since it drives its inputs at the clock edge. Its four-state runs stand for it.
+At F11 release 1.5's RTL was release 1.4's, so no equivalence run was needed. Run F11 left out gate-level simulation, the netlist and layout checks (equivalence of the netlist, the four-state reset run, the scan shift simulation), ``make bench-wrong``, the bench in the four-state simulator and release 1.0's list of ``make bench-mutants``, which ``make bench-mutants-s8-1250`` does not run. ``fit_engine_tb`` was not run in Verilator by the targets. Run once by hand on the release 1.5 RTL (``run_unit.py --rtl build/s8_1250/src/rtl --bench fit_engine_tb``), it fails as on release 1.4, at the assertion ``entries_in_window`` of ``fit_engine.sv`` after 11 ns, since it drives its inputs at the clock edge. Its four-state runs stand for it.
 
 The misses of F11 are the mutant survivor named above, which the locked bench does not catch, and ``fit_engine_tb`` in Verilator. Every other run passed.
+
+Port mends of release 1.5
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.4's RTL, which release 1.5 took over, departs from the specification at the ports in two cases, and its macro models in one. Each has a patch of its own in ``s8/s8_1250``, and each has a bench in ``tests/unit`` that drives the block at its pins only and fails on release 1.4's RTL.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Patch
+     - Rule
+     - Bench and its case
+   * - ``decision_hold.patch``
+     - ``dec_data`` holds its last value while ``dec_valid`` is low (interface, section Decision output)
+     - ``decision_hold_tb``: a decided event, then ``rst_core_n`` asserted at 13 offsets from 9 cycles before to 3 cycles after the edge that would load the next decision, each with its own reset and a fresh event; ``dec_data`` may change only with ``dec_valid``, and the first event after each reset carries ``reset_error``
+   * - ``latency_wait.patch``
+     - ``latency`` counts from the later half and saturates at 1023 (specification, sections Decision word and Latency and throughput), for a wait of any length
+     - ``latency_wait_tb``: the list first by 1,000 to 12,300 cycles (18 waits), the tracks first by 1,000 to 9,000 (12 waits), each equal to its 100-cycle reference; an event without a list for 500 to 9,000 cycles (10 waits), 1023 with ``late`` past 1,023 cycles; ``LATE`` and ``LATENCY_MAX`` against the expected counts
+   * - ``macro_gate_mode.patch``
+     - in ``shift`` every clock gate passes its clock through its test enable (specification, sections Clocks and modes and Test)
+     - ``shift_clocks_tb``: power-up with the three resets, then every clock at 10 ns with ``scan_en`` at 1 for 400 cycles and no plusarg
+
+The stamps of the track slots and seed store halves are 12 bits and free running. Each stamp is now marked aged once it is 1,024 cycles old. The gatherer takes the stamp that is not aged as the later one and orders two fresh stamps by their difference, and the selector saturates the field on the aged flag. A fresh stamp is under 1,025 cycles old when gathering starts, and no event spends more than a few hundred cycles from there to its decision, so the difference at the decision stays below 4,096. ``dec_data`` now loads only outside reset. ``dec_vetoed``, the other register that loads on the same strobe, keeps its load, because only the ``VETOES`` counter reads it and that counter's gate opens with ``dec_valid``.
+
+Run F12 was made at commit 03102a4 with ``make port-tests-s8-1250``, ``make port-tests-s8-1250-unmended``, ``make port-tests-s8-1250-bad``, ``make bench-s8-1250``, ``make bench-mutants-s8-1250``, ``make unit-s8-1250`` and ``signoff run signoff/vertex_selector_s8_1250.toml --only lock,design,bench,coverage,mutants -j 4``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - F12
+   * - port benches on release 1.5's RTL
+     - 3 of 3 pass: every case (a) gives 180, every case (b) 175, every case (c) past 1,023 cycles 1023 with ``late``; the reset sweep drops 7 events and decides 6 with ``dec_data`` steady while ``dec_valid`` is low; 400 shift cycles without an error
+   * - port benches on release 1.4's RTL
+     - 3 of 3 fail for their reasons: ``dec_data`` changed at offset -3, a register file model's ``wclk rose with wen_in low`` at the first shift edges, and a latency field of 1023 where 180 was expected for a list 2,101 cycles ahead
+   * - a macro clock gate's enable tied to 1 in ``func``
+     - caught by the model's own check (``clk rose with ce_in low``), while the shift bench's ``func`` run on the RTL passes
+   * - the eleven runs of the locked bench at 0.8 ns
+     - 11 of 11 pass, latency 180, 112 cycles per event, figures as in F11
+   * - ``s8/bench_mutants.txt`` on the release 1.5 RTL
+     - 3 of 3 caught
+   * - unit benches at 800 ps
+     - all pass
+   * - lines and branches
+     - 100% (903 of 903) and 100% (347 of 347)
+   * - mutants over all modules, in control logic
+     - 29 of 30 caught (survivor 6, as in F11), 20 of 20 caught
+
+A first version of the models' patch left the enable undriven where no wrapper binds it. Sign-off's mutant benches flatten the design and start from all ones, so the model read its gates as in test mode, and a write gate of a bundle register file held open (mutant 8) survived. With the enable declared 0 it is caught again.
+
+Release 1.5's RTL is not proved equivalent to release 1.4's, from which it now differs by design at ``dec_data`` under ``rst_core_n`` and in the ``latency`` field after long waits. The equivalence of its routed netlist with its own RTL is a project check. The port benches run in Verilator only, not in the four-state simulator. ``shift_clocks_tb`` checks that the shift edges run clean and that ``scan_out`` stays 0, as the RTL ties it before the chains are stitched, not the chain contents, which the scan shift simulation of the netlist checks. The gate-level scan shift simulation keeps ``+macro_idle_clocks``, because a netlist has no wrapper to hand the models the test enable.

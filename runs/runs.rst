@@ -721,6 +721,50 @@ One row for each run that decided something. Synthesis runs are named Y, placeme
      - 0
      - 0
      - s8_1250_closure
+   * - Y7
+     - 03102a4
+     - synthesis of release 1.5's RTL with the three port mends at 800 ps; 102,017 cells with only the selector's mend (gatherer 41,726 against Y6's 39,759 for the same RTL)
+     - 102,419
+     - 14,669
+     - not read
+     - not read
+     - not read
+     -
+     -
+     - s8_1250_closure
+   * - H6
+     - 6421438
+     - the port mends laid out from synthesis with H5's flow, ``dec_vetoed`` also held through the reset (the locked bench-mutant list no longer applied); 1,600 SLVT after the tree, 982 after recovery, 4 mend buffers; not released
+     - 115,650
+     - not read
+     - +4.3 (flow)
+     - 0
+     - +3.6 (flow)
+     - 0
+     - 0
+     - s8_1250_closure
+   * - H7
+     - 03102a4
+     - the port mends with ``dec_vetoed`` as in release 1.4; placement +3.7 ps, 1,689 SLVT after the tree, 1,130 after recovery, 3 mend buffers; the released layout of release 1.5
+     - 115,154
+     - not read
+     - +13.0 (flow)
+     - 0
+     - +1.8 (flow)
+     - 0
+     - 0
+     - s8_1250_closure
+   * - S20
+     - 03102a4
+     - whole sign-off of release 1.5 on H7 with ``--record``, in place of S19's rows: SIGNOFF PASS, 29 checks pass
+     - 115,154
+     - 17,457.1
+     - +14.8
+     - 0
+     - +1.3
+     - 0
+     - 0
+     - s8_1250_closure
 
 The verification runs V below were made on the release 1.0 sources, the F runs on the eight-slot derivative's. The Verification plan records them in its sections Scan shift and reset simulation and Not covered.
 
@@ -772,3 +816,13 @@ The verification runs V below were made on the release 1.0 sources, the F runs o
      - as F9, with the three ``ACCEPT_VETO`` cases of ``s8/bench_accept_veto.patch`` and the list ``s8/bench_mutants.txt``
      - 11 of 11 runs pass; 100% of lines and branches; mutants 30 of 30 and 20 of 20; bench-mutant lists 5 of 5 and 3 of 3 caught
      - s8_function
+   * - F11
+     - 4a84f91
+     - release 1.5's RTL (release 1.4's) at 0.8 ns: ``make bench-s8-1250``, ``make bench-mutants-s8-1250``, ``make unit-s8-1250`` and ``-bad``, sign-off's function, coverage and mutant groups
+     - 11 of 11 runs pass, latency 180, 112 cycles per event; 100% of lines and branches; mutants 29 of 30 (survivor 6) and 20 of 20; bench-mutant list 3 of 3; unit benches pass, 6 of 6 broken copies caught
+     - verification
+   * - F12
+     - 03102a4
+     - as F11 on release 1.5's RTL with the port mends, and ``make port-tests-s8-1250``, ``-unmended`` and ``-bad``
+     - 11 of 11 runs pass, latency 180, 112 cycles per event; 100% of 903 lines and 347 branches; mutants 29 of 30 (survivor 6) and 20 of 20; bench-mutant list 3 of 3; port benches pass, fail on release 1.4's RTL for their reasons, and catch a macro gate held open
+     - verification

@@ -82,16 +82,16 @@ vertex_selector_s8-lp,wire_length_um,864203
 vertex_selector_s8_1250,bench_cycles_per_event,112
 vertex_selector_s8_1250,bench_latency_cycles,180
 vertex_selector_s8_1250,bench_latency_outside_cycles,270
-vertex_selector_s8_1250,cell_area_um2,17336.2
+vertex_selector_s8_1250,cell_area_um2,17457.1
 vertex_selector_s8_1250,core_area_um2,38442.2
 vertex_selector_s8_1250,die_area_um2,40589.3
-vertex_selector_s8_1250,excepted_endpoints,2772
+vertex_selector_s8_1250,excepted_endpoints,2780
 vertex_selector_s8_1250,exceptions,12
-vertex_selector_s8_1250,hold_slack_ns,0.003807
+vertex_selector_s8_1250,hold_slack_ns,0.00134
 vertex_selector_s8_1250,max_delays_ns,13.68
 vertex_selector_s8_1250,period_ns,0.8
-vertex_selector_s8_1250,power_mw,121.82
-vertex_selector_s8_1250,setup_slack_ns,0.008469
-vertex_selector_s8_1250,synth_cells,100178
-vertex_selector_s8_1250,timed_endpoints,70398
-vertex_selector_s8_1250,wire_length_um,867834
+vertex_selector_s8_1250,power_mw,121.821
+vertex_selector_s8_1250,setup_slack_ns,0.014793
+vertex_selector_s8_1250,synth_cells,102419
+vertex_selector_s8_1250,timed_endpoints,70422
+vertex_selector_s8_1250,wire_length_um,884343

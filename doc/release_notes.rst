@@ -4,7 +4,7 @@ Release notes
 Release 1.5
 -----------
 
-Release 1.5 is release 1.4 closed at the 1.25 GHz speed grade: ``clk_core`` at 800 ps and ``clk_axi`` at 1,600 ps from the chip's divider, with ``clk_seed`` at 1,280 ps as before. It replaces releases 1.2 to 1.4 at the chip top without a change of the top's netlist or floorplan: the cell name ``vertex_selector_s8``, the outline, ports, pins, pin order and register map stay, and sign-off's frozen check holds the ports, pins, pin order and outline against release 1.2's routed DEF. Its RTL is release 1.4's with three patches in ``s8/s8_1250`` that mend release 1.4's departures from the specification at the ports. No path group needed an RTL change for the period (floorplan, section Release 1.5: timing at 800 ps), and the layout carries spare cells for later metal-only changes. ``flow/s8_1250.mk`` builds it in ``build/s8_1250`` (``make s8-1250``) with ``flow/settings_s8_1250`` on top of release 1.4's settings, and its sign-off configuration is ``signoff/vertex_selector_s8_1250.toml`` with its own locked limits. The released layout is H7, and sign-off run S20 on it ended in SIGNOFF PASS (record Release 1.5: closure at 800 ps).
+Release 1.5 is release 1.4 closed at the 1.25 GHz speed grade: ``clk_core`` at 800 ps and ``clk_axi`` at 1,600 ps from the chip's divider, with ``clk_seed`` at 1,280 ps as before. It replaces releases 1.2 to 1.4 at the chip top without a change of the top's netlist or floorplan: the cell name ``vertex_selector_s8``, the outline, ports, pins, pin order and register map stay, and sign-off's frozen check holds the ports, pins, pin order and outline against release 1.2's routed DEF. Its RTL is release 1.4's with three patches in ``s8/s8_1250`` that mend release 1.4's departures from the specification at the ports. No path group needed an RTL change for the period (floorplan, section Release 1.5: timing at 800 ps), and the layout carries spare cells for later metal-only changes. ``flow/s8_1250.mk`` builds it in ``build/s8_1250`` (``make s8-1250``) with ``flow/settings_s8_1250`` on top of release 1.4's settings, and its sign-off configuration is ``signoff/vertex_selector_s8_1250.toml`` with its own locked limits. The released layout is H7, and sign-off run S20 on it ended in SIGNOFF PASS (record Release 1.5: closure at 800 ps). Sign-off run S21, ``make signoff`` from a fresh clone of commit 84485bb, rebuilt all six releases, release 1.5 byte for byte as H7 and releases 1.0 to 1.4 byte for byte against the sums of run S16, and gave SIGNOFF PASS for releases 1.0 to 1.2 and 1.5 and SIGNOFF OPEN for releases 1.3 and 1.4 on their pending goals, with all 68 project checks passing (record Sign-off run S21).
 
 What changed:
 
@@ -69,7 +69,6 @@ Against release 1.4
 
 Open items of release 1.5:
 
-- Release 1.5 has not been rebuilt by ``make signoff`` from a fresh clone beside releases 1.0 to 1.4. S20 read the layout of the working build, where its project checks also ran.
 - Hold at FF is +1.3 ps at sign-off, from ``u_cone_gather.fit_step[0]`` into the read address of slot 2's bundle register file, which the mend did not take.
 - Its cell area, power and hold cells have no targets of their own. Cell area is 417 um2 above release 1.4's, whose goal of 16,500 um2 it also misses. Synthesis moves the gatherer by a few percent for small edits elsewhere, and that, not the mends' own logic, is most of the growth over the layout before them (H5, 17,336.2 um2).
 - The RTL is not proved equivalent to release 1.4's, from which it differs by design at ``dec_data`` under ``rst_core_n`` and in the ``latency`` field after long waits, nor to release 1.2's. Release 1.4's other RTL items stand: ``fit_engine_tb`` fails in Verilator, the four-state check runs without traffic, and sign-off's one mutant survivor (a stuck bit of a FIFO word's gate enable) is caught only by ``seed_fifo_tb``.

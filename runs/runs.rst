@@ -765,6 +765,17 @@ One row for each run that decided something. Synthesis runs are named Y, placeme
      - 0
      - 0
      - s8_1250_closure
+   * - S21
+     - 84485bb
+     - ``make signoff`` from a fresh clone, releases 1.0 to 1.5: 1.0 to 1.4 byte for byte against S16's sums, 1.5 as H7; SIGNOFF PASS for 1.0 to 1.2 and 1.5, SIGNOFF OPEN for 1.3 and 1.4 (goals pending); all 68 project checks pass, exit 0, 13,646 s
+     - 80,168, 80,526, 112,626, 109,130, 111,129 and 115,154
+     - 12,161, 12,205, 17,017, 16,770, 17,040 and 17,457
+     - +24.7, +22.7, +19.7, +0.6, +11.8 and +14.8
+     - 0
+     - +6.2, +6.2, +4.7, +1.4, +0.3 and +1.3
+     - 0
+     - 0
+     - signoff_s21
 
 The verification runs V below were made on the release 1.0 sources, the F runs on the eight-slot derivative's. The Verification plan records them in its sections Scan shift and reset simulation and Not covered.
 

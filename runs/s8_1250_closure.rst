@@ -246,4 +246,4 @@ H7's ``clk_core`` tree is 25.3 ps shallower at SS than C5's, mostly because 5 pa
    leaf buffers                   1333     1214     48.4     46.4     -2.0
    mean arrival                                    351.0    325.7    -25.3
 
-CI on a fresh clone of 84485bb with an empty HOME passed in 2,605 s beside the layouts of a ``make signoff`` from another fresh clone, and rebuilt H7's synthesized netlist and routed DEF byte for byte.
+Sign-off run S21, ``make signoff`` from a fresh clone of 84485bb, rebuilt H7 byte for byte and passed every check of the six releases (record Sign-off run S21). CI on another fresh clone of 84485bb with an empty HOME passed in 2,605 s beside the layouts of a ``make signoff`` from another fresh clone, and rebuilt H7's synthesized netlist and routed DEF byte for byte.

@@ -15,9 +15,9 @@ Release 1.5 as routed (layout H7): the eight-slot derivative with clock gates at
 | 1.2 | the eight-slot derivative, 28 macros | `vertex_selector_s8.toml` | SIGNOFF PASS with every project check |
 | 1.3 | release 1.2 laid out again for power and area | `vertex_selector_s8_lp.toml` | SIGNOFF OPEN: power and cell-area goals pending after three attempts |
 | 1.4 | clock gates in front of idle registers | `vertex_selector_s8_cg.toml` | SIGNOFF OPEN: cell-area goal pending; hold cells 3,387 against 2,800, listed |
-| 1.5 | release 1.4 at 1.25 GHz with spare cells and three port mends, same pins and outline | `vertex_selector_s8_1250.toml` | SIGNOFF PASS in run S20 on layout H7; its project checks pass in the working build; not yet in a `make signoff` from a fresh clone |
+| 1.5 | release 1.4 at 1.25 GHz with spare cells and three port mends, same pins and outline | `vertex_selector_s8_1250.toml` | SIGNOFF PASS with every project check |
 
-Figures of releases 1.0 to 1.4 come from `make signoff` on a fresh clone of 66f156d (run S17: SIGNOFF PASS for 1.0 to 1.2, OPEN for 1.3 and 1.4 on their pending goals, all 51 project checks passing, releases rebuilt byte for byte), with release 1.4's from run S15 on its layout C5. Release 1.5's come from run S20, `signoff run --record` on layout H7 in the working build at commit 03102a4 (record `runs/s8_1250_closure.rst`), and the bench run F12.
+Figures of releases 1.0 to 1.4 come from `make signoff` on a fresh clone of 66f156d (run S17: SIGNOFF PASS for 1.0 to 1.2, OPEN for 1.3 and 1.4 on their pending goals, all 51 project checks passing, releases rebuilt byte for byte), with release 1.4's from run S15 on its layout C5. Release 1.5's come from run S20, `signoff run --record` on layout H7 in the working build at commit 03102a4 (record `runs/s8_1250_closure.rst`), and the bench run F12. Run S21, `make signoff` from a fresh clone of 84485bb, rebuilt all six releases (1.0 to 1.4 byte for byte against S16's sums, 1.5 byte for byte against S20's layout) and gave SIGNOFF PASS for 1.0 to 1.2 and 1.5, OPEN for 1.3 and 1.4 on their pending goals, with all 68 project checks passing, in 3.8 hours (`runs/signoff_s21.rst`).
 
 | Target | Limit | 1.0 | 1.2 | 1.3 | 1.4 | 1.5 |
 |---|---|---|---|---|---|---|
@@ -37,7 +37,7 @@ Figures of releases 1.0 to 1.4 come from `make signoff` on a fresh clone of 66f1
 
 Release 1.1 has release 1.0's figures but for its 80,526 cells and +22.7 ps of setup.
 
-Open: release 1.3 misses its power and cell-area goals and release 1.4 its cell-area goal, after three attempts each; release 1.4's hold cells (3,387 against 2,800) are listed, and release 1.4's RTL is not proved equal to release 1.2's (the check ended undecided); releases 1.0 to 1.4 keep three defects at the ports that release 1.5 mends (`dec_data` under `rst_core_n` at a decision, the `latency` field after waits of 2,048 cycles or more, and the macro models' check in `shift`); release 1.5 has not yet been rebuilt with the other five by a `make signoff` from a fresh clone; release 1.0's bench fails its `axi` run on the release 1.1 RTL at the two addresses that release 1.1 maps; every figure that touches the SRAMs is an estimate. The release notes (`doc/release_notes.rst`) list every open item, and the records in `runs/` tell each run.
+Open: release 1.3 misses its power and cell-area goals and release 1.4 its cell-area goal, after three attempts each; release 1.4's hold cells (3,387 against 2,800) are listed, and release 1.4's RTL is not proved equal to release 1.2's (the check ended undecided); releases 1.0 to 1.4 keep three defects at the ports that release 1.5 mends (`dec_data` under `rst_core_n` at a decision, the `latency` field after waits of 2,048 cycles or more, and the macro models' check in `shift`); release 1.0's bench fails its `axi` run on the release 1.1 RTL at the two addresses that release 1.1 maps; every figure that touches the SRAMs is an estimate. The release notes (`doc/release_notes.rst`) list every open item, and the records in `runs/` tell each run.
 
 ## Use
 
